@@ -1,0 +1,208 @@
+=====================================
+Osuna-A2A design specification
+=====================================
+
+1. Design
+=========
+
+Osuna-A2A is built as two levels on ASAP7. The top ``osuna_a2a`` holds the
+command decoder, the chunker, the semaphore table, the send and receive
+windows with their crossbars, and the router and matmul ports. The link-port
+partition ``a2a_port`` is hardened once and placed four times, as
+``u_port0`` to ``u_port3``. What is seen at the ports is given in the
+interface specification. This document gives the structure behind it, the
+clocking, the floorplan and the budgets.
+
+2. Clocks, resets and modes
+===========================
+
+The clocks are listed below with the fastest period that each source can
+produce.
+
+.. table:: Clocks
+
+   =============  =====================  ===========  =================================
+   clock          source port            period       domain
+   =============  =====================  ===========  =================================
+   core_clk       core_clk               943 ps       top and partition core logic
+   rx_clk_0..7    rx_clk_<l>             999.7 ps     lane l receive front
+   tx_clk_0..3    tx_clk_<p>             1000 ps      port p transmit output
+   scan_clk       scan_clk               5000 ps      every domain in shift
+   =============  =====================  ===========  =================================
+
+Every lane and transmit clock is asynchronous to ``core_clk`` and to every
+other clock. ``core_clk`` is always faster than a lane, so an elastic buffer
+never needs clock compensation.
+
+Each domain root has a clock multiplexer (``a2a_clk_mux``) that selects
+``scan_clk`` when ``test_mode`` is 1. The core root is in the top, and the
+lane and transmit roots are in the partition.
+
+Each raw reset is synchronized into its domain by ``a2a_reset_sync``, with
+asynchronous assertion, synchronous release and two further plain stages.
+Every other flip-flop has a synchronous reset driven only from the last of
+those stages, so an asserting reset reaches the logic on a clock edge and
+never inside a setup window. A domain's reset is also synchronized into
+every domain with which it shares a FIFO. The top synchronizes
+``core_rst_n`` once and sends each partition a registered copy. In shift
+mode ``test_mode`` holds every synchronized reset inactive.
+
+The two modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and
+``shift`` (both 1).
+
+3. Partition structure
+======================
+
+The units of ``a2a_port`` are listed below.
+
+.. table:: Partition units
+
+   ===================  ========  =================================================
+   module               domain    function
+   ===================  ========  =================================================
+   a2a_rx_lane          rx_clk    input register, elastic buffer write, Gray
+                                  write pointer (one per lane)
+   a2a_rx_align         core      pointer synchronizers, buffer read, deskew on
+                                  markers, overflow and skew checks
+   a2a_rx_parser        core      hunt and sync, header check, CRC-32 check, frame
+                                  tracking, expected sequence, reserved slots
+   a2a_link_ctrl        core      restart, sequence numbers, unacknowledged
+                                  frames, credits, rewinds, replay timer, fetches
+   a2a_frame_builder    core      send buffer, header, data and check words,
+                                  CRC-32 generator
+   a2a_tx_fifo          core, tx  transmit FIFO with Gray pointers
+   a2a_tx_lane          tx_clk    idle, restart and marker words, lane output
+                                  registers
+   a2a_port             all       clock multiplexers, reset synchronizers,
+                                  boundary registers
+   ===================  ========  =================================================
+
+3.1 Receive path
+----------------
+
+Each lane's input register feeds an elastic buffer of ``EB_DEPTH`` entries of
+64 bits, written every ``rx_clk`` cycle. The write pointer counts modulo
+``2 * EB_DEPTH`` and crosses to ``core_clk`` in a reflected Gray code that
+uses the codes ``16 - EB_DEPTH`` to ``15 + EB_DEPTH`` of the 5-bit sequence,
+so that the wrap also changes one bit (depth 12 uses codes 4 to 27). The
+core side converts the synchronized pointer back to binary, and reads a word
+from each lane when both lanes hold one. Occupancy is judged from the
+synchronized write pointer, which can only understate it, and an occupancy
+above ``EB_DEPTH`` is an overflow.
+
+Alignment holds a lane whose oldest word is a marker and drops words from the
+other lane until it too shows a marker. The number of words dropped is the
+skew, which is checked against the tolerance of the depth. Once aligned, both
+lanes are read together, and a marker on one lane only is lost alignment.
+
+The parser hunts and syncs as the interface specification states, checks each
+header's CRC-16, tracks each frame from its row count, and computes the
+CRC-32 over the frame one word per cycle. Reserved receive slots wait in a
+FIFO of eight. The credit limit sent to the peer is the last accepted number
+plus the FIFO's occupancy.
+
+3.2 Transmit path
+-----------------
+
+The top streams a fetched send slot into a send buffer of 16 words, and the
+partition returns a word credit for each word that leaves it. The frame
+builder writes the header, the data words and the check word into the
+transmit FIFO, computing the CRC-32 as the words pass. The transmit FIFO has
+16 entries of 130 bits (the word and its first and last flags) and Gray
+pointers in both directions. The transmit side sends FIFO words when a frame
+is available and otherwise idle or restart words, whose fields come from the
+core through a holding register and a toggle synchronizer. It inserts a
+marker between frames at least once in every 1024 cycles.
+
+3.3 Link control
+----------------
+
+The link controller holds the restart state, the next sequence number, and
+the unacknowledged frames as a queue of eight entries (send slot and
+sequence number). It accepts a queued chunk from the top for each free entry,
+fetches each frame's slot from the top when the frame is due and the peer's
+credit allows it, frees slots as acknowledges arrive, and rewinds on a new
+negative-acknowledge count or at the replay timeout. Before a timed replay it
+holds frames back until at least 67 filler words have been sent.
+
+4. Top structure
+================
+
+The units of ``osuna_a2a`` are listed below.
+
+.. table:: Top units
+
+   ===================  =========================================================
+   module               function
+   ===================  =========================================================
+   a2a_cmd_decoder      command channel, configuration registers, CLOSE requests
+   a2a_chunker          router input, expert map, open chunks, pending rows, pair
+                        queue, per-chunk header fields
+   a2a_sem_table        send and receive slot states, find-first allocation and
+                        reservation, quotas, send queues, header tables
+   a2a_snd_window       eight send banks, router pair writer, four port streams
+   a2a_rcv_window       eight receive banks, four staging registers, matmul pair
+                        reads with the staged-word interlock
+   a2a_mm_reader        matmul requests and the row stream
+   a2a_sram             wrapper of one fakeram_256x128 bank
+   osuna_a2a            integration, core clock root, core reset, partitions
+   ===================  =========================================================
+
+5. Windows and crossbars
+========================
+
+Each window is eight banks of 256 x 128 bits. Word ``w`` (0 to 63) of slot
+``s`` is stored in bank ``w mod 8`` at address ``8s + w/8``. A 512-bit row
+``r`` is words ``4r`` to ``4r+3``, so slice ``j`` of a row always goes to
+bank ``j`` or ``j+4``.
+
+Bank access follows a fixed rotation with phase ``f`` counting 0 to 7 on
+``core_clk``. Port ``p`` owns bank ``(f + 2p) mod 8``, and the router writer
+(send window) or the matmul reader (receive window) owns the four banks
+``(f + 2p + 1) mod 8``. Any two consecutive cycles give the wide side all
+eight banks, so it moves one row pair every two cycles. A port moves one word
+per cycle in word order. A transmit stream without a word credit at its
+bank's turn skips a whole rotation and resumes at the same word.
+
+A receive port places each word in an eight-entry staging register indexed by
+``w mod 8``, tagged with its slot, and each entry is written within seven
+cycles. Frames carry whole row pairs, so two words for one entry are at least
+eight cycles apart. A matmul pair read waits while any of its banks holds a
+staged word of the same slot.
+
+The chunker keeps one pending row per destination and completes pairs into a
+queue of two pairs in front of the send window. A chunk that closes on an odd
+row writes its last pair with a zero row.
+
+6. Semaphore table
+==================
+
+The semaphore table tracks 32 send slots and 32 receive slots. Each allocate,
+reserve, free and release, with its find-first over 32 slots, takes one
+cycle. Up to four send slots are freed per cycle, one per port. Each port may
+hold eight receive slots (reserved, filling or ready), and one slot is
+reserved per cycle.
+
+7. Clock-domain crossings
+=========================
+
+The crossings of each partition are listed below. No crossing is a false
+path.
+
+.. table:: Partition crossings
+
+   ==================================  ========  ========  ==========================
+   crossing                            from      to        scheme
+   ==================================  ========  ========  ==========================
+   lane l write pointer (Gray)         rx_clk_l  core_clk  synchronizer
+   lane l buffer words                 rx_clk_l  core_clk  qualified by the pointer
+   transmit FIFO write pointer (Gray)  core_clk  tx_clk    synchronizer
+   transmit FIFO words                 core_clk  tx_clk    qualified by the pointer
+   transmit FIFO read pointer (Gray)   tx_clk    core_clk  synchronizer
+   filler-word fields                  core_clk  tx_clk    qualified by a toggle
+   resets                              each      others    reset synchronizer
+   ==================================  ========  ========  ==========================
+
+Each Gray pointer bit is bounded to 560 ps with ``set_max_delay
+-ignore_clock_latency`` and ``set_false_path -hold``, and the bits of one
+pointer must arrive within 120 ps of each other at both corners.
