@@ -416,6 +416,12 @@ ignored. A port already restarting does not start again on a request, but
 it still takes the request's fields. A link is in order, so no old request
 can arrive once the peer sends confirm words or traffic.
 
+A port whose own requests carry renumber leaves request only on a confirm
+or on a request that also carries renumber. A request without renumber is
+taken for its fields, and the port stays in request. Otherwise a peer whose
+receive lane is held in reset could miss the renumbering request, see only
+confirm words, and run on its old numbers.
+
 When a port takes a request's fields, it frees every unacknowledged frame up
 to the request's acknowledge. If the request has renumber set, the peer has
 lost its state: the port drops all its unacknowledged frames and frees their
