@@ -288,7 +288,8 @@ Headers and control words share the layout below.
 
 The CRC-16 uses the polynomial 0x1021, starts from 0xFFFF, takes bit 127
 first and is not inverted. A word whose type is not one of the four, or
-whose check fails, is not a valid header or control word.
+whose check fails, is not a valid header or control word, and neither is a
+header whose row count is 0 or above 16.
 
 The alignment marker is the value ``F0E1D2C3B4A59687`` (hexadecimal) on both
 lanes in the same transmit cycle.
