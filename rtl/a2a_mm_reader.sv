@@ -1,0 +1,365 @@
+// ============================================================================
+// a2a_mm_reader.sv : matmul slot requests and row stream
+// ============================================================================
+
+module a2a_mm_reader (
+  input  logic          clk,
+  input  logic          rst_n,
+
+  input  logic          mm_req_valid,
+  output logic          mm_req_ready,
+  input  logic [4:0]    mm_req_slot,
+
+  output logic          mm_valid,
+  input  logic          mm_ready,
+  output logic [511:0]  mm_data,
+  output logic [4:0]    mm_slot,
+  output logic [3:0]    mm_row,
+  output logic [2:0]    mm_expert,
+  output logic          mm_first,
+  output logic          mm_last,
+  output logic [4:0]    mm_rows,
+  output logic [39:0]   mm_counts,
+  output logic [1:0]    mm_port,
+  output logic [31:0]   mm_addr,
+
+  input  logic [31:0]   slot_ready,
+
+  output logic [4:0]    hdr_slot,
+  input  logic [4:0]    hdr_rows,
+  input  logic [39:0]   hdr_counts,
+  input  logic [47:0]   hdr_experts,
+  input  logic [1:0]    hdr_port,
+
+  input  logic [21:0]   rcv_base,
+
+  output logic          rd_valid,
+  input  logic          rd_ready,
+  output logic [4:0]    rd_slot,
+  output logic [2:0]    rd_pair,
+  input  logic          rd_data_valid,
+  input  logic [1023:0] rd_data
+);
+
+  // ==========================================================================
+  // Request register
+  // ==========================================================================
+
+  logic       req_take;
+  logic       req_valid;
+  logic       req_slot_ready;
+  logic [4:0] req_slot;
+  logic       req_pop;
+  logic       desc_free;
+
+  assign req_take = mm_req_valid && mm_req_ready;
+
+  // A slot that was not ready at acceptance leaves without any rows
+  assign req_pop = req_valid && (!req_slot_ready || desc_free);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_valid    <= 1'b0;
+      mm_req_ready <= 1'b0;
+    end else begin
+      req_valid    <= req_take || (req_valid && !req_pop);
+      mm_req_ready <= !(req_take || (req_valid && !req_pop));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (req_take) begin
+      req_slot       <= mm_req_slot;
+      req_slot_ready <= slot_ready[mm_req_slot];
+    end
+  end
+
+  assign hdr_slot = req_slot;
+
+  // ==========================================================================
+  // Chunk descriptors
+  // ==========================================================================
+
+  // Two descriptors let the next chunk's reads start while the rows of the
+  // current one are still on the port. The pointers count with a wrap bit:
+  // alloc_ptr (next to fill), issue_ptr (chunk being read), expect_ptr
+  // (chunk of the next pair to keep) and out_ptr (chunk on the output).
+  logic [1:0]       alloc_ptr;
+  logic [1:0]       issue_ptr;
+  logic [1:0]       expect_ptr;
+  logic [1:0]       out_ptr;
+
+  logic [1:0][4:0]  desc_slot;
+  logic [1:0][4:0]  desc_rows;
+  logic [1:0][3:0]  desc_last_row;
+  logic [1:0][2:0]  desc_last_pair;
+  logic [1:0][39:0] desc_counts;
+  logic [1:0][47:0] desc_experts;
+  logic [1:0][1:0]  desc_port;
+
+  logic             desc_alloc;
+  logic             out_done;
+
+  assign desc_free  = (alloc_ptr - out_ptr) != 2'd2;
+  assign desc_alloc = req_pop && req_slot_ready;
+
+  always_ff @(posedge clk) begin
+    if (desc_alloc) begin
+      desc_slot[alloc_ptr[0]]      <= req_slot;
+      desc_rows[alloc_ptr[0]]      <= hdr_rows;
+      desc_last_row[alloc_ptr[0]]  <= 4'(hdr_rows - 5'd1);
+      desc_last_pair[alloc_ptr[0]] <= 3'((hdr_rows - 5'd1) >> 1);
+      desc_counts[alloc_ptr[0]]    <= hdr_counts;
+      desc_experts[alloc_ptr[0]]   <= hdr_experts;
+      desc_port[alloc_ptr[0]]      <= hdr_port;
+    end
+  end
+
+  // ==========================================================================
+  // Pair read issue
+  // ==========================================================================
+
+  logic       rd_take;
+  logic       rd_id;
+  logic [2:0] issue_pair;
+  logic       issue_more;
+  logic       issue_next;
+  logic       issue_end;
+  logic       rewind;
+  logic [2:0] expect_pair;
+  logic       rows_full;
+
+  assign rd_take     = rd_valid && rd_ready;
+  assign issue_more  = issue_ptr != alloc_ptr;
+  assign issue_next  = (!rd_valid || rd_take) && issue_more && !rewind && !rows_full;
+  assign issue_end   = issue_pair == desc_last_pair[issue_ptr[0]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_valid   <= 1'b0;
+      issue_ptr  <= 2'd0;
+      issue_pair <= 3'd0;
+    end else begin
+      if (issue_next) begin
+        rd_valid <= 1'b1;
+      end else if (rd_take) begin
+        rd_valid <= 1'b0;
+      end
+
+      if (rewind) begin
+        issue_ptr  <= expect_ptr;
+        issue_pair <= expect_pair;
+      end else if (issue_next) begin
+        issue_ptr  <= issue_end ? issue_ptr + 2'd1 : issue_ptr;
+        issue_pair <= issue_end ? 3'd0 : issue_pair + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_next) begin
+      rd_slot <= desc_slot[issue_ptr[0]];
+      rd_pair <= issue_pair;
+      rd_id   <= issue_ptr[0];
+    end
+  end
+
+  // ==========================================================================
+  // Reads in flight
+  // ==========================================================================
+
+  logic [3:0]      flight_id;
+  logic [3:0][2:0] flight_pair;
+  logic [1:0]      flight_wr;
+  logic [1:0]      flight_rd;
+  logic [2:0]      flight_count;
+  logic            arrive_id;
+  logic [2:0]      arrive_pair;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight_wr    <= 2'd0;
+      flight_rd    <= 2'd0;
+      flight_count <= 3'd0;
+    end else begin
+      flight_wr    <= flight_wr + 2'(rd_take);
+      flight_rd    <= flight_rd + 2'(rd_data_valid);
+      flight_count <= flight_count + 3'(rd_take) - 3'(rd_data_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_take) begin
+      flight_id[flight_wr]   <= rd_id;
+      flight_pair[flight_wr] <= rd_pair;
+    end
+  end
+
+  assign arrive_id   = flight_id[flight_rd];
+  assign arrive_pair = flight_pair[flight_rd];
+
+  // ==========================================================================
+  // Pair arrival
+  // ==========================================================================
+
+  // A kept pair waits in the pair register, whose two rows go to the output
+  // register in turn. When both are empty the even row goes straight out. A
+  // pair that finds the register still in use is dropped, and issue rewinds.
+  logic          pair_even;
+  logic          pair_odd;
+  logic [2:0]    pair_index;
+  logic          pair_id;
+  logic [1023:0] pair_data;
+
+  logic        out_free;
+  logic        pair_empty;
+  logic        take_even;
+  logic        take_odd;
+  logic        room;
+  logic        direct;
+  logic        arrive_expected;
+  logic        arrive_keep;
+  logic        arrive_two;
+  logic        expect_end;
+
+  assign out_free        = !mm_valid || mm_ready;
+  assign pair_empty      = !pair_even && !pair_odd;
+  assign take_even       = out_free && pair_even;
+  assign take_odd        = out_free && !pair_even && pair_odd;
+  assign room            = pair_empty || take_odd;
+  assign arrive_expected = rd_data_valid && (expect_ptr != alloc_ptr)
+                        && (arrive_id == expect_ptr[0]) && (arrive_pair == expect_pair);
+  assign arrive_keep     = arrive_expected && room;
+  assign rewind          = arrive_expected && !room;
+  assign direct          = arrive_keep && out_free && pair_empty;
+  assign arrive_two      = {arrive_pair, 1'b1} <= desc_last_row[arrive_id];
+  assign expect_end      = expect_pair == desc_last_pair[expect_ptr[0]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expect_ptr  <= 2'd0;
+      expect_pair <= 3'd0;
+    end else if (arrive_keep) begin
+      expect_ptr  <= expect_end ? expect_ptr + 2'd1 : expect_ptr;
+      expect_pair <= expect_end ? 3'd0 : expect_pair + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_even <= 1'b0;
+      pair_odd  <= 1'b0;
+    end else if (arrive_keep) begin
+      pair_even <= !direct;
+      pair_odd  <= arrive_two;
+    end else begin
+      pair_even <= pair_even && !take_even;
+      pair_odd  <= pair_odd && !take_odd;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrive_keep) begin
+      pair_data  <= rd_data;
+      pair_index <= arrive_pair;
+      pair_id    <= arrive_id;
+    end
+  end
+
+  // Issue throttle on rows held and owed. A pair read takes about seven
+  // cycles from issue to the output register, so eight committed rows keep
+  // one row per cycle, and the pair register absorbs a short stall.
+  localparam int ROW_LIMIT = 8;
+
+  logic [3:0] rows_committed;
+
+  assign rows_committed = 4'(mm_valid) + 4'(pair_even) + 4'(pair_odd)
+                        + {flight_count, 1'b0} + {2'd0, rd_valid && !rd_take, 1'b0};
+  assign rows_full      = rows_committed > 4'(ROW_LIMIT - 2);
+
+  // ==========================================================================
+  // Row output
+  // ==========================================================================
+
+  logic         out_load;
+  logic         load_id;
+  logic [3:0]   load_row;
+  logic [511:0] load_data;
+  logic [21:0]  load_base;
+  logic         load_last;
+
+  assign out_load = take_even || take_odd || direct;
+
+  always_comb begin
+    if (pair_even) begin
+      load_id   = pair_id;
+      load_row  = {pair_index, 1'b0};
+      load_data = pair_data[511:0];
+    end else if (pair_odd) begin
+      load_id   = pair_id;
+      load_row  = {pair_index, 1'b1};
+      load_data = pair_data[1023:512];
+    end else begin
+      load_id   = arrive_id;
+      load_row  = {arrive_pair, 1'b0};
+      load_data = rd_data[511:0];
+    end
+  end
+
+  assign load_base = rcv_base + 22'(desc_slot[load_id]);
+  assign load_last = load_row == desc_last_row[load_id];
+  assign out_done  = out_load && load_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mm_valid  <= 1'b0;
+      alloc_ptr <= 2'd0;
+      out_ptr   <= 2'd0;
+    end else begin
+      if (out_load) begin
+        mm_valid <= 1'b1;
+      end else if (out_free) begin
+        mm_valid <= 1'b0;
+      end
+      alloc_ptr <= alloc_ptr + 2'(desc_alloc);
+      out_ptr   <= out_ptr + 2'(out_done);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      mm_data   <= load_data;
+      mm_slot   <= desc_slot[load_id];
+      mm_row    <= load_row;
+      mm_expert <= desc_experts[load_id][3*load_row +: 3];
+      mm_first  <= load_row == 4'd0;
+      mm_last   <= load_last;
+      mm_rows   <= desc_rows[load_id];
+      mm_counts <= desc_counts[load_id];
+      mm_port   <= desc_port[load_id];
+      mm_addr   <= {load_base, load_row, 6'd0};
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  request_held : assert property (@(posedge clk) disable iff (!rst_n)
+    !($past(rd_valid) && !$past(rd_ready))
+    || (rd_valid && (rd_slot == $past(rd_slot)) && (rd_pair == $past(rd_pair))))
+    else $error("pair read request changed before its transfer");
+
+  flight_bound : assert property (@(posedge clk) disable iff (!rst_n)
+    flight_count <= 3'd4 && !(rd_data_valid && flight_count == 3'd0))
+    else $error("pair reads in flight out of range");
+
+  out_order : assert property (@(posedge clk) disable iff (!rst_n)
+    !out_load || ((load_id == out_ptr[0]) && (out_ptr != alloc_ptr)))
+    else $error("row of chunk %0d leaves out of order", load_id);
+
+  header_rows : assert property (@(posedge clk) disable iff (!rst_n)
+    !desc_alloc || ((hdr_rows >= 5'd1) && (hdr_rows <= 5'd16)))
+    else $error("ready slot %0d has row count %0d", req_slot, hdr_rows);
+
+endmodule
