@@ -425,9 +425,10 @@ confirm words, and run on its old numbers.
 
 When a port takes a request's fields, it frees every unacknowledged frame up
 to the request's acknowledge. If the request has renumber set, the peer has
-lost its state: the port drops all its unacknowledged frames and frees their
-slots, and both of its directions restart from sequence number 0 (the next
-frame sent is 0, and the next expected is 0). Otherwise the port resends
+lost its state: the port drops every unacknowledged frame that it has sent
+at least once and frees their slots, and both of its directions restart from
+sequence number 0 (the next frame sent is 0, and the next expected is 0).
+Chunks that it holds but has never sent are kept and numbered from 0. Otherwise the port resends
 from the frame after the request's acknowledge, with the same numbers.
 
 Sequence numbers and the last accepted number live in the core domain, so a
@@ -435,7 +436,8 @@ lane or transmit reset keeps them. Such a restart loses no chunk and
 delivers none twice. A core reset loses every chunk held in that engine's
 windows. Its peers drop every chunk that the reset engine had not
 acknowledged, so such a chunk is delivered at most once: never, or once
-before the reset if the acknowledge was lost.
+before the reset if the acknowledge was lost. A chunk that its peer had not
+yet sent is not lost.
 
 7. Resets
 =========

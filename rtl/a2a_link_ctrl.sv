@@ -275,6 +275,7 @@ module a2a_link_ctrl
   logic [2:0] order_count_q;
   logic [2:0] tail_index;
   logic [2:0] fetch_index;
+  logic [7:0] sent_count;
 
   assign rewind = (state_q != LINK_RUN) || (state_next != LINK_RUN) || nack_change || hold_done;
 
@@ -299,6 +300,7 @@ module a2a_link_ctrl
               && (drop_count_q == '0) && (fetch_count_q != 2'd2) && (order_count_q != 3'd4)
               && (send_index_q < count_q) && credit_ok && fresh;
 
+  assign sent_count  = sent_end_q - head_seq_q;
   assign tail_index  = head_q + count_q[2:0];
   assign fetch_index = head_q + send_index_q[2:0];
 
@@ -326,14 +328,15 @@ module a2a_link_ctrl
         head_q <= head_q + 3'd1;
       end
 
-      // A renumbering peer has lost every frame. The queue is numbered so
-      // that the last dropped entry is 255 and the next one sent is 0.
+      // A renumbering peer has lost every frame that may have reached it.
+      // Entries never fetched stay, and the queue is numbered so that the
+      // last dropped entry is 255 and the first kept one is 0.
       if (take_renumber) begin
-        head_seq_q   <= 8'd0 - 8'(count_q);
+        head_seq_q   <= 8'd0 - sent_count;
         send_index_q <= '0;
-        send_seq_q   <= 8'd0 - 8'(count_q);
+        send_seq_q   <= 8'd0 - sent_count;
         sent_end_q   <= '0;
-        drop_count_q <= count_q;
+        drop_count_q <= sent_count[3:0];
       end else begin
         if (free) begin
           head_seq_q <= head_seq_q + 8'd1;
