@@ -206,3 +206,52 @@ path.
 Each Gray pointer bit is bounded to 560 ps with ``set_max_delay
 -ignore_clock_latency`` and ``set_false_path -hold``, and the bits of one
 pointer must arrive within 120 ps of each other at both corners.
+
+8. Ready latency
+================
+
+A receive chunk's ready flag must reach ``mm_slot_ready`` within 16 core
+cycles of the later lane's check word at the partition pins. The budget is
+given below, with 943 ps core cycles and lane cycles of up to 1000.3 ps.
+
+.. table:: Ready-latency budget
+
+   =========================================================  ==================
+   step                                                       time
+   =========================================================  ==================
+   lane input register, buffer write and Gray pointer update  1.6 ns
+   Gray pointer path to the first synchronizer stage          0.56 ns (bound)
+   pointer synchronizer, sampling phase, one metastable miss  3 core cycles
+   buffer read and alignment register                         1
+   CRC compare and verdict register                           1
+   partition output register, top input register              2
+   semaphore ready and ``mm_slot_ready`` output register      2
+   total                                                      11.3 core cycles
+   =========================================================  ==================
+
+That leaves about 4.7 cycles for further pipeline stages on long top wires.
+The testbench measures the latency on every chunk.
+
+9. Throughput
+=============
+
+A 1 KB chunk takes 66 transmit cycles, so the payload ceiling is 4 ports x
+128 bits x 1.0 GHz x 64/66, which is 496.5 Gb/s each way. A marker in every
+1024 cycles costs 0.1%, which leaves 496.0 Gb/s. The target of 490 Gb/s
+therefore allows about one lost cycle in every 80, and no bubble between
+back-to-back frames. The router side can accept 512 bits per core cycle,
+543 Gb/s, and the send window reads one word per port and cycle, 10% above
+the lane rate. A transmit stream that skips a rotation for lack of credit
+must not starve the link, which sets the send buffer at 16 words (skip of 8
+cycles, read latency of about 6 cycles and credit return of 2).
+
+10. Partition port budgets
+==========================
+
+Every core-side port of ``a2a_port`` is registered inside the partition. The
+partition is allowed 200 ps from a pin to its register and from a register
+to its pin, so its constraints place an external delay of 943 - 200 = 743 ps
+on each core-side port against ``core_clk``. The top then has the rest of
+the cycle, about 700 ps after its own uncertainty, for its wiring between
+its boundary registers and the partition pins. The lane ports keep the
+requirement's 400 ps to their own clocks.
