@@ -1,0 +1,1432 @@
+// ============================================================================
+// osuna_a2a_tb.sv : self-checking top-level testbench
+// ============================================================================
+
+// Delays are computed at run time and are never zero
+/* verilator lint_off ZERODLY */
+
+module osuna_a2a_tb;
+
+  import tb_pkg::*;
+  import tb_scoreboard_pkg::*;
+  import tb_chunker_pkg::*;
+  import tb_env_pkg::*;
+
+  // A falling core_rst_n reaches the ready registers through the two-stage
+  // synchronizer, two plain stages and the registered copy, so they may still
+  // be 1 for this many cycles. An offer held through the reset must be taken
+  // within ACCESS_BOUND cycles of its end.
+  localparam int  RESET_GRACE   = 6;
+  localparam int  ACCESS_BOUND  = 12;
+
+  localparam real RESET_MIN_NS  = 32.0;
+  localparam real LINK_BOUND_NS = 4000.0;
+  localparam real FAST_PERIOD   = 0.9997;
+  localparam real SLOW_PERIOD   = 1.0003;
+
+  // Tolerated lane skew of the partition's elastic buffer depth
+  localparam int  EB_DEPTH      = 12;
+  localparam real SKEW_WORDS    = (EB_DEPTH == 8) ? 3.0 : ((EB_DEPTH == 12) ? 6.0 : 10.0);
+  localparam real SKEW_MAX      = SKEW_WORDS - 0.1;
+
+  // ==========================================================================
+  // Clocks, resets and ports
+  // ==========================================================================
+
+  logic         core_clk   = 1'b0;
+  logic [7:0]   rx_clk     = '0;
+  logic [3:0]   tx_clk     = '0;
+  logic         scan_clk   = 1'b0;
+  logic         core_rst_n;
+  logic [7:0]   rx_rst_n;
+  logic [3:0]   tx_rst_n;
+  logic         test_mode  = 1'b0;
+  logic         scan_en    = 1'b0;
+  logic [19:0]  scan_in    = '0;
+  logic [19:0]  scan_out;
+
+  logic [63:0]  rx_data [LANES];
+  logic [63:0]  tx_data [LANES];
+
+  logic         rt_valid;
+  logic         rt_ready;
+  logic [511:0] rt_data;
+  logic [4:0]   rt_expert;
+  logic         rt_last;
+  logic         cmd_valid;
+  logic         cmd_ready;
+  logic [63:0]  cmd_data;
+
+  logic [31:0]  mm_slot_ready;
+  logic         mm_req_valid;
+  logic         mm_req_ready;
+  logic [4:0]   mm_req_slot;
+  logic         mm_valid;
+  logic         mm_ready;
+  logic [511:0] mm_data;
+  logic [4:0]   mm_slot;
+  logic [3:0]   mm_row;
+  logic [2:0]   mm_expert;
+  logic         mm_first;
+  logic         mm_last;
+  logic [4:0]   mm_rows;
+  logic [39:0]  mm_counts;
+  logic [1:0]   mm_port;
+  logic [31:0]  mm_addr;
+  logic         mm_rel_valid;
+  logic [4:0]   mm_rel_slot;
+
+  logic [3:0]   sts_link_up;
+  logic [7:0]   sts_lane_error;
+
+  real          rx_phase  [LANES]  = '{LANES{0.0}};
+  real          tx_period [PORTS]  = '{PORTS{1.0}};
+  real          tx_phase  [PORTS]  = '{PORTS{0.0}};
+  bit           clocks_on          = 1'b0;
+
+  string        test_name          = "workload";
+  int           seed               = 1;
+  string        cases_dir          = "tests/cases";
+  tb_random     random;
+  real          watchdog_ns        = 40000.0;
+  logic [7:0]   lane_error_allowed = 8'h0;
+  bit           finishing          = 1'b0;
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  osuna_a2a dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .rx_clk_0       (rx_clk[0]),
+    .rx_clk_1       (rx_clk[1]),
+    .rx_clk_2       (rx_clk[2]),
+    .rx_clk_3       (rx_clk[3]),
+    .rx_clk_4       (rx_clk[4]),
+    .rx_clk_5       (rx_clk[5]),
+    .rx_clk_6       (rx_clk[6]),
+    .rx_clk_7       (rx_clk[7]),
+    .rx_rst_n_0     (rx_rst_n[0]),
+    .rx_rst_n_1     (rx_rst_n[1]),
+    .rx_rst_n_2     (rx_rst_n[2]),
+    .rx_rst_n_3     (rx_rst_n[3]),
+    .rx_rst_n_4     (rx_rst_n[4]),
+    .rx_rst_n_5     (rx_rst_n[5]),
+    .rx_rst_n_6     (rx_rst_n[6]),
+    .rx_rst_n_7     (rx_rst_n[7]),
+    .tx_clk_0       (tx_clk[0]),
+    .tx_clk_1       (tx_clk[1]),
+    .tx_clk_2       (tx_clk[2]),
+    .tx_clk_3       (tx_clk[3]),
+    .tx_rst_n_0     (tx_rst_n[0]),
+    .tx_rst_n_1     (tx_rst_n[1]),
+    .tx_rst_n_2     (tx_rst_n[2]),
+    .tx_rst_n_3     (tx_rst_n[3]),
+    .scan_clk       (scan_clk),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .rx_data_0      (rx_data[0]),
+    .rx_data_1      (rx_data[1]),
+    .rx_data_2      (rx_data[2]),
+    .rx_data_3      (rx_data[3]),
+    .rx_data_4      (rx_data[4]),
+    .rx_data_5      (rx_data[5]),
+    .rx_data_6      (rx_data[6]),
+    .rx_data_7      (rx_data[7]),
+    .tx_data_0      (tx_data[0]),
+    .tx_data_1      (tx_data[1]),
+    .tx_data_2      (tx_data[2]),
+    .tx_data_3      (tx_data[3]),
+    .tx_data_4      (tx_data[4]),
+    .tx_data_5      (tx_data[5]),
+    .tx_data_6      (tx_data[6]),
+    .tx_data_7      (tx_data[7]),
+    .rt_valid       (rt_valid),
+    .rt_ready       (rt_ready),
+    .rt_data        (rt_data),
+    .rt_expert      (rt_expert),
+    .rt_last        (rt_last),
+    .cmd_valid      (cmd_valid),
+    .cmd_ready      (cmd_ready),
+    .cmd_data       (cmd_data),
+    .mm_slot_ready  (mm_slot_ready),
+    .mm_req_valid   (mm_req_valid),
+    .mm_req_ready   (mm_req_ready),
+    .mm_req_slot    (mm_req_slot),
+    .mm_valid       (mm_valid),
+    .mm_ready       (mm_ready),
+    .mm_data        (mm_data),
+    .mm_slot        (mm_slot),
+    .mm_row         (mm_row),
+    .mm_expert      (mm_expert),
+    .mm_first       (mm_first),
+    .mm_last        (mm_last),
+    .mm_rows        (mm_rows),
+    .mm_counts      (mm_counts),
+    .mm_port        (mm_port),
+    .mm_addr        (mm_addr),
+    .mm_rel_valid   (mm_rel_valid),
+    .mm_rel_slot    (mm_rel_slot),
+    .sts_link_up    (sts_link_up),
+    .sts_lane_error (sts_lane_error)
+  );
+
+  // ==========================================================================
+  // Models
+  // ==========================================================================
+
+  tb_peer #(.PORT(0)) u_peer0 (
+    .tx_clk     (tx_clk[0]),
+    .tx_data_lo (tx_data[0]),
+    .tx_data_hi (tx_data[1]),
+    .rx_clk_lo  (rx_clk[0]),
+    .rx_clk_hi  (rx_clk[1]),
+    .rx_data_lo (rx_data[0]),
+    .rx_data_hi (rx_data[1])
+  );
+
+  tb_peer #(.PORT(1)) u_peer1 (
+    .tx_clk     (tx_clk[1]),
+    .tx_data_lo (tx_data[2]),
+    .tx_data_hi (tx_data[3]),
+    .rx_clk_lo  (rx_clk[2]),
+    .rx_clk_hi  (rx_clk[3]),
+    .rx_data_lo (rx_data[2]),
+    .rx_data_hi (rx_data[3])
+  );
+
+  tb_peer #(.PORT(2)) u_peer2 (
+    .tx_clk     (tx_clk[2]),
+    .tx_data_lo (tx_data[4]),
+    .tx_data_hi (tx_data[5]),
+    .rx_clk_lo  (rx_clk[4]),
+    .rx_clk_hi  (rx_clk[5]),
+    .rx_data_lo (rx_data[4]),
+    .rx_data_hi (rx_data[5])
+  );
+
+  tb_peer #(.PORT(3)) u_peer3 (
+    .tx_clk     (tx_clk[3]),
+    .tx_data_lo (tx_data[6]),
+    .tx_data_hi (tx_data[7]),
+    .rx_clk_lo  (rx_clk[6]),
+    .rx_clk_hi  (rx_clk[7]),
+    .rx_data_lo (rx_data[6]),
+    .rx_data_hi (rx_data[7])
+  );
+
+  tb_router u_router (
+    .core_clk  (core_clk),
+    .rt_valid  (rt_valid),
+    .rt_ready  (rt_ready),
+    .rt_data   (rt_data),
+    .rt_expert (rt_expert),
+    .rt_last   (rt_last),
+    .cmd_valid (cmd_valid),
+    .cmd_ready (cmd_ready),
+    .cmd_data  (cmd_data)
+  );
+
+  tb_matmul u_matmul (
+    .core_clk      (core_clk),
+    .mm_slot_ready (mm_slot_ready),
+    .mm_req_valid  (mm_req_valid),
+    .mm_req_ready  (mm_req_ready),
+    .mm_req_slot   (mm_req_slot),
+    .mm_valid      (mm_valid),
+    .mm_ready      (mm_ready),
+    .mm_data       (mm_data),
+    .mm_slot       (mm_slot),
+    .mm_row        (mm_row),
+    .mm_expert     (mm_expert),
+    .mm_first      (mm_first),
+    .mm_last       (mm_last),
+    .mm_rows       (mm_rows),
+    .mm_counts     (mm_counts),
+    .mm_port       (mm_port),
+    .mm_addr       (mm_addr),
+    .mm_rel_valid  (mm_rel_valid),
+    .mm_rel_slot   (mm_rel_slot)
+  );
+
+  // ==========================================================================
+  // Clock generation
+  // ==========================================================================
+
+  // Edges are placed on an absolute grid, so rounding never accumulates
+  initial begin
+    real edge_ns;
+    wait (clocks_on);
+    edge_ns = core_phase_ns;
+    forever begin
+      #((edge_ns - now_ns()) * 1ns);
+      core_clk = ~core_clk;
+      edge_ns += core_period_ns / 2.0;
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_rx_clock
+    initial begin
+      real edge_ns;
+      wait (clocks_on);
+      edge_ns = rx_phase[l];
+      forever begin
+        #((edge_ns - now_ns()) * 1ns);
+        rx_clk[l] = ~rx_clk[l];
+        edge_ns += lane_period_ns[l] / 2.0;
+      end
+    end
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_tx_clock
+    initial begin
+      real edge_ns;
+      wait (clocks_on);
+      edge_ns = tx_phase[p];
+      forever begin
+        #((edge_ns - now_ns()) * 1ns);
+        tx_clk[p] = ~tx_clk[p];
+        edge_ns += tx_period[p] / 2.0;
+      end
+    end
+  end
+
+  initial begin
+    real edge_ns;
+    wait (clocks_on);
+    edge_ns = 1.3;
+    forever begin
+      #((edge_ns - now_ns()) * 1ns);
+      scan_clk = ~scan_clk;
+      edge_ns += 2.5;
+    end
+  end
+
+  // ==========================================================================
+  // Core-side checks
+  // ==========================================================================
+
+  int     core_low_cycles     = 0;
+  longint release_cycle       = -1;
+  int     first_row_after     = -1;
+  int     first_command_after = -1;
+  int     first_request_after = -1;
+  real    last_core_edge      = 0.0;
+
+  // The count moves on the falling edge, so every model reads one value per cycle
+  always @(negedge core_clk) begin
+    core_cycle++;
+  end
+
+  always @(posedge core_clk) begin
+    last_core_edge = now_ns();
+    core_low_cycles = (core_rst_n === 1'b0) ? core_low_cycles + 1 : 0;
+
+    // Nothing is accepted while the core is in reset
+    if (core_low_cycles > RESET_GRACE) begin
+      if (rt_ready === 1'b1 || cmd_ready === 1'b1 || mm_req_ready === 1'b1 || mm_valid === 1'b1) begin
+        bench_error($sformatf("core reset: rt_ready %b cmd_ready %b mm_req_ready %b mm_valid %b",
+                              rt_ready, cmd_ready, mm_req_ready, mm_valid));
+      end
+      if ((|mm_slot_ready) === 1'b1 || (|sts_link_up) === 1'b1) begin
+        bench_error($sformatf("core reset: mm_slot_ready %h sts_link_up %b", mm_slot_ready,
+                              sts_link_up));
+      end
+    end
+
+    // The first access after the reset is taken at once
+    if (release_cycle >= 0 && core_rst_n === 1'b1) begin
+      if (first_row_after < 0 && rt_valid && rt_ready === 1'b1) begin
+        first_row_after = int'(core_cycle - release_cycle);
+      end
+      if (first_command_after < 0 && cmd_valid && cmd_ready === 1'b1) begin
+        first_command_after = int'(core_cycle - release_cycle);
+      end
+      if (first_request_after < 0 && mm_req_valid && mm_req_ready === 1'b1) begin
+        first_request_after = int'(core_cycle - release_cycle);
+      end
+      if (core_cycle - release_cycle == longint'(ACCESS_BOUND)) begin
+        if (first_row_after < 0 || first_command_after < 0 || first_request_after < 0) begin
+          bench_error($sformatf("core reset end: row %0d command %0d request %0d cycles (bound %0d)",
+                                first_row_after, first_command_after, first_request_after,
+                                ACCESS_BOUND));
+        end else begin
+          bench_note($sformatf("core reset end: row %0d command %0d request %0d cycles",
+                               first_row_after, first_command_after, first_request_after));
+        end
+        release_cycle     = -1;
+        router.hold_offer = 1'b0;
+      end
+    end
+  end
+
+  // Status and ready flags are core_clk register outputs
+  always @(sts_link_up or sts_lane_error or mm_slot_ready) begin
+    if (clocks_on && core_rst_n === 1'b1 && now_ns() - last_core_edge > 0.4 * core_period_ns) begin
+      bench_error("status output changed away from a core_clk edge");
+    end
+  end
+
+  always @(sts_lane_error) begin
+    if (clocks_on && (sts_lane_error & ~lane_error_allowed) !== 8'h0 && !$isunknown(sts_lane_error)
+        && core_rst_n === 1'b1) begin
+      bench_error($sformatf("sts_lane_error %b", sts_lane_error));
+      lane_error_allowed = lane_error_allowed | sts_lane_error;
+    end
+  end
+
+  // ==========================================================================
+  // Configuration tasks
+  // ==========================================================================
+
+  function automatic void set_port_lanes(int port, real period, real skew_words);
+    int  delay;
+    real fraction;
+    lane_period_ns[2*port]     = period;
+    lane_period_ns[2*port + 1] = period;
+    if (skew_words >= 0.0) begin
+      delay    = int'($floor(skew_words));
+      fraction = skew_words - real'(delay);
+      peer[port].add_lane_delay[1] = delay;
+    end else begin
+      delay    = int'($ceil(-skew_words));
+      fraction = real'(delay) + skew_words;
+      peer[port].add_lane_delay[0] = delay;
+    end
+    if (fraction < 0.05) begin
+      fraction = 0.05;
+    end
+    if (fraction > 0.95) begin
+      fraction = 0.95;
+    end
+    rx_phase[2*port + 1] = rx_phase[2*port] + fraction * period;
+  endfunction
+
+  function automatic void all_peers(bit send, int rows_low, int rows_high);
+    for (int p = 0; p < PORTS; p++) begin
+      peer[p].send_enable = send;
+      peer[p].rows_low    = rows_low;
+      peer[p].rows_high   = rows_high;
+    end
+  endfunction
+
+  function automatic void relax_peers(real length_ns);
+    for (int p = 0; p < PORTS; p++) begin
+      peer[p].relax(length_ns);
+    end
+  endfunction
+
+  // Checks that a reset relaxed come back once the links run again
+  function automatic void settle_peers(logic [3:0] ports = 4'hF);
+    for (int p = 0; p < PORTS; p++) begin
+      if (ports[p] && peer[p].relaxed_until > now_ns() + 300.0) begin
+        peer[p].relaxed_until = now_ns() + 300.0;
+      end
+    end
+  endfunction
+
+  task automatic wait_ns(real length_ns);
+    #(length_ns * 1ns);
+  endtask
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic command(logic [3:0] kind, logic [59:0] fields);
+    router.commands.push_back({kind, fields});
+  endtask
+
+  task automatic wait_commands();
+    while (router.commands.size() > 0 || cmd_valid) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic wait_link(logic [3:0] ports, real limit_ns);
+    real start;
+    start = now_ns();
+    while ((sts_link_up & ports) !== ports) begin
+      if (now_ns() - start > limit_ns) begin
+        bench_error($sformatf("links %b not up after %0.0f ns (sts_link_up %b)", ports, limit_ns,
+                              sts_link_up));
+        return;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic core_reset_begin();
+    core_rst_n        = 1'b0;
+    core_in_reset     = 1'b1;
+    router.hold_offer = 1'b1;
+    chunker.reset();
+    board.engine_reset();
+    relax_peers(LINK_BOUND_NS);
+  endtask
+
+  task automatic core_reset_end();
+    core_rst_n          = 1'b1;
+    core_in_reset       = 1'b0;
+    release_cycle       = core_cycle;
+    first_row_after     = -1;
+    first_command_after = -1;
+    first_request_after = -1;
+    relax_peers(LINK_BOUND_NS);
+  endtask
+
+  // Kind 0 core, 1 receive lane, 2 transmit port
+  task automatic reset_pulse(int kind, int index, real length_ns);
+    case (kind)
+      0: core_reset_begin();
+      1: rx_rst_n[index] = 1'b0;
+      default: begin
+        tx_rst_n[index] = 1'b0;
+        peer[index].relax(LINK_BOUND_NS);
+      end
+    endcase
+    wait_ns(length_ns);
+    case (kind)
+      0: core_reset_end();
+      1: rx_rst_n[index] = 1'b1;
+      default: tx_rst_n[index] = 1'b1;
+    endcase
+  endtask
+
+  // A lane or transmit reset takes the link down and it comes back
+  task automatic check_link_restart(int port, real reset_length_ns);
+    bit  down;
+    real start;
+    down  = 1'b0;
+    start = now_ns();
+    while (now_ns() - start < reset_length_ns + 40.0) begin
+      @(posedge core_clk);
+      down = down || sts_link_up[port] !== 1'b1;
+    end
+    if (!down) begin
+      bench_error($sformatf("port %0d link stayed up through its reset", port));
+    end
+  endtask
+
+  // A restart that may lose nothing must still deliver every chunk owed
+  // when it began
+  task automatic expect_delivery(logic [3:0] ports, tb_chunk owed [$], real limit_ns);
+    real start;
+    int  remaining;
+    start     = now_ns();
+    remaining = owed.size();
+    while (remaining > 0 && now_ns() - start < limit_ns) begin
+      wait_ns(20.0);
+      remaining = 0;
+      foreach (owed[i]) begin
+        remaining += int'(!owed[i].delivered && !owed[i].maybe_lost);
+      end
+    end
+    if (remaining > 0) begin
+      bench_error($sformatf("ports %b: %0d chunks owed at the restart never arrived", ports,
+                            remaining));
+    end
+  endtask
+
+  task automatic lane_reset(int kind, int index, real length_ns);
+    int      port;
+    tb_chunk owed [$];
+    port = (kind == 1) ? index / 2 : index;
+    board.owed_now(port, owed);
+    fork
+      reset_pulse(kind, index, length_ns);
+      check_link_restart(port, length_ns);
+    join
+    wait_link(4'h1 << port, LINK_BOUND_NS);
+    settle_peers(4'h1 << port);
+    expect_delivery(4'h1 << port, owed, LINK_BOUND_NS);
+  endtask
+
+  task automatic core_reset(real length_ns);
+    reset_pulse(0, 0, length_ns);
+    wait_link(4'hF, LINK_BOUND_NS);
+    settle_peers();
+  endtask
+
+  // Power-on: resets held while every clock runs, released in random order
+  task automatic power_on(bit shuffle);
+    real release_at [13];
+    real order_ns;
+    clocks_on = 1'b1;
+    for (int i = 0; i < 13; i++) begin
+      release_at[i] = shuffle ? 40.0 + real'(random.range(0, 4000)) / 100.0 : 40.0;
+    end
+    order_ns = 0.0;
+    while (order_ns < 90.0) begin
+      wait_ns(0.25);
+      order_ns = now_ns();
+      if (core_rst_n === 1'b0 && order_ns >= release_at[0]) begin
+        core_rst_n    = 1'b1;
+        core_in_reset = 1'b0;
+      end
+      for (int l = 0; l < LANES; l++) begin
+        if (rx_rst_n[l] === 1'b0 && order_ns >= release_at[1 + l]) begin
+          rx_rst_n[l] = 1'b1;
+        end
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        if (tx_rst_n[p] === 1'b0 && order_ns >= release_at[9 + p]) begin
+          tx_rst_n[p] = 1'b1;
+        end
+      end
+    end
+    relax_peers(LINK_BOUND_NS);
+    wait_link(4'hF, LINK_BOUND_NS);
+    settle_peers();
+    bench_note($sformatf("links up, sts_link_up %b", sts_link_up));
+  endtask
+
+  // ==========================================================================
+  // Traffic
+  // ==========================================================================
+
+  task automatic traffic_on(int pattern);
+    router.enable    = 1'b1;
+    router.pattern   = pattern;
+    router.rows_left = -1;
+  endtask
+
+  // Stop both sources, close every open chunk and wait for every chunk owed
+  task automatic drain(real limit_ns);
+    real start;
+    bit  done;
+    router.enable = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      peer[p].send_enable = 1'b0;
+    end
+    wait_cycles(4);
+    command(4'd4, 60'hF);
+    wait_commands();
+    matmul.enable          = 1'b1;
+    matmul.hold_releases   = 1'b0;
+    matmul.release_spacing = 0;
+    start = now_ns();
+    done  = 1'b0;
+    while (!done && now_ns() - start < limit_ns) begin
+      wait_ns(50.0);
+      done = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        if (board.send_owed(p) > 0 || board.receive_owed(p) > 0) begin
+          done = 1'b0;
+        end
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (board.send_owed(p) > 0) begin
+        bench_error($sformatf("port %0d still owes %0d sent chunks", p, board.send_owed(p)));
+      end
+      if (board.receive_owed(p) > 0) begin
+        bench_error($sformatf("port %0d still owes %0d received chunks", p, board.receive_owed(p)));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic run_workload();
+    real window_ns;
+    real tx_gbps;
+    real rx_gbps;
+    longint tx_words;
+    longint rx_words;
+    for (int p = 0; p < PORTS; p++) begin
+      set_port_lanes(p, (p % 2 == 0) ? FAST_PERIOD : SLOW_PERIOD, (p < 2) ? SKEW_MAX : -SKEW_MAX);
+    end
+    all_peers(1'b1, 16, 16);
+    power_on(1'b0);
+
+    traffic_on(ROUND_ROBIN);
+    window_ns       = 4000.0;
+    window_start_ns = now_ns() + 800.0;
+    window_end_ns   = window_start_ns + window_ns;
+    while (now_ns() < window_end_ns) begin
+      wait_ns(250.0);
+      router.pattern = (router.pattern == ROUND_ROBIN) ? RANDOM : ROUND_ROBIN;
+    end
+    drain(4000.0);
+
+    tx_words = 0;
+    rx_words = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      tx_words += peer[p].transmit_words;
+      rx_words += peer[p].receive_words;
+    end
+    tx_gbps = real'(tx_words) * 128.0 / window_ns;
+    rx_gbps = real'(rx_words) * 128.0 / window_ns;
+    $display("FIGURE window_start_ns %0.0f", window_start_ns);
+    $display("FIGURE window_end_ns %0.0f", window_end_ns);
+    $display("FIGURE tx_gbps %0.1f", tx_gbps);
+    $display("FIGURE rx_gbps %0.1f", rx_gbps);
+    $display("FIGURE ready_latency_cycles %0.2f", matmul.max_latency_cycles);
+    if (tx_gbps < 490.0 || rx_gbps < 490.0) begin
+      bench_error($sformatf("throughput below 490 Gb/s: tx %0.1f rx %0.1f", tx_gbps, rx_gbps));
+    end
+  endtask
+
+  task automatic run_crc();
+    for (int p = 0; p < PORTS; p++) begin
+      set_port_lanes(p, (p % 2 == 0) ? FAST_PERIOD : SLOW_PERIOD, (p % 2 == 0) ? 2.3 : -2.3);
+      peer[p].marker_interval = 200;
+      peer[p].replay_timeout  = 500;
+      peer[p].nack_allowed    = 1'b1;
+    end
+    all_peers(1'b1, 1, 16);
+    power_on(1'b0);
+    traffic_on(RANDOM);
+    wait_ns(400.0);
+
+    // Negative acknowledges in both directions
+    for (int p = 0; p < PORTS; p++) begin
+      peer[p].corrupt_crc  = 1;
+      peer[p].reject_frame = 1;
+    end
+    wait_ns(600.0);
+    for (int p = 0; p < PORTS; p++) begin
+      peer[p].corrupt_expert = 1;
+      peer[p].reject_frame   = 1;
+    end
+    wait_ns(600.0);
+
+    // Lost headers recovered by the replay timers
+    command(4'd5, 60'd300);
+    wait_commands();
+    wait_ns(600.0);
+    peer[0].lose_header    = 1;
+    peer[1].corrupt_header = 1;
+    peer[2].lose_header    = 1;
+    peer[3].corrupt_header = 1;
+    wait_ns(1500.0);
+
+    // Dropped words, on both lanes and on one lane
+    peer[0].drop_word         = 1;
+    peer[1].drop_lane_word[0] = 1;
+    peer[2].drop_lane_word[1] = 1;
+    peer[3].drop_word         = 1;
+    wait_ns(1500.0);
+    drain(6000.0);
+  endtask
+
+  task automatic run_double();
+    int lane;
+    for (int p = 0; p < PORTS; p++) begin
+      set_port_lanes(p, (p % 2 == 0) ? SLOW_PERIOD : FAST_PERIOD, (p % 2 == 0) ? -1.4 : 3.6);
+      peer[p].marker_interval = 200;
+      peer[p].replay_timeout  = 500;
+      peer[p].nack_allowed    = 1'b1;
+    end
+    all_peers(1'b1, 4, 16);
+    power_on(1'b0);
+    traffic_on(ROUND_ROBIN);
+    wait_ns(400.0);
+
+    // A replay that fails again
+    peer[0].reject_frame = 2;
+    peer[1].reject_frame = 2;
+    peer[2].corrupt_crc  = 2;
+    peer[3].corrupt_crc  = 2;
+    wait_ns(1200.0);
+
+    // Receive lane reset while a header is on its pins, one lane of each port
+    for (int p = 0; p < PORTS; p++) begin
+      lane = 2 * p + random.range(0, 1);
+      while (!peer_header_now(lane)) begin
+        @(posedge rx_clk[lane]);
+        wait_ns(0.05);
+      end
+      bench_note($sformatf("lane %0d reset during a header", lane));
+      lane_reset(1, lane, 40.0);
+      wait_ns(200.0);
+    end
+    wait_ns(400.0);
+    drain(6000.0);
+  endtask
+
+  function automatic bit peer_header_now(int lane);
+    case (lane / 2)
+      0: return u_peer0.header_on_lane[lane % 2] >= now_ns() - 0.2;
+      1: return u_peer1.header_on_lane[lane % 2] >= now_ns() - 0.2;
+      2: return u_peer2.header_on_lane[lane % 2] >= now_ns() - 0.2;
+      default: return u_peer3.header_on_lane[lane % 2] >= now_ns() - 0.2;
+    endcase
+  endfunction
+
+  task automatic run_credit();
+    for (int p = 0; p < PORTS; p++) begin
+      set_port_lanes(p, (p % 2 == 0) ? FAST_PERIOD : SLOW_PERIOD, 1.5);
+      peer[p].credit_window   = 1 << p;
+      peer[p].marker_interval = 300;
+    end
+    all_peers(1'b1, 8, 16);
+    matmul.skewed_release  = 1'b1;
+    matmul.release_spacing = 48;
+    matmul.reread_percent  = 20;
+    matmul.ready_percent   = 70;
+    power_on(1'b0);
+    traffic_on(RANDOM);
+    for (int i = 0; i < 20; i++) begin
+      wait_ns(real'(random.range(60, 240)));
+      command(4'd4, 60'(random.range(1, 15)));
+    end
+    wait_ns(500.0);
+    matmul.bogus_releases = 2;
+    matmul.bogus_reads    = 2;
+    wait_ns(500.0);
+    drain(8000.0);
+    for (int p = 0; p < PORTS; p++) begin
+      bench_note($sformatf("port %0d most ready slots %0d", p, matmul.max_ready[p]));
+    end
+    if (matmul.max_ready[0] < RECEIVE_QUOTA && matmul.max_ready[1] < RECEIVE_QUOTA
+        && matmul.max_ready[2] < RECEIVE_QUOTA && matmul.max_ready[3] < RECEIVE_QUOTA) begin
+      bench_error("no port reached its receive quota");
+    end
+  endtask
+
+  task automatic run_tails();
+    for (int p = 0; p < PORTS; p++) begin
+      set_port_lanes(p, (p % 2 == 0) ? FAST_PERIOD : SLOW_PERIOD, -2.2 + real'(p));
+      peer[p].rows_cycle      = 1'b1;
+      peer[p].gap_low         = 0;
+      peer[p].gap_high        = 7;
+      peer[p].marker_interval = 400;
+    end
+    all_peers(1'b1, 1, 16);
+    matmul.ready_percent = 90;
+    power_on(1'b0);
+
+    command(4'd2, 60'd4);
+    router.last_percent = 3;
+    traffic_on(RANDOM);
+    wait_ns(1500.0);
+    command(4'd2, 60'd16);
+    router.last_percent = 0;
+    for (int i = 0; i < 12; i++) begin
+      wait_ns(real'(random.range(40, 160)));
+      command(4'd4, 60'(random.range(1, 15)));
+    end
+    while (phases_covered() < 128 && now_ns() < 9000.0) begin
+      wait_ns(200.0);
+    end
+    drain(6000.0);
+    report_phases();
+  endtask
+
+  task automatic run_skew();
+    set_port_lanes(0, FAST_PERIOD, SKEW_MAX);
+    set_port_lanes(1, SLOW_PERIOD, -SKEW_MAX);
+    set_port_lanes(2, FAST_PERIOD, -SKEW_MAX);
+    set_port_lanes(3, SLOW_PERIOD, SKEW_MAX);
+    for (int p = 0; p < PORTS; p++) begin
+      peer[p].marker_interval = 200;
+      peer[p].replay_timeout  = 500;
+    end
+    all_peers(1'b1, 8, 16);
+    power_on(1'b0);
+    traffic_on(RANDOM);
+    wait_ns(1500.0);
+    if (sts_lane_error !== 8'h0) begin
+      bench_error($sformatf("lane error at the tolerated skew: %b", sts_lane_error));
+    end
+
+    // Beyond the tolerance on ports 1 and 3
+    lane_error_allowed = 8'b1100_1100;
+    peer[1].nack_allowed      = 1'b1;
+    peer[3].nack_allowed      = 1'b1;
+    peer[1].add_lane_delay[0] = 3;
+    peer[3].add_lane_delay[1] = 2;
+    wait_ns(1500.0);
+    if (sts_lane_error[3:2] == 2'b00 || sts_lane_error[7:6] == 2'b00) begin
+      bench_error($sformatf("skew beyond tolerance not flagged: sts_lane_error %b", sts_lane_error));
+    end
+    bench_note($sformatf("sts_lane_error %b", sts_lane_error));
+
+    // A lane reset with the skew still too large fails alignment again
+    rx_rst_n[3] = 1'b0;
+    wait_ns(RESET_MIN_NS);
+    rx_rst_n[3] = 1'b1;
+    wait_ns(600.0);
+    if (sts_link_up[1] !== 1'b0) begin
+      bench_error("port 1 link came up with a skew beyond the tolerance");
+    end
+
+    // Back within tolerance, the links recover
+    peer[1].drop_lane_word[0] = 3;
+    peer[3].drop_lane_word[1] = 2;
+    wait_link(4'hF, LINK_BOUND_NS);
+    wait_ns(800.0);
+
+    // Only a core reset clears the flags
+    core_reset(40.0);
+    if (sts_lane_error !== 8'h0) begin
+      bench_error($sformatf("sts_lane_error %b after a core reset", sts_lane_error));
+    end
+    lane_error_allowed = 8'h0;
+    wait_ns(400.0);
+    drain(6000.0);
+  endtask
+
+  task automatic run_config();
+    for (int p = 0; p < PORTS; p++) begin
+      set_port_lanes(p, (p % 2 == 0) ? FAST_PERIOD : SLOW_PERIOD, 0.5 + real'(p));
+      peer[p].marker_interval = 300;
+    end
+    all_peers(1'b1, 2, 16);
+    power_on(1'b0);
+    traffic_on(ROUND_ROBIN);
+    wait_ns(300.0);
+
+    // Chunk size, valid and ignored values
+    command(4'd2, 60'd4);
+    wait_ns(300.0);
+    command(4'd2, 60'd7);
+    command(4'd2, 60'd18);
+    command(4'd2, 60'd0);
+    wait_ns(200.0);
+    command(4'd2, 60'd2);
+    wait_ns(200.0);
+    command(4'd2, 60'd10);
+
+    // Expert map: group 0 to port 3 reversed, group 3 to port 0
+    command(4'd3, {18'h0, 2'd0, 5'b11_000, 5'b11_001, 5'b11_010, 5'b11_011,
+                   5'b11_100, 5'b11_101, 5'b11_110, 5'b11_111});
+    command(4'd3, {18'h0, 2'd3, 5'b00_111, 5'b00_110, 5'b00_101, 5'b00_100,
+                   5'b00_011, 5'b00_010, 5'b00_001, 5'b00_000});
+    wait_ns(400.0);
+
+    // Closes, unknown types and a window move while rows stream
+    for (int i = 0; i < 10; i++) begin
+      command(4'd4, 60'(random.range(0, 15)));
+      if (i % 3 == 0) begin
+        command(4'(random.range(6, 15)), 60'h0FF_FFFF);
+      end
+      wait_ns(real'(random.range(20, 90)));
+    end
+    command(4'd0, 60'hF);
+    command(4'd1, 60'h48D_1000);
+    wait_ns(500.0);
+
+    // Window move with the matmul port idle
+    matmul.enable = 1'b0;
+    wait_ns(100.0);
+    command(4'd1, 60'hFFF_FC00);
+    wait_commands();
+    wait_cycles(8);
+    matmul.enable = 1'b1;
+    wait_ns(300.0);
+
+    // Replay timeout: 300 applies, 100 is ignored
+    command(4'd5, 60'd300);
+    command(4'd5, 60'd100);
+    wait_commands();
+    wait_ns(500.0);
+    peer[1].lose_header = 1;
+    wait_ns(800.0);
+    command(4'd3, {18'h0, 2'd0, 5'b00_111, 5'b00_110, 5'b00_101, 5'b00_100,
+                   5'b00_011, 5'b00_010, 5'b00_001, 5'b00_000});
+    command(4'd2, 60'd16);
+    wait_ns(400.0);
+    drain(6000.0);
+    if (peer[1].timed_replays_checked == 0) begin
+      bench_error("replay timeout was not exercised");
+    end
+  endtask
+
+  task automatic run_resets();
+    for (int p = 0; p < PORTS; p++) begin
+      set_port_lanes(p, (p % 2 == 0) ? FAST_PERIOD : SLOW_PERIOD, (p % 2 == 0) ? 1.3 : -4.7);
+      peer[p].marker_interval = 150;
+    end
+    all_peers(1'b1, 6, 16);
+    power_on(1'b0);
+    traffic_on(RANDOM);
+    wait_ns(400.0);
+
+    bench_note("core reset");
+    core_reset(40.0);
+    wait_ns(300.0);
+    for (int l = 0; l < LANES; l++) begin
+      bench_note($sformatf("receive reset, lane %0d", l));
+      lane_reset(1, l, 40.0);
+      wait_ns(150.0);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      bench_note($sformatf("transmit reset, port %0d", p));
+      lane_reset(2, p, 40.0);
+      wait_ns(150.0);
+    end
+    drain(6000.0);
+  endtask
+
+  task automatic run_reset_min();
+    core_phase_ns = 0.1 + real'(random.range(0, 900)) / 1000.0;
+    for (int p = 0; p < PORTS; p++) begin
+      rx_phase[2*p] = real'(random.range(0, 990)) / 1000.0;
+      tx_phase[p]   = real'(random.range(0, 990)) / 1000.0;
+      set_port_lanes(p, random.chance(50) ? FAST_PERIOD : SLOW_PERIOD,
+                     real'(random.range(-550, 550)) / 100.0);
+      peer[p].marker_interval = 150;
+    end
+    u_router.rt_data     = random.row();
+    u_router.rt_expert   = 5'(random.range(0, 31));
+    u_router.cmd_data    = {random.next(), random.next()};
+    u_matmul.mm_req_slot = 5'(random.range(0, 31));
+    u_matmul.mm_rel_slot = 5'(random.range(0, 31));
+    all_peers(1'b1, 1, 16);
+    power_on(1'b1);
+    traffic_on(RANDOM);
+    wait_ns(300.0);
+
+    // Each reset alone
+    bench_note("minimum core reset");
+    core_reset(RESET_MIN_NS);
+    wait_ns(150.0);
+    for (int l = 0; l < LANES; l++) begin
+      lane_reset(1, l, RESET_MIN_NS);
+      wait_ns(100.0);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      lane_reset(2, p, RESET_MIN_NS);
+      wait_ns(100.0);
+    end
+
+    // Every reset together
+    bench_note("minimum resets together");
+    core_reset_begin();
+    rx_rst_n = '0;
+    tx_rst_n = '0;
+    wait_ns(RESET_MIN_NS);
+    rx_rst_n = '1;
+    tx_rst_n = '1;
+    core_reset_end();
+    wait_link(4'hF, LINK_BOUND_NS);
+    settle_peers();
+    wait_ns(300.0);
+    drain(6000.0);
+  endtask
+
+  task automatic run_reset_sweep();
+    real offset;
+    for (int p = 0; p < PORTS; p++) begin
+      set_port_lanes(p, (p % 2 == 0) ? FAST_PERIOD : SLOW_PERIOD, (p % 2 == 0) ? 2.6 : -0.8);
+      peer[p].marker_interval = 150;
+    end
+    all_peers(1'b1, 8, 16);
+    power_on(1'b0);
+    router.last_percent = 20;
+    traffic_on(ROUND_ROBIN);
+    wait_ns(300.0);
+
+    // Receive reset of lane 0 and transmit reset of port 2 swept together
+    for (int k = 0; k < 12; k++) begin
+      offset = real'(k) * 1.125;
+      fork
+        begin
+          wait_check_word(0);
+          wait_ns(offset);
+          lane_reset(1, 0, RESET_MIN_NS);
+        end
+        begin
+          wait_engine_header(2);
+          wait_ns(offset);
+          lane_reset(2, 2, RESET_MIN_NS);
+        end
+      join
+      wait_ns(100.0);
+    end
+
+    // Core reset swept across a frame arriving on port 1
+    for (int k = 0; k < 3; k++) begin
+      wait_check_word(2);
+      wait_ns(real'(k) * 2.3);
+      core_reset(RESET_MIN_NS);
+      wait_ns(150.0);
+    end
+    drain(6000.0);
+  endtask
+
+  task automatic wait_check_word(int lane);
+    real start;
+    start = now_ns();
+    while (now_ns() - start < 3000.0) begin
+      @(posedge rx_clk[lane]);
+      wait_ns(0.05);
+      case (lane / 2)
+        0: if (u_peer0.check_on_lane[lane % 2] >= now_ns() - 0.2) return;
+        1: if (u_peer1.check_on_lane[lane % 2] >= now_ns() - 0.2) return;
+        2: if (u_peer2.check_on_lane[lane % 2] >= now_ns() - 0.2) return;
+        default: if (u_peer3.check_on_lane[lane % 2] >= now_ns() - 0.2) return;
+      endcase
+    end
+    bench_error($sformatf("no check word on lane %0d", lane));
+  endtask
+
+  task automatic wait_engine_header(int port);
+    real start;
+    start = now_ns();
+    while (now_ns() - start < 3000.0) begin
+      @(posedge tx_clk[port]);
+      wait_ns(0.05);
+      case (port)
+        0: if (u_peer0.header_time >= now_ns() - 0.2) return;
+        1: if (u_peer1.header_time >= now_ns() - 0.2) return;
+        2: if (u_peer2.header_time >= now_ns() - 0.2) return;
+        default: if (u_peer3.header_time >= now_ns() - 0.2) return;
+      endcase
+    end
+    bench_error($sformatf("no header from port %0d", port));
+  endtask
+
+  task automatic run_restart();
+    for (int p = 0; p < PORTS; p++) begin
+      set_port_lanes(p, (p % 2 == 0) ? FAST_PERIOD : SLOW_PERIOD, (p % 2 == 0) ? -3.2 : 4.4);
+      peer[p].marker_interval = 150;
+      peer[p].nack_allowed    = 1'b1;
+    end
+    all_peers(1'b1, 4, 16);
+    power_on(1'b0);
+    traffic_on(RANDOM);
+    wait_ns(400.0);
+
+    peer_restart(4'b0001, 1'b0);
+    peer_restart(4'b0010, 1'b1);
+    wait_link(4'hF, LINK_BOUND_NS);
+    wait_ns(400.0);
+    peer_restart(4'b0100, 1'b1);
+    wait_ns(20.0);
+    peer_restart(4'b1000, 1'b0);
+    wait_link(4'hF, LINK_BOUND_NS);
+    wait_ns(400.0);
+
+    // Both ends restart at once: a peer with a transmit reset, then every
+    // peer with renumber together with a core reset
+    peer_restart(4'b0100, 1'b0);
+    lane_reset(2, 2, 40.0);
+    wait_ns(400.0);
+    peer_restart(4'b1111, 1'b1);
+    core_reset(40.0);
+    wait_ns(400.0);
+    drain(6000.0);
+  endtask
+
+  task automatic peer_restart(logic [3:0] ports, bit renumber);
+    tb_chunk owed [$];
+    for (int p = 0; p < PORTS; p++) begin
+      if (ports[p]) begin
+        board.owed_now(p, owed);
+        peer[p].restart_renumber = renumber;
+        peer[p].restart_request  = 1'b1;
+      end
+    end
+    wait_ns(5.0);
+    if (!renumber) begin
+      fork
+        expect_delivery(ports, owed, LINK_BOUND_NS);
+      join_none
+    end
+  endtask
+
+  // ==========================================================================
+  // Directed case from the reference model
+  // ==========================================================================
+
+  localparam int TRACE_DEPTH = 512;
+  localparam int FRAME_DEPTH = 2048;
+  localparam int MM_DEPTH    = 512;
+
+  logic [527:0] trace_image [TRACE_DEPTH];
+  logic [135:0] frame_image [FRAME_DEPTH];
+  logic [607:0] mm_image    [MM_DEPTH];
+
+  task automatic run_directed();
+    trace_item_t item;
+    int          count;
+    for (int p = 0; p < PORTS; p++) begin
+      set_port_lanes(p, (p % 2 == 0) ? FAST_PERIOD : SLOW_PERIOD, 1.7);
+      peer[p].keep_frames = 1'b1;
+      peer[p].loopback    = 1'b1;
+    end
+    all_peers(1'b0, 16, 16);
+    matmul.ordered_check = 1'b1;
+    // Entries past the end of a file keep the value F in their kind field
+    for (int i = 0; i < TRACE_DEPTH; i++) begin
+      trace_image[i] = '1;
+    end
+    for (int i = 0; i < FRAME_DEPTH; i++) begin
+      frame_image[i] = '1;
+    end
+    for (int i = 0; i < MM_DEPTH; i++) begin
+      mm_image[i] = '1;
+    end
+    $readmemh({cases_dir, "/directed_trace.hex"}, trace_image);
+    $readmemh({cases_dir, "/directed_frames.hex"}, frame_image);
+    $readmemh({cases_dir, "/directed_mm.hex"}, mm_image);
+    count = 0;
+    for (int i = 0; i < TRACE_DEPTH && trace_image[i][527:524] inside {4'd1, 4'd2}; i++) begin
+      item.is_command = trace_image[i][527:524] == 4'd2;
+      item.last       = trace_image[i][520];
+      item.expert     = trace_image[i][516:512];
+      item.data       = trace_image[i][511:0];
+      item.command    = trace_image[i][63:0];
+      router.trace.push_back(item);
+      count++;
+    end
+    if (count == 0) begin
+      bench_error({"no directed trace in ", cases_dir});
+      return;
+    end
+    power_on(1'b0);
+
+    // Every frame must leave before the peers send anything back
+    while (router.trace.size() > 0) begin
+      @(posedge core_clk);
+    end
+    drain(4000.0);
+    compare_frames();
+
+    // The peers return each chunk, and the matmul port must show them
+    all_peers(1'b1, 16, 16);
+    wait_ns(1500.0);
+    drain(4000.0);
+    compare_matmul();
+  endtask
+
+  task automatic compare_frames();
+    int port;
+    int index [PORTS];
+    int words;
+    for (int p = 0; p < PORTS; p++) begin
+      index[p] = 0;
+    end
+    words = 0;
+    for (int i = 0; i < FRAME_DEPTH && frame_image[i][135:132] inside {4'd1, 4'd2, 4'd3}; i++) begin
+      port = int'(frame_image[i][129:128]);
+      if (index[port] >= peer_frame_words(port)) begin
+        bench_error($sformatf("port %0d sent %0d frame words, the model %0d or more", port,
+                              index[port], index[port] + 1));
+        return;
+      end
+      if (peer_frame_word(port, index[port]) !== frame_image[i][127:0]) begin
+        bench_error($sformatf("port %0d frame word %0d is %h, the model gives %h", port,
+                              index[port], peer_frame_word(port, index[port]),
+                              frame_image[i][127:0]));
+      end
+      index[port]++;
+      words++;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (index[p] != peer_frame_words(p)) begin
+        bench_error($sformatf("port %0d sent %0d frame words, the model %0d", p,
+                              peer_frame_words(p), index[p]));
+      end
+    end
+    bench_note($sformatf("directed case: %0d frame words match the model", words));
+  endtask
+
+  function automatic int peer_frame_words(int port);
+    case (port)
+      0: return u_peer0.kept_words.size();
+      1: return u_peer1.kept_words.size();
+      2: return u_peer2.kept_words.size();
+      default: return u_peer3.kept_words.size();
+    endcase
+  endfunction
+
+  function automatic logic [127:0] peer_frame_word(int port, int index);
+    case (port)
+      0: return u_peer0.kept_words[index];
+      1: return u_peer1.kept_words[index];
+      2: return u_peer2.kept_words[index];
+      default: return u_peer3.kept_words[index];
+    endcase
+  endfunction
+
+  // Model rows: port, rows, row, expert, counts, data
+  task automatic compare_matmul();
+    int      port;
+    int      row;
+    int      seen [PORTS];
+    int      rows_checked;
+    tb_chunk chunk;
+    for (int p = 0; p < PORTS; p++) begin
+      seen[p] = 0;
+    end
+    rows_checked = 0;
+    for (int i = 0; i < MM_DEPTH && mm_image[i][607:604] == 4'd1; i++) begin
+      port = int'(mm_image[i][601:600]);
+      row  = int'(mm_image[i][587:584]);
+      if (row == 0) begin
+        seen[port]++;
+      end
+      chunk = board.lookup(port, seen[port] - 1);
+      if (chunk == null || !chunk.delivered) begin
+        bench_error($sformatf("port %0d chunk %0d of the model never reached the matmul port",
+                              port, seen[port] - 1));
+        continue;
+      end
+      if (chunk.rows != int'(mm_image[i][596:592]) || chunk.counts() !== mm_image[i][551:512]
+          || chunk.expert[row] !== mm_image[i][578:576] || chunk.data[row] !== mm_image[i][511:0]) begin
+        bench_error($sformatf("port %0d chunk %0d row %0d differs from the model", port,
+                              seen[port] - 1, row));
+      end
+      rows_checked++;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (board.offered[p].size() != seen[p]) begin
+        bench_error($sformatf("port %0d returned %0d chunks, the model %0d", p,
+                              board.offered[p].size(), seen[p]));
+      end
+    end
+    bench_note($sformatf("directed case: %0d matmul rows match the model", rows_checked));
+  endtask
+
+  // ==========================================================================
+  // Rotation phases
+  // ==========================================================================
+
+  function automatic int phases_covered();
+    int covered;
+    covered = 0;
+    for (int r = 1; r <= MAX_ROWS; r++) begin
+      for (int f = 0; f < 8; f++) begin
+        covered += int'(u_matmul.phase_seen[r][f]);
+      end
+    end
+    return covered;
+  endfunction
+
+  task automatic report_phases();
+    int covered;
+    int missing;
+    covered = 0;
+    missing = 0;
+    for (int r = 1; r <= MAX_ROWS; r++) begin
+      for (int f = 0; f < 8; f++) begin
+        if (u_matmul.phase_seen[r][f]) begin
+          covered++;
+        end else begin
+          missing++;
+          bench_note($sformatf("  %0d rows never arrived at phase %0d", r, f));
+        end
+      end
+    end
+    bench_note($sformatf("row count and rotation phase pairs covered: %0d of 128", covered));
+    if (covered < 128) begin
+      bench_error($sformatf("%0d row count and rotation phase pairs not covered", missing));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  task automatic finish_run();
+    if (finishing) begin
+      return;
+    end
+    finishing = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      if (peer[p].corrupt_crc > 0 || peer[p].corrupt_expert > 0 || peer[p].corrupt_header > 0
+          || peer[p].drop_word > 0 || peer[p].reject_frame > 0 || peer[p].lose_header > 0) begin
+        bench_error($sformatf("port %0d: a requested fault was never injected", p));
+      end
+      $display("RESULT port %0d: sent %0d/%0d lost %0d, received %0d/%0d, peer frames %0d",
+               p, board.sent_total[p], board.expected_total[p], board.lost_total[p],
+               board.read_total[p], board.offered[p].size(), peer[p].frames_sent);
+      $display("RESULT port %0d: engine nacks %0d, peer rejects %0d, rewinds %0d, timed replays %0d/%0d",
+               p, peer[p].engine_nack_changes, peer[p].frames_rejected, peer[p].rewinds_checked,
+               peer[p].timed_replays_checked, peer[p].timer_replays);
+    end
+    $display("RESULT rows %0d commands %0d, matmul chunks %0d rows %0d, ready latency %0.2f cycles",
+             router.rows_accepted, router.commands_accepted, matmul.chunks_read, matmul.rows_read,
+             matmul.max_latency_cycles);
+    if (matmul.latency_samples == 0 && test_name != "directed") begin
+      bench_error("no receive chunk reached the matmul port");
+    end
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", error_count);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    build();
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = 0.943;
+    end
+    if (!$value$plusargs("cases=%s", cases_dir)) begin
+      cases_dir = "tests/cases";
+    end
+    run_seed           = seed;
+    random             = new(64'(seed));
+    watchdog_ns        = 40000.0;
+    lane_error_allowed = 8'h0;
+    core_phase_ns         = 0.3;
+    for (int l = 0; l < LANES; l++) begin
+      lane_period_ns[l] = 1.0;
+      rx_phase[l]  = (l % 2 == 0) ? 0.11 * real'(l / 2) + 0.05 : 0.0;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      tx_period[p] = 1.0;
+      tx_phase[p]  = 0.17 + 0.21 * real'(p);
+    end
+    // Resets fall at time zero, so the four-state start sees an edge
+    core_rst_n    = 1'b0;
+    rx_rst_n      = '0;
+    tx_rst_n      = '0;
+    core_in_reset = 1'b1;
+    bench_note($sformatf("run %s, seed %0d, core_clk %0.4f ns", test_name, seed, core_period_ns));
+
+    case (test_name)
+      "workload":    run_workload();
+      "crc":         run_crc();
+      "double":      run_double();
+      "credit":      run_credit();
+      "tails":       run_tails();
+      "skew":        run_skew();
+      "config":      run_config();
+      "resets":      run_resets();
+      "reset_min":   run_reset_min();
+      "reset_sweep": run_reset_sweep();
+      "directed":    run_directed();
+      "restart":     run_restart();
+      default:       bench_error({"unknown run ", test_name});
+    endcase
+    finish_run();
+  end
+
+  // Watchdog
+  initial begin
+    #1ns;
+    #(watchdog_ns * 1ns);
+    bench_error($sformatf("watchdog after %0.0f ns", watchdog_ns));
+    finish_run();
+  end
+
+  always @(posedge core_clk) begin
+    if (error_count >= error_limit && !finishing) begin
+      finish_run();
+    end
+  end
+
+endmodule
