@@ -346,7 +346,11 @@ discarded and nothing is counted. Accepting a frame makes its sequence
 number the last accepted.
 
 The acknowledge, credit limit and negative-acknowledge count of every valid
-header and control word are taken by the sender side of the same port.
+header and control word are taken by the sender side of the same port. A
+header carries the values of the cycle in which its frame was built, so they
+can be older than those of filler words sent just before it. An older
+acknowledge frees nothing, an older credit limit only delays a frame, and an
+older negative-acknowledge count causes one more rewind.
 
 6.4 Sending
 -----------
