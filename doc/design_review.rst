@@ -35,9 +35,9 @@ The findings of the first review are listed below.
    5   A plain Gray pointer at depth 12 changes three bits at     serious   Codes 4 to 27 of the 5-bit reflected Gray sequence, and an  one-bit assertion in every run
        the wrap, so a sample can read a wrong lap.                          assertion of one-bit steps after the synchronizer.
    6   Go-back-N hangs on a double failure or a lost frame.       serious   Two-bit negative-acknowledge count, one rewind per new      link model (``make model``);
-                                                                            value, drop without count, and a replay timer.              ``+test=errors``
-   7   A one-sided reset leaves sequence numbers of the two ends  serious   Restart handshake with request and confirm words, and       link model; ``+test=reset_core``,
-       outside each other's windows.                                        renumber only after a core reset.                           ``+test=reset_lane``
+                                                                            value, drop without count, and a replay timer.              ``+test=crc``
+   7   A one-sided reset leaves sequence numbers of the two ends  serious   Restart handshake with request and confirm words, and       link model; ``+test=restart``,
+       outside each other's windows.                                        renumber only after a core reset.                           ``+test=resets``
    8   The matmul engine never receives the row counts, and a     moderate  Receive header table in the top, presented with every row;  ``+test=tails`` checks counts and rows of
        3-row tail is delivered as 4 rows.                                   rows beyond the count are not presented.                    every delivered chunk
    9   A partition outline at 62% of the scan netlist ends at 67  serious   Outline from the scan netlist's area times 1.2 over 0.62.   floorplan check in CI; utilization on the
@@ -65,14 +65,14 @@ Each of them held for the plan.
    2   A 15-row chunk ends on bank 3, so the next chunk's word 0  serious   Frames carry whole row pairs, padded with a zero row, so    ``+test=tails`` with odd row counts at every
        can replace a staged word before its bank turn.                      two words for one staging entry are at least 8 cycles       phase; staging overwrite assertion
                                                                             apart.
-   3   After a lost header, payload words can pass as control     serious   A receiver that loses a header or alignment hunts until 67  ``+test=errors`` (corrupted header, timed
+   3   After a lost header, payload words can pass as control     serious   A receiver that loses a header or alignment hunts until 67  ``+test=crc`` (corrupted header, timed
        words or markers and acknowledge an unaccepted frame.                consecutive control words or markers; a timed replay and    replay); lane reset during a header
                                                                             a restart send such a run.
-   4   A restart after a lost acknowledge delivers an accepted    serious   Lane and transmit resets keep the sequence numbers and the  ``+test=reset_lane``: no chunk lost or
+   4   A restart after a lost acknowledge delivers an accepted    serious   Lane and transmit resets keep the sequence numbers and the  ``+test=resets``: no chunk lost or
        chunk a second time under a new number.                              last accepted number; restart words carry the acknowledge.  delivered twice
                                                                             Only a core reset renumbers, and then the peer drops its
                                                                             unacknowledged chunks (at most once).
-   5   Repeated restart words cannot be told from a new reset,    serious   Request until a restart word returns, then confirm; only a  link model; ``+test=reset_core``
+   5   Repeated restart words cannot be told from a new reset,    serious   Request until a restart word returns, then confirm; only a  link model; ``+test=restart``
        so the link restarts forever or hangs.                               request restarts a running link.
    6   An asynchronously asserted reset reaches synchronous       serious   Each reset synchronizer is followed by two plain stages,    ``+test=reset_sweep`` (assertion swept over
        logic inside its setup window in a running domain.                   which alone drive synchronous resets; the minimum reset     a lane and transmit cycle); crossings check
