@@ -243,7 +243,7 @@ back-to-back frames. The router side can accept 512 bits per core cycle,
 543 Gb/s, and the send window reads one word per port and cycle, 10% above
 the lane rate. A transmit stream that skips a rotation for lack of credit
 must not starve the link, which sets the send buffer at 16 words (skip of 8
-cycles, read latency of about 6 cycles and credit return of 2).
+cycles, read latency of about 5 cycles and credit return of 2).
 
 10. Partition port budgets
 ==========================

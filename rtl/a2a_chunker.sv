@@ -417,26 +417,41 @@ module a2a_chunker (
   // Invariants
   // ==========================================================================
 
-  a_row_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !accept || !keep_valid[1]);
+  // Checks start once reset has been seen low and then high, so that the
+  // unknown reset of the first clock edges in a four-state simulator is not
+  // taken for a fault.
+  logic seen_reset_q;
 
-  a_row_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !row_valid_q[1] || row_valid_q[0]);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seen_reset_q <= 1'b1;
+    end
+  end
 
-  a_pend_open: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    (pend_q & ~open_q) == 4'd0);
+  always_ff @(posedge clk) begin
+    if (seen_reset_q && (rst_n === 1'b1)) begin
+      a_row_room: assert (
+        !accept || !keep_valid[1]);
 
-  a_close_open: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    (close_todo_q & ~open_q) == 4'd0);
+      a_row_order: assert (
+        !row_valid_q[1] || row_valid_q[0]);
 
-  a_pair_parity: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    (pend_q == (open_q & {rows_q[3][0], rows_q[2][0], rows_q[1][0], rows_q[0][0]})));
+      a_pend_open: assert (
+        (pend_q & ~open_q) == 4'd0);
 
-  a_rows_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    (!open_q[0] || rows_q[0] < limit_q[0]) && (!open_q[1] || rows_q[1] < limit_q[1]) &&
-    (!open_q[2] || rows_q[2] < limit_q[2]) && (!open_q[3] || rows_q[3] < limit_q[3]));
+      a_close_open: assert (
+        (close_todo_q & ~open_q) == 4'd0);
 
-  a_queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !push || queue_room);
+      a_pair_parity: assert (
+        pend_q == (open_q & {rows_q[3][0], rows_q[2][0], rows_q[1][0], rows_q[0][0]}));
+
+      a_rows_limit: assert (
+        (!open_q[0] || rows_q[0] < limit_q[0]) && (!open_q[1] || rows_q[1] < limit_q[1]) &&
+        (!open_q[2] || rows_q[2] < limit_q[2]) && (!open_q[3] || rows_q[3] < limit_q[3]));
+
+      a_queue_room: assert (
+        !push || queue_room);
+    end
+  end
 
 endmodule

@@ -345,8 +345,19 @@ module a2a_frame_builder
   // Assertions
   // --------------------------------------------------------------------------
 
+  // Checks start once reset has been seen low and then high, so that the
+  // unknown reset of the first clock edges in a four-state simulator is not
+  // taken for a fault.
+  logic seen_reset_q;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      seen_reset_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (seen_reset_q && (rst_n === 1'b1)) begin
       assert (buf_count_q <= 5'(BUF_DEPTH) && !(in_valid && buf_count_q == 5'(BUF_DEPTH)))
         else $error("send buffer overflow");
       assert (!side_push || frame_take || side_count_q != 2'd2)

@@ -481,8 +481,19 @@ module a2a_link_ctrl
   // Assertions
   // --------------------------------------------------------------------------
 
+  // Checks start once reset has been seen low and then high, so that the
+  // unknown reset of the first clock edges in a four-state simulator is not
+  // taken for a fault.
+  logic seen_reset_q;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      seen_reset_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (seen_reset_q && (rst_n === 1'b1)) begin
       assert (count_q <= 4'd8)
         else $error("%0d unacknowledged frames", count_q);
       assert (!chunk_valid || count_q != 4'd8)

@@ -27,7 +27,6 @@ module a2a_mm_reader (
 
   output logic [4:0]    hdr_slot,
   input  logic [4:0]    hdr_rows,
-  input  logic [39:0]   hdr_counts,
   input  logic [47:0]   hdr_experts,
   input  logic [1:0]    hdr_port,
 
@@ -40,6 +39,31 @@ module a2a_mm_reader (
   input  logic          rd_data_valid,
   input  logic [1023:0] rd_data
 );
+
+  // Rows of each expert among the first rows of a chunk
+  function automatic logic [39:0] expert_counts(input logic [4:0] rows, input logic [47:0] experts);
+    logic [39:0]      counts;
+    logic [15:0]      hit;
+    logic [7:0][1:0]  sum2;
+    logic [3:0][2:0]  sum4;
+    logic [1:0][3:0]  sum8;
+    for (int e = 0; e < 8; e++) begin
+      for (int r = 0; r < 16; r++) begin
+        hit[r] = (5'(r) < rows) && (experts[3 * r +: 3] == 3'(e));
+      end
+      for (int i = 0; i < 8; i++) begin
+        sum2[i] = 2'(hit[2 * i]) + 2'(hit[2 * i + 1]);
+      end
+      for (int i = 0; i < 4; i++) begin
+        sum4[i] = 3'(sum2[2 * i]) + 3'(sum2[2 * i + 1]);
+      end
+      for (int i = 0; i < 2; i++) begin
+        sum8[i] = 4'(sum4[2 * i]) + 4'(sum4[2 * i + 1]);
+      end
+      counts[5 * e +: 5] = 5'(sum8[0]) + 5'(sum8[1]);
+    end
+    return counts;
+  endfunction
 
   // ==========================================================================
   // Request register
@@ -93,7 +117,6 @@ module a2a_mm_reader (
   logic [1:0][4:0]  desc_rows;
   logic [1:0][3:0]  desc_last_row;
   logic [1:0][2:0]  desc_last_pair;
-  logic [1:0][39:0] desc_counts;
   logic [1:0][47:0] desc_experts;
   logic [1:0][1:0]  desc_port;
 
@@ -109,7 +132,6 @@ module a2a_mm_reader (
       desc_rows[alloc_ptr[0]]      <= hdr_rows;
       desc_last_row[alloc_ptr[0]]  <= 4'(hdr_rows - 5'd1);
       desc_last_pair[alloc_ptr[0]] <= 3'((hdr_rows - 5'd1) >> 1);
-      desc_counts[alloc_ptr[0]]    <= hdr_counts;
       desc_experts[alloc_ptr[0]]   <= hdr_experts;
       desc_port[alloc_ptr[0]]      <= hdr_port;
     end
@@ -266,7 +288,7 @@ module a2a_mm_reader (
     end
   end
 
-  // Issue throttle on rows held and owed. A pair read takes about seven
+  // Issue throttle on rows held and owed. A pair read takes about six
   // cycles from issue to the output register, so eight committed rows keep
   // one row per cycle, and the pair register absorbs a short stall.
   localparam int ROW_LIMIT = 8;
@@ -335,7 +357,7 @@ module a2a_mm_reader (
       mm_first  <= load_row == 4'd0;
       mm_last   <= load_last;
       mm_rows   <= desc_rows[load_id];
-      mm_counts <= desc_counts[load_id];
+      mm_counts <= expert_counts(desc_rows[load_id], desc_experts[load_id]);
       mm_port   <= desc_port[load_id];
       mm_addr   <= {load_base, load_row, 6'd0};
     end
@@ -345,21 +367,48 @@ module a2a_mm_reader (
   // Assertions
   // ==========================================================================
 
-  request_held : assert property (@(posedge clk) disable iff (!rst_n)
-    !($past(rd_valid) && !$past(rd_ready))
-    || (rd_valid && (rd_slot == $past(rd_slot)) && (rd_pair == $past(rd_pair))))
-    else $error("pair read request changed before its transfer");
+  // Checks start once reset has been seen low and then high, so that the
+  // unknown reset of the first clock edges in a four-state simulator is not
+  // taken for a fault.
+  logic       seen_reset_q;
+  logic       rd_wait_q;
+  logic [4:0] rd_wait_slot;
+  logic [2:0] rd_wait_pair;
 
-  flight_bound : assert property (@(posedge clk) disable iff (!rst_n)
-    flight_count <= 3'd4 && !(rd_data_valid && flight_count == 3'd0))
-    else $error("pair reads in flight out of range");
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seen_reset_q <= 1'b1;
+    end
+  end
 
-  out_order : assert property (@(posedge clk) disable iff (!rst_n)
-    !out_load || ((load_id == out_ptr[0]) && (out_ptr != alloc_ptr)))
-    else $error("row of chunk %0d leaves out of order", load_id);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_wait_q <= 1'b0;
+    end else begin
+      rd_wait_q <= rd_valid && !rd_ready;
+    end
+  end
 
-  header_rows : assert property (@(posedge clk) disable iff (!rst_n)
-    !desc_alloc || ((hdr_rows >= 5'd1) && (hdr_rows <= 5'd16)))
-    else $error("ready slot %0d has row count %0d", req_slot, hdr_rows);
+  always_ff @(posedge clk) begin
+    rd_wait_slot <= rd_slot;
+    rd_wait_pair <= rd_pair;
+  end
+
+  always_ff @(posedge clk) begin
+    if (seen_reset_q && (rst_n === 1'b1)) begin
+      request_held : assert (!rd_wait_q
+                             || (rd_valid && (rd_slot == rd_wait_slot) && (rd_pair == rd_wait_pair)))
+        else $error("pair read request changed before its transfer");
+
+      flight_bound : assert (flight_count <= 3'd4 && !(rd_data_valid && flight_count == 3'd0))
+        else $error("pair reads in flight out of range");
+
+      out_order : assert (!out_load || ((load_id == out_ptr[0]) && (out_ptr != alloc_ptr)))
+        else $error("row of chunk %0d leaves out of order", load_id);
+
+      header_rows : assert (!desc_alloc || ((hdr_rows >= 5'd1) && (hdr_rows <= 5'd16)))
+        else $error("ready slot %0d has row count %0d", req_slot, hdr_rows);
+    end
+  end
 
 endmodule

@@ -85,9 +85,23 @@ module a2a_rcv_stage #(
   // Assertions
   // ==========================================================================
 
-  no_overwrite : assert property (@(posedge clk) disable iff (!rst_n)
-    !(|(load & pending & ~drain)))
-    else $error("port %0d: staging entry %0d overwritten before its bank write",
-                PORT, rcv_word[2:0]);
+  // Checks start once reset has been seen low and then high, so that the
+  // unknown reset of the first clock edges in a four-state simulator is not
+  // taken for a fault.
+  logic seen_reset_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seen_reset_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (seen_reset_q && (rst_n === 1'b1)) begin
+      no_overwrite : assert (!(|(load & pending & ~drain)))
+        else $error("port %0d: staging entry %0d overwritten before its bank write",
+                    PORT, rcv_word[2:0]);
+    end
+  end
 
 endmodule

@@ -93,14 +93,15 @@ module a2a_rcv_window (
   assign reader_addr = second_half ? {held_slot, held_pair} : {rd_slot, rd_pair};
 
   // ==========================================================================
-  // Bank input registers
+  // Bank inputs
   // ==========================================================================
 
+  // The staging registers sit beside the banks and drive them through the
+  // port multiplexer without an input register. The multiplexer selects the
+  // port whose turn it is from the phase alone, staged word or not, which
+  // keeps the drain decision off the wide select. Only ce and we use it.
+  logic [7:0][1:0]     turn_port;
   logic [7:0][3:0]     port_bank;
-  logic [7:0]          bank_write;
-  logic [7:0]          bank_ce_d;
-  logic [7:0][7:0]     bank_addr_d;
-  logic [7:0][127:0]   bank_wdata_d;
   logic [7:0]          bank_ce;
   logic [7:0]          bank_we;
   logic [7:0][7:0]     bank_addr;
@@ -109,36 +110,14 @@ module a2a_rcv_window (
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      bank_addr_d[b]  = reader_bank[b] ? reader_addr : 8'd0;
-      bank_wdata_d[b] = '0;
+      turn_port[b]  = 2'((3'(b) - phase) >> 1);
+      bank_addr[b]  = reader_bank[b] ? reader_addr : entry_addr[turn_port[b]][b];
+      bank_wdata[b] = entry_data[turn_port[b]][b];
       for (int p = 0; p < 4; p++) begin
         port_bank[b][p] = drain[p][b];
-        bank_addr_d[b]  = bank_addr_d[b] | (drain[p][b] ? entry_addr[p][b] : 8'd0);
-        bank_wdata_d[b] = bank_wdata_d[b] | (drain[p][b] ? entry_data[p][b] : 128'd0);
       end
-      bank_write[b] = |port_bank[b];
-      bank_ce_d[b]  = bank_write[b] || reader_bank[b];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bank_ce <= 8'd0;
-      bank_we <= 8'd0;
-    end else begin
-      bank_ce <= bank_ce_d;
-      bank_we <= bank_write;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 8; b++) begin
-      if (bank_ce_d[b]) begin
-        bank_addr[b] <= bank_addr_d[b];
-      end
-      if (bank_write[b]) begin
-        bank_wdata[b] <= bank_wdata_d[b];
-      end
+      bank_we[b] = |port_bank[b];
+      bank_ce[b] = bank_we[b] || reader_bank[b];
     end
   end
 
@@ -225,17 +204,17 @@ module a2a_rcv_window (
   // Each read register holds its half until the next read of its bank, so the
   // first half is still in place when the second arrives.
   logic [7:0] read_back;
-  logic [2:0] take_delay;
+  logic [1:0] take_delay;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_back     <= 8'd0;
-      take_delay    <= 3'd0;
+      take_delay    <= 2'd0;
       rd_data_valid <= 1'b0;
     end else begin
       read_back     <= bank_ce & ~bank_we;
-      take_delay    <= {take_delay[1:0], rd_take};
-      rd_data_valid <= take_delay[2];
+      take_delay    <= {take_delay[0], rd_take};
+      rd_data_valid <= take_delay[1];
     end
   end
 
@@ -251,19 +230,47 @@ module a2a_rcv_window (
   // Assertions
   // ==========================================================================
 
-  for (genvar b = 0; b < 8; b++) begin : g_check
-    owner_unique : assert property (@(posedge clk) disable iff (!rst_n)
-      $countones({reader_bank[b], port_bank[b]}) <= 1)
-      else $error("receive bank %0d has more than one owner", b);
+  // Checks start once reset has been seen low and then high, so that the
+  // unknown reset of the first clock edges in a four-state simulator is not
+  // taken for a fault.
+  logic       seen_reset_q;
+  logic       rd_wait_q;
+  logic [4:0] rd_wait_slot;
+  logic [2:0] rd_wait_pair;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seen_reset_q <= 1'b1;
+    end
   end
 
-  no_overtake : assert property (@(posedge clk) disable iff (!rst_n)
-    !rd_take || !(|probe_staged))
-    else $error("pair read of slot %0d overtakes a staged word", rd_slot);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_wait_q <= 1'b0;
+    end else begin
+      rd_wait_q <= rd_valid && !rd_ready;
+    end
+  end
 
-  request_held : assert property (@(posedge clk) disable iff (!rst_n)
-    !($past(rd_valid) && !$past(rd_ready))
-    || (rd_valid && (rd_slot == $past(rd_slot)) && (rd_pair == $past(rd_pair))))
-    else $error("pair read request changed before its transfer");
+  always_ff @(posedge clk) begin
+    rd_wait_slot <= rd_slot;
+    rd_wait_pair <= rd_pair;
+  end
+
+  always_ff @(posedge clk) begin
+    if (seen_reset_q && (rst_n === 1'b1)) begin
+      for (int b = 0; b < 8; b++) begin
+        assert ($countones({reader_bank[b], port_bank[b]}) <= 1)
+          else $error("receive bank %0d has more than one owner", b);
+      end
+
+      no_overtake : assert (!rd_take || !(|probe_staged))
+        else $error("pair read of slot %0d overtakes a staged word", rd_slot);
+
+      request_held : assert (!rd_wait_q
+                             || (rd_valid && (rd_slot == rd_wait_slot) && (rd_pair == rd_wait_pair)))
+        else $error("pair read request changed before its transfer");
+    end
+  end
 
 endmodule

@@ -322,6 +322,17 @@ module a2a_rx_align #(
   // Checks
   // ==========================================================================
 
+  // Checks start once reset has been seen low and then high, so that the
+  // unknown reset of the first clock edges in a four-state simulator is not
+  // taken for a fault.
+  logic seen_reset_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seen_reset_q <= 1'b1;
+    end
+  end
+
   // Outside RESTART both lanes were out of reset in the previous cycle too,
   // so each synchronized pointer can only hold or take one Gray step.
   for (genvar l = 0; l < 2; l++) begin : g_check
@@ -330,7 +341,7 @@ module a2a_rx_align #(
     assign gray_step = gray_sync[l] ^ wp_gray_q[l];
 
     always_ff @(posedge clk) begin
-      if (rst_n && running && &lane_rst_n) begin
+      if (seen_reset_q && (rst_n === 1'b1) && running && &lane_rst_n) begin
         assert ((gray_step & (gray_step - 5'd1)) == 5'd0)
           else $error("lane %0d write pointer moved by more than one Gray step", l);
         assert (rd_gray_q[l] == pointer_gray(rd_lap_q[l], rd_index_q[l]))
@@ -346,7 +357,7 @@ module a2a_rx_align #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (seen_reset_q && (rst_n === 1'b1)) begin
       assert (!skew_error || skew_lane == 2'b01 || skew_lane == 2'b10)
         else $error("skew error without a single lagging lane");
       assert (!word_valid || head_marker_q[0] == head_marker_q[1])

@@ -373,8 +373,19 @@ module a2a_rx_parser (
   // Checks
   // ==========================================================================
 
+  // Checks start once reset has been seen low and then high, so that the
+  // unknown reset of the first clock edges in a four-state simulator is not
+  // taken for a fault.
+  logic seen_reset_q;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      seen_reset_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (seen_reset_q && (rst_n === 1'b1)) begin
       assert (resv_count_q <= 4'(RESV_DEPTH))
         else $error("reserved slot FIFO holds %0d entries", resv_count_q);
       assert (!resv_valid || accept || resv_count_q < 4'(RESV_DEPTH))

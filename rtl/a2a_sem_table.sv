@@ -45,7 +45,6 @@ module a2a_sem_table (
   input  logic [3:0]        rcv_done_valid,
   input  logic [3:0][4:0]   rcv_done_slot,
   input  logic [3:0][4:0]   rcv_done_rows,
-  input  logic [3:0][39:0]  rcv_done_counts,
   input  logic [3:0][47:0]  rcv_done_experts,
 
   // Matmul side
@@ -54,13 +53,12 @@ module a2a_sem_table (
   input  logic [4:0]        rel_slot,
   input  logic [4:0]        hdr_read_slot,
   output logic [4:0]        hdr_read_rows,
-  output logic [39:0]       hdr_read_counts,
   output logic [47:0]       hdr_read_experts,
   output logic [1:0]        hdr_read_port
 );
 
-  localparam int HDR_BITS = 93;
-  localparam int SND_BITS = 53;
+  // Row count and row experts of a chunk
+  localparam int HDR_BITS = 53;
 
   function automatic logic [31:0] slot_bit(input logic valid, input logic [4:0] slot);
     return valid ? (32'd1 << slot) : 32'd0;
@@ -256,7 +254,7 @@ module a2a_sem_table (
   logic [1:0]           fetch_port;
   logic [1:0]           fetch_last_q;
   logic [4:0]           fetch_lookup_slot;
-  logic [SND_BITS-1:0]  fetch_lookup;
+  logic [HDR_BITS-1:0]  fetch_lookup;
 
   logic [3:0]           lookup_valid_q;
   logic [4:0]           lookup_slot_q;
@@ -284,7 +282,7 @@ module a2a_sem_table (
   assign fetch_lookup_slot = fetch_queue_q[fetch_port][0];
 
   a2a_hdr_table #(
-    .WIDTH (SND_BITS)
+    .WIDTH (HDR_BITS)
   ) u_snd_hdr (
     .clk         (clk),
     .write_valid (hdr_we),
@@ -377,19 +375,19 @@ module a2a_sem_table (
   // Accepted frames, one per cycle, lowest port first. A port that loses
   // keeps its request, and its fields stay at the inputs until served
   // because its next frame is at least ten cycles later.
-  logic [3:0]        done_hold_q;
-  logic [3:0]        done_request;
-  logic [3:0]        done_grant;
-  logic [1:0]        done_port;
-  logic [4:0]        done_slot;
-  logic [92:0]       done_fields;
-  logic [31:0]       ready_mask;
+  logic [3:0]          done_hold_q;
+  logic [3:0]          done_request;
+  logic [3:0]          done_grant;
+  logic [1:0]          done_port;
+  logic [4:0]          done_slot;
+  logic [HDR_BITS-1:0] done_fields;
+  logic [31:0]         ready_mask;
 
   assign done_request = done_hold_q | rcv_done_valid;
   assign done_grant   = done_request & (~done_request + 4'd1);
   assign done_port    = encode4(done_grant);
   assign done_slot    = rcv_done_slot[done_port];
-  assign done_fields  = {rcv_done_rows[done_port], rcv_done_counts[done_port], rcv_done_experts[done_port]};
+  assign done_fields  = {rcv_done_rows[done_port], rcv_done_experts[done_port]};
   assign ready_mask   = slot_bit(|done_request, done_slot);
 
   always_ff @(posedge clk) begin
@@ -469,6 +467,8 @@ module a2a_sem_table (
   // Receive header table
   // ==========================================================================
 
+  // The header's per-expert counts are not kept. The matmul reader works
+  // them out from the row experts, as the send side does at fetch.
   logic [HDR_BITS+1:0] rcv_lookup;
 
   a2a_hdr_table #(
@@ -482,9 +482,8 @@ module a2a_sem_table (
     .read_data   (rcv_lookup)
   );
 
-  assign hdr_read_port    = rcv_lookup[94:93];
-  assign hdr_read_rows    = rcv_lookup[92:88];
-  assign hdr_read_counts  = rcv_lookup[87:48];
+  assign hdr_read_port    = rcv_lookup[54:53];
+  assign hdr_read_rows    = rcv_lookup[52:48];
   assign hdr_read_experts = rcv_lookup[47:0];
 
   // ==========================================================================
@@ -502,55 +501,70 @@ module a2a_sem_table (
     return count;
   endfunction
 
-  a_snd_one_state: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    ((snd_free_q | snd_filling_q | snd_queued_q | snd_sent_q) == 32'hFFFF_FFFF) &&
-    ((snd_free_q & (snd_filling_q | snd_queued_q | snd_sent_q)) == 32'd0) &&
-    ((snd_filling_q & (snd_queued_q | snd_sent_q)) == 32'd0) &&
-    ((snd_queued_q & snd_sent_q) == 32'd0));
+  // Checks start once reset has been seen low and then high, so that the
+  // unknown reset of the first clock edges in a four-state simulator is not
+  // taken for a fault.
+  logic seen_reset_q;
 
-  a_snd_sum: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    $countones(snd_free_q) + $countones(snd_filling_q) + $countones(snd_queued_q) + $countones(snd_sent_q) == 32);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seen_reset_q <= 1'b1;
+    end
+  end
 
-  a_rcv_one_state: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    ((rcv_free_q | rcv_resv_q | rcv_ready_q) == 32'hFFFF_FFFF) &&
-    ((rcv_free_q & (rcv_resv_q | rcv_ready_q)) == 32'd0) &&
-    ((rcv_resv_q & rcv_ready_q) == 32'd0));
+  always_ff @(posedge clk) begin
+    if (seen_reset_q && (rst_n === 1'b1)) begin
+      a_snd_one_state: assert (
+        ((snd_free_q | snd_filling_q | snd_queued_q | snd_sent_q) == 32'hFFFF_FFFF) &&
+        ((snd_free_q & (snd_filling_q | snd_queued_q | snd_sent_q)) == 32'd0) &&
+        ((snd_filling_q & (snd_queued_q | snd_sent_q)) == 32'd0) &&
+        ((snd_queued_q & snd_sent_q) == 32'd0));
 
-  a_rcv_sum: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    $countones(rcv_free_q) + $countones(rcv_resv_q) + $countones(rcv_ready_q) == 32);
+      a_snd_sum: assert (
+        $countones(snd_free_q) + $countones(snd_filling_q) + $countones(snd_queued_q) + $countones(snd_sent_q) == 32);
 
-  a_free_of_sent: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    ((free_mask & ~snd_sent_q) == 32'd0) && ($countones(free_mask) == $countones(snd_free_valid)));
+      a_rcv_one_state: assert (
+        ((rcv_free_q | rcv_resv_q | rcv_ready_q) == 32'hFFFF_FFFF) &&
+        ((rcv_free_q & (rcv_resv_q | rcv_ready_q)) == 32'd0) &&
+        ((rcv_resv_q & rcv_ready_q) == 32'd0));
 
-  a_take_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !alloc_take || (alloc_valid_q && ((alloc_onehot_q & snd_free_q) != 32'd0)));
+      a_rcv_sum: assert (
+        $countones(rcv_free_q) + $countones(rcv_resv_q) + $countones(rcv_ready_q) == 32);
 
-  a_done_filling: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !wr_done_valid || snd_filling_q[wr_done_slot]);
+      a_free_of_sent: assert (
+        ((free_mask & ~snd_sent_q) == 32'd0) && ($countones(free_mask) == $countones(snd_free_valid)));
 
-  a_depth: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    (depth_q[0] <= 6'd32) && (depth_q[1] <= 6'd32) && (depth_q[2] <= 6'd32) && (depth_q[3] <= 6'd32) &&
-    (8'(depth_q[0]) + 8'(depth_q[1]) + 8'(depth_q[2]) + 8'(depth_q[3]) == 8'($countones(snd_queued_q))));
+      a_take_free: assert (
+        !alloc_take || (alloc_valid_q && ((alloc_onehot_q & snd_free_q) != 32'd0)));
 
-  a_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    (credit_q[0] <= 4'd8) && (credit_q[1] <= 4'd8) && (credit_q[2] <= 4'd8) && (credit_q[3] <= 4'd8));
+      a_done_filling: assert (
+        !wr_done_valid || snd_filling_q[wr_done_slot]);
 
-  a_fetch_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    ((snd_fetch_valid & {fetch_count_q[3][1], fetch_count_q[2][1], fetch_count_q[1][1], fetch_count_q[0][1]} & ~fetch_grant) == 4'd0));
+      a_depth: assert (
+        (depth_q[0] <= 6'd32) && (depth_q[1] <= 6'd32) && (depth_q[2] <= 6'd32) && (depth_q[3] <= 6'd32) &&
+        (8'(depth_q[0]) + 8'(depth_q[1]) + 8'(depth_q[2]) + 8'(depth_q[3]) == 8'($countones(snd_queued_q))));
 
-  a_quota: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    (quota_q[0] <= 4'd8) && (quota_q[1] <= 4'd8) && (quota_q[2] <= 4'd8) && (quota_q[3] <= 4'd8));
+      a_credit: assert (
+        (credit_q[0] <= 4'd8) && (credit_q[1] <= 4'd8) && (credit_q[2] <= 4'd8) && (credit_q[3] <= 4'd8));
 
-  a_quota_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    (32'(quota_q[0]) == owned(2'd0, rcv_resv_q | rcv_ready_q, owner_q)) &&
-    (32'(quota_q[1]) == owned(2'd1, rcv_resv_q | rcv_ready_q, owner_q)) &&
-    (32'(quota_q[2]) == owned(2'd2, rcv_resv_q | rcv_ready_q, owner_q)) &&
-    (32'(quota_q[3]) == owned(2'd3, rcv_resv_q | rcv_ready_q, owner_q)));
+      a_fetch_room: assert (
+        (snd_fetch_valid & {fetch_count_q[3][1], fetch_count_q[2][1], fetch_count_q[1][1], fetch_count_q[0][1]} & ~fetch_grant) == 4'd0);
 
-  a_done_hold: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    (done_hold_q & rcv_done_valid) == 4'd0);
+      a_quota: assert (
+        (quota_q[0] <= 4'd8) && (quota_q[1] <= 4'd8) && (quota_q[2] <= 4'd8) && (quota_q[3] <= 4'd8));
 
-  a_done_reserved: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(|done_request) || (rcv_resv_q[done_slot] && (owner_q[done_slot] == done_port)));
+      a_quota_count: assert (
+        (32'(quota_q[0]) == owned(2'd0, rcv_resv_q | rcv_ready_q, owner_q)) &&
+        (32'(quota_q[1]) == owned(2'd1, rcv_resv_q | rcv_ready_q, owner_q)) &&
+        (32'(quota_q[2]) == owned(2'd2, rcv_resv_q | rcv_ready_q, owner_q)) &&
+        (32'(quota_q[3]) == owned(2'd3, rcv_resv_q | rcv_ready_q, owner_q)));
+
+      a_done_hold: assert (
+        (done_hold_q & rcv_done_valid) == 4'd0);
+
+      a_done_reserved: assert (
+        !(|done_request) || (rcv_resv_q[done_slot] && (owner_q[done_slot] == done_port)));
+    end
+  end
 
 endmodule

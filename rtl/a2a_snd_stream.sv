@@ -153,24 +153,24 @@ module a2a_snd_stream #(
   // Read pipeline and output registers
   // ==========================================================================
 
-  // Bank input register, bank and read register stages
-  logic [2:0]      pipe_valid;
-  logic [2:0]      pipe_first;
-  logic [2:0]      pipe_last;
-  logic [2:0][2:0] pipe_bank;
+  // Bank and read register stages
+  logic [1:0]      pipe_valid;
+  logic [1:0]      pipe_first;
+  logic [1:0]      pipe_last;
+  logic [1:0][2:0] pipe_bank;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pipe_valid <= 3'b000;
+      pipe_valid <= 2'b00;
     end else begin
-      pipe_valid <= {pipe_valid[1:0], req_valid};
+      pipe_valid <= {pipe_valid[0], req_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    pipe_first <= {pipe_first[1:0], req_first};
-    pipe_last  <= {pipe_last[1:0], req_last};
-    pipe_bank  <= {pipe_bank[1:0], req_bank};
+    pipe_first <= {pipe_first[0], req_first};
+    pipe_last  <= {pipe_last[0], req_last};
+    pipe_bank  <= {pipe_bank[0], req_bank};
   end
 
   always_ff @(posedge clk) begin
@@ -179,15 +179,15 @@ module a2a_snd_stream #(
       snd_first <= 1'b0;
       snd_last  <= 1'b0;
     end else begin
-      snd_valid <= pipe_valid[2];
-      snd_first <= pipe_valid[2] && pipe_first[2];
-      snd_last  <= pipe_valid[2] && pipe_last[2];
+      snd_valid <= pipe_valid[1];
+      snd_first <= pipe_valid[1] && pipe_first[1];
+      snd_last  <= pipe_valid[1] && pipe_last[1];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pipe_valid[2]) begin
-      snd_data <= bank_data[pipe_bank[2]];
+    if (pipe_valid[1]) begin
+      snd_data <= bank_data[pipe_bank[1]];
     end
   end
 
@@ -199,20 +199,31 @@ module a2a_snd_stream #(
   // Assertions
   // ==========================================================================
 
-  credit_bound : assert property (@(posedge clk) disable iff (!rst_n)
-    credit <= 5'(CREDITS))
-    else $error("port %0d: send credits above %0d", PORT, CREDITS);
+  // Checks start once reset has been seen low and then high, so that the
+  // unknown reset of the first clock edges in a four-state simulator is not
+  // taken for a fault.
+  logic seen_reset_q;
 
-  queue_overflow : assert property (@(posedge clk) disable iff (!rst_n)
-    !(fetch_valid && act_valid && pend_valid && !pop))
-    else $error("port %0d: fetch queue overflow", PORT);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seen_reset_q <= 1'b1;
+    end
+  end
 
-  queue_order : assert property (@(posedge clk) disable iff (!rst_n)
-    !(pend_valid && !act_valid))
-    else $error("port %0d: pending fetch without an active one", PORT);
+  always_ff @(posedge clk) begin
+    if (seen_reset_q && (rst_n === 1'b1)) begin
+      credit_bound : assert (credit <= 5'(CREDITS))
+        else $error("port %0d: send credits above %0d", PORT, CREDITS);
 
-  fetch_rows_range : assert property (@(posedge clk) disable iff (!rst_n)
-    !fetch_valid || ((fetch_rows >= 5'd1) && (fetch_rows <= 5'd16)))
-    else $error("port %0d: fetch row count %0d out of range", PORT, fetch_rows);
+      queue_overflow : assert (!(fetch_valid && act_valid && pend_valid && !pop))
+        else $error("port %0d: fetch queue overflow", PORT);
+
+      queue_order : assert (!(pend_valid && !act_valid))
+        else $error("port %0d: pending fetch without an active one", PORT);
+
+      fetch_rows_range : assert (!fetch_valid || ((fetch_rows >= 5'd1) && (fetch_rows <= 5'd16)))
+        else $error("port %0d: fetch row count %0d out of range", PORT, fetch_rows);
+    end
+  end
 
 endmodule

@@ -61,29 +61,19 @@ module a2a_snd_window (
     end
   end
 
-  // Close report once the second half has reached the banks
-  logic       close_written;
-  logic [4:0] close_slot;
-  logic [1:0] close_port;
-
+  // Close report in the cycle after the second half is written
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      close_written <= 1'b0;
       wr_done_valid <= 1'b0;
     end else begin
-      close_written <= second_half && pw_close;
-      wr_done_valid <= close_written;
+      wr_done_valid <= second_half && pw_close;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (second_half) begin
-      close_slot <= pw_slot;
-      close_port <= pw_port;
-    end
-    if (close_written) begin
-      wr_done_slot <= close_slot;
-      wr_done_port <= close_port;
+    if (second_half && pw_close) begin
+      wr_done_slot <= pw_slot;
+      wr_done_port <= pw_port;
     end
   end
 
@@ -124,12 +114,13 @@ module a2a_snd_window (
   end
 
   // ==========================================================================
-  // Bank input registers
+  // Bank inputs
   // ==========================================================================
 
+  // The write data comes straight from the chunker's pair queue register,
+  // and the port requests are registers too, so the banks take no input
+  // register of their own.
   logic [3:0][7:0]     port_bank;
-  logic [7:0]          bank_ce_d;
-  logic [7:0][7:0]     bank_addr_d;
   logic [7:0]          bank_ce;
   logic [7:0]          bank_we;
   logic [7:0][7:0]     bank_addr;
@@ -146,33 +137,14 @@ module a2a_snd_window (
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      bank_ce_d[b]   = writer_bank[b];
-      bank_addr_d[b] = writer_bank[b] ? {pw_slot, pw_pair} : 8'd0;
+      bank_ce[b]    = writer_bank[b];
+      bank_we[b]    = writer_bank[b];
+      bank_addr[b]  = writer_bank[b] ? {pw_slot, pw_pair} : 8'd0;
+      bank_wdata[b] = pw_data[128*b +: 128];
       for (int p = 0; p < 4; p++) begin
-        bank_ce_d[b]   = bank_ce_d[b] | port_bank[p][b];
-        bank_addr_d[b] = bank_addr_d[b] | (port_bank[p][b] ? req_addr[p] : 8'd0);
+        bank_ce[b]   = bank_ce[b] | port_bank[p][b];
+        bank_addr[b] = bank_addr[b] | (port_bank[p][b] ? req_addr[p] : 8'd0);
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bank_ce <= 8'd0;
-      bank_we <= 8'd0;
-    end else begin
-      bank_ce <= bank_ce_d;
-      bank_we <= writer_bank;
-    end
-  end
-
-  // Write data is loaded every cycle without an enable, because only the
-  // writer drives it and we is set only in the cycles the writer owns.
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 8; b++) begin
-      if (bank_ce_d[b]) begin
-        bank_addr[b] <= bank_addr_d[b];
-      end
-      bank_wdata[b] <= pw_data[128*b +: 128];
     end
   end
 
@@ -266,21 +238,33 @@ module a2a_snd_window (
   // Assertions
   // ==========================================================================
 
-  for (genvar b = 0; b < 8; b++) begin : g_check
-    owner_unique : assert property (@(posedge clk) disable iff (!rst_n)
-      $countones({writer_bank[b], port_bank[0][b], port_bank[1][b],
-                  port_bank[2][b], port_bank[3][b]}) <= 1)
-      else $error("send bank %0d has more than one owner", b);
+  // Checks start once reset has been seen low and then high, so that the
+  // unknown reset of the first clock edges in a four-state simulator is not
+  // taken for a fault.
+  logic seen_reset_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seen_reset_q <= 1'b1;
+    end
   end
 
-  for (genvar p = 0; p < 4; p++) begin : g_turn
-    port_turn : assert property (@(posedge clk) disable iff (!rst_n)
-      !req_valid[p] || (req_bank[p] == 3'(phase + 3'(2 * p))))
-      else $error("port %0d reads send bank %0d out of turn", p, req_bank[p]);
-  end
+  always_ff @(posedge clk) begin
+    if (seen_reset_q && (rst_n === 1'b1)) begin
+      for (int b = 0; b < 8; b++) begin
+        assert ($countones({writer_bank[b], port_bank[0][b], port_bank[1][b],
+                            port_bank[2][b], port_bank[3][b]}) <= 1)
+          else $error("send bank %0d has more than one owner", b);
+      end
 
-  pair_held : assert property (@(posedge clk) disable iff (!rst_n)
-    !second_half || pw_valid)
-    else $error("pair withdrawn before its second half");
+      for (int p = 0; p < 4; p++) begin
+        assert (!req_valid[p] || (req_bank[p] == 3'(phase + 3'(2 * p))))
+          else $error("port %0d reads send bank %0d out of turn", p, req_bank[p]);
+      end
+
+      pair_held : assert (!second_half || pw_valid)
+        else $error("pair withdrawn before its second half");
+    end
+  end
 
 endmodule

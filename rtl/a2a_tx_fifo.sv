@@ -133,10 +133,28 @@ module a2a_tx_fifo (
   // Assertions
   // --------------------------------------------------------------------------
 
+  // Checks start once both resets have been seen low and then high, so that
+  // the unknown resets of the first clock edges in a four-state simulator
+  // are not taken for a fault.
+  logic wr_seen_reset_q;
+  logic rd_seen_reset_q;
+
+  always_ff @(posedge wr_clk) begin
+    if (!wr_rst_n) begin
+      wr_seen_reset_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (!rd_rst_n) begin
+      rd_seen_reset_q <= 1'b1;
+    end
+  end
+
   // Both sides are checked only while neither is in reset, because the two
   // resets arrive a few cycles apart
   always_ff @(posedge wr_clk) begin
-    if (wr_rst_n && rd_rst_n) begin
+    if (wr_seen_reset_q && rd_seen_reset_q && (wr_rst_n === 1'b1) && (rd_rst_n === 1'b1)) begin
       assert (wr_count <= 5'(DEPTH))
         else $error("transmit FIFO holds %0d words", wr_count);
       assert (!wr_en || wr_count < 5'(DEPTH))
@@ -151,7 +169,7 @@ module a2a_tx_fifo (
   end
 
   always_ff @(posedge rd_clk) begin
-    if (wr_rst_n && rd_rst_n) begin
+    if (wr_seen_reset_q && rd_seen_reset_q && (wr_rst_n === 1'b1) && (rd_rst_n === 1'b1)) begin
       assert (rd_fill <= 5'(DEPTH))
         else $error("transmit FIFO seen with %0d words", rd_fill);
       assert (!rd_en || rd_count != '0)

@@ -177,8 +177,19 @@ module a2a_tx_lane
   // Assertions
   // --------------------------------------------------------------------------
 
+  // Checks start once reset has been seen low and then high, so that the
+  // unknown reset of the first clock edges in a four-state simulator is not
+  // taken for a fault.
+  logic seen_reset_q;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      seen_reset_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (seen_reset_q && (rst_n === 1'b1)) begin
       assert (marker_age_q < 10'd1023)
         else $error("no marker for %0d transmit cycles", marker_age_q);
     end

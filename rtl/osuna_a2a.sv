@@ -224,7 +224,6 @@ module osuna_a2a (
   logic [3:0]          port_done_valid;
   logic [3:0][4:0]     port_done_slot;
   logic [3:0][4:0]     port_done_rows;
-  logic [3:0][39:0]    port_done_counts;
   logic [3:0][47:0]    port_done_experts;
   logic [3:0]          port_link_up;
   logic [3:0][1:0]     port_lane_error;
@@ -242,7 +241,6 @@ module osuna_a2a (
   logic [3:0]          done_valid_q;
   logic [3:0][4:0]     done_slot_q;
   logic [3:0][4:0]     done_rows_q;
-  logic [3:0][39:0]    done_counts_q;
   logic [3:0][47:0]    done_experts_q;
   logic [3:0]          link_up_q;
   logic [3:0][1:0]     lane_error_q;
@@ -298,12 +296,13 @@ module osuna_a2a (
 
   // Accepted-frame fields are held until the next frame of the port, which
   // lets the semaphore table serve the four ports in turn without a copy.
+  // The header's per-expert counts stay unconnected, because the matmul
+  // reader works them out from the row experts.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       if (port_done_valid[p]) begin
         done_slot_q[p]    <= port_done_slot[p];
         done_rows_q[p]    <= port_done_rows[p];
-        done_counts_q[p]  <= port_done_counts[p];
         done_experts_q[p] <= port_done_experts[p];
       end
     end
@@ -327,7 +326,6 @@ module osuna_a2a (
   logic [31:0]       slot_ready;
   logic [4:0]        mm_hdr_slot;
   logic [4:0]        mm_hdr_rows;
-  logic [39:0]       mm_hdr_counts;
   logic [47:0]       mm_hdr_experts;
   logic [1:0]        mm_hdr_port;
 
@@ -362,14 +360,12 @@ module osuna_a2a (
     .rcv_done_valid   (done_valid_q),
     .rcv_done_slot    (done_slot_q),
     .rcv_done_rows    (done_rows_q),
-    .rcv_done_counts  (done_counts_q),
     .rcv_done_experts (done_experts_q),
     .slot_ready       (slot_ready),
     .rel_valid        (mm_rel_valid),
     .rel_slot         (mm_rel_slot),
     .hdr_read_slot    (mm_hdr_slot),
     .hdr_read_rows    (mm_hdr_rows),
-    .hdr_read_counts  (mm_hdr_counts),
     .hdr_read_experts (mm_hdr_experts),
     .hdr_read_port    (mm_hdr_port)
   );
@@ -465,7 +461,6 @@ module osuna_a2a (
     .slot_ready    (slot_ready),
     .hdr_slot      (mm_hdr_slot),
     .hdr_rows      (mm_hdr_rows),
-    .hdr_counts    (mm_hdr_counts),
     .hdr_experts   (mm_hdr_experts),
     .hdr_port      (mm_hdr_port),
     .rcv_base      (rcv_base),
@@ -524,7 +519,7 @@ module osuna_a2a (
     .rcv_done_valid   (port_done_valid[0]),
     .rcv_done_slot    (port_done_slot[0]),
     .rcv_done_rows    (port_done_rows[0]),
-    .rcv_done_counts  (port_done_counts[0]),
+    .rcv_done_counts  (),
     .rcv_done_experts (port_done_experts[0]),
     .sts_link_up      (port_link_up[0]),
     .sts_lane_error   (port_lane_error[0])
@@ -573,7 +568,7 @@ module osuna_a2a (
     .rcv_done_valid   (port_done_valid[1]),
     .rcv_done_slot    (port_done_slot[1]),
     .rcv_done_rows    (port_done_rows[1]),
-    .rcv_done_counts  (port_done_counts[1]),
+    .rcv_done_counts  (),
     .rcv_done_experts (port_done_experts[1]),
     .sts_link_up      (port_link_up[1]),
     .sts_lane_error   (port_lane_error[1])
@@ -622,7 +617,7 @@ module osuna_a2a (
     .rcv_done_valid   (port_done_valid[2]),
     .rcv_done_slot    (port_done_slot[2]),
     .rcv_done_rows    (port_done_rows[2]),
-    .rcv_done_counts  (port_done_counts[2]),
+    .rcv_done_counts  (),
     .rcv_done_experts (port_done_experts[2]),
     .sts_link_up      (port_link_up[2]),
     .sts_lane_error   (port_lane_error[2])
@@ -671,7 +666,7 @@ module osuna_a2a (
     .rcv_done_valid   (port_done_valid[3]),
     .rcv_done_slot    (port_done_slot[3]),
     .rcv_done_rows    (port_done_rows[3]),
-    .rcv_done_counts  (port_done_counts[3]),
+    .rcv_done_counts  (),
     .rcv_done_experts (port_done_experts[3]),
     .sts_link_up      (port_link_up[3]),
     .sts_lane_error   (port_lane_error[3])
