@@ -1,0 +1,414 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py : placed layout against the floorplan and scan targets
+# ============================================================================
+
+import argparse
+import glob
+import os
+import re
+import sys
+from collections import defaultdict
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
+PLATFORM_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+ABSTRACT_LEF = os.path.join(ROOT, "build", "a2a_port", "abstract", "a2a_port.lef")
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+ROUTED_UTILIZATION = 0.62
+GROWTH_TO_ROUTED   = (1.00, 1.24)   # placed scan netlist to routed layout
+PARTITION_CHANNEL  = 10.0           # um between partitions, at most
+CROSSBAR_BAND      = 45.0           # um between partitions and SRAMs, at least
+SRAM_CHANNEL       = 5.0            # um in front of an SRAM pin edge, at least
+MACRO_HALO         = 2.0            # um around an SRAM without cells
+TOP_LAYER          = {"a2a_port": "M6", "osuna_a2a": "M7"}
+SCAN_CHAINS        = {"a2a_port": 4, "osuna_a2a": 4}
+SCAN_SWAP          = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
+LANE_PIN           = re.compile(r"^(rx_data|tx_data|rx_clk|rx_rst_n)_(\d+)(\[\d+\])?$|^(tx_clk|tx_rst_n)(_\d+)?$")
+
+# ----------------------------------------------------------------------------
+# Readers
+# ----------------------------------------------------------------------------
+
+
+def read_settings(level):
+    settings = {}
+    with open(os.path.join(ROOT, "flow", level, "config.mk")) as handle:
+        for line in handle:
+            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_lef_sizes(files):
+    sizes, pins = {}, defaultdict(dict)
+    for name in files:
+        macro, pin, layer = None, None, None
+        with open(name) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif words[0] == "SIZE" and macro:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "LAYER" and pin:
+                    layer = words[1]
+                elif words[0] == "RECT" and pin and pin not in pins[macro]:
+                    x0, y0, x1, y1 = map(float, words[1:5])
+                    pins[macro][pin] = (layer, x0, y0, x1, y1)
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+    return sizes, pins
+
+
+def read_def(path):
+    text = open(path).read()
+    layout = {"units": 1000.0, "rows": [], "components": {}, "pins": {}, "nets": {}}
+    layout["units"] = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    scale = layout["units"]
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    layout["die"] = tuple(int(value) / scale for value in die.groups())
+    for row in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M):
+        x, y, count, step = (int(value) for value in row.groups())
+        layout["rows"].append((x / scale, y / scale, (x + count * step) / scale))
+
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    for entry in section.split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
+        if match:
+            name, master, x, y, orient = match.groups()
+            layout["components"][name] = (master, int(x) / scale, int(y) / scale, orient)
+
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
+    for entry in re.split(r"\n\s*- ", "\n" + section):
+        words = entry.split()
+        if not words:
+            continue
+        layer = re.search(r"\+ LAYER (\S+)", entry)
+        place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", entry)
+        use = re.search(r"\+ USE (\S+)", entry)
+        if layer and place:
+            layout["pins"][words[0]] = (layer.group(1), int(place.group(1)) / scale,
+                                        int(place.group(2)) / scale, use.group(1) if use else "SIGNAL")
+
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
+    for entry in section.split(";"):
+        match = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
+        if match:
+            layout["nets"][match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))
+    return layout
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+
+class Report:
+    def __init__(self):
+        self.lines = []
+        self.failed = 0
+
+    def check(self, name, ok, detail=""):
+        self.lines.append(f"{'pass' if ok else 'FAIL':4s}  {name:34s} {detail}")
+        self.failed += 0 if ok else 1
+
+    def note(self, name, detail):
+        self.lines.append(f"{'--':4s}  {name:34s} {detail}")
+
+
+def pin_side(layout, name):
+    _, x, y, _ = layout["pins"][name]
+    x0, y0, x1, y1 = layout["die"]
+    distances = {"south": y - y0, "north": y1 - y, "west": x - x0, "east": x1 - x}
+    return min(distances, key=distances.get), x, y
+
+
+def check_common(layout, settings, level, sizes, report):
+    top_layer = TOP_LAYER[level]
+    report.check("routing layer setting", settings.get("MAX_ROUTING_LAYER") == top_layer,
+                 f"MAX_ROUTING_LAYER {settings.get('MAX_ROUTING_LAYER')}, target {top_layer}")
+    die = " ".join(f"{value:g}" for value in layout["die"])
+    expected = " ".join(f"{float(value):g}" for value in settings.get("DIE_AREA", "").split())
+    report.check("die matches the settings", die == expected, f"{die} um")
+
+    limit = int(top_layer[1:])
+    high = [name for name, (layer, _, _, use) in layout["pins"].items()
+            if use == "SIGNAL" and int(layer[1:]) > limit]
+    report.check(f"signal pins at or below {top_layer}", not high, ", ".join(high[:4]))
+
+    outside = [name for name, (master, x, y, _) in layout["components"].items()
+               if master in sizes and not (layout["die"][0] <= x and layout["die"][1] <= y and
+                                           x + sizes[master][0] <= layout["die"][2] + 1e-6 and
+                                           y + sizes[master][1] <= layout["die"][3] + 1e-6)]
+    report.check("every instance inside the die", not outside, ", ".join(outside[:4]))
+
+
+def check_utilization(layout, sizes, report):
+    rows = layout["rows"]
+    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + 0.27)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    area, scan_area, missing = 0.0, 0.0, set()
+    for master, _, _, _ in layout["components"].values():
+        if master not in sizes:
+            missing.add(master)
+            continue
+        width, height = sizes[master]
+        area += width * height
+        stem = master.split("_ASAP7")[0]
+        swapped = master.replace(stem, SCAN_SWAP[stem]) if stem in SCAN_SWAP else master
+        scan_area += sizes[swapped][0] * sizes[swapped][1] if swapped in sizes else width * height
+    low = ROUTED_UTILIZATION / GROWTH_TO_ROUTED[1]
+    high = ROUTED_UTILIZATION / GROWTH_TO_ROUTED[0]
+    utilization = scan_area / core_area
+    report.check("cells with known sizes", not missing, ", ".join(sorted(missing)[:4]))
+    report.check("placed utilization, scan flops in", low <= utilization <= high,
+                 f"{100 * utilization:.1f}% of {core_area:.0f} um2, routed target "
+                 f"{100 * ROUTED_UTILIZATION:.0f}% after {GROWTH_TO_ROUTED[0]:.2f} to "
+                 f"{GROWTH_TO_ROUTED[1]:.2f} growth ({100 * area / core_area:.1f}% as placed)")
+
+
+def check_partition_pins(layout, report):
+    lanes, core, misplaced = defaultdict(list), [], []
+    for name, (_, _, _, use) in layout["pins"].items():
+        if use != "SIGNAL":
+            continue
+        side, x, _ = pin_side(layout, name)
+        match = LANE_PIN.match(name)
+        if match:
+            lanes[match.group(2) if match.group(2) is not None else "shared"].append(x)
+            if side != "south":
+                misplaced.append(f"{name} on the {side}")
+        else:
+            core.append(name)
+            if side != "north":
+                misplaced.append(f"{name} on the {side}")
+    report.check("lane pins south, core pins north", not misplaced, ", ".join(misplaced[:4]))
+    order = bool(lanes["0"]) and bool(lanes["1"]) and max(lanes["0"]) < min(lanes["shared"]) \
+        and max(lanes["shared"]) < min(lanes["1"])
+    report.check("lane order west to east", order,
+                 "lane 0, shared transmit clock and reset, lane 1")
+
+
+def check_partition_supply(layout, report):
+    supply = {layer for layer, _, _, use in layout["pins"].values() if use in ("POWER", "GROUND")}
+    report.check("supply pins on M6 straps", supply == {"M6"}, ", ".join(sorted(supply)))
+
+
+def check_top(layout, sizes, lef_pins, report):
+    components = layout["components"]
+    ports = sorted((name for name, entry in components.items() if entry[0] == "a2a_port"),
+                   key=lambda name: components[name][1])
+    srams = [name for name, entry in components.items() if entry[0] == "fakeram_256x128"]
+    report.check("four partitions, sixteen SRAMs", len(ports) == 4 and len(srams) == 16,
+                 f"{len(ports)} and {len(srams)}")
+    if len(ports) != 4 or len(srams) != 16:
+        return
+
+    # Partitions in a row on the south edge, u_port0 to the west
+    names = [re.search(r"u_port(\d)", name).group(1) for name in ports]
+    width, height = sizes["a2a_port"]
+    ys = {components[name][2] for name in ports}
+    gaps = [components[b][1] - components[a][1] - width for a, b in zip(ports, ports[1:])]
+    report.check("partitions in one row, in order", len(ys) == 1 and names == ["0", "1", "2", "3"],
+                 " ".join(f"u_port{n}" for n in names))
+    report.check("partitions on the south edge", min(ys) - layout["die"][1] <= 2.0, f"y = {min(ys):.3f} um")
+    report.check("partition channels", all(0.0 <= gap <= PARTITION_CHANNEL for gap in gaps),
+                 " ".join(f"{gap:.2f}" for gap in gaps) + " um")
+    report.check("partitions unrotated", all(components[name][3] == "N" for name in ports))
+    partition_top = min(ys) + height
+
+    # Plain channels: no cell in the partition row
+    in_row = [name for name, (master, x, y, _) in components.items()
+              if master not in ("a2a_port", "fakeram_256x128") and y < partition_top]
+    report.check("partition row free of cells", not in_row, ", ".join(in_row[:4]))
+
+    # SRAMs: one row, four groups of slice j, pin edges on channels
+    sram_width, sram_height = sizes["fakeram_256x128"]
+    ordered = sorted(srams, key=lambda name: components[name][1])
+    ys = {components[name][2] for name in srams}
+    report.check("SRAMs in one row", len(ys) == 1, f"y = {min(ys):.3f} um")
+    report.check("crossbar band", min(ys) - partition_top >= CROSSBAR_BAND,
+                 f"{min(ys) - partition_top:.1f} um, at least {CROSSBAR_BAND:g}")
+    groups = []
+    for index in range(4):
+        banks = set()
+        for name in ordered[4 * index:4 * index + 4]:
+            match = re.search(r"(snd|rcv)_bank(\d)", name)
+            banks.add((match.group(1), int(match.group(2))))
+        groups.append(banks)
+    expected = [{("snd", j), ("snd", j + 4), ("rcv", j), ("rcv", j + 4)} for j in range(4)]
+    report.check("SRAM groups of row slices", groups == expected, "west to east, group j = banks j and j+4")
+
+    facing = []
+    for position, name in enumerate(ordered):
+        _, x, _, orient = components[name]
+        if orient in ("N", "FS"):
+            neighbour = components[ordered[position - 1]][1] + sram_width if position else layout["die"][0]
+            room = x - neighbour
+        elif orient in ("FN", "S"):
+            neighbour = components[ordered[position + 1]][1] if position < 15 else layout["die"][2]
+            room = neighbour - (x + sram_width)
+        else:
+            room = -1.0
+        if room < SRAM_CHANNEL:
+            facing.append(f"{name} {orient} {room:.1f} um")
+    report.check("SRAM pin edges face channels", not facing, ", ".join(facing[:4]))
+
+    near = []
+    for name, (master, x, y, _) in components.items():
+        if master not in sizes or master in ("a2a_port", "fakeram_256x128") or "TAPCELL" in master:
+            continue
+        for sram in srams:
+            _, sx, sy, _ = components[sram]
+            if (sx - MACRO_HALO < x + sizes[master][0] and x < sx + sram_width + MACRO_HALO and
+                    sy - MACRO_HALO < y + sizes[master][1] and y < sy + sram_height + MACRO_HALO):
+                near.append(name)
+                break
+    report.check(f"SRAM halo of {MACRO_HALO:g} um", not near, ", ".join(near[:4]))
+
+    # Pins: rt_ and mm_ north with slice j over group j, command and test west,
+    # lanes south under their partition pins
+    misplaced, off_slice, off_lane = [], [], []
+    spans = []
+    for index in range(4):
+        xs = [components[name][1] for name in ordered[4 * index:4 * index + 4]]
+        spans.append((min(xs) - 30.0, max(xs) + sram_width + 30.0))
+    partition_pins = lef_pins.get("a2a_port", {})
+    for name, (_, _, _, use) in layout["pins"].items():
+        if use != "SIGNAL":
+            continue
+        side, x, _ = pin_side(layout, name)
+        if name.startswith(("rt_", "mm_")):
+            want = "north"
+            bus = re.match(r"(rt_data|mm_data)\[(\d+)\]", name)
+            if bus:
+                low, high = spans[int(bus.group(2)) // 128]
+                if not low <= x <= high:
+                    off_slice.append(name)
+        elif LANE_PIN.match(name):
+            want = "south"
+            direct = False
+            for instance, pin in layout["nets"].get(name, []):
+                entry = components.get(instance)
+                if entry and entry[0] == "a2a_port" and pin in partition_pins:
+                    _, px0, _, px1, _ = partition_pins[pin]
+                    direct = abs(entry[1] + (px0 + px1) / 2 - x) <= 0.5
+            if not direct:
+                off_lane.append(name)
+        else:
+            want = "west"
+        if side != want:
+            misplaced.append(f"{name} on the {side}")
+    report.check("pin edges by interface", not misplaced, ", ".join(misplaced[:4]))
+    report.check("row slices above their SRAM group", not off_slice, ", ".join(off_slice[:4]))
+    report.check("lane ports under partition pins", bool(partition_pins) and not off_lane,
+                 ", ".join(off_lane[:4]) if partition_pins else "no partition LEF")
+
+
+def check_scan(layout, level, scan_pending, report):
+    scan_cells = {name for name, entry in layout["components"].items() if entry[0].startswith("SDF")}
+    if not scan_cells:
+        if scan_pending:
+            report.note("scan chains", "NOT CHECKED: no scan flops in this layout yet")
+        else:
+            report.check("scan chains", False, "no scan flops in this layout")
+        return
+    # Each chain runs from scan_in[k] through SI and QN of its flops, and
+    # through buffers and inverters, to scan_out[k].
+    output_net = {}
+    for net, connections in layout["nets"].items():
+        for instance, pin in connections:
+            if pin in ("QN", "Y"):
+                output_net[instance] = net
+    chained, complete = 0, 0
+    for chain in range(SCAN_CHAINS[level]):
+        net = f"scan_in[{chain}]"
+        flops, seen = 0, set()
+        while net in layout["nets"] and net not in seen:
+            seen.add(net)
+            connections = layout["nets"][net]
+            if ("PIN", f"scan_out[{chain}]") in connections and flops:
+                complete += 1
+                break
+            step = None
+            for instance, pin in connections:
+                master = layout["components"].get(instance, ("",))[0]
+                if pin == "SI" and instance in scan_cells:
+                    flops += 1
+                    step = instance
+                    break
+                if pin == "A" and master.startswith(("BUF", "INV", "HB")):
+                    step = instance
+            if step is None:
+                break
+            net = output_net.get(step)
+        chained += flops
+    report.check("scan chains", complete == SCAN_CHAINS[level] and chained == len(scan_cells),
+                 f"{complete} of {SCAN_CHAINS[level]} complete, {chained} of {len(scan_cells)} scan flops on them")
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+
+def move_pin(path, name, output):
+    text = open(path).read()
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()
+    pattern = re.compile(r"(- " + re.escape(name) + r" .*?\+ (?:PLACED|FIXED) \( -?\d+ )(-?\d+)( \) )(\S+)", re.S)
+    moved, count = pattern.subn(lambda m: f"{m.group(1)}{int(die[3]) - int(m.group(2))}{m.group(3)}S", text, count=1)
+    if count != 1:
+        sys.exit(f"pin {name} not found in {path}")
+    open(output, "w").write(moved)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Checks a placed DEF against the floorplan targets.")
+    parser.add_argument("--level", required=True, choices=sorted(TOP_LAYER))
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--scan-pending", action="store_true",
+                        help="report a layout without scan flops as not checked")
+    parser.add_argument("--move-pin", help="write a copy with this pin on the opposite edge")
+    parser.add_argument("--write", help="file for the copy of --move-pin")
+    args = parser.parse_args()
+
+    if args.move_pin:
+        move_pin(args.def_file, args.move_pin, args.write)
+        return 0
+
+    settings = read_settings(args.level)
+    lefs = glob.glob(os.path.join(PLATFORM_DIR, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
+    lefs.append(os.path.join(PLATFORM_DIR, "lef", "fakeram_256x128.lef"))
+    if os.path.exists(ABSTRACT_LEF):
+        lefs.append(ABSTRACT_LEF)
+    sizes, lef_pins = read_lef_sizes(lefs)
+    layout = read_def(args.def_file)
+
+    report = Report()
+    check_common(layout, settings, args.level, sizes, report)
+    if args.level == "a2a_port":
+        check_utilization(layout, sizes, report)
+        check_partition_pins(layout, report)
+        check_partition_supply(layout, report)
+    else:
+        check_top(layout, sizes, lef_pins, report)
+    check_scan(layout, args.level, args.scan_pending, report)
+
+    print(f"Floorplan check of {args.level}: {args.def_file}")
+    print("\n".join(report.lines))
+    passed = len([line for line in report.lines if line.startswith("pass")])
+    print(f"Items that pass: {passed}, that fail: {report.failed}")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,85 @@
+# ============================================================================
+# pins.tcl : osuna_a2a pins by edge and interface
+# ============================================================================
+
+source [file join [file dirname [info script]] plan.tcl]
+
+set block [ord::get_db_block]
+set dbu   $::plan::dbu
+
+# ----------------------------------------------------------------------------
+# South edge: lane ports under the partition pins
+# ----------------------------------------------------------------------------
+
+# A lane, lane clock or lane reset port is wired straight to a partition pin
+# on that partition's south edge. The port goes on the same M5 track at the
+# die edge, so that the wire between them is a short vertical stub.
+set south {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne "a2a_port"} {
+      continue
+    }
+    set box [[$iterm getMTerm] getBBox]
+    if {[$box yMin] > 0} {
+      continue
+    }
+    regexp {u_port(\d+)} [$inst getName] -> port
+    set x [expr {[::plan::partition_x $port] + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    place_pin -pin_name [$bterm getName] -layer M5 -location [list $x 0] -force_to_die_boundary
+
+    # No buffer may come between: the partition row has no rows to hold one.
+    $net setDoNotTouch 1
+    lappend south [$bterm getName]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# North edge: router and matmul ports
+# ----------------------------------------------------------------------------
+
+# Slice j of each 512-bit row stands above SRAM group j, whose banks hold it.
+proc row_slice {bus slice} {
+  set names {}
+  for {set bit [expr {128 * $slice}]} {$bit < 128 * ($slice + 1)} {incr bit} {
+    lappend names "$bus\[$bit\]"
+  }
+  return $names
+}
+
+set sliced {}
+for {set group 0} {$group < 4} {incr group} {
+  set left  [::plan::pair_x [expr {2 * $group}]]
+  set right [expr {[::plan::pair_x [expr {2 * $group + 1}]] + $::plan::pair_width}]
+  set names [concat [row_slice rt_data $group] [row_slice mm_data $group]]
+  set_io_pin_constraint -pin_names $names -region [format "top:%.3f-%.3f" $left $right]
+  lappend sliced {*}$names
+}
+
+set control {}
+foreach port [get_ports {rt_* mm_*}] {
+  set name [get_full_name $port]
+  if {$name ni $sliced} {
+    lappend control $name
+  }
+}
+set_io_pin_constraint -pin_names $control -region top:*
+
+# ----------------------------------------------------------------------------
+# West edge: command channel, status, core clock and reset, scan
+# ----------------------------------------------------------------------------
+
+# Above the partition row, next to the command decoder
+set west {}
+foreach port [get_ports {cmd_* sts_* core_clk core_rst_n scan_clk test_mode scan_en scan_in* scan_out*}] {
+  lappend west [get_full_name $port]
+}
+set west_bottom [expr {$::plan::partition_top + 5.0}]
+set_io_pin_constraint -pin_names $west -region [format "left:%.3f-%.3f" $west_bottom $::plan::core_top]
+
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.0

@@ -1,0 +1,68 @@
+# ============================================================================
+# plan.tcl : osuna_a2a floorplan geometry for macros and pins
+# ============================================================================
+
+# Hooks are sourced inside procedures, so the plan lives in its own namespace.
+namespace eval ::plan {
+  variable db    [ord::get_db]
+  variable block [ord::get_db_block]
+  variable dbu   [$block getDbUnitsPerMicron]
+  variable die   [$block getDieArea]
+  variable core  [$block getCoreArea]
+
+  variable die_width  [expr {[$die dx] / double($dbu)}]
+  variable core_left  [expr {[$core xMin] / double($dbu)}]
+  variable core_right [expr {[$core xMax] / double($dbu)}]
+  variable core_top   [expr {[$core yMax] / double($dbu)}]
+
+  variable partition_master [$db findMaster a2a_port]
+  variable partition_width  [expr {[$partition_master getWidth]  / double($dbu)}]
+  variable partition_height [expr {[$partition_master getHeight] / double($dbu)}]
+  variable sram_master      [$db findMaster fakeram_256x128]
+  variable sram_width       [expr {[$sram_master getWidth]  / double($dbu)}]
+  variable sram_height      [expr {[$sram_master getHeight] / double($dbu)}]
+
+  # --------------------------------------------------------------------------
+  # Partitions: one row on the south edge
+  # --------------------------------------------------------------------------
+
+  # Origins are multiples of 0.432 um, which holds the partition pins on the
+  # top's M5 tracks (0.048 um) and on the placement sites (0.054 um).
+  variable channel_width 8.640
+  variable partition_y   1.080
+  variable row_width     [expr {4 * $partition_width + 3 * $channel_width}]
+  variable partition_x0  [expr {floor(($die_width - $row_width) / 2 / 0.432) * 0.432}]
+  variable partition_top [expr {$partition_y + $partition_height}]
+
+  # --------------------------------------------------------------------------
+  # SRAMs: one row of eight back-to-back pairs above the crossbar band
+  # --------------------------------------------------------------------------
+
+  # The band between the partitions and the SRAMs carries the crossbars and
+  # the receive staging registers, about 1,100 horizontal wires.
+  variable band_height 50.0
+  variable row_step    0.270
+  variable core_bottom [expr {[$core yMin] / double($dbu)}]
+  variable sram_y      [expr {$core_bottom + ceil(($partition_top + $band_height - $core_bottom) / $row_step) * $row_step}]
+
+  # Nine equal channels, one at each end of the row and one between pairs,
+  # snapped to the sites so that the rows between the pairs stay whole.
+  variable pair_width  [expr {2 * $sram_width}]
+  variable sram_channel [expr {floor(($core_right - $core_left - 8 * $pair_width) / 9 / 0.054) * 0.054}]
+}
+
+# Left edge of SRAM pair k (0 to 7); group j holds pairs 2j and 2j+1
+proc ::plan::pair_x {pair} {
+  variable core_left
+  variable sram_channel
+  variable pair_width
+  expr {$core_left + $sram_channel + $pair * ($pair_width + $sram_channel)}
+}
+
+# Left edge of partition p (0 to 3)
+proc ::plan::partition_x {port} {
+  variable partition_x0
+  variable partition_width
+  variable channel_width
+  expr {$partition_x0 + $port * ($partition_width + $channel_width)}
+}
