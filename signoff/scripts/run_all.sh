@@ -1,0 +1,171 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_all.sh : own sign-off checks of one level
+# ============================================================================
+
+set -uo pipefail
+
+level=${1:-}
+shift || true
+root=$(cd "$(dirname "$0")/../.." && pwd)
+scripts=$root/signoff/scripts
+build=${BUILD:-$root/build}
+out=${OWN_OUT:-$build/$level/own}
+platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
+sdc_dir=${SDC_DIR:-$root/constraints}
+corners=${CORNERS:-slow fast}
+threads=4
+
+case $level in
+  a2a_port)  checks=(utilization slvt gray_spread clock_tree clock_slew) ;;
+  osuna_a2a) checks=(slvt flat_timing gray_spread clock_tree clock_slew xcheck) ;;
+  *)
+    echo "usage: $0 a2a_port|osuna_a2a [CHECK ...]"
+    echo "checks: utilization slvt gray_spread clock_tree clock_slew flat_timing xcheck"
+    exit 2
+    ;;
+esac
+if [ $# -gt 0 ]; then
+  checks=("$@")
+fi
+
+port_def=${PORT_DEF:-$build/a2a_port/final.def}
+top_def=${TOP_DEF:-$build/osuna_a2a/final.def}
+port_lef=${PORT_LEF:-$build/a2a_port/abstract/a2a_port.lef}
+sram_lef=$platform/lef/fakeram_256x128.lef
+sram_lib=$platform/lib/NLDM/fakeram_256x128.lib
+
+mkdir -p "$out"
+summary=$out/summary.txt
+: > "$summary"
+passed=0
+failed=0
+
+# Timer banners and library warnings stay in the .log beside each report
+report_lines() {
+  grep -v -E '^(\[(INFO|WARNING) |Warning[ :]|OpenSTA |OpenROAD |License |This is free|under certain|This program|Features included|Components of this)' "$1"
+}
+
+record() {
+  local name=$1 status=$2
+  if [ "$status" -eq 0 ]; then
+    echo "PASS $name" | tee -a "$summary"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name" | tee -a "$summary"
+    failed=$((failed + 1))
+  fi
+}
+
+# Full output in NAME.log, figures in NAME.txt
+run() {
+  local name=$1
+  shift
+  echo "=== $name"
+  "$@" > "$out/$name.log" 2>&1
+  local status=$?
+  report_lines "$out/$name.log" > "$out/$name.txt"
+  grep -E '^(PASS|FAIL|N/A) ' "$out/$name.txt" || tail -5 "$out/$name.txt"
+  record "$name" $status
+}
+
+timer() {
+  sta -exit -no_init -threads $threads "$scripts/$1.tcl"
+}
+
+# ----------------------------------------------------------------------------
+# Netlists and parasitics
+# ----------------------------------------------------------------------------
+
+export_layout() {
+  local name=$1 def=$2 lefs=$3
+  EXPORT_DEF=$def EXPORT_DIR=$out/export EXPORT_NAME=$name EXPORT_LEFS=$lefs \
+    run "export_$name" openroad -exit -no_init -threads $threads "$scripts/export.tcl"
+}
+
+needs_timing=0
+for check in "${checks[@]}"; do
+  case $check in
+    slvt|gray_spread|clock_tree|clock_slew|flat_timing) needs_timing=1 ;;
+  esac
+done
+
+port_netlist=$out/export/a2a_port.v
+port_spef=$out/export/a2a_port.spef
+if [ $needs_timing -eq 1 ]; then
+  export_layout a2a_port "$port_def" ""
+fi
+
+if [ "$level" = osuna_a2a ]; then
+  if [ -n "${TOP_NETLIST:-}" ]; then
+    top_netlist=$TOP_NETLIST
+    top_spef=${TOP_SPEF:?TOP_NETLIST needs TOP_SPEF, a file or none}
+    top_source="$TOP_NETLIST"
+  else
+    top_netlist=$out/export/osuna_a2a.v
+    top_spef=$out/export/osuna_a2a.spef
+    top_source="$top_def"
+    if [ $needs_timing -eq 1 ]; then
+      export_layout osuna_a2a "$top_def" "$sram_lef $port_lef"
+    fi
+  fi
+  export CHECK_TOP=osuna_a2a
+  export CHECK_NETLISTS="$top_netlist $port_netlist"
+  export CHECK_SPEF="$top_spef u_port0=$port_spef u_port1=$port_spef u_port2=$port_spef u_port3=$port_spef"
+  export CHECK_LIBS=$sram_lib
+  export CHECK_PARTITION_SDC=$sdc_dir/a2a_port.func.sdc
+  export CHECK_DATABASE="osuna_a2a $top_source with a2a_port $port_def in u_port0 to u_port3"
+else
+  export CHECK_TOP=a2a_port
+  export CHECK_NETLISTS=$port_netlist
+  export CHECK_SPEF=$port_spef
+  export CHECK_DATABASE="a2a_port $port_def"
+fi
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+for check in "${checks[@]}"; do
+  case $check in
+    utilization)
+      CHECK_DEF=$port_def run utilization openroad -exit -no_init -threads $threads "$scripts/utilization.tcl"
+      ;;
+    slvt)
+      run slvt python3 "$scripts/slvt_share.py" --top $level $CHECK_NETLISTS
+      ;;
+    gray_spread|clock_tree|flat_timing)
+      for corner in $corners; do
+        CHECK_CORNER=$corner CHECK_SDC=$sdc_dir/$level.func.sdc run "${check}_$corner" timer $check
+      done
+      ;;
+    clock_slew)
+      for mode in func shift; do
+        for corner in $corners; do
+          CHECK_CORNER=$corner CHECK_MODE=$mode CHECK_SDC=$sdc_dir/$level.$mode.sdc \
+            run "clock_slew_${mode}_$corner" timer clock_slew
+        done
+      done
+      ;;
+    xcheck)
+      run xcheck_rtl make -C "$root" --no-print-directory -f tools/xcheck.mk xcheck-rtl XCHECK_OUT="$out/xcheck"
+      netlists=${XCHECK_NETLISTS:-}
+      if [ -z "$netlists" ] && [ -f "$build/osuna_a2a/synth/synth.v" ] && [ -f "$build/a2a_port/synth/synth.v" ]; then
+        netlists="$build/osuna_a2a/synth/synth.v $build/a2a_port/synth/synth.v"
+      fi
+      if [ -n "$netlists" ]; then
+        run xcheck_netlist make -C "$root" --no-print-directory -f tools/xcheck.mk xcheck-netlist \
+          XCHECK_OUT="$out/xcheck" XCHECK_NETLISTS="$netlists"
+      else
+        echo "N/A xcheck_netlist: no synthesized netlist of both levels" | tee -a "$summary"
+      fi
+      ;;
+    *)
+      echo "FAIL $check: no such check" | tee -a "$summary"
+      failed=$((failed + 1))
+      ;;
+  esac
+done
+
+echo "$passed passed, $failed failed" | tee -a "$summary"
+[ $failed -eq 0 ]
