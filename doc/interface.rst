@@ -421,6 +421,10 @@ ignored. A port already restarting does not start again on a request, but
 it still takes the request's fields. A link is in order, so no old request
 can arrive once the peer sends confirm words or traffic.
 
+A port in request takes only restart words. It writes no frame and takes
+no field from a header or idle word, because such a word can have been sent
+before the peer heard of the restart.
+
 A port whose own requests carry renumber leaves request only on a confirm
 or on a request that also carries renumber. A request without renumber is
 taken for its fields, and the port stays in request. Otherwise a peer whose

@@ -47,7 +47,8 @@ module a2a_link_ctrl
   output logic        fill_renumber,
   output logic [15:0] fill_check,
 
-  output logic        link_run
+  output logic        link_run,
+  output logic        frames_open
 );
 
   // Word types from the parser
@@ -163,7 +164,8 @@ module a2a_link_ctrl
     end
   end
 
-  assign link_run = (state_q == LINK_RUN);
+  assign link_run   = (state_q == LINK_RUN);
+  assign frames_open = (state_q != LINK_REQUEST);
 
   // Guard after entering run
   logic [4:0] guard_q;
@@ -189,8 +191,13 @@ module a2a_link_ctrl
   logic       nack_change;
   logic       ack_moved;
 
-  assign nack_change = pkt_valid && (pkt_nack != peer_nack_q);
-  assign ack_moved   = pkt_valid && (pkt_ack != peer_ack_q);
+  logic       fields_in;
+
+  // In request only restart words count: anything else may be a word that
+  // the peer sent before it heard of this restart.
+  assign fields_in   = pkt_valid && (state_q != LINK_REQUEST || pkt_request_in || pkt_confirm_in);
+  assign nack_change = fields_in && (pkt_nack != peer_nack_q);
+  assign ack_moved   = fields_in && (pkt_ack != peer_ack_q);
 
   // Nothing is accepted and no credit is given until the peer says so
   always_ff @(posedge clk) begin
@@ -198,7 +205,7 @@ module a2a_link_ctrl
       peer_ack_q    <= 8'hFF;
       peer_credit_q <= 8'hFF;
       peer_nack_q   <= 2'd0;
-    end else if (pkt_valid) begin
+    end else if (fields_in) begin
       peer_ack_q    <= pkt_ack;
       peer_credit_q <= pkt_credit;
       peer_nack_q   <= pkt_nack;

@@ -261,6 +261,7 @@ module a2a_port #(
   logic [1:0]   rx_nack;
   logic [7:0]   rx_credit;
   logic         renumber;
+  logic         frames_open;
 
   a2a_rx_parser u_rx_parser (
     .clk              (core_clk),
@@ -271,6 +272,7 @@ module a2a_port #(
     .resv_valid       (rcv_resv_valid_q),
     .resv_slot        (rcv_resv_slot_q),
     .renumber         (renumber),
+    .frames_open      (frames_open),
     .rcv_valid        (parse_rcv_valid),
     .rcv_slot         (parse_rcv_slot),
     .rcv_word         (parse_rcv_word),
@@ -351,7 +353,8 @@ module a2a_port #(
     .fill_nack     (fill_nack),
     .fill_renumber (fill_renumber),
     .fill_check    (fill_check),
-    .link_run      (link_run)
+    .link_run      (link_run),
+    .frames_open   (frames_open)
   );
 
   // --------------------------------------------------------------------------

@@ -11,6 +11,7 @@ module a2a_rx_parser (
   input  logic         resv_valid,
   input  logic [4:0]   resv_slot,
   input  logic         renumber,
+  input  logic         frames_open,
   output logic         rcv_valid,
   output logic [4:0]   rcv_slot,
   output logic [5:0]   rcv_word,
@@ -244,8 +245,8 @@ module a2a_rx_parser (
       frame_expected_q <= 1'b0;
       frame_write_q    <= 1'b0;
     end else if (start) begin
-      frame_expected_q <= start_expected && !renumber;
-      frame_write_q    <= start_expected && start_slot_ok && !renumber;
+      frame_expected_q <= start_expected && frames_open && !renumber;
+      frame_write_q    <= start_expected && frames_open && start_slot_ok && !renumber;
     end else if (renumber) begin
       frame_expected_q <= 1'b0;
       frame_write_q    <= 1'b0;
