@@ -1,0 +1,105 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh : build and check the Murphi protocol models
+# ============================================================================
+#
+# Usage: run.sh [BUILD_DIR] [RUN...]
+# A run passes when its verifier finds no error, invariant or liveness
+# violation or deadlock inside the time limit. A run marked with an
+# expected error keeps a rule as the interface specification states it, and
+# passes only when the verifier reports that error.
+
+set -euo pipefail
+
+here=$(cd "$(dirname "$0")" && pwd)
+build=${1:-$here/../../build/murphi}
+shift || true
+
+threads=4
+limit=300
+
+# ----------------------------------------------------------------------------
+# Runs: name, model, expected error (- for none), constant overrides
+# ----------------------------------------------------------------------------
+
+runs=(
+  "link_restart   link   -  RESETS=2 FAULTS=0 SYNC_RUN=1"
+  "link_faults    link   -  RESETS=0 FAULTS=3"
+  "link_mixed     link   -  RESETS=1 FAULTS=1 SYNC_RUN=1"
+  "link_both      link   -  CHUNKS_B=2 RESETS=0 FAULTS=0"
+  "link_settle_r  link   -  RESETS=1 FAULTS=0 PROGRESS=true"
+  "link_settle_f  link   -  RESETS=0 FAULTS=1 PROGRESS=true"
+  "slots_receive  slots  -  SEND=false"
+  "slots_send     slots  -  RECEIVE=false"
+  "link_no_quiet  link   acknowledge_of_a_frame_that_was_never_queued  RESETS=2 QUIET_AFTER_RESET=false"
+  "link_stale     link   header_finds_no_reserved_slot  RESETS=1 LANE_RESETS=false QUIET_AFTER_RESET=false"
+  "link_no_hold   link   chunk_handed_to_the_port_after_its_restart_began_was_dropped  RESETS=1 HOLD_CHUNKS_IN_RESTART=false"
+  "slots_no_lock  slots  read_overtakes_a_staged_word_of_its_slot  SEND=false READ_INTERLOCK=false"
+)
+
+selected=("$@")
+
+command -v rumur > /dev/null || { echo "rumur is not installed (apt-get install rumur)"; exit 1; }
+mkdir -p "$build"
+
+passed=0
+failed=0
+for entry in "${runs[@]}"; do
+  read -r name model expect overrides <<< "$entry"
+  if [ ${#selected[@]} -gt 0 ] && [[ " ${selected[*]} " != *" $name "* ]]; then
+    continue
+  fi
+  echo "=== $name"
+
+  # Constants are set by rewriting their declaration lines
+  source_file=$build/$name.m
+  cp "$here/$model.m" "$source_file"
+  for setting in $overrides; do
+    key=${setting%%=*}
+    value=${setting#*=}
+    grep -q "^  $key *: " "$source_file" || { echo "FAIL $name (no constant $key)"; exit 1; }
+    sed -i "s/^\(  $key *: *\)[^;]*;/\1$value;/" "$source_file"
+  done
+
+  if ! rumur --threads $threads --deadlock-detection stuttering --pack-state off \
+       --output "$build/$name.c" "$source_file" > "$build/$name.gen.log" 2>&1; then
+    cat "$build/$name.gen.log"
+    echo "FAIL $name (verifier not generated)"
+    failed=$((failed + 1))
+    continue
+  fi
+  cc -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread
+
+  log=$build/$name.log
+  start=$(date +%s)
+  status=0
+  timeout $limit "$build/$name" > "$log" 2>&1 || status=$?
+  seconds=$(( $(date +%s) - start ))
+  states=$(grep -Eo '[0-9]+ states, [0-9]+ rules fired' "$log" | tail -1 || true)
+  found=$(sed -n '/error trace for the error/{n;n;p;q}' "$log" | sed 's/^[[:space:]]*//')
+
+  if [ $status -eq 124 ]; then
+    echo "FAIL $name (over $limit s)"
+    failed=$((failed + 1))
+  elif [ "$expect" = "-" ]; then
+    if [ $status -eq 0 ] && grep -q 'No error found' "$log"; then
+      echo "PASS $name ($states, $seconds s)"
+      passed=$((passed + 1))
+    else
+      sed -n '/error trace for the error/,$p' "$log" | head -400
+      echo "FAIL $name (exit $status: $found)"
+      failed=$((failed + 1))
+    fi
+  else
+    if [ $status -ne 0 ] && [[ "$found" == *"${expect//_/ }"* ]]; then
+      echo "PASS $name (finds: $found, $states, $seconds s)"
+      passed=$((passed + 1))
+    else
+      echo "FAIL $name (expected '${expect//_/ }', exit $status: $found)"
+      failed=$((failed + 1))
+    fi
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
