@@ -91,6 +91,7 @@ module osuna_a2a_tb;
   real          watchdog_ns        = 40000.0;
   logic [7:0]   lane_error_allowed = 8'h0;
   bit           finishing          = 1'b0;
+  bit           slot_watch         = 1'b0;
 
   // ==========================================================================
   // Design
@@ -363,6 +364,18 @@ module osuna_a2a_tb;
     end
   end
 
+  // A send slot freed by an acknowledge lets rows in again
+  always @(posedge core_clk) begin
+    if (board != null) begin
+      board.slots_settle(now_ns());
+      if (slot_watch && core_rst_n === 1'b1 && rt_valid && rt_ready === 1'b0
+          && board.slots_held < SLOTS) begin
+        bench_error($sformatf("rt_ready low with %0d of %0d send slots held", board.slots_held,
+                              SLOTS));
+      end
+    end
+  end
+
   // Status and ready flags are core_clk register outputs
   always @(sts_link_up or sts_lane_error or mm_slot_ready) begin
     if (clocks_on && core_rst_n === 1'b1 && now_ns() - last_core_edge > 0.4 * core_period_ns) begin
@@ -463,6 +476,15 @@ module osuna_a2a_tb;
   // Resets
   // ==========================================================================
 
+  // A transmit side leaving reset opens with markers and restart words
+  function automatic void expect_restart_words(logic [3:0] ports);
+    for (int p = 0; p < PORTS; p++) begin
+      if (ports[p]) begin
+        peer[p].restart_due = 1'b1;
+      end
+    end
+  endfunction
+
   task automatic core_reset_begin();
     core_rst_n        = 1'b0;
     core_in_reset     = 1'b1;
@@ -475,6 +497,7 @@ module osuna_a2a_tb;
   task automatic core_reset_end();
     core_rst_n          = 1'b1;
     core_in_reset       = 1'b0;
+    expect_restart_words(4'hF);
     release_cycle       = core_cycle;
     first_row_after     = -1;
     first_command_after = -1;
@@ -496,7 +519,10 @@ module osuna_a2a_tb;
     case (kind)
       0: core_reset_end();
       1: rx_rst_n[index] = 1'b1;
-      default: tx_rst_n[index] = 1'b1;
+      default: begin
+        tx_rst_n[index] = 1'b1;
+        expect_restart_words(4'h1 << index);
+      end
     endcase
   endtask
 
@@ -570,6 +596,7 @@ module osuna_a2a_tb;
       if (core_rst_n === 1'b0 && order_ns >= release_at[0]) begin
         core_rst_n    = 1'b1;
         core_in_reset = 1'b0;
+        expect_restart_words(4'hF);
       end
       for (int l = 0; l < LANES; l++) begin
         if (rx_rst_n[l] === 1'b0 && order_ns >= release_at[1 + l]) begin
@@ -579,6 +606,7 @@ module osuna_a2a_tb;
       for (int p = 0; p < PORTS; p++) begin
         if (tx_rst_n[p] === 1'b0 && order_ns >= release_at[9 + p]) begin
           tx_rst_n[p] = 1'b1;
+          expect_restart_words(4'h1 << p);
         end
       end
     end
@@ -657,6 +685,13 @@ module osuna_a2a_tb;
       wait_ns(250.0);
       router.pattern = (router.pattern == ROUND_ROBIN) ? RANDOM : ROUND_ROBIN;
     end
+
+    // One destination: the send slots run out, and each acknowledge frees one
+    router.port_mask = 4'b0100;
+    slot_watch       = 1'b1;
+    wait_ns(1500.0);
+    slot_watch       = 1'b0;
+    router.port_mask = 4'hF;
     drain(4000.0);
 
     tx_words = 0;
@@ -716,6 +751,20 @@ module osuna_a2a_tb;
     peer[1].drop_lane_word[0] = 1;
     peer[2].drop_lane_word[1] = 1;
     peer[3].drop_word         = 1;
+    wait_ns(2500.0);
+
+    // Headers that carry an older acknowledge than the filler words around
+    // them, which short gaps place between frames. The roles of the lost and
+    // corrupted headers change, so that every port meets both.
+    for (int p = 0; p < PORTS; p++) begin
+      peer[p].stale_headers = 1'b1;
+      peer[p].gap_high      = 3;
+    end
+    wait_ns(600.0);
+    peer[0].corrupt_header = 1;
+    peer[1].lose_header    = 1;
+    peer[2].lose_header    = 1;
+    peer[3].lose_header    = 1;
     wait_ns(1500.0);
     drain(6000.0);
   endtask
@@ -810,7 +859,10 @@ module osuna_a2a_tb;
     command(4'd2, 60'd4);
     router.last_percent = 3;
     traffic_on(RANDOM);
+    window_start_ns = now_ns() + 500.0;
+    window_end_ns   = window_start_ns + 800.0;
     wait_ns(1500.0);
+    check_link_use();
     command(4'd2, 60'd16);
     router.last_percent = 0;
     for (int i = 0; i < 12; i++) begin
@@ -822,6 +874,22 @@ module osuna_a2a_tb;
     end
     drain(6000.0);
     report_phases();
+  endtask
+
+  // Rows are offered in every cycle, so every port has chunks queued and its
+  // frames should follow each other without gaps. Three quarters of the
+  // transmit cycles is a loose floor.
+  task automatic check_link_use();
+    real cycles;
+    cycles = (window_end_ns - window_start_ns) / tx_period[0];
+    for (int p = 0; p < PORTS; p++) begin
+      bench_note($sformatf("port %0d sent frame words in %0d of %0.0f cycles", p,
+                           peer[p].frame_link_words, cycles));
+      if (real'(peer[p].frame_link_words) < 0.75 * cycles) begin
+        bench_error($sformatf("port %0d sent frame words in only %0d of %0.0f cycles", p,
+                              peer[p].frame_link_words, cycles));
+      end
+    end
   endtask
 
   task automatic run_skew();
@@ -841,17 +909,17 @@ module osuna_a2a_tb;
       bench_error($sformatf("lane error at the tolerated skew: %b", sts_lane_error));
     end
 
-    // Beyond the tolerance on ports 1 and 3
-    lane_error_allowed = 8'b1100_1100;
-    peer[1].nack_allowed      = 1'b1;
-    peer[3].nack_allowed      = 1'b1;
+    // Beyond the tolerance, the late lane of every port flagged
+    lane_error_allowed = 8'hFF;
+    for (int p = 0; p < PORTS; p++) begin
+      peer[p].nack_allowed = 1'b1;
+    end
+    peer[0].add_lane_delay[1] = 2;
     peer[1].add_lane_delay[0] = 3;
+    peer[2].add_lane_delay[0] = 2;
     peer[3].add_lane_delay[1] = 2;
     wait_ns(1500.0);
-    if (sts_lane_error[3:2] == 2'b00 || sts_lane_error[7:6] == 2'b00) begin
-      bench_error($sformatf("skew beyond tolerance not flagged: sts_lane_error %b", sts_lane_error));
-    end
-    bench_note($sformatf("sts_lane_error %b", sts_lane_error));
+    expect_lane_errors(8'b1001_0110);
 
     // A lane reset with the skew still too large fails alignment again
     rx_rst_n[3] = 1'b0;
@@ -862,20 +930,48 @@ module osuna_a2a_tb;
       bench_error("port 1 link came up with a skew beyond the tolerance");
     end
 
-    // Back within tolerance, the links recover
+    // Back within tolerance, the links recover, and only a core reset
+    // clears the flags
+    peer[0].drop_lane_word[1] = 2;
     peer[1].drop_lane_word[0] = 3;
+    peer[2].drop_lane_word[0] = 2;
     peer[3].drop_lane_word[1] = 2;
     wait_link(4'hF, LINK_BOUND_NS);
     wait_ns(800.0);
+    clear_lane_errors();
 
-    // Only a core reset clears the flags
+    // The other lane late
+    peer[0].add_lane_delay[0] = 13;
+    peer[1].add_lane_delay[1] = 13;
+    peer[2].add_lane_delay[1] = 13;
+    peer[3].add_lane_delay[0] = 13;
+    wait_ns(1500.0);
+    expect_lane_errors(8'b0110_1001);
+    peer[0].drop_lane_word[0] = 13;
+    peer[1].drop_lane_word[1] = 13;
+    peer[2].drop_lane_word[1] = 13;
+    peer[3].drop_lane_word[0] = 13;
+    wait_link(4'hF, LINK_BOUND_NS);
+    wait_ns(800.0);
+    clear_lane_errors();
+    lane_error_allowed = 8'h0;
+    wait_ns(400.0);
+    drain(6000.0);
+  endtask
+
+  task automatic expect_lane_errors(logic [7:0] late);
+    if ((sts_lane_error & late) !== late) begin
+      bench_error($sformatf("skew beyond tolerance not flagged: sts_lane_error %b, late lanes %b",
+                            sts_lane_error, late));
+    end
+    bench_note($sformatf("sts_lane_error %b", sts_lane_error));
+  endtask
+
+  task automatic clear_lane_errors();
     core_reset(40.0);
     if (sts_lane_error !== 8'h0) begin
       bench_error($sformatf("sts_lane_error %b after a core reset", sts_lane_error));
     end
-    lane_error_allowed = 8'h0;
-    wait_ns(400.0);
-    drain(6000.0);
   endtask
 
   task automatic run_config();
@@ -1342,11 +1438,16 @@ module osuna_a2a_tb;
           || peer[p].drop_word > 0 || peer[p].reject_frame > 0 || peer[p].lose_header > 0) begin
         bench_error($sformatf("port %0d: a requested fault was never injected", p));
       end
+      if (peer[p].engine_nack_changes < peer[p].engine_nacks_owed) begin
+        bench_error($sformatf("port %0d: %0d failed frames, but %0d negative acknowledges", p,
+                              peer[p].engine_nacks_owed, peer[p].engine_nack_changes));
+      end
       $display("RESULT port %0d: sent %0d/%0d lost %0d, received %0d/%0d, peer frames %0d",
                p, board.sent_total[p], board.expected_total[p], board.lost_total[p],
                board.read_total[p], board.offered[p].size(), peer[p].frames_sent);
-      $display("RESULT port %0d: engine nacks %0d, peer rejects %0d, rewinds %0d, timed replays %0d/%0d",
-               p, peer[p].engine_nack_changes, peer[p].frames_rejected, peer[p].rewinds_checked,
+      $display("RESULT port %0d: engine nacks %0d/%0d, peer rejects %0d, rewinds %0d, timed replays %0d/%0d",
+               p, peer[p].engine_nack_changes, peer[p].engine_nacks_owed, peer[p].frames_rejected,
+               peer[p].rewinds_checked,
                peer[p].timed_replays_checked, peer[p].timer_replays);
     end
     $display("RESULT rows %0d commands %0d, matmul chunks %0d rows %0d, ready latency %0.2f cycles",

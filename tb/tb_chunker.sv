@@ -65,6 +65,7 @@ package tb_chunker_pkg;
       if (open_chunk[port] == null) begin
         open_chunk[port] = new(port);
         open_limit[port] = rows_per_chunk;
+        board.slots_held++;
       end
       open_chunk[port].add_row(data, map_index[expert]);
       if (open_chunk[port].rows >= open_limit[port]) begin

@@ -43,6 +43,12 @@ package tb_env_pkg;
     bit     restart_request       = 1'b0;
     bit     restart_renumber      = 1'b0;
 
+    // Headers carry the acknowledge and credit of HEADER_LAG words earlier
+    bit     stale_headers         = 1'b0;
+
+    // Set when the engine's transmit side leaves reset: restart words are due
+    bit     restart_due           = 1'b0;
+
     // Checks of the engine's transmit side are relaxed until this time
     real    relaxed_until         = 0.0;
     bit     nack_allowed          = 1'b0;
@@ -54,13 +60,15 @@ package tb_env_pkg;
     int     frames_rejected       = 0;
     int     frames_discarded      = 0;
     int     engine_nack_changes   = 0;
+    int     engine_nacks_owed     = 0;
     int     timer_replays         = 0;
     int     rewinds_checked       = 0;
     int     timed_replays_checked = 0;
 
-    // Data words in the measurement window
+    // Words in the measurement window
     longint receive_words         = 0;
     longint transmit_words        = 0;
+    longint frame_link_words      = 0;
 
     function void relax(real length_ns);
       if (now_ns() + length_ns > relaxed_until) begin

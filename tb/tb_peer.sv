@@ -29,12 +29,29 @@ module tb_peer #(
   localparam int  FILLER_WORDS    = 70;
   localparam int  RESTART_MARKERS = 48;
   localparam real REWIND_BOUND_NS = 400.0;
+  localparam int  HEADER_LAG      = 200;
+
+  // A word at the lane pins reaches link control within the 16 core cycles
+  // of the ready latency. Ten lane words cover the lane queue and its skew.
+  localparam int  TAKE_CYCLES     = 16;
+  localparam int  TAKE_WORDS      = 10;
+
+  // Words already in the transmit path when a rewind is taken: the 16-entry
+  // transmit FIFO, the builder's output stage and the lane output register
+  localparam int  TRANSMIT_WORDS  = 18;
+
+  // No engine turns a received word into a sent header faster than its
+  // receive and transmit synchronizers allow. Confirm words sent this long
+  // before a restart was seen may still have reached the engine after it.
+  localparam real TURNAROUND_NS   = 10.0;
+  localparam real IN_FLIGHT_NS    = 100.0;
 
   typedef struct {
     logic [63:0] data;
     int          tag;
     bit          header;
     bit          check;
+    int          frees;
   } lane_entry_t;
 
   tb_peer_control control;
@@ -85,13 +102,25 @@ module tb_peer #(
 
   int          filler_left         = 0;
   bit          engine_hunting      = 1'b0;
+  bit          fields_sent         = 1'b0;
   int          emitted_run         = 0;
   int          gap_left            = 0;
   int          since_marker        = 0;
   int          replay_timer        = 0;
   bit          replay_due          = 1'b0;
 
+  // Fields as sent
+  link_fields_t field_history [$];
+  logic [7:0]  sent_ack            = 8'hFF;
+  logic [7:0]  acks_owed [$];
+  int          word_frees          = 0;
+  real         ack_moves [$];
+  real         sent_confirm_ns     = -1.0e9;
+  real         sent_run_word_ns    = -1.0e9;
+
   lane_entry_t lane_queue [2][$];
+  int          frees_count [2][$];
+  real         frees_shown [2][$];
   real         header_on_lane [2]  = '{-1.0, -1.0};
   real         check_on_lane  [2]  = '{-1.0, -1.0};
 
@@ -119,10 +148,19 @@ module tb_peer #(
   real          last_tx_edge        = 0.0;
   logic [127:0] kept_words [$];
 
+  // Engine restart as seen on its words
+  int           engine_phase        = LINK_REQUEST;
+  real          engine_phase_since  = 0.0;
+  bit           engine_rejoined     = 1'b0;
+
   // Rewinds the engine owes
   bit           rewind_pending      = 1'b0;
   logic [7:0]   rewind_seq          = 8'd0;
   real          rewind_since        = 0.0;
+  logic [1:0]   rewind_nack         = 2'd0;
+  real          rewind_told         = -1.0;
+  bit           rewind_resent       = 1'b0;
+  int           rewind_other_words  = 0;
   bit           replay_pending      = 1'b0;
   logic [7:0]   replay_seq          = 8'd0;
   real          replay_lost_at      = 0.0;
@@ -163,6 +201,7 @@ module tb_peer #(
     fields.credit   = credit_now();
     fields.nack     = nack_count;
     fields.renumber = renumber;
+    fields_sent     = 1'b1;
     return control_word(fields);
   endfunction
 
@@ -202,6 +241,8 @@ module tb_peer #(
     rewind_pending  = 1'b0;
     replay_pending  = 1'b0;
     corrupt_pending = 1'b0;
+    field_history.delete();
+    acks_owed.delete();
   endfunction
 
   function automatic tb_chunk new_chunk();
@@ -315,6 +356,11 @@ module tb_peer #(
     faulty        = frame_bad_crc || frame_bad_expert || frame_bad_header || frame_drop >= 0
                     || engine_hunting;
     frame_counted = frame_seq == engine_expected && !faulty;
+    // A dropped word can slip one lane against the other, and a frame lost to
+    // realignment is not counted, so only bad checks owe a negative acknowledge
+    if ((frame_bad_crc || frame_bad_expert) && !engine_hunting) begin
+      control.engine_nacks_owed++;
+    end
     if (faulty && !engine_hunting) begin
       corrupt_pending      = 1'b1;
       corrupt_seq          = frame_seq;
@@ -337,7 +383,13 @@ module tb_peer #(
     check = 1'b0;
     skip  = 1'b0;
     if (frame_word == 0) begin
-      word      = frame.header_word(frame_seq, last_accepted, credit_now(), nack_count);
+      if (control.stale_headers && field_history.size() >= HEADER_LAG) begin
+        word = frame.header_word(frame_seq, field_history[0].ack, field_history[0].credit,
+                                 nack_count);
+      end else begin
+        word = frame.header_word(frame_seq, last_accepted, credit_now(), nack_count);
+      end
+      fields_sent = 1'b1;
       frame_crc = crc32_add(32'hFFFF_FFFF, word);
       if (frame_bad_header) begin
         word[101]      = ~word[101];
@@ -369,6 +421,7 @@ module tb_peer #(
       // hunting engine must not take it
       if (frame_bad_header) begin
         filler_left = SYNC_RUN - 1;
+        gap_left    = 0;
       end
     end
     frame_word++;
@@ -384,6 +437,7 @@ module tb_peer #(
     filler_run              = 0;
     engine_fields           = 1'b0;
     engine_nack_known       = 1'b0;
+    field_history.delete();
     control.relax(3000.0);
     if (control.restart_renumber) begin
       renumber_state();
@@ -397,12 +451,23 @@ module tb_peer #(
   // One link word per cycle of the lower lane's clock
   function automatic void transmit_step(output logic [127:0] word, output int tag,
                                         output bit check, output bit skip);
-    int marker_limit;
-    word  = '0;
-    tag   = -1;
-    check = 1'b0;
-    skip  = 1'b0;
+    int           marker_limit;
+    link_fields_t now_fields;
+    word        = '0;
+    tag         = -1;
+    check       = 1'b0;
+    skip        = 1'b0;
+    fields_sent = 1'b0;
     since_marker++;
+
+    // Values of this cycle, for a header sent HEADER_LAG cycles later
+    now_fields        = '0;
+    now_fields.ack    = last_accepted;
+    now_fields.credit = last_accepted + 8'(control.credit_window);
+    field_history.push_back(now_fields);
+    if (field_history.size() > HEADER_LAG) begin
+      void'(field_history.pop_front());
+    end
 
     if (control.restart_request) begin
       own_restart();
@@ -475,15 +540,56 @@ module tb_peer #(
     endcase
   endfunction
 
+  // Fields that the engine will take from this word
+  function automatic void note_fields(logic [127:0] word);
+    link_fields_t fields;
+    fields = fields_of(word);
+    while (acks_owed.size() > 0 && seq_at_or_below(acks_owed[0], fields.ack)) begin
+      void'(acks_owed.pop_front());
+      word_frees++;
+    end
+    if (fields.ack != sent_ack) begin
+      sent_ack = fields.ack;
+      ack_moves.push_back(now_ns());
+      if (ack_moves.size() > 64) begin
+        void'(ack_moves.pop_front());
+      end
+    end
+    if (fields.kind == WORD_CONFIRM) begin
+      sent_confirm_ns = now_ns();
+    end else if (fields.kind == WORD_IDLE || fields.kind == WORD_HEADER) begin
+      sent_run_word_ns = now_ns();
+    end
+    if (rewind_pending && rewind_told < 0.0 && fields.nack == rewind_nack) begin
+      rewind_told = now_ns();
+    end
+  endfunction
+
   // ==========================================================================
   // Lanes
   // ==========================================================================
+
+  // An acknowledge at the pins frees its send slots within the receive
+  // latency of a check word
+  function automatic void release_slots();
+    real shown;
+    while (frees_count[0].size() > 0 && frees_count[1].size() > 0) begin
+      shown = (frees_shown[0][0] > frees_shown[1][0]) ? frees_shown[0][0] : frees_shown[1][0];
+      repeat (frees_count[0][0]) begin
+        board.slot_freed(shown + real'(TAKE_CYCLES) * core_period_ns);
+      end
+      void'(frees_count[0].pop_front());
+      void'(frees_count[1].pop_front());
+      void'(frees_shown[0].pop_front());
+      void'(frees_shown[1].pop_front());
+    end
+  endfunction
 
   function automatic void lane_output(int lane, output logic [63:0] data);
     lane_entry_t entry;
     while (control.add_lane_delay[lane] > 0) begin
       control.add_lane_delay[lane]--;
-      lane_queue[lane].push_front('{64'h0, -1, 1'b0, 1'b0});
+      lane_queue[lane].push_front('{64'h0, -1, 1'b0, 1'b0, 0});
     end
     if (control.drop_lane_word[lane] > 0 && lane_queue[lane].size() > 1) begin
       control.drop_lane_word[lane]--;
@@ -500,6 +606,11 @@ module tb_peer #(
     end
     if (entry.check) begin
       check_on_lane[lane] = now_ns();
+    end
+    if (entry.frees > 0) begin
+      frees_count[lane].push_back(entry.frees);
+      frees_shown[lane].push_back(now_ns());
+      release_slots();
     end
     if (entry.check && entry.tag >= 0) begin
       tb_chunk chunk;
@@ -526,11 +637,15 @@ module tb_peer #(
     end
     if (control != null) begin
       transmit_step(word, tag, check, skip);
+      word_frees = 0;
+      if (!skip && fields_sent) begin
+        note_fields(word);
+      end
       if (!skip) begin
         link_word = is_link_word(word);
         header    = tag >= 0 && !check && link_word && word[127:120] == WORD_HEADER;
-        lane_queue[0].push_back('{word[63:0], tag, header, check});
-        lane_queue[1].push_back('{word[127:64], tag, header, check});
+        lane_queue[0].push_back('{word[63:0], tag, header, check, word_frees});
+        lane_queue[1].push_back('{word[127:64], tag, header, check, word_frees});
 
         // Consecutive filler words as the engine counts them
         if (is_marker(word) || (link_word && word[127:120] != WORD_HEADER)) begin
@@ -583,6 +698,11 @@ module tb_peer #(
     if (popped > 0) begin
       replay_timer = 0;
     end
+
+    // The engine may have taken frames that we resent since
+    if (seq_distance(engine_expected, ack) >= 0) begin
+      engine_expected = ack + 8'd1;
+    end
     engine_ack = ack;
   endfunction
 
@@ -606,15 +726,20 @@ module tb_peer #(
     engine_credit = fields.credit;
     engine_fields = 1'b1;
 
+    // A count one behind the last one seen is an older word's, not a step
     if (engine_nack_known && fields.nack != engine_nack && link_state == LINK_RUN) begin
       rewind_due = 1'b1;
-      control.engine_nack_changes += int'(2'(fields.nack - engine_nack));
+      if (2'(fields.nack - engine_nack) != 2'd3) begin
+        control.engine_nack_changes += int'(2'(fields.nack - engine_nack));
+      end
       if (!control.nack_allowed && !relaxed()) begin
         bench_error($sformatf("port %0d negative acknowledge without a fault (%0d to %0d)", PORT,
                               engine_nack, fields.nack));
       end
     end
-    engine_nack       = fields.nack;
+    if (!engine_nack_known || link_state != LINK_RUN || 2'(fields.nack - engine_nack) != 2'd3) begin
+      engine_nack = fields.nack;
+    end
     engine_nack_known = 1'b1;
 
     case (fields.kind)
@@ -670,6 +795,54 @@ module tb_peer #(
       bench_error($sformatf("port %0d header with row count %0d", PORT, receive_rows));
       parse_state = PARSE_HUNT;
     end
+    check_resume(fields.seq);
+    check_rewind(fields.seq);
+  endfunction
+
+  // A restarting engine sends frames only once a word from us can have taken
+  // it to run, and then resends from the frame after our acknowledge.
+  function automatic void check_resume(logic [7:0] seq);
+    real enabled;
+    enabled = (engine_phase == LINK_REQUEST || sent_confirm_ns > sent_run_word_ns)
+              ? sent_confirm_ns : sent_run_word_ns;
+    if (engine_phase != LINK_RUN && (enabled < engine_phase_since - IN_FLIGHT_NS
+                                     || enabled > now_ns() - TURNAROUND_NS)) begin
+      bench_error($sformatf("port %0d sent frame %0d while in %s", PORT, seq,
+                            (engine_phase == LINK_REQUEST) ? "request" : "confirm"));
+    end
+    if (engine_rejoined && link_state == LINK_RUN && seq_distance(last_accepted, seq) > 1) begin
+      bench_error($sformatf("port %0d resumed with frame %0d after its restart, not %0d", PORT,
+                            seq, last_accepted + 8'd1));
+    end
+    engine_rejoined = 1'b0;
+    engine_phase    = LINK_RUN;
+  endfunction
+
+  // Once the engine has taken our negative acknowledge, the frames that come
+  // before the resend are those it held in its transmit path and the rest of
+  // the one it was building. Every word ahead of the last such frame must
+  // have fitted in that path.
+  function automatic bit rewind_taken();
+    return rewind_pending && !rewind_resent && rewind_told >= 0.0
+           && now_ns() > rewind_told + real'(TAKE_CYCLES) * core_period_ns
+                         + real'(TAKE_WORDS) * lane_period_ns[2 * PORT];
+  endfunction
+
+  function automatic void check_rewind(logic [7:0] seq);
+    // The resend starts from the oldest frame the engine holds unacknowledged
+    if (rewind_pending && seq_at_or_below(seq, rewind_seq)) begin
+      rewind_resent = 1'b1;
+    end
+    if (!rewind_taken()) begin
+      return;
+    end
+    if (rewind_other_words > TRANSMIT_WORDS) begin
+      bench_error($sformatf("port %0d sent %0d words and frame %0d before resending frame %0d",
+                            PORT, rewind_other_words, seq, rewind_seq));
+      rewind_resent = 1'b1;
+      return;
+    end
+    rewind_other_words++;
   endfunction
 
   function automatic void accept_frame(logic [127:0] check_word);
@@ -713,6 +886,7 @@ module tb_peer #(
 
     last_accepted      = receive_seq;
     last_accept_change = now_ns();
+    acks_owed.push_back(receive_seq);
     control.frames_accepted++;
     board.frame_accepted(PORT, chunk);
     if (control.loopback) begin
@@ -732,16 +906,24 @@ module tb_peer #(
     end
   endfunction
 
-  // The replay timer restarts when the engine sees our acknowledge move
+  // The replay timer restarts whenever the engine sees our acknowledge move,
+  // older or newer. The last move that can count comes before the filler run.
   function automatic void check_timed_replay();
     real timeout_ns;
+    real moved;
     real earliest;
     real latest;
     replay_pending = 1'b0;
     control.timed_replays_checked++;
     timeout_ns = real'(chunker.replay_timeout) * core_period_ns;
-    earliest   = replay_ack_at + timeout_ns + real'(SYNC_RUN);
-    latest     = ((replay_ack_at + 200.0 > replay_lost_at) ? replay_ack_at + 200.0 : replay_lost_at)
+    moved      = replay_ack_at;
+    foreach (ack_moves[i]) begin
+      if (ack_moves[i] > moved && ack_moves[i] <= header_time - real'(SYNC_RUN)) begin
+        moved = ack_moves[i];
+      end
+    end
+    earliest   = moved + timeout_ns + real'(SYNC_RUN);
+    latest     = ((moved + 200.0 > replay_lost_at) ? moved + 200.0 : replay_lost_at)
                  + timeout_ns + real'(SYNC_RUN) + 500.0;
     if (header_time < earliest || header_time > latest) begin
       bench_error($sformatf("port %0d timed replay of frame %0d at %0.1f ns, expected %0.1f to %0.1f",
@@ -791,11 +973,31 @@ module tb_peer #(
     if (control.reject_frame > 0) begin
       control.reject_frame--;
       control.frames_rejected++;
-      rewind_pending = 1'b1;
-      rewind_seq     = receive_seq;
-      rewind_since   = now_ns();
+      rewind_pending     = 1'b1;
+      rewind_seq         = receive_seq;
+      rewind_since       = now_ns();
+      rewind_nack        = nack_count + 2'd1;
+      rewind_told        = -1.0;
+      rewind_resent      = 1'b0;
+      rewind_other_words = 0;
     end
     nack_count = nack_count + 2'd1;
+  endfunction
+
+  function automatic void note_phase(logic [7:0] kind);
+    int phase;
+    case (kind)
+      WORD_REQUEST: phase = LINK_REQUEST;
+      WORD_CONFIRM: phase = LINK_CONFIRM;
+      default:      phase = LINK_RUN;
+    endcase
+    if (phase != engine_phase) begin
+      engine_phase       = phase;
+      engine_phase_since = now_ns();
+    end
+    if (phase != LINK_RUN) begin
+      engine_rejoined = 1'b1;
+    end
   endfunction
 
   function automatic void receive_step(logic [127:0] word);
@@ -820,8 +1022,25 @@ module tb_peer #(
       bench_error($sformatf("port %0d sent a marker on one lane only", PORT));
     end
 
+    // After a reset the transmit side sends nothing but markers until its
+    // first restart word
+    if (control.restart_due) begin
+      if (link_word && word[127:120] inside {WORD_REQUEST, WORD_CONFIRM}) begin
+        control.restart_due = 1'b0;
+      end else if (word !== '0 && !marker) begin
+        bench_error($sformatf("port %0d sent %h after its reset, before any restart word", PORT,
+                              word));
+        control.restart_due = 1'b0;
+      end
+    end
+
     previous_run = filler_run;
     filler_run   = filler ? filler_run + 1 : 0;
+
+    if (in_window(now_ns()) && (parse_state == PARSE_FRAME
+                                || (parse_state == PARSE_SYNC && link_word && !filler))) begin
+      control.frame_link_words++;
+    end
 
     case (parse_state)
       PARSE_HUNT: begin
@@ -832,6 +1051,7 @@ module tb_peer #(
       PARSE_SYNC: begin
         if (marker) begin
         end else if (filler) begin
+          note_phase(word[127:120]);
           take_fields(word);
         end else if (link_word) begin
           if (control.lose_header > 0 && link_state == LINK_RUN
@@ -861,9 +1081,11 @@ module tb_peer #(
           end
           receive_data[receive_index]  = word;
           receive_times[receive_index] = now_ns();
+          rewind_other_words += int'(rewind_taken());
           receive_crc                  = crc32_add(receive_crc, word);
           receive_index++;
         end else begin
+          rewind_other_words += int'(rewind_taken());
           finish_frame(word);
         end
       end

@@ -14,6 +14,11 @@ package tb_scoreboard_pkg;
     int      sent_total     [PORTS] = '{0, 0, 0, 0};
     int      lost_total     [PORTS] = '{0, 0, 0, 0};
 
+    // Send slots, held from a chunk's first row until the acknowledge of its
+    // frame has had time to reach the engine
+    int      slots_held     = 0;
+    real     slot_frees [$];
+
     // Receive direction: chunks the peers sent, indexed by tag
     tb_chunk offered        [PORTS][$];
     int      last_read_tag  [PORTS] = '{-1, -1, -1, -1};
@@ -86,8 +91,26 @@ package tb_scoreboard_pkg;
       end
     endfunction
 
+    function void slot_freed(real due_ns);
+      int at;
+      at = slot_frees.size();
+      while (at > 0 && slot_frees[at - 1] > due_ns) begin
+        at--;
+      end
+      slot_frees.insert(at, due_ns);
+    endfunction
+
+    function void slots_settle(real time_ns);
+      while (slot_frees.size() > 0 && slot_frees[0] <= time_ns) begin
+        void'(slot_frees.pop_front());
+        slots_held--;
+      end
+    endfunction
+
     // Core reset of the engine: every chunk it still held may be lost
     function void engine_reset();
+      slots_held = 0;
+      slot_frees.delete();
       for (int p = 0; p < PORTS; p++) begin
         foreach (expected[p][i]) begin
           expected[p][i].maybe_lost = 1;
