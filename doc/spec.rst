@@ -80,6 +80,11 @@ The units of ``a2a_port`` are listed below.
 3.1 Receive path
 ----------------
 
+The elastic-buffer depth ``EB_DEPTH`` is 8. Of the three depths that the
+requirements allow, it came nearest the planned 22,000 partition cells at
+synthesis (22,815 cells, against 25,807 at depth 12 and 27,548 at depth 16),
+and it tolerates a lane-to-lane skew of 3 words.
+
 Each lane's input register feeds an elastic buffer of ``EB_DEPTH`` entries of
 64 bits, written every ``rx_clk`` cycle. The write pointer counts modulo
 ``2 * EB_DEPTH`` and crosses to ``core_clk`` in a reflected Gray code that

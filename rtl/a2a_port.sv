@@ -3,7 +3,7 @@
 // ============================================================================
 
 module a2a_port #(
-  parameter int EB_DEPTH = 12
+  parameter int EB_DEPTH = 8
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

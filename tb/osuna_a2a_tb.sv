@@ -25,9 +25,10 @@ module osuna_a2a_tb;
   localparam real SLOW_PERIOD   = 1.0003;
 
   // Tolerated lane skew of the partition's elastic buffer depth
-  localparam int  EB_DEPTH      = 12;
+  localparam int  EB_DEPTH      = 8;
   localparam real SKEW_WORDS    = (EB_DEPTH == 8) ? 3.0 : ((EB_DEPTH == 12) ? 6.0 : 10.0);
   localparam real SKEW_MAX      = SKEW_WORDS - 0.1;
+  localparam real SKEW_SCALE    = SKEW_WORDS / 6.0;
 
   // ==========================================================================
   // Clocks, resets and ports
@@ -714,7 +715,7 @@ module osuna_a2a_tb;
 
   task automatic run_crc();
     for (int p = 0; p < PORTS; p++) begin
-      set_port_lanes(p, (p % 2 == 0) ? FAST_PERIOD : SLOW_PERIOD, (p % 2 == 0) ? 2.3 : -2.3);
+      set_port_lanes(p, (p % 2 == 0) ? FAST_PERIOD : SLOW_PERIOD, SKEW_SCALE * ((p % 2 == 0) ? 2.3 : -2.3));
       peer[p].marker_interval = 200;
       peer[p].replay_timeout  = 500;
       peer[p].nack_allowed    = 1'b1;
@@ -772,7 +773,7 @@ module osuna_a2a_tb;
   task automatic run_double();
     int lane;
     for (int p = 0; p < PORTS; p++) begin
-      set_port_lanes(p, (p % 2 == 0) ? SLOW_PERIOD : FAST_PERIOD, (p % 2 == 0) ? -1.4 : 3.6);
+      set_port_lanes(p, (p % 2 == 0) ? SLOW_PERIOD : FAST_PERIOD, SKEW_SCALE * ((p % 2 == 0) ? -1.4 : 3.6));
       peer[p].marker_interval = 200;
       peer[p].replay_timeout  = 500;
       peer[p].nack_allowed    = 1'b1;
@@ -815,7 +816,7 @@ module osuna_a2a_tb;
 
   task automatic run_credit();
     for (int p = 0; p < PORTS; p++) begin
-      set_port_lanes(p, (p % 2 == 0) ? FAST_PERIOD : SLOW_PERIOD, 1.5);
+      set_port_lanes(p, (p % 2 == 0) ? FAST_PERIOD : SLOW_PERIOD, SKEW_SCALE * (1.5));
       peer[p].credit_window   = 1 << p;
       peer[p].marker_interval = 300;
     end
@@ -846,7 +847,7 @@ module osuna_a2a_tb;
 
   task automatic run_tails();
     for (int p = 0; p < PORTS; p++) begin
-      set_port_lanes(p, (p % 2 == 0) ? FAST_PERIOD : SLOW_PERIOD, -2.2 + real'(p));
+      set_port_lanes(p, (p % 2 == 0) ? FAST_PERIOD : SLOW_PERIOD, SKEW_SCALE * (-2.2 + real'(p)));
       peer[p].rows_cycle      = 1'b1;
       peer[p].gap_low         = 0;
       peer[p].gap_high        = 7;
@@ -976,7 +977,7 @@ module osuna_a2a_tb;
 
   task automatic run_config();
     for (int p = 0; p < PORTS; p++) begin
-      set_port_lanes(p, (p % 2 == 0) ? FAST_PERIOD : SLOW_PERIOD, 0.5 + real'(p));
+      set_port_lanes(p, (p % 2 == 0) ? FAST_PERIOD : SLOW_PERIOD, SKEW_SCALE * (0.5 + real'(p)));
       peer[p].marker_interval = 300;
     end
     all_peers(1'b1, 2, 16);
@@ -1042,7 +1043,7 @@ module osuna_a2a_tb;
 
   task automatic run_resets();
     for (int p = 0; p < PORTS; p++) begin
-      set_port_lanes(p, (p % 2 == 0) ? FAST_PERIOD : SLOW_PERIOD, (p % 2 == 0) ? 1.3 : -4.7);
+      set_port_lanes(p, (p % 2 == 0) ? FAST_PERIOD : SLOW_PERIOD, SKEW_SCALE * ((p % 2 == 0) ? 1.3 : -4.7));
       peer[p].marker_interval = 150;
     end
     all_peers(1'b1, 6, 16);
@@ -1072,7 +1073,7 @@ module osuna_a2a_tb;
       rx_phase[2*p] = real'(random.range(0, 990)) / 1000.0;
       tx_phase[p]   = real'(random.range(0, 990)) / 1000.0;
       set_port_lanes(p, random.chance(50) ? FAST_PERIOD : SLOW_PERIOD,
-                     real'(random.range(-550, 550)) / 100.0);
+                     SKEW_SCALE * (real'(random.range(-550, 550)) / 100.0));
       peer[p].marker_interval = 150;
     end
     u_router.rt_data     = random.row();
@@ -1116,7 +1117,7 @@ module osuna_a2a_tb;
   task automatic run_reset_sweep();
     real offset;
     for (int p = 0; p < PORTS; p++) begin
-      set_port_lanes(p, (p % 2 == 0) ? FAST_PERIOD : SLOW_PERIOD, (p % 2 == 0) ? 2.6 : -0.8);
+      set_port_lanes(p, (p % 2 == 0) ? FAST_PERIOD : SLOW_PERIOD, SKEW_SCALE * ((p % 2 == 0) ? 2.6 : -0.8));
       peer[p].marker_interval = 150;
     end
     all_peers(1'b1, 8, 16);
@@ -1187,7 +1188,7 @@ module osuna_a2a_tb;
 
   task automatic run_restart();
     for (int p = 0; p < PORTS; p++) begin
-      set_port_lanes(p, (p % 2 == 0) ? FAST_PERIOD : SLOW_PERIOD, (p % 2 == 0) ? -3.2 : 4.4);
+      set_port_lanes(p, (p % 2 == 0) ? FAST_PERIOD : SLOW_PERIOD, SKEW_SCALE * ((p % 2 == 0) ? -3.2 : 4.4));
       peer[p].marker_interval = 150;
       peer[p].nack_allowed    = 1'b1;
     end
@@ -1250,7 +1251,7 @@ module osuna_a2a_tb;
     trace_item_t item;
     int          count;
     for (int p = 0; p < PORTS; p++) begin
-      set_port_lanes(p, (p % 2 == 0) ? FAST_PERIOD : SLOW_PERIOD, 1.7);
+      set_port_lanes(p, (p % 2 == 0) ? FAST_PERIOD : SLOW_PERIOD, SKEW_SCALE * (1.7));
       peer[p].keep_frames = 1'b1;
       peer[p].loopback    = 1'b1;
     end
