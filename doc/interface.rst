@@ -238,9 +238,10 @@ its check leaves the slot reserved, and its retransmission fills it again.
 
 A slot becomes ready when its frame has passed the CRC check and all its
 data words have landed. ``mm_slot_ready[s]`` is then 1 until the slot is
-released. A release takes effect in the cycle after ``mm_rel_valid``. A
-slot released in cycle t is not reserved in cycle t, and can be reserved
-from cycle t+1. A release of a slot that is not ready is ignored.
+released. A release is registered at the port: with ``mm_rel_valid`` in
+cycle t, ``mm_slot_ready[s]`` is still 1 in cycle t+1 and 0 from cycle t+2,
+and the slot can be reserved from cycle t+2. A release of a slot that was
+not ready in cycle t is ignored.
 
 5.2 Reads
 ---------
@@ -494,8 +495,9 @@ listed below with their outcome.
                                                        one requester per cycle
    port staging write and matmul read on one bank      cannot meet, as above; a read waits while a word
                                                        of the same slot is still staged
-   release and reservation of one slot in one cycle    the reservation does not see the release; the slot
-                                                       can be reserved from the next cycle
+   release and reservation of one slot in one cycle    the reservation in that cycle or the next does not
+                                                       see the release; the slot can be reserved from the
+                                                       second cycle after the release cycle
    acknowledge free and chunk allocation in one cycle  the allocation does not see the free; the slot can
                                                        be allocated from the next cycle
    several acknowledges in one cycle                   up to four send slots are freed in one cycle, one

@@ -13,7 +13,8 @@ module a2a_cmd_decoder (
   output logic [21:0]      rcv_base,
   output logic [15:0]      cfg_timeout,
 
-  // Settings for a row accepted in this cycle, with every earlier command
+  // Settings for a row accepted in the previous cycle, with every command
+  // accepted before that row
   output logic [4:0]       rows_per_chunk,
   output logic [31:0][4:0] expert_map,
 
@@ -128,20 +129,12 @@ module a2a_cmd_decoder (
     end
   end
 
-  assign rcv_base    = rcv_base_q;
-  assign cfg_timeout = timeout_q;
-
-  // A command in the input register is not yet in the registers but already
-  // applies to a row accepted in this cycle, so it is passed around them.
-  always_comb begin
-    rows_per_chunk = (is_chunk && chunk_ok) ? chunk_rows : rows_q;
-    for (int e = 0; e < 32; e++) begin
-      if (is_expert && (expert_group == 2'(e / 8))) begin
-        expert_map[e] = cmd_fields_q[5 * (e % 8) +: 5];
-      end else begin
-        expert_map[e] = map_q[e];
-      end
-    end
-  end
+  // A command is seen here from the second cycle after its acceptance. A
+  // row is looked up in the cycle after its own acceptance, so it sees every
+  // command accepted before it and none of its own cycle.
+  assign rcv_base       = rcv_base_q;
+  assign cfg_timeout    = timeout_q;
+  assign rows_per_chunk = rows_q;
+  assign expert_map     = map_q;
 
 endmodule

@@ -40,6 +40,9 @@ module a2a_mm_reader (
   input  logic [1023:0] rd_data
 );
 
+  // Slice groups of a row, bits 128g+127:128g
+  localparam int GROUPS = 4;
+
   // Rows of each expert among the first rows of a chunk
   function automatic logic [39:0] expert_counts(input logic [4:0] rows, input logic [47:0] experts);
     logic [39:0]      counts;
@@ -69,14 +72,23 @@ module a2a_mm_reader (
   // Request register
   // ==========================================================================
 
-  logic       req_take;
-  logic       req_valid;
-  logic       req_slot_ready;
-  logic [4:0] req_slot;
-  logic       req_pop;
-  logic       desc_free;
+  logic        req_take;
+  logic        req_valid;
+  logic        req_slot_ready;
+  logic [4:0]  req_slot;
+  logic        req_pop;
+  logic        desc_free;
+
+  logic        req_fresh_q;
+  logic        req_ready_q;
+  logic [31:0] slot_ready_q;
 
   assign req_take = mm_req_valid && mm_req_ready;
+
+  // The ready flag of the requested slot is looked up in the cycle after
+  // acceptance, in a copy of the flags as they were at acceptance, so that
+  // mm_req_slot only reaches a register.
+  assign req_slot_ready = req_fresh_q ? slot_ready_q[req_slot] : req_ready_q;
 
   // A slot that was not ready at acceptance leaves without any rows
   assign req_pop = req_valid && (!req_slot_ready || desc_free);
@@ -92,9 +104,20 @@ module a2a_mm_reader (
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_fresh_q <= 1'b0;
+    end else begin
+      req_fresh_q <= req_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_ready_q <= slot_ready;
     if (req_take) begin
-      req_slot       <= mm_req_slot;
-      req_slot_ready <= slot_ready[mm_req_slot];
+      req_slot <= mm_req_slot;
+    end
+    if (req_fresh_q) begin
+      req_ready_q <= slot_ready_q[req_slot];
     end
   end
 
@@ -234,6 +257,7 @@ module a2a_mm_reader (
   logic [1023:0] pair_data;
 
   logic        out_free;
+  logic        skid_valid;
   logic        pair_empty;
   logic        take_even;
   logic        take_odd;
@@ -244,7 +268,7 @@ module a2a_mm_reader (
   logic        arrive_two;
   logic        expect_end;
 
-  assign out_free        = !mm_valid || mm_ready;
+  assign out_free        = !skid_valid;
   assign pair_empty      = !pair_even && !pair_odd;
   assign take_even       = out_free && pair_even;
   assign take_odd        = out_free && !pair_even && pair_odd;
@@ -267,24 +291,56 @@ module a2a_mm_reader (
     end
   end
 
+  logic        pair_even_next;
+  logic        pair_odd_next;
+
+  always_comb begin
+    if (arrive_keep) begin
+      pair_even_next = !direct;
+      pair_odd_next  = arrive_two;
+    end else begin
+      pair_even_next = pair_even && !take_even;
+      pair_odd_next  = pair_odd && !take_odd;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pair_even <= 1'b0;
       pair_odd  <= 1'b0;
-    end else if (arrive_keep) begin
-      pair_even <= !direct;
-      pair_odd  <= arrive_two;
     end else begin
-      pair_even <= pair_even && !take_even;
-      pair_odd  <= pair_odd && !take_odd;
+      pair_even <= pair_even_next;
+      pair_odd  <= pair_odd_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (arrive_keep) begin
-      pair_data  <= rd_data;
       pair_index <= arrive_pair;
       pair_id    <= arrive_id;
+    end
+  end
+
+  // The pair data is written by every arriving pair that finds room, kept
+  // or not, so that its enable needs no arrival check. A pair that is not
+  // kept leaves the flags empty. Each slice group has its own copy of the
+  // flags to select its part of the row to load.
+  logic [GROUPS-1:0] load_even_q;
+  logic [GROUPS-1:0] load_odd_q;
+
+  always_ff @(posedge clk) begin
+    if (rd_data_valid && room) begin
+      pair_data <= rd_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_even_q <= '0;
+      load_odd_q  <= '0;
+    end else begin
+      load_even_q <= {GROUPS{pair_even_next}};
+      load_odd_q  <= {GROUPS{pair_odd_next}};
     end
   end
 
@@ -295,71 +351,161 @@ module a2a_mm_reader (
 
   logic [3:0] rows_committed;
 
-  assign rows_committed = 4'(mm_valid) + 4'(pair_even) + 4'(pair_odd)
+  assign rows_committed = 4'(mm_valid) + 4'(skid_valid) + 4'(pair_even) + 4'(pair_odd)
                         + {flight_count, 1'b0} + {2'd0, rd_valid && !rd_take, 1'b0};
   assign rows_full      = rows_committed > 4'(ROW_LIMIT - 2);
 
   // ==========================================================================
-  // Row output
+  // Descriptor output fields
+  // ==========================================================================
+
+  // Counts and window address are worked out from the descriptor registers
+  // one cycle after they change. A descriptor's first row reaches the output
+  // at least five cycles after it is filled, and the window base then lags
+  // a WINDOW command by one more cycle.
+  logic [1:0][39:0] desc_counts;
+  logic [1:0][21:0] desc_base;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      desc_counts[i] <= expert_counts(desc_rows[i], desc_experts[i]);
+      desc_base[i]   <= rcv_base + 22'(desc_slot[i]);
+    end
+  end
+
+  // ==========================================================================
+  // Row load
   // ==========================================================================
 
   logic         out_load;
   logic         load_id;
   logic [3:0]   load_row;
   logic [511:0] load_data;
-  logic [21:0]  load_base;
   logic         load_last;
 
   assign out_load = take_even || take_odd || direct;
 
   always_comb begin
     if (pair_even) begin
-      load_id   = pair_id;
-      load_row  = {pair_index, 1'b0};
-      load_data = pair_data[511:0];
+      load_id  = pair_id;
+      load_row = {pair_index, 1'b0};
     end else if (pair_odd) begin
-      load_id   = pair_id;
-      load_row  = {pair_index, 1'b1};
-      load_data = pair_data[1023:512];
+      load_id  = pair_id;
+      load_row = {pair_index, 1'b1};
     end else begin
-      load_id   = arrive_id;
-      load_row  = {arrive_pair, 1'b0};
-      load_data = rd_data[511:0];
+      load_id  = arrive_id;
+      load_row = {arrive_pair, 1'b0};
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      if (load_even_q[g]) begin
+        load_data[128 * g +: 128] = pair_data[128 * g +: 128];
+      end else if (load_odd_q[g]) begin
+        load_data[128 * g +: 128] = pair_data[512 + 128 * g +: 128];
+      end else begin
+        load_data[128 * g +: 128] = rd_data[128 * g +: 128];
+      end
     end
   end
 
-  assign load_base = rcv_base + 22'(desc_slot[load_id]);
   assign load_last = load_row == desc_last_row[load_id];
   assign out_done  = out_load && load_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mm_valid  <= 1'b0;
       alloc_ptr <= 2'd0;
       out_ptr   <= 2'd0;
     end else begin
-      if (out_load) begin
-        mm_valid <= 1'b1;
-      end else if (out_free) begin
-        mm_valid <= 1'b0;
-      end
       alloc_ptr <= alloc_ptr + 2'(desc_alloc);
       out_ptr   <= out_ptr + 2'(out_done);
     end
   end
 
+  // ==========================================================================
+  // Skid entry
+  // ==========================================================================
+
+  // The skid entry is valid only when a loaded row finds the output register
+  // still holding an untaken row. The stream loads no row while it is valid,
+  // so the stream never waits on mm_ready in the same cycle. An empty skid
+  // entry and an empty output register take whatever is offered, which
+  // keeps the load decision off their enables.
+  logic [511:0] skid_data;
+  logic [4:0]   skid_slot;
+  logic [3:0]   skid_row;
+  logic [2:0]   skid_expert;
+  logic         skid_first;
+  logic         skid_last;
+  logic [4:0]   skid_rows;
+  logic [39:0]  skid_counts;
+  logic [1:0]   skid_port;
+  logic [31:0]  skid_addr;
+  logic         skid_valid_next;
+  logic         out_open;
+
+  assign out_open        = !mm_valid || mm_ready;
+  assign skid_valid_next = !out_open && (skid_valid || out_load);
+
   always_ff @(posedge clk) begin
-    if (out_load) begin
-      mm_data   <= load_data;
-      mm_slot   <= desc_slot[load_id];
-      mm_row    <= load_row;
-      mm_expert <= desc_experts[load_id][3*load_row +: 3];
-      mm_first  <= load_row == 4'd0;
-      mm_last   <= load_last;
-      mm_rows   <= desc_rows[load_id];
-      mm_counts <= expert_counts(desc_rows[load_id], desc_experts[load_id]);
-      mm_port   <= desc_port[load_id];
-      mm_addr   <= {load_base, load_row, 6'd0};
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= skid_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_data   <= load_data;
+      skid_slot   <= desc_slot[load_id];
+      skid_row    <= load_row;
+      skid_expert <= desc_experts[load_id][3*load_row +: 3];
+      skid_first  <= load_row == 4'd0;
+      skid_last   <= load_last;
+      skid_rows   <= desc_rows[load_id];
+      skid_counts <= desc_counts[load_id];
+      skid_port   <= desc_port[load_id];
+      skid_addr   <= {desc_base[load_id], load_row, 6'd0};
+    end
+  end
+
+  // ==========================================================================
+  // Row output
+  // ==========================================================================
+
+  // mm_ready takes part only in the enable of these registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mm_valid <= 1'b0;
+    end else if (out_open) begin
+      mm_valid <= skid_valid || out_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_open) begin
+      if (skid_valid) begin
+        mm_data   <= skid_data;
+        mm_slot   <= skid_slot;
+        mm_row    <= skid_row;
+        mm_expert <= skid_expert;
+        mm_first  <= skid_first;
+        mm_last   <= skid_last;
+        mm_rows   <= skid_rows;
+        mm_counts <= skid_counts;
+        mm_port   <= skid_port;
+        mm_addr   <= skid_addr;
+      end else begin
+        mm_data   <= load_data;
+        mm_slot   <= desc_slot[load_id];
+        mm_row    <= load_row;
+        mm_expert <= desc_experts[load_id][3*load_row +: 3];
+        mm_first  <= load_row == 4'd0;
+        mm_last   <= load_last;
+        mm_rows   <= desc_rows[load_id];
+        mm_counts <= desc_counts[load_id];
+        mm_port   <= desc_port[load_id];
+        mm_addr   <= {desc_base[load_id], load_row, 6'd0};
+      end
     end
   end
 
@@ -374,6 +520,7 @@ module a2a_mm_reader (
   logic       rd_wait_q;
   logic [4:0] rd_wait_slot;
   logic [2:0] rd_wait_pair;
+  logic [1:0] desc_fresh_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -395,6 +542,14 @@ module a2a_mm_reader (
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_fresh_q <= '0;
+    end else begin
+      desc_fresh_q <= desc_alloc ? (alloc_ptr[0] ? 2'b10 : 2'b01) : 2'b00;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (seen_reset_q && (rst_n === 1'b1)) begin
       request_held : assert (!rd_wait_q
                              || (rd_valid && (rd_slot == rd_wait_slot) && (rd_pair == rd_wait_pair)))
@@ -405,6 +560,15 @@ module a2a_mm_reader (
 
       out_order : assert (!out_load || ((load_id == out_ptr[0]) && (out_ptr != alloc_ptr)))
         else $error("row of chunk %0d leaves out of order", load_id);
+
+      copies_agree : assert ((load_even_q == {GROUPS{pair_even}}) && (load_odd_q == {GROUPS{pair_odd}}))
+        else $error("slice group copies differ from the pair flags");
+
+      fields_settled : assert (!out_load || (!desc_fresh_q[load_id] && !(desc_alloc && (alloc_ptr[0] == load_id))))
+        else $error("row of chunk %0d loaded before its counts and address settled", load_id);
+
+      skid_only_held : assert (!skid_valid || mm_valid)
+        else $error("skid entry holds a row while the output is empty");
 
       header_rows : assert (!desc_alloc || ((hdr_rows >= 5'd1) && (hdr_rows <= 5'd16)))
         else $error("ready slot %0d has row count %0d", req_slot, hdr_rows);

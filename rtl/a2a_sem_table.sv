@@ -64,8 +64,15 @@ module a2a_sem_table (
     return valid ? (32'd1 << slot) : 32'd0;
   endfunction
 
+  // A prefix OR in five steps, which keeps the lowest set bit off a carry
+  // chain through all 32 slots
   function automatic logic [31:0] lowest(input logic [31:0] vector);
-    return vector & (~vector + 32'd1);
+    logic [31:0] below;
+    below = vector << 1;
+    for (int shift = 1; shift < 32; shift = shift * 2) begin
+      below = below | (below << shift);
+    end
+    return vector & ~below;
   endfunction
 
   function automatic logic [4:0] encode(input logic [31:0] onehot);
@@ -143,11 +150,17 @@ module a2a_sem_table (
   // makes a freed slot allocatable from the next cycle.
   logic [31:0]       keep_pool;
   logic [31:0]       take_pool;
-  logic [31:0]       next_pick;
+  logic [31:0]       keep_pick;
+  logic [31:0]       take_pick;
+  logic [4:0]        keep_slot;
+  logic [4:0]        take_slot;
 
   assign keep_pool      = snd_free_q | free_mask;
   assign take_pool      = (snd_free_q & ~alloc_onehot_q) | free_mask;
-  assign next_pick      = alloc_take ? lowest(take_pool) : lowest(keep_pool);
+  assign keep_pick      = lowest(keep_pool);
+  assign take_pick      = lowest(take_pool);
+  assign keep_slot      = encode(keep_pick);
+  assign take_slot      = encode(take_pick);
   assign alloc_any_next = alloc_take ? |take_pool : |keep_pool;
 
   always_ff @(posedge clk) begin
@@ -157,8 +170,8 @@ module a2a_sem_table (
       alloc_onehot_q <= 32'd1;
     end else begin
       alloc_valid_q  <= alloc_any_next;
-      alloc_slot_q   <= encode(next_pick);
-      alloc_onehot_q <= next_pick;
+      alloc_slot_q   <= alloc_take ? take_slot : keep_slot;
+      alloc_onehot_q <= alloc_take ? take_pick : keep_pick;
     end
   end
 
@@ -398,12 +411,30 @@ module a2a_sem_table (
     end
   end
 
-  // Release straight from the matmul port, so that the flag drops in the
-  // next cycle. A release of a slot that is not ready is dropped here.
+  // The release is registered at the port and takes effect one cycle
+  // later. A release of a slot that was not ready in its own cycle is
+  // dropped, which is why a slot that turned ready in between is masked.
+  logic              rel_valid_q;
+  logic [4:0]        rel_slot_q;
+  logic [31:0]       ready_new_q;
   logic [31:0]       release_mask;
   logic [3:0]        release_port;
 
-  assign release_mask = slot_bit(rel_valid, rel_slot) & rcv_ready_q;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rel_valid_q <= 1'b0;
+      ready_new_q <= '0;
+    end else begin
+      rel_valid_q <= rel_valid;
+      ready_new_q <= ready_mask;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rel_slot_q <= rel_slot;
+  end
+
+  assign release_mask = slot_bit(rel_valid_q, rel_slot_q) & rcv_ready_q & ~ready_new_q;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin

@@ -117,9 +117,9 @@ module a2a_snd_window (
   // Bank inputs
   // ==========================================================================
 
-  // The write data comes straight from the chunker's pair queue register,
-  // and the port requests are registers too, so the banks take no input
-  // register of their own.
+  // The write data comes from the chunker's pair queue registers through
+  // one select, and the port requests are registers too, so the banks take
+  // no input register of their own.
   logic [3:0][7:0]     port_bank;
   logic [7:0]          bank_ce;
   logic [7:0]          bank_we;
