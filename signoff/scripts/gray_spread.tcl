@@ -18,11 +18,34 @@ proc pointer_bits {instance register} {
   set literal [regsub -all {[][{}()*+?.^$|\\]} $name {\\&}]
   set bits {}
   foreach cell [get_cells -quiet "$name*"] {
+    # Tie cells that the flow names after a register are no pointer bits
+    if {[llength [get_pins -quiet -of_objects $cell -filter is_register_clock]] == 0} {
+      continue
+    }
     if {[regexp "^$literal\\\[(\\d+)\\\]" [get_full_name $cell] -> bit]} {
       dict set bits $bit $cell
     }
   }
   return $bits
+}
+
+# A pointer bit that never changes at the depth in use (bit 3 at depth 8)
+# is a register whose data pin is tied; it has no crossing to judge.
+proc tied_register {cell} {
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin is_register_clock]} {
+      continue
+    }
+    if {![regexp {/D$} [get_full_name $pin]]} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        return 1
+      }
+    }
+  }
+  return 0
 }
 
 run_check "Gray-bus spread" {
@@ -47,10 +70,16 @@ run_check "Gray-bus spread" {
       puts [format "%-26s %4s %8s %8s %8s %8s" $item bit clock data rise fall]
       set arrivals {}
       set edges    {}
+      set constant_bits 0
       foreach bit [lsort -integer [dict keys $sources]] {
         set source [dict get $sources $bit]
         set ends   [find_timing_paths -from $source -to [dict get $targets $bit] -path_delay max]
         if {[llength $ends] == 0} {
+          if {[tied_register $source]} {
+            puts [format "%-26s %4d %8s" "" $bit constant]
+            incr constant_bits
+            continue
+          }
           verdict 0 "$item bit $bit" "no timed path from the launch register to its synchronizer"
           continue
         }
@@ -65,7 +94,7 @@ run_check "Gray-bus spread" {
         lappend edges $rise $fall
         puts [format "%-26s %4d %8s %8s %8s %8s" "" $bit [ps $clock] [ps [expr {$arrival - $clock}]] [ps $rise] [ps $fall]]
       }
-      if {[llength $arrivals] != [dict size $sources]} {
+      if {[llength $arrivals] + $constant_bits != [dict size $sources]} {
         continue
       }
 
