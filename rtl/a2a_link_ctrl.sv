@@ -491,10 +491,18 @@ module a2a_link_ctrl
   // Checks start once reset has been seen low and then high, so that the
   // unknown reset of the first clock edges in a four-state simulator is not
   // taken for a fault.
-  logic seen_reset_q;
+  logic seen_reset_q = 1'b0;
+
+  // Random start states can show a short low on the reset pipeline, so the
+  // checks arm only after four cycles of reset in a row.
+  logic [1:0] reset_cycles_q = 2'd0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_cycles_q <= 2'd0;
+    end else if (reset_cycles_q != 2'd3) begin
+      reset_cycles_q <= reset_cycles_q + 2'd1;
+    end else begin
       seen_reset_q <= 1'b1;
     end
   end

@@ -136,17 +136,33 @@ module a2a_tx_fifo (
   // Checks start once both resets have been seen low and then high, so that
   // the unknown resets of the first clock edges in a four-state simulator
   // are not taken for a fault.
-  logic wr_seen_reset_q;
-  logic rd_seen_reset_q;
+  logic wr_seen_reset_q = 1'b0;
+  logic rd_seen_reset_q = 1'b0;
+
+  // Random start states can show a short low on the reset pipeline, so the
+  // checks arm only after four cycles of reset in a row.
+  logic [1:0] wr_reset_cycles_q = 2'd0;
 
   always_ff @(posedge wr_clk) begin
-    if (!wr_rst_n) begin
+    if (wr_rst_n) begin
+      wr_reset_cycles_q <= 2'd0;
+    end else if (wr_reset_cycles_q != 2'd3) begin
+      wr_reset_cycles_q <= wr_reset_cycles_q + 2'd1;
+    end else begin
       wr_seen_reset_q <= 1'b1;
     end
   end
 
+  // Random start states can show a short low on the reset pipeline, so the
+  // checks arm only after four cycles of reset in a row.
+  logic [1:0] rd_reset_cycles_q = 2'd0;
+
   always_ff @(posedge rd_clk) begin
-    if (!rd_rst_n) begin
+    if (rd_rst_n) begin
+      rd_reset_cycles_q <= 2'd0;
+    end else if (rd_reset_cycles_q != 2'd3) begin
+      rd_reset_cycles_q <= rd_reset_cycles_q + 2'd1;
+    end else begin
       rd_seen_reset_q <= 1'b1;
     end
   end
