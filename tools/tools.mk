@@ -11,6 +11,10 @@ SIMULATOR ?= poppy
 # The router takes OpenROAD's command line, so the open flow runs on it.
 ROUTER    ?= /usr/local/bin/laypnr
 
+# Options of the router's own, which the flow's hooks source from here
+ROUTER_HOOKS      := $(TOOLS_DIR)/hooks
+ROUTER_HOOK_FILES := $(wildcard $(ROUTER_HOOKS)/*.tcl)
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -36,11 +40,13 @@ SYNTH_EFFORT ?= high
 # Equivalence
 # ----------------------------------------------------------------------------
 
-# $(call prove_equal,TOP,WORK_DIR,SOURCES,NETLIST,STAGES,CLOCKS,CONSTANTS,MACRO_LIBS)
+# $(call prove_equal,TOP,WORK_DIR,SOURCES,NETLIST,STAGES,CLOCKS,CONSTANTS,MACRO_LIBS,REMOVED_OUTPUTS)
+# CONSTANTS is a YAML map body (scan_en: 0). REMOVED_OUTPUTS are taken off
+# the reference and off a copy of the netlist.
 define prove_equal
 	EQ_TOP='$(1)' EQ_WORK='$(2)' EQ_SOURCES='$(3)' EQ_NETLIST='$(4)' \
 	EQ_STAGES='$(5)' EQ_CLOCKS='$(6)' EQ_CONSTANTS='$(7)' \
-	EQ_MACRO_LIBS='$(8)' EQ_THREADS='$(NUM_CORES)' \
+	EQ_MACRO_LIBS='$(8)' EQ_REMOVED_OUTPUTS='$(9)' EQ_THREADS='$(NUM_CORES)' \
 	SYNTH_VT='$(SYNTH_VT)' PLATFORM_DIR='$(PLATFORM_DIR)' \
 	GATESYN='$(GATESYN)' EQCHECK='$(EQCHECK)' \
 	bash $(TOOLS_DIR)/eqcheck/run.sh

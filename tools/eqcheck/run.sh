@@ -38,11 +38,20 @@ for file in "${libraries[@]}"; do
   lib_options+=(--lib "$file")
 done
 
-"$GATESYN" ref --top "$EQ_TOP" "${lib_options[@]}" --threads "$EQ_THREADS" \
+# Outputs that only the netlist drives (the stitched scan outputs, which the
+# RTL ties low) are taken off both sides.
+remove_options=()
+port_options=()
+for port in ${EQ_REMOVED_OUTPUTS:-}; do
+  remove_options+=(--remove-port "$port")
+  port_options+=(--port "$port")
+done
+
+"$GATESYN" ref --top "$EQ_TOP" "${lib_options[@]}" --threads "$EQ_THREADS" "${remove_options[@]}" \
   -o "$work/in/ref.v" --findings "$work/in/ref.found" $EQ_SOURCES \
   > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
 
-cp "$EQ_NETLIST" "$work/in/net.v"
+python3 "$here/remove_outputs.py" --top "$EQ_TOP" "${port_options[@]}" "$EQ_NETLIST" "$work/in/net.v"
 cp -r "$(realpath "$EQ_STAGES")" "$work/in/stages"
 
 # An x in the RTL lets any value pass only where the findings name one.
