@@ -12,15 +12,18 @@ FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PYTHON       ?= python3
 SIGNOFF      ?= signoff
+KLAYOUT      ?= klayout
 
 # A fixed thread count keeps placement and repair repeatable run to run.
 NUM_CORES    ?= 4
+MUTANT_CORES ?= 6
 
 # DFFHQx4 has no scan twin. The xp and x1p sizes are the platform's own bar,
 # because their pins crowd the tracks.
 DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 include tools/tools.mk
+include tools/scan.mk
 
 # ----------------------------------------------------------------------------
 # Content keys
@@ -37,7 +40,16 @@ snapshot = $(addprefix $(BUILD)/$(1)/synth/rtl/,$(notdir $($(1)_SOURCES)))
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
 
 SYNTH_TOOL_FILES := tools/synth.tcl tools/tools.mk
-PLACE_FILES      := flow/check_place.tcl flow/report_timing.tcl flow/export_place.tcl
+FLOOR_FILES      := flow/scan_replace.tcl flow/layer_rc.tcl flow/modes.tcl
+PLACE_FILES      := flow/check_place.tcl flow/report_timing.tcl flow/export_place.tcl flow/scan_stitch.tcl \
+                    flow/port_buffers.tcl
+CTS_FILES        := flow/cts_pre.tcl flow/cts_post.tcl flow/report_layout.tcl $(ROUTER_HOOK_FILES)
+GRT_FILES        := flow/congestion.py flow/grt_pre.tcl
+ROUTE_FILES      := flow/route_post.tcl flow/hold_eco.tcl
+VIEW_FILES       := flow/write_abstract.tcl
+
+# Reports are written one corner a session, as sign-off times them
+CORNERS := slow fast
 
 # ----------------------------------------------------------------------------
 # Levels
@@ -50,6 +62,7 @@ a2a_port_BLACKBOXES :=
 a2a_port_MACRO_LIBS :=
 a2a_port_MACRO_LEFS :=
 a2a_port_CLOCKS     := core_clk rx_clk_0 rx_clk_1 tx_clk scan_clk
+a2a_port_VIEWS      := slow typical fast
 
 FAKERAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 FAKERAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -62,6 +75,7 @@ osuna_a2a_PARAMETERS :=
 osuna_a2a_BLACKBOXES := a2a_port
 osuna_a2a_MACRO_LIBS := $(FAKERAM_LIB)
 osuna_a2a_MACRO_LEFS := $(FAKERAM_LEF)
+osuna_a2a_VIEWS      := slow fast
 
 # $(call orfs,LEVEL) runs the open flow's make on the level's settings
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -69,7 +83,18 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(BUILD)/$(1) RESULTS_DIR=$(BUILD)/$(1)/results \
   LOG_DIR=$(BUILD)/$(1)/logs REPORTS_DIR=$(BUILD)/$(1)/reports \
   OBJECTS_DIR=$(BUILD)/$(1)/objects NUM_CORES=$(NUM_CORES) \
-  OPENROAD_EXE=$(ROUTER) 'DONT_USE_CELLS=$(DONT_USE)'
+  OPENROAD_EXE=$(ROUTER) 'DONT_USE_CELLS=$(DONT_USE)' \
+  FLOW_SDC_FILE=$(BUILD)/$(1)/flow.sdc SHIFT_SDC_FILE=$(ROOT)/constraints/$(1).shift.sdc \
+  ROUTER_HOOKS=$(ROUTER_HOOKS)
+
+# $(call report,LEVEL,STAGE) writes the stage's timing, clock and area
+# report, one session a corner
+report = for corner in $(CORNERS); do \
+    $(call orfs,$(1)) run RUN_SCRIPT=$(ROOT)/flow/report_layout.tcl \
+      RUN_LOG_NAME_STEM=report_$(2)_$$corner LAYOUT_STAGE=$(2) CORNERS=$$corner > /dev/null \
+      || { tail -20 $(BUILD)/$(1)/logs/report_$(2)_$$corner.log; exit 1; }; \
+  done; \
+  cat $(addprefix $(BUILD)/$(1)/reports/$(2)_,$(addsuffix .txt,$(CORNERS)))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -95,27 +120,56 @@ $(eval $(call synth_rules,a2a_port))
 $(eval $(call synth_rules,osuna_a2a))
 
 # ----------------------------------------------------------------------------
-# Floorplan and placement
+# Layout
 # ----------------------------------------------------------------------------
 
+# The flow leaves scan_en free, so that the scan links are timed and get
+# hold repair. Sign-off holds it in each mode by case analysis. A level's
+# own SDC files in flow/LEVEL only tighten the committed constraints.
+SCAN_ENABLE_CASE := ^set_case_analysis 0 \[get_ports scan_en\]$$
+
+# $(call layout_rules,LEVEL,FLOOR_KEY_EXTRA,FLOOR_PREREQUISITES,GDS_KEY_EXTRA,GDS_PREREQUISITES)
 define layout_rules
-$(1)_FLOOR_KEY   := $$(call content_key,$$(wildcard flow/$(1)/*),$$($(1)_SYNTH_KEY) $(2) $(DONT_USE))
+$(1)_FLOOR_KEY   := $$(call content_key,$$(wildcard flow/$(1)/*) $(FLOOR_FILES),$$($(1)_SYNTH_KEY) $(2) $(DONT_USE))
 $(1)_FLOOR_STAMP := $(BUILD)/$(1)/stamps/floorplan-$$($(1)_FLOOR_KEY)
 $(1)_PLACE_KEY   := $$(call content_key,$(PLACE_FILES),$$($(1)_FLOOR_KEY))
 $(1)_PLACE_STAMP := $(BUILD)/$(1)/stamps/place-$$($(1)_PLACE_KEY)
+$(1)_CTS_KEY     := $$(call content_key,$(CTS_FILES),$$($(1)_PLACE_KEY))
+$(1)_CTS_STAMP   := $(BUILD)/$(1)/stamps/cts-$$($(1)_CTS_KEY)
+$(1)_GRT_KEY     := $$(call content_key,$(GRT_FILES),$$($(1)_CTS_KEY))
+$(1)_GRT_STAMP   := $(BUILD)/$(1)/stamps/grt-$$($(1)_GRT_KEY)
+$(1)_ROUTE_KEY   := $$(call content_key,$(ROUTE_FILES),$$($(1)_GRT_KEY))
+$(1)_ROUTE_STAMP := $(BUILD)/$(1)/stamps/route-$$($(1)_ROUTE_KEY)
+$(1)_FINAL_KEY   := $$($(1)_ROUTE_KEY)
+$(1)_FINAL_STAMP := $(BUILD)/$(1)/stamps/final-$$($(1)_FINAL_KEY)
+$(1)_GDS_KEY     := $$(shell echo '$$($(1)_FINAL_KEY) $(4)' | sha256sum | cut -c1-16)
+$(1)_GDS_STAMP   := $(BUILD)/$(1)/stamps/gds-$$($(1)_GDS_KEY)
+$(1)_VIEW_KEY    := $$(call content_key,$(VIEW_FILES),$$($(1)_FINAL_KEY))
+$(1)_VIEW_STAMP  := $(BUILD)/$(1)/stamps/abstract-$$($(1)_VIEW_KEY)
 
-.PHONY: floorplan-$(1) place-$(1) check-place-$(1)
+.PHONY: floorplan-$(1) place-$(1) check-place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1)
+.PHONY: abstract-$(1) picture-$(1)
 floorplan-$(1): $$($(1)_FLOOR_STAMP)
 place-$(1): check-place-$(1)
+cts-$(1): $$($(1)_CTS_STAMP)
+grt-$(1): $$($(1)_GRT_STAMP)
+route-$(1): $$($(1)_ROUTE_STAMP)
+final-$(1): $$($(1)_FINAL_STAMP)
+gds-$(1): $$($(1)_GDS_STAMP)
+abstract-$(1): $$($(1)_VIEW_STAMP)
 
+# Floorplan: flops swapped for scan flops, macros, taps and grid
 $$($(1)_FLOOR_STAMP): | $$($(1)_SYNTH_STAMP) $(3)
 	rm -rf $(BUILD)/$(1)/results $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports $(BUILD)/$(1)/objects
 	mkdir -p $(BUILD)/$(1)/results
 	cp $(BUILD)/$(1)/synth/synth.v $(BUILD)/$(1)/results/1_2_yosys.v
-	cp $(ROOT)/$$($(1)_SDC) $(BUILD)/$(1)/results/1_2_yosys.sdc
+	test $$$$(grep -c '$$(SCAN_ENABLE_CASE)' $(ROOT)/$$($(1)_SDC)) -eq 1
+	grep -v '$$(SCAN_ENABLE_CASE)' $(ROOT)/$$($(1)_SDC) | cat - $$(wildcard flow/$(1)/*.sdc) > $(BUILD)/$(1)/flow.sdc
+	cp $(BUILD)/$(1)/flow.sdc $(BUILD)/$(1)/results/1_2_yosys.sdc
 	$$(call orfs,$(1)) do-1_synth do-floorplan
 	mkdir -p $$(@D) && rm -f $$(@D)/floorplan-* $$(@D)/place-* && touch $$@
 
+# Placement: chains stitched after global placement
 $$($(1)_PLACE_STAMP): | $$($(1)_FLOOR_STAMP)
 	$$(call orfs,$(1)) do-place
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(ROOT)/flow/export_place.tcl RUN_LOG_NAME_STEM=3_6_export
@@ -127,42 +181,113 @@ check-place-$(1): $$($(1)_PLACE_STAMP)
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(ROOT)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_8_checks > /dev/null \
 	  || { cat $(BUILD)/$(1)/reports/place_checks.txt || tail -20 $(BUILD)/$(1)/logs/3_8_checks.log; exit 1; }
 	cat $(BUILD)/$(1)/reports/place_checks.txt $(BUILD)/$(1)/reports/place_timing.txt
+
+# Clock tree, then timing repair against it
+$$($(1)_CTS_STAMP): | $$($(1)_PLACE_STAMP)
+	$$(call orfs,$(1)) do-cts
+	$$(call report,$(1),4_cts)
+	rm -f $$(@D)/cts-* && touch $$@
+
+# Global route with repair on its parasitics
+$$($(1)_GRT_STAMP): | $$($(1)_CTS_STAMP)
+	$$(call orfs,$(1)) do-5_1_grt
+	$$(call report,$(1),5_1_grt)
+	$(PYTHON) flow/congestion.py --guides $(BUILD)/$(1)/results/route.guide \
+	  --def $(BUILD)/$(1)/placed.def --png $(BUILD)/$(1)/reports/congestion.png \
+	  | tee $(BUILD)/$(1)/reports/congestion.txt
+	rm -f $$(@D)/grt-* && touch $$@
+
+# Detailed route and filler cells
+$$($(1)_ROUTE_STAMP): | $$($(1)_GRT_STAMP)
+	$$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	rm -f $$(@D)/route-* && touch $$@
+
+# Final database and extraction. The kit has one set of extraction rules,
+# so both corners' parasitics are the one extraction.
+$$($(1)_FINAL_STAMP): | $$($(1)_ROUTE_STAMP)
+	$$(call orfs,$(1)) do-finish
+	$$(call report,$(1),6_final)
+	cp $(BUILD)/$(1)/results/6_final.def $(BUILD)/$(1)/final.def
+	cp $(BUILD)/$(1)/results/6_final.v $(BUILD)/$(1)/final.v
+	for corner in $(CORNERS); do cp $(BUILD)/$(1)/results/6_final.spef $(BUILD)/$(1)/final_$$$$corner.spef; done
+	rm -f $$(@D)/final-* && touch $$@
+
+$$($(1)_GDS_STAMP): | $$($(1)_FINAL_STAMP) $(5)
+	$$(call orfs,$(1)) do-gds
+	cp $(BUILD)/$(1)/results/6_final.gds $(BUILD)/$(1)/final.gds
+	rm -f $$(@D)/gds-* && touch $$@
+
+# LEF and one timing view a corner, each corner in a session of its own
+$$($(1)_VIEW_STAMP): | $$($(1)_FINAL_STAMP)
+	rm -rf $(BUILD)/$(1)/abstract
+	mkdir -p $(BUILD)/$(1)/abstract
+	for corner in $$($(1)_VIEWS); do \
+	  $$(call orfs,$(1)) run RUN_SCRIPT=$(ROOT)/flow/write_abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$$$corner CORNERS=$$$$corner ABSTRACT_CORNER=$$$$corner \
+	    ABSTRACT_DIR=$(BUILD)/$(1)/abstract > /dev/null \
+	    || { tail -20 $(BUILD)/$(1)/logs/abstract_$$$$corner.log; exit 1; }; \
+	done
+	rm -f $$(@D)/abstract-* && touch $$@
+
+picture-$(1): gds-$(1)
+	$(KLAYOUT) -zz -r $(ROOT)/flow/picture.py -rd gds=$(BUILD)/$(1)/final.gds \
+	  -rd png=$(BUILD)/$(1)/reports/layout.png
 endef
 
+# The top is laid out against the routed partition's views, and its GDS
+# takes in the partition's.
+$(eval $(call layout_rules,a2a_port,,,,))
+$(eval $(call layout_rules,osuna_a2a,$(a2a_port_VIEW_KEY),$(a2a_port_VIEW_STAMP),$(a2a_port_GDS_KEY),$(a2a_port_GDS_STAMP)))
+
 # ----------------------------------------------------------------------------
-# Partition abstract
+# Hand-off
 # ----------------------------------------------------------------------------
 
-# The top is placed against views of the placed partition until the routed
-# one exists. Each corner's timing view is written in a session of its own.
-ABSTRACT_DIR := $(BUILD)/a2a_port/abstract
+HANDOFF := $(BUILD)/handoff
 
-$(eval $(call layout_rules,a2a_port,,))
+# $(call handoff_level,LEVEL) copies one level's views
+define handoff_level
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_*.lib $(HANDOFF)/$(1)/
+	cp $(BUILD)/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
+	for corner in $(CORNERS); do cp $(BUILD)/$(1)/final_$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef; done
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
+endef
 
-ABSTRACT_KEY   := $(call content_key,flow/write_abstract.tcl,$(a2a_port_PLACE_KEY))
-ABSTRACT_STAMP := $(BUILD)/a2a_port/stamps/abstract-$(ABSTRACT_KEY)
-
-.PHONY: abstract-a2a_port
-abstract-a2a_port: $(ABSTRACT_STAMP)
-
-$(ABSTRACT_STAMP): | $(a2a_port_PLACE_STAMP)
-	mkdir -p $(ABSTRACT_DIR)
-	for corner in slow typical fast; do \
-	  $(call orfs,a2a_port) run RUN_SCRIPT=$(ROOT)/flow/write_abstract.tcl \
-	    RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner ABSTRACT_CORNER=$$corner \
-	    ABSTRACT_DIR=$(ABSTRACT_DIR); \
-	done
-	rm -f $(@D)/abstract-* && touch $@
-
-$(eval $(call layout_rules,osuna_a2a,$(ABSTRACT_KEY),$(ABSTRACT_STAMP)))
+.PHONY: handoff
+handoff: gds-a2a_port gds-osuna_a2a abstract-a2a_port abstract-osuna_a2a
+	rm -rf $(HANDOFF)
+	$(call handoff_level,a2a_port)
+	$(call handoff_level,osuna_a2a)
+	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+	@echo "Hand-off views in $(HANDOFF)"
 
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 
+# Shift is left out: scan_en is held at 0, and the scan outputs, which the
+# RTL ties low, are taken off both sides.
 .PHONY: eqcheck-a2a_port
 eqcheck-a2a_port: $(a2a_port_PLACE_STAMP)
-	$(call prove_equal,a2a_port,$(BUILD)/a2a_port/equivalence,$(call snapshot,a2a_port),$(BUILD)/a2a_port/placed.v,$(BUILD)/a2a_port/synth/stages,$(a2a_port_CLOCKS),,)
+	$(call prove_equal,a2a_port,$(BUILD)/a2a_port/equivalence,$(call snapshot,a2a_port),$(BUILD)/a2a_port/placed.v,$(BUILD)/a2a_port/synth/stages,$(a2a_port_CLOCKS),scan_en: 0,,scan_out)
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+.PHONY: scan-shift-a2a_port scan-shift-osuna_a2a scan-shift-test
+scan-shift-a2a_port: place-a2a_port
+	$(call scan_shift,$(BUILD)/a2a_port/scan_shift,$(BUILD)/a2a_port/reports/scan_chains.txt,$(BUILD)/a2a_port/placed.v,,)
+
+scan-shift-osuna_a2a: place-osuna_a2a
+	$(call scan_shift,$(BUILD)/osuna_a2a/scan_shift,$(BUILD)/osuna_a2a/reports/scan_chains.txt,$(BUILD)/osuna_a2a/placed.v $(BUILD)/a2a_port/placed.v,$(ROOT)/rtl/macros/fakeram_256x128.sv,--partition-report $(BUILD)/a2a_port/reports/scan_chains.txt)
+
+# The test must fail on a copy of the partition with one scan input cut in
+# the middle of chain 1, and on that chain alone. The judge checks both.
+scan-shift-test: place-a2a_port
+	$(call scan_shift,$(BUILD)/a2a_port/scan_shift_cut,$(BUILD)/a2a_port/reports/scan_chains.txt,$(BUILD)/a2a_port/placed.v,,--cut 1)
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -172,29 +297,41 @@ eqcheck-a2a_port: $(a2a_port_PLACE_STAMP)
 # else the synthesized netlist.
 early_input = $(if $(wildcard $($(1)_PLACE_STAMP)),$(BUILD)/$(1)/placed.def,$(BUILD)/$(1)/synth/synth.v)
 
-.PHONY: early early-a2a_port early-osuna_a2a bench-a2a_port bench-osuna_a2a
+.PHONY: early early-a2a_port early-osuna_a2a bench-a2a_port bench-osuna_a2a signoff
 early: early-a2a_port early-osuna_a2a
 
 early-a2a_port: place-a2a_port
 	$(SIGNOFF) run signoff/a2a_port.toml --early $(call early_input,a2a_port)
 
-early-osuna_a2a: synth-osuna_a2a abstract-a2a_port
+# The partition's views come from its routed layout, which CI does not
+# build, so the top's early run sees the partition as its RTL ports.
+early-osuna_a2a: synth-osuna_a2a
 	$(SIGNOFF) run signoff/osuna_a2a.toml --early $(call early_input,osuna_a2a)
 
+# The testbench passes, so its mutants run with it
 bench-a2a_port bench-osuna_a2a: bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(MUTANT_CORES)
+
+# ----------------------------------------------------------------------------
+# Protocol models
+# ----------------------------------------------------------------------------
+
+.PHONY: model
+model:
+	bash model/murphi/run.sh $(BUILD)/murphi
+
+# Every level to GDS, then the full sign-off of each, the partition first
+signoff: gds-a2a_port abstract-a2a_port gds-osuna_a2a
+	$(SIGNOFF) run signoff/a2a_port.toml
+	$(SIGNOFF) run signoff/osuna_a2a.toml
 
 # ----------------------------------------------------------------------------
 # Floorplan check
 # ----------------------------------------------------------------------------
 
-# No flow step inserts scan flops yet, so the check reports the chains as not
-# checked instead of failing. Clear SCAN_PENDING once the chains are stitched.
-SCAN_PENDING ?= --scan-pending
-
 .PHONY: check-floorplan-a2a_port check-floorplan-osuna_a2a check-floorplan-test
 check-floorplan-a2a_port check-floorplan-osuna_a2a: check-floorplan-%: place-%
-	$(PYTHON) flow/check_floorplan.py --level $* --def $(BUILD)/$*/placed.def $(SCAN_PENDING)
+	$(PYTHON) flow/check_floorplan.py --level $* --def $(BUILD)/$*/placed.def
 
 # The check must reject a copy of the placed partition with one lane pin
 # moved from the south edge to the north edge, and for that reason alone.
@@ -202,7 +339,7 @@ check-floorplan-test: place-a2a_port
 	$(PYTHON) flow/check_floorplan.py --level a2a_port --def $(BUILD)/a2a_port/placed.def \
 	  --move-pin 'rx_data_0[0]' --write $(BUILD)/a2a_port/moved_pin.def
 	! $(PYTHON) flow/check_floorplan.py --level a2a_port --def $(BUILD)/a2a_port/moved_pin.def \
-	  $(SCAN_PENDING) > $(BUILD)/a2a_port/moved_pin.txt
+	  > $(BUILD)/a2a_port/moved_pin.txt
 	grep -q '^FAIL  lane pins south, core pins north *rx_data_0\[0\] on the north$$' $(BUILD)/a2a_port/moved_pin.txt
 	test $$(grep -c '^FAIL' $(BUILD)/a2a_port/moved_pin.txt) -eq 1
 	@echo "The floorplan check rejects the moved pin rx_data_0[0]"
@@ -214,8 +351,10 @@ check-floorplan-test: place-a2a_port
 # Steps after place-a2a_port need its layout, so they are counted as failed
 # without a run when it fails.
 CI_STEPS := bench-a2a_port bench-osuna_a2a place-a2a_port eqcheck-a2a_port \
+            scan-shift-a2a_port scan-shift-test \
             early check-floorplan-a2a_port check-floorplan-test
-CI_AFTER_PLACE := eqcheck-a2a_port early check-floorplan-a2a_port check-floorplan-test
+CI_AFTER_PLACE := eqcheck-a2a_port scan-shift-a2a_port scan-shift-test \
+                  early check-floorplan-a2a_port check-floorplan-test
 
 .PHONY: ci
 ci:
@@ -245,9 +384,18 @@ clean-a2a_port clean-osuna_a2a: clean-%:
 
 help:
 	@echo "synth-LEVEL      synthesis (LEVEL = a2a_port or osuna_a2a)"
-	@echo "floorplan-LEVEL  floorplan, macros, taps and power grid"
-	@echo "place-LEVEL      placement and its checks"
-	@echo "abstract-a2a_port  partition views for the top"
-	@echo "eqcheck-a2a_port   placed partition netlist against the RTL"
+	@echo "floorplan-LEVEL  floorplan, scan flops, macros, taps and power grid"
+	@echo "place-LEVEL      placement, scan chains and the placement checks"
+	@echo "cts-LEVEL        clock tree and timing repair against it"
+	@echo "grt-LEVEL        global route, repair and the congestion map"
+	@echo "route-LEVEL      detailed route and filler cells"
+	@echo "final-LEVEL      extraction, final reports, DEF, netlist and SPEF"
+	@echo "gds-LEVEL        merged GDS"
+	@echo "abstract-LEVEL   LEF and per-corner Liberty of a level"
+	@echo "picture-LEVEL    PNG of the layout"
+	@echo "handoff          views of both levels in build/handoff"
+	@echo "eqcheck-a2a_port placed partition netlist against the RTL"
+	@echo "scan-shift-LEVEL shift test of the placed netlist's chains"
 	@echo "early            early sign-off of both levels"
+	@echo "signoff          both levels to GDS, then their full sign-off"
 	@echo "ci               what continuous integration runs"

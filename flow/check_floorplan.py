@@ -25,7 +25,7 @@ CROSSBAR_BAND      = 45.0           # um between partitions and SRAMs, at least
 SRAM_CHANNEL       = 5.0            # um in front of an SRAM pin edge, at least
 MACRO_HALO         = 2.0            # um around an SRAM without cells
 TOP_LAYER          = {"a2a_port": "M6", "osuna_a2a": "M7"}
-SCAN_CHAINS        = {"a2a_port": 4, "osuna_a2a": 4}
+PARTITION_CHAINS   = 4              # chains of each partition, after the top's own
 SCAN_SWAP          = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
 LANE_PIN           = re.compile(r"^(rx_data|tx_data|rx_clk|rx_rst_n)_(\d+)(\[\d+\])?$|^(tx_clk|tx_rst_n)(_\d+)?$")
 
@@ -120,9 +120,6 @@ class Report:
     def check(self, name, ok, detail=""):
         self.lines.append(f"{'pass' if ok else 'FAIL':4s}  {name:34s} {detail}")
         self.failed += 0 if ok else 1
-
-    def note(self, name, detail):
-        self.lines.append(f"{'--':4s}  {name:34s} {detail}")
 
 
 def pin_side(layout, name):
@@ -314,46 +311,94 @@ def check_top(layout, sizes, lef_pins, report):
                  ", ".join(off_lane[:4]) if partition_pins else "no partition LEF")
 
 
-def check_scan(layout, level, scan_pending, report):
-    scan_cells = {name for name, entry in layout["components"].items() if entry[0].startswith("SDF")}
-    if not scan_cells:
-        if scan_pending:
-            report.note("scan chains", "NOT CHECKED: no scan flops in this layout yet")
-        else:
-            report.check("scan chains", False, "no scan flops in this layout")
+def read_chain_report(path):
+    chains = {}
+    with open(path) as handle:
+        next(handle)
+        for line in handle:
+            fields = line.split()
+            if fields:
+                chains[int(fields[0])] = (fields[1], int(fields[2]))
+    return chains
+
+
+def trace_chain(layout, scan_cells, output_net, chain):
+    """Flops from scan_in[chain] to scan_out[chain], or None if it stops."""
+    net = f"scan_in[{chain}]"
+    flops, seen = 0, set()
+    while net in layout["nets"] and net not in seen:
+        seen.add(net)
+        connections = layout["nets"][net]
+        if ("PIN", f"scan_out[{chain}]") in connections and flops:
+            return flops
+        step = None
+        for instance, pin in connections:
+            master = layout["components"].get(instance, ("",))[0]
+            if pin == "SI" and instance in scan_cells:
+                flops += 1
+                step = instance
+                break
+            if pin == "A" and master.startswith(("BUF", "INV", "HB")):
+                step = instance
+        if step is None:
+            return None
+        net = output_net.get(step)
+    return None
+
+
+def check_scan(layout, level, chain_report, report):
+    # The stitch report names the level's own chains and their lengths. Each
+    # must run from scan_in[k] through SI and QN of exactly that many flops,
+    # and through buffers and inverters, to scan_out[k].
+    if not os.path.exists(chain_report):
+        report.check("scan chains", False, f"no chain report {chain_report}")
         return
-    # Each chain runs from scan_in[k] through SI and QN of its flops, and
-    # through buffers and inverters, to scan_out[k].
+    chains = read_chain_report(chain_report)
+    scan_cells = {name for name, entry in layout["components"].items() if entry[0].startswith("SDF")}
     output_net = {}
     for net, connections in layout["nets"].items():
         for instance, pin in connections:
             if pin in ("QN", "Y"):
                 output_net[instance] = net
-    chained, complete = 0, 0
-    for chain in range(SCAN_CHAINS[level]):
-        net = f"scan_in[{chain}]"
-        flops, seen = 0, set()
-        while net in layout["nets"] and net not in seen:
-            seen.add(net)
-            connections = layout["nets"][net]
-            if ("PIN", f"scan_out[{chain}]") in connections and flops:
-                complete += 1
-                break
-            step = None
+    faults, chained = [], 0
+    for chain, (domain, length) in sorted(chains.items()):
+        flops = trace_chain(layout, scan_cells, output_net, chain)
+        if flops != length:
+            faults.append(f"chain {chain} ({domain}) {flops if flops is not None else 'open'} of {length}")
+        chained += flops or 0
+    report.check("scan chains", not faults and chained == len(scan_cells),
+                 ", ".join(faults[:4]) if faults else
+                 f"{len(chains)} complete, {chained} of {len(scan_cells)} scan flops on them")
+
+    # At the top, the chains after its own run through the partitions:
+    # chain len(chains) + 4p + k is chain k of u_port<p>
+    if level != "osuna_a2a":
+        return
+    net_of = {pin: net for net, pins in layout["nets"].items() for pin in pins}
+
+    # Pins that a net reaches, through the buffers that repair put on it
+    def reach(net):
+        pins, nets = set(), [net]
+        while nets:
+            connections = layout["nets"].get(nets.pop(), [])
+            pins.update(connections)
             for instance, pin in connections:
                 master = layout["components"].get(instance, ("",))[0]
-                if pin == "SI" and instance in scan_cells:
-                    flops += 1
-                    step = instance
-                    break
-                if pin == "A" and master.startswith(("BUF", "INV", "HB")):
-                    step = instance
-            if step is None:
-                break
-            net = output_net.get(step)
-        chained += flops
-    report.check("scan chains", complete == SCAN_CHAINS[level] and chained == len(scan_cells),
-                 f"{complete} of {SCAN_CHAINS[level]} complete, {chained} of {len(scan_cells)} scan flops on them")
+                if pin == "A" and master.startswith(("BUF", "HB")) and instance in output_net:
+                    nets.append(output_net[instance])
+        return pins
+
+    ports = sorted(name for name, entry in layout["components"].items() if entry[0] == "a2a_port")
+    misses = []
+    for name in ports:
+        port = int(re.search(r"u_port(\d+)", name).group(1))
+        for local in range(PARTITION_CHAINS):
+            chain = len(chains) + PARTITION_CHAINS * port + local
+            if (name, f"scan_in[{local}]") not in reach(net_of.get(("PIN", f"scan_in[{chain}]"), "")):
+                misses.append(f"scan_in[{chain}]")
+            if ("PIN", f"scan_out[{chain}]") not in reach(net_of.get((name, f"scan_out[{local}]"), "")):
+                misses.append(f"scan_out[{chain}]")
+    report.check("partition chains on scan ports", bool(ports) and not misses, ", ".join(misses[:4]))
 
 
 # ----------------------------------------------------------------------------
@@ -375,8 +420,6 @@ def main():
     parser = argparse.ArgumentParser(description="Checks a placed DEF against the floorplan targets.")
     parser.add_argument("--level", required=True, choices=sorted(TOP_LAYER))
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--scan-pending", action="store_true",
-                        help="report a layout without scan flops as not checked")
     parser.add_argument("--move-pin", help="write a copy with this pin on the opposite edge")
     parser.add_argument("--write", help="file for the copy of --move-pin")
     args = parser.parse_args()
@@ -401,7 +444,8 @@ def main():
         check_partition_supply(layout, report)
     else:
         check_top(layout, sizes, lef_pins, report)
-    check_scan(layout, args.level, args.scan_pending, report)
+    chain_report = os.path.join(os.path.dirname(os.path.abspath(args.def_file)), "reports", "scan_chains.txt")
+    check_scan(layout, args.level, chain_report, report)
 
     print(f"Floorplan check of {args.level}: {args.def_file}")
     print("\n".join(report.lines))

@@ -1,14 +1,24 @@
 # ============================================================================
-# write_abstract.tcl : partition LEF and one corner's timing view
+# write_abstract.tcl : LEF and one corner's timing view of a routed level
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+
+set stage $::env(ABSTRACT_SOURCE)
+read_db $::env(RESULTS_DIR)/$stage.odb
+source $::env(LAYER_PARASITICS_FILE)
+
+# The typical view reads the same extraction: the kit has one set of rules
+if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+  read_spef $::env(RESULTS_DIR)/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # The view is written without set_driving_cell: the driver's delay would
 # otherwise enter every arc from the clock port.
-set sdc_in  [open $::env(RESULTS_DIR)/3_place.sdc]
+set sdc_in  [open $::env(FLOW_SDC_FILE)]
 set sdc_out [open $::env(OBJECTS_DIR)/abstract.sdc w]
 foreach line [split [read $sdc_in] \n] {
   if {![string match "set_driving_cell*" $line]} {
@@ -17,9 +27,8 @@ foreach line [split [read $sdc_in] \n] {
 }
 close $sdc_in
 close $sdc_out
+set ::clock_tree_built 1
 read_sdc $::env(OBJECTS_DIR)/abstract.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 
 # The top adds its own clock source latency.
 set_clock_latency -source 0 [all_clocks]

@@ -30,17 +30,20 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # Outline from the scan netlist's cell area A (every DFFHQN swapped for the
 # SDFH of its size):
-#   core area = A x 1.2 / 0.62, with 1.2 for the growth from the scan netlist
-#   to the routed layout and 0.62 the routed utilization.
-# At EB_DEPTH = 12 the netlist has 4,299 um2 of cells, 8,403 of them DFFHQN,
-# and the swap adds 8,403 x 0.0729 = 613 um2, so A = 4,912 um2 and the core
-# needs 9,507 um2: 137.9 x 69.0 um at 1:2.
-# The die is 138.672 x 70.200 um, a multiple of 0.432 um wide so that the
+#   core area = A x g / 0.62, with g the growth from the scan netlist to
+#   the routed layout (cells and taps) and 0.62 the routed utilization.
+# The first outline took g = 1.2. Routed at EB_DEPTH = 12, the partition
+# grew by 1.14 only (5,578 um2 from A = 4,912 um2) and came to 58.7%, so g
+# is now 1.14.
+# At EB_DEPTH = 8 the netlist has 4,001 um2 of cells and 7,885 DFFHQN, and
+# the swap adds 575 um2, so A = 4,576 um2 and the core needs 8,414 um2:
+# 129.7 x 64.9 um at 2:1.
+# The die is 130.464 x 65.880 um, a multiple of 0.432 um wide so that the
 # pins stay on the top's M5 tracks when the partition is placed there. The
-# core keeps 0.540 um of it on each side for the pins: 137.592 x 69.120 um,
-# 9,510 um2.
-export DIE_AREA        = 0 0 138.672 70.200
-export CORE_AREA       = 0.540 0.540 138.132 69.660
+# core keeps 0.540 um of it on each side for the pins: 129.384 x 64.800 um
+# (240 rows), 8,384 um2.
+export DIE_AREA        = 0 0 130.464 65.880
+export CORE_AREA       = 0.540 0.540 129.924 65.340
 
 export FOOTPRINT_TCL   = $(LEVEL_DIR)/pins.tcl
 export TAPCELL_TCL     = $(LEVEL_DIR)/tapcell.tcl
@@ -58,8 +61,61 @@ export PLACE_DENSITY          = 0.66
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Hold margin inside the block, since flat timing at the top reads hold a
+# few ps worse than the block alone does. The lane inputs have a window of
+# about 100 ps at SS between their setup and their hold at FF against the
+# clock pin, and the core-side inputs one of about 35 ps, so the setup
+# margin is kept in hand from the first repair on.
+export HOLD_SLACK_MARGIN      = 8
+export SETUP_SLACK_MARGIN     = 10
+
+# Inputs under case analysis get their port buffer before legalization
+export PRE_DETAIL_PLACE_TCL   = $(PROJECT_ROOT)/flow/port_buffers.tcl
+export PORT_BUFFER_CELL       = BUFx4_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chain k holds the flops of the k-th clock. Flops are swapped after the
+# floorplan and stitched by location after global placement.
+export SCAN_CHAINS           = core_clk rx_clk_0 rx_clk_1 tx_clk
+export POST_FLOORPLAN_TCL    = $(PROJECT_ROOT)/flow/scan_replace.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Every domain has at most 350 ps of insertion from its pin and 80 ps of
+# skew. Clock wires are estimated on M5, and the tree is of BUFx12.
+export LAYER_PARASITICS_FILE  = $(PROJECT_ROOT)/flow/layer_rc.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
+export CLOCK_SKEW_BUDGET      = 80
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/cts_post.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Repair on global routes and on the extracted routing sees the shift mode
+# too. A repair round on the extracted routing closes what global-route
+# estimates left, with the level's hold margin.
+export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_ROOT)/flow/grt_pre.tcl
+export POST_DETAIL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/route_post.tcl
+export ROUTED_HOLD_MARGIN     = $(HOLD_SLACK_MARGIN)
+
+# Ends still under 3 ps of hold get one BUFx2 (25 ps at SS) where setup has
+# room for it
+export HOLD_ECO_BUFFER        = BUFx2_ASAP7_75t_R
+export HOLD_ECO_SETUP_ROOM    = 28
+export HOLD_ECO_TARGET        = 3
+
 # ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
 
-export ABSTRACT_SOURCE ?= 3_place
+export ABSTRACT_SOURCE ?= 6_final

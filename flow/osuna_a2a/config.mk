@@ -14,31 +14,35 @@ export DESIGN_NICKNAME = osuna_a2a
 export PLATFORM        = asap7
 export SDC_FILE       ?= $(PROJECT_ROOT)/constraints/osuna_a2a.func.sdc
 
-# Views of the placed partition until its routed views exist. The SRAM
-# Liberty is typical only, and serves both corners under the SDC's derate.
-PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/a2a_port/abstract
+# Views of the routed partition. The SRAM Liberty is typical only, and
+# serves both corners under the SDC's derate. The SRAMs have no layout.
+PARTITION_DIR   ?= $(PROJECT_ROOT)/build/a2a_port
+PARTITION_VIEWS ?= $(PARTITION_DIR)/abstract
 SRAM_LIB         = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
-export ASAP7_USE_VT    = LVT RVT
+# SLVT is loaded for the clock tree, whose 600 ps budget the LVT buffers
+# miss across this die, and repair may use it on the longest paths.
+export ASAP7_USE_VT    = LVT RVT SLVT
 export CORNER          = WC
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(PARTITION_VIEWS)/a2a_port_slow.lib
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(PARTITION_VIEWS)/a2a_port_fast.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PARTITION_VIEWS)/a2a_port.lef
+export ADDITIONAL_GDS  = $(PARTITION_DIR)/final.gds
 
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Width: four partitions of 138.672 um and three channels of 8.640 um take
-#   580.608 um. About 14.7 um on each side for the west-edge logic and the
-#   pins make a die of 610 um.
-# Height: the partitions stand from 1.080 to 71.280 um, then come a crossbar
-#   band of 50 um, the SRAM row of 84 um and a north band of about 58 um for
+# Width: four partitions of 130.464 um and three channels of 8.640 um take
+#   547.776 um. The die stays at 610 um, about 31 um on each side for the
+#   west-edge logic and the pins, so that the SRAM channels keep 37 um.
+# Height: the partitions stand from 1.080 to 66.960 um, then come a crossbar
+#   band of 50 um, the SRAM row of 84 um and a north band of about 62 um for
 #   the router pair queue, the matmul reader and the header table: 265 um.
 # The core starts 2.160 um above the partition row, which holds no cells.
 export DIE_AREA  = 0 0 610 265
-export CORE_AREA = 1.080 73.440 608.920 263.920
+export CORE_AREA = 1.080 69.120 608.920 263.920
 
 export FOOTPRINT_TCL       = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
@@ -59,3 +63,52 @@ export DONT_BUFFER_PORTS      = 1
 export PLACE_DENSITY          = 0.40
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export HOLD_SLACK_MARGIN      = 5
+export PRE_DETAIL_PLACE_TCL   = $(PROJECT_ROOT)/flow/port_buffers.tcl
+export PORT_BUFFER_CELL       = BUFx4_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# The top's own flops are all on core_clk, dealt out over four chains. The
+# partitions' chains pass straight through to the top's scan ports.
+export SCAN_CHAINS           = core_clk core_clk core_clk core_clk
+export POST_FLOORPLAN_TCL    = $(PROJECT_ROOT)/flow/scan_replace.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# core_clk has at most 600 ps of insertion from the top pin, the partitions'
+# own 350 included, and 100 ps of skew across the hierarchy. The partition
+# views give the tree the latency behind each partition clock pin. The SRAM
+# clock pins are hung on the register tree after it is built.
+export LAYER_PARASITICS_FILE  = $(PROJECT_ROOT)/flow/layer_rc.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL
+export CLOCK_SKEW_BUDGET      = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/cts_post.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Repair on global routes and on the extracted routing sees the shift mode
+# too. A repair round on the extracted routing closes what global-route
+# estimates left, with the level's hold margin.
+export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_ROOT)/flow/grt_pre.tcl
+export POST_DETAIL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/route_post.tcl
+export ROUTED_HOLD_MARGIN     = $(HOLD_SLACK_MARGIN)
+export HOLD_ECO_BUFFER        = BUFx2_ASAP7_75t_R
+export HOLD_ECO_SETUP_ROOM    = 28
+export HOLD_ECO_TARGET        = 3
+
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+
+export ABSTRACT_SOURCE ?= 6_final

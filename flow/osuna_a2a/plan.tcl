@@ -39,11 +39,14 @@ namespace eval ::plan {
   # --------------------------------------------------------------------------
 
   # The band between the partitions and the SRAMs carries the crossbars and
-  # the receive staging registers, about 1,100 horizontal wires.
+  # the receive staging registers, about 1,100 horizontal wires. The row
+  # is lifted to a multiple of 2.16 um, which is whole rows (0.27 um) and
+  # whole M4 tracks (0.048 um), so that the banks' M4 pins lie on tracks.
+  # Off the tracks the router finds no access to any of them.
   variable band_height 50.0
-  variable row_step    0.270
+  variable sram_step   2.160
   variable core_bottom [expr {[$core yMin] / double($dbu)}]
-  variable sram_y      [expr {$core_bottom + ceil(($partition_top + $band_height - $core_bottom) / $row_step) * $row_step}]
+  variable sram_y      [expr {$core_bottom + ceil(($partition_top + $band_height - $core_bottom) / $sram_step) * $sram_step}]
 
   # Nine equal channels, one at each end of the row and one between pairs,
   # snapped to the sites so that the rows between the pairs stay whole.

@@ -1,0 +1,5 @@
+# ============================================================================
+# grt_pre.tcl : both modes for the repair on global routes
+# ============================================================================
+
+source [file join [file dirname [info script]] modes.tcl]
