@@ -10,34 +10,41 @@ as soon as they are ready. The top `osuna_a2a` holds 16 SRAM banks, two
 crossbars, the chunker and the semaphore table, and places the hardened
 link-port partition `a2a_port` four times.
 
-![Placed partition a2a_port](doc/images/a2a_port.png)
+![Routed top osuna_a2a](doc/images/osuna_a2a.png)
 
-The placed partition of run p2, cells coloured by unit: the two receive lanes
-(brown, pink) above their pins in the south-west, the transmit FIFO (olive)
-in the south-east, the parser (grey) and the frame builder (orange) towards
-the core pins on the north edge. Drawn by `flow/layout_picture.py`.
+The routed top of run t3: the four partitions in a row on the south edge,
+the crossbar band above them, the sixteen SRAM banks (dark) in four groups,
+and the router and matmul logic towards the north edge. Drawn by
+`make picture-osuna_a2a` (`flow/picture.py`).
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized and placed on
-their floorplans; clock trees, routing and the full sign-off are open, and
-each open item stands in `signoff/pending` with its figure. The table below
-gives the targets of the specification against what has been measured, with
-the run and commit of each figure (runs are recorded in `runs/`).
+The partition `a2a_port` is signed off: the sign-off command gives
+**SIGNOFF PASS** on its routed layout (run p6, commit 74f66f1). The top
+`osuna_a2a` is **not signed off**. It has been taken to GDS once (run t3),
+with 47 setup misses and hold misses in shift mode, and its full sign-off
+has not been run yet. Each open item stands in `signoff/pending` with its
+figure. The targets of the specification against what has been measured
+are listed below, with the run and commit of each figure (runs are recorded
+in `runs/`).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| send throughput (workload, +-300 ppm, 6-word skew) | at least 490 Gb/s | 495.3 Gb/s | bench workload, c9aeea1 |
-| receive throughput | at least 490 Gb/s | 496.0 Gb/s | bench workload, c9aeea1 |
-| ready latency | at most 16 core cycles | 13.3 | bench workload, c9aeea1 |
-| partition setup at SS, placed | 0 ps or better | +66.9 ps | p2, c9aeea1 |
-| top setup at SS, placed | 0 ps or better | -415.8 ps | t1, c9aeea1 |
-| partition cells (synthesized) | about 22,000 planned, 66,000 limit | 22,815 at EB_DEPTH 8 | s1, c9aeea1 |
-| top cells (synthesized) | about 20,000 planned, 60,000 limit | 50,866 | s1, c9aeea1 |
-| Gray-bus spread | at most 120 ps | not yet measured on the final layout | |
-| clock insertion and skew | 600/350 ps, 80/100 ps | not yet measured | |
-| partition utilization, routed | 62% | not yet routed (53.9% placed with scan) | p2 |
-| static IR drop | 3% per rail | not yet measured | |
+| send throughput (+-300 ppm, tolerated skew) | at least 490 Gb/s | 495.4 Gb/s | bench workload, 8dceba0 |
+| receive throughput | at least 490 Gb/s | 496.1 Gb/s | bench workload, 8dceba0 |
+| ready latency | at most 16 core cycles | 12.9 | bench workload, 8dceba0 |
+| partition setup, SS / hold, SS and FF, both modes | 0 ps or better | +7.0 / +3.4 ps | p6, 74f66f1 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS | p6, 74f66f1 |
+| partition utilization, routed | 62% | 61.7% | p6, 74f66f1 |
+| partition clock insertion / skew per domain | 350 / 80 ps | 241 / 28 ps at SS | p6, 74f66f1 |
+| Gray-bus path / spread, partition | 560 / 120 ps | 437.8 / 16.0 ps at SS | p6, 74f66f1 |
+| SLVT share, partition | at most 28% | 0% | p6, 74f66f1 |
+| top setup at SS, routed | 0 ps or better | -287.3 ps (47 ends) | t3, 74f66f1 |
+| top hold in shift at SS | 0 ps or better | -273.5 ps (512 ends) | t3, 74f66f1 |
+| core_clk insertion from the top pin | 600 ps | 560 to 581 ps (SS) | t3, 74f66f1 |
+| partition cells (synthesized) | 22,000 planned | 22,830 at EB_DEPTH 8 | p6, 74f66f1 |
+| top cells (synthesized) | 20,000 planned, 60,000 limit | 51,257 | t3, 74f66f1 |
+| static IR drop | 3% per rail (0.8% partition, 2.2% top) | partition 0.42%; top not measured | p6, 74f66f1 |
 
 ## Using it
 
@@ -52,7 +59,10 @@ named in `tools/README.rst`, which also says which tool runs each step.
 | `make ci` | the test command: lock, design and bench checks of both levels, partition placement with its checks, equivalence of the placed partition, early sign-off of both levels, floorplan and scan checks |
 | `tests/run_bench.sh` | the twelve testbench runs |
 | `make place-a2a_port`, `make place-osuna_a2a` | synthesis and layout through placement |
-| `make model` | the protocol models of the link and the slot pipeline |
+| `make gds-a2a_port`, `make gds-osuna_a2a`, `make handoff` | layout to GDS, and the hand-off views |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command on each level |
+| `make model` | the protocol models of the link and the slot pipeline (needs the Debian package `rumur`) |
+| `signoff/scripts/run_all.sh LEVEL` | the project's own checks of the targets that the sign-off command does not measure |
 
 CI runs `.ci/run`, which installs what it uses and calls `make ci`.
 
