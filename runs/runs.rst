@@ -16,9 +16,22 @@ figure that the stage does not produce.
    p1      a2a_port   detailed place   -607.8       -348,669     -4.5       -         -          5,008 (33,611 cells)
    p2      a2a_port   detailed place   +66.9        0            -6.3       -         -          4,476 (28,087 cells)
    t1      osuna_a2a  detailed place   -415.8       -472,245     -19.6      -         -          73,953 (84,100 cells)
+   p3      a2a_port   GDS              +1.9         0            +0.1       0         0          5,384 (30,138 cells)
+   p6      a2a_port   GDS, sign-off    +7.0         0            +3.4       0         0          5,141 (28,195 cells)
+   t3      osuna_a2a  GDS              -287.3       -3,938       -273.5     0         0          18,333 (125,563 cells)
    ======  =========  ===============  ===========  ===========  =========  ========  =========  ==========================
 
 Run p1 used the RTL of the working tree before commit 8902554, with the
-bit-serial CRC. Runs p2 and t1 used commit c9aeea1. The records are
-``p1_crc_chain.rst``, ``p2_partition_placed.rst``, ``t1_top_placed.rst`` and,
-for synthesis alone, ``s1_cell_counts.rst``.
+bit-serial CRC. Runs p2 and t1 used commit c9aeea1, run p3 commit d607a09's
+partition at ``EB_DEPTH`` 12, and runs p6 and t3 the RTL of commit a326ecb
+with the flow of commit 74f66f1. Hold is the worst of both corners and both
+modes; for t3 it is the shift mode at SS, and functional hold is +39.9 ps.
+The hold figure of p1 to t1 is with ideal clocks. Area is the standard-cell
+area without macros. The sign-off command passes on run p6.
+
+The records are ``p1_crc_chain.rst``, ``p2_partition_placed.rst``,
+``t1_top_placed.rst``, ``p3_partition_routed.rst``,
+``p4_input_window.rst``, ``p5_shift_hold.rst``, ``p6_outline_eb8.rst``,
+``t2_top_clock_tree.rst`` and, for synthesis alone, ``s1_cell_counts.rst``.
+``signoff.csv`` holds the figures of the sign-off run of p6, written by the
+sign-off command.
