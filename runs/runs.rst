@@ -22,9 +22,10 @@ figure that the stage does not produce.
    ======  =========  ===============  ===========  ===========  =========  ========  =========  ==========================
 
 Run p1 used the RTL of the working tree before commit 8902554, with the
-bit-serial CRC. Runs p2 and t1 used commit c9aeea1, run p3 commit d607a09's
-partition at ``EB_DEPTH`` 12, and runs p6 and t3 the RTL of commit a326ecb
-with the flow of commit 74f66f1. Hold is the worst of both corners and both
+bit-serial CRC. Runs p2 and t1 used commit c9aeea1, and run p3 the partition of commit
+54002eb at ``EB_DEPTH`` 12. Runs p6 and t3 used the RTL of commit a326ecb
+(the partition as of commit d126c46, at depth 8) and the flow committed as
+74f66f1. Hold is the worst of both corners and both
 modes; for t3 it is the shift mode at SS, and functional hold is +39.9 ps.
 The hold figure of p1 to t1 is with ideal clocks. Area is the standard-cell
 area without macros. The sign-off command passes on run p6.
