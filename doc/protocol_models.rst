@@ -16,9 +16,9 @@ slot FIFO behind a boundary register, the staging registers on the bank
 rotation and the matmul reader with its staged-word interlock.
 
 Both models are checked by the explicit-state checker Rumur. The script
-``model/murphi/run.sh`` builds and runs every configuration listed in
-section 4, and ``make model`` calls it. It needs the Debian package
-``rumur`` and uses four threads per run.
+``model/murphi/run.sh`` (``make model``) builds and runs every configuration listed in
+section 4, and takes the build folder as its first argument. It needs the
+Debian package ``rumur`` and uses four threads per run.
 
 1.1 Link model
 --------------
@@ -32,17 +32,25 @@ and carries the chunk. The receiver accepts a frame when the check word
 follows its header and the number is the expected one. A check word that
 does not belong to the header, or is corrupted, fails the frame.
 
+The restart follows section 6.6 of the interface specification and the link
+controller. The sender counts the frames of its queue that it has sent at
+least once, which is the fetched count of the RTL. Every restart state
+other than run rewinds the sender, and a port that takes a renumber request
+sets its peer-renumber flag until it runs again.
+
 Faults are applied to the word at the head of a channel. It can be lost, or
 corrupted into a word that is neither a valid header nor a control word.
 Applying them at the head loses no behaviour, because a word has no effect
 before it is taken. Resets are core, lane and transmit resets of either
-engine at any point of a run. The number of faults and of resets in one run
-is bounded by a budget (section 4).
+engine at any point of a run. A transmit reset also loses any number of the
+newest words in flight, as it clears the transmit FIFO. The number of
+faults and of resets in one run is bounded by a budget (section 4).
 
 The top is reduced to a supply of chunks and a supply of reserved slots. A
-reservation can happen at any time below the quota, and an accepted chunk
-is released at once. Slots held by ready chunks only delay reservations,
-which the free timing of the reservation rule covers.
+chunk can be handed to the port in any restart state. A reservation can
+happen at any time below the quota, and an accepted chunk is released at
+once. Slots held by ready chunks only delay reservations, which the free
+timing of the reservation rule covers.
 
 1.2 Slot model
 --------------
@@ -77,7 +85,7 @@ the smallest at which two requests still meet.
    sequence numbers          256, window 128       8, window 4
    unacknowledged frames     8                     2
    receive quota             8                     2
-   control-word run          67                    2 (1 in two runs)
+   control-word run          67                    2 (1 in four runs)
    words after a header      2 to 65               1
    words in flight           FIFO, lanes, buffers  2 per direction
    negative-acknowledge      2 bits                2 bits
@@ -95,6 +103,10 @@ it (window plus quota minus 1), so the half window of 4 decides every
 comparison as the design does with 128. The run of 2 control words keeps the
 design's property that no frame can hold a run, because a frame has one
 word after its header. The timed replay sends as many filler words.
+
+The model has no clock, so a word can wait in a channel while any number of
+words pass in the other direction. The link round trip is therefore not
+bounded by the hunt, which matters for finding 5.6.
 
 The sizes of the slot model are listed below.
 
@@ -132,19 +144,23 @@ message that the receiving state does not expect.
                                    chunk was accepted; otherwise only a renumber
                                    restart or the sender's core reset drops it
    unexpected acknowledge          an acknowledge never covers a frame that the
-                                   sender has not queued
+                                   sender has not sent, except an old one that
+                                   reaches a port with nothing sent since its core
+                                   reset, which then frees nothing
    data                            an accepted frame carries the chunk its sender
                                    holds under that number, except a frame sent
                                    before the sender's own core reset
    order and exactly once          chunks are accepted in send order, never twice;
                                    a chunk is skipped only after a core reset or a
                                    renumber dropped it
-   late drop                       a renumber never drops a chunk handed to the
-                                   port after its restart began
+   unsent chunks kept              a renumber never drops a chunk that was never
+                                   sent
+   restart loss                    a renumber drops a chunk only after a core reset
+                                   of the peer that the port has not yet taken
    credit                          a header with the expected number always finds a
                                    reserved slot
    numbering                       when both ends run, the receiver's last accepted
-                                   number lies within the sender's queue
+                                   number lies within the sender's sent frames
    deadlock                        Rumur's stuttering check: some rule always
                                    changes the state
    progress                        from every state, a state is reachable in which
@@ -191,40 +207,72 @@ The properties of the slot model are listed below.
 
 The configurations run by ``run.sh`` are listed below with their results
 (four threads, generated with ``--pack-state off``). B sends no chunks except
-in ``link_both``. The last four runs keep one rule as the interface
-specification states it and pass only when the checker reports the expected
-error, which shows that the model still finds each counterexample of
-section 5.
+in ``link_both``. Every link run applies the restart rules of section 6,
+the guard of rule 6 included, unless its settings switch one off. The last
+seven runs switch one rule off and pass only when the checker reports the
+expected error, which shows that the rule removes the counterexample of its
+finding in section 5.
 
 .. table:: Runs
 
-   ================  ===========================================  ==========  ======  ===========
-   run               settings                                     states      time    result
-   ================  ===========================================  ==========  ======  ===========
-   link_restart      2 resets, no faults, run of 1                33,932,218  158 s   pass
-   link_faults       3 faults, no resets                          27,992,640  173 s   pass
-   link_mixed        1 reset, 1 fault, run of 1                   25,982,079  134 s   pass
-   link_both         chunks both ways, no resets or faults         7,161,771   40 s   pass
-   link_settle_r     1 reset, progress                             2,516,879   49 s   pass
-   link_settle_f     1 fault, progress                             1,756,785   39 s   pass
-   slots_receive     receive window, progress                        263,803   63 s   pass
-   slots_send        send window, progress                             1,249    1 s   pass
-   link_no_quiet     2 resets, no quiet time                             --      1 s   finding 5.1
-   link_stale        1 core reset, no quiet time                         --      1 s   finding 5.2
-   link_no_hold      1 reset, chunks handed during a restart             --      0 s   finding 5.3
-   slots_no_lock     receive window without the interlock                --      0 s   finding 5.5
-   ================  ===========================================  ==========  ======  ===========
+   ==================  ===============================================  ==========  ======  ===========
+   run                 settings                                         states      time    result
+   ==================  ===============================================  ==========  ======  ===========
+   link_restart        2 resets, no faults, run of 1                    35,487,461   181 s  pass
+   link_faults         3 faults, no resets                              29,312,220   178 s  pass
+   link_mixed          1 reset, 1 fault, run of 1                       28,306,811   152 s  pass
+   link_both           chunks both ways, no resets or faults             7,161,771    41 s  pass
+   link_settle_r       1 reset, progress                                 3,103,204    57 s  pass
+   link_settle_f       1 fault, progress                                 1,834,577    39 s  pass
+   link_renumber_each  2 resets, run of 1, every renumber request acts  35,495,901   188 s  pass
+   slots_receive       receive window, progress                            263,803    62 s  pass
+   slots_send          send window, progress                                 1,249     0 s  pass
+   link_open_request   1 core reset, rule 1 off                                 --     1 s  finding 5.2
+   link_plain_request  2 resets, rule 2 off                                     --     1 s  finding 5.1
+   link_drop_unsent    1 reset, rule 3 off                                      --     0 s  finding 5.3
+   link_reset_clears   2 resets, rule 4 off                                     --     0 s  finding 5.4
+   link_clear_in_run   3 resets, run of 1, rule 5 off                           --    28 s  finding 5.4
+   link_no_guard       2 resets, rule 6 off                                     --     2 s  finding 5.6
+   slots_no_lock       receive window without the interlock                     --     0 s  finding 5.5
+   ==================  ===============================================  ==========  ======  ===========
 
-The whole set takes about 11 minutes. No run found an error with the rules
-of section 6 in place.
+The whole set takes about 18 minutes on a shared machine. No run found an
+error with the rules of section 6 in place. The times of the failing runs
+vary from run to run, because the four threads race to the first error. For
+the same reason the checker reports one of two traces of finding 5.6, so
+``link_no_guard`` accepts either error.
+
+``link_clear_in_run`` needs a third reset, because a port keeps its own
+renumber into confirm only when both ends had a core reset (rule 2).
+
+The budgets of the passing runs are those of the first version of the
+model. Its state counts are compared below with the present ones. The
+growth comes from the count of sent frames, the rewind on entering a
+restart state and the words lost at a transmit reset.
+
+.. table:: States against the first model
+
+   ================  ==========  ==========  ======
+   run               first       present     change
+   ================  ==========  ==========  ======
+   link_restart      33,932,218  35,487,461  +4.6 %
+   link_faults       27,992,640  29,312,220  +4.7 %
+   link_mixed        25,982,079  28,306,811  +8.9 %
+   link_both          7,161,771   7,161,771  0
+   link_settle_r      2,516,879   3,103,204  +23 %
+   link_settle_f      1,756,785   1,834,577  +4.4 %
+   ================  ==========  ==========  ======
 
 5. Findings
 ===========
 
-Each finding is given as the shortest trace that the checker printed, the
-rule that removed it and the directed test that covers it. Findings 5.1 to
-5.4 are faults of the link protocol as the interface specification states
-it (section 6.6). Finding 5.5 confirms a rule that the design already has.
+Each finding is given as the trace that the checker printed, the rule that
+removes it and the directed test that covers it. Findings 5.1 to 5.4 were
+found against the first restart rules of the interface specification, and
+the rules that it has adopted since answer them. Finding 5.5 confirms a
+rule that the design already has. Finding 5.6 remains with the adopted
+rules and is removed only by the guard of rule 6, which the interface
+specification does not yet state.
 
 5.1 Renumber request lost in a hunt
 -----------------------------------
@@ -237,12 +285,13 @@ A core reset of A while B hunts can leave B with its old numbering.
 3. B sends a plain request. A takes it in request and moves to confirm, so
    it sends no further renumber request.
 4. B takes A's confirm. Its acknowledge (last accepted 7 in A's new
-   numbering) frees frames of B's old numbering that A never received.
+   numbering) covers a frame that B never sent in its old numbering.
 
-The checker reports an acknowledge of a frame that was never queued. With
-frames queued, they are freed without being accepted and lost. The fix is
-the quiet time of section 6, rule 1. Directed test:
-``model_renumber_lost_in_hunt``.
+The checker reports an acknowledge of a frame that was never sent. With
+frames sent, they are freed without being accepted and lost. Rule 2
+removes it, as A takes the plain request for its fields and stays in
+request until B has taken a renumber request (run ``link_plain_request``).
+Directed test: ``model_renumber_lost_in_hunt``.
 
 5.2 Old frame taken after a core reset
 --------------------------------------
@@ -258,46 +307,55 @@ new numbering.
    arrives as the frame B expects.
 
 The checker reports a header that finds no reserved slot. With a slot
-reserved, B accepts chunk 1 as its new frame 0, acknowledges it, and the
-chunk that A later sends as its new frame 0 is freed without delivery. Old
-words also carry acknowledges and credit limits of the old numbering. The
-fix is the quiet time. Directed test: ``model_stale_frame_after_reset``.
+reserved, B accepts chunk 1 as its new frame 0, and old idle words and
+headers also carry acknowledges and credit limits of the old numbering.
+Rule 1 removes it, as B in request writes no frame and takes no field from
+a header or idle word (run ``link_open_request``). Directed test:
+``model_stale_frame_after_reset``.
 
-5.3 Chunk dropped by a second renumber request
-----------------------------------------------
-
-A chunk handed to a port during a restart is dropped by the peer's next
-renumber request.
-
-1. B is reset and sends renumber requests.
-2. A takes the first, drops its frames, renumbers and moves to confirm.
-3. The top hands A a new chunk.
-4. A takes the next renumber request, which drops that chunk and frees its
-   slot.
-
-The chunk was created after A knew of B's reset and is lost without ever
-being sent. The fix is section 6, rule 2. Directed test:
-``model_chunk_dropped_in_restart``.
-
-5.4 Renumber after traffic has started
+5.3 Unsent chunk dropped by a renumber
 --------------------------------------
 
-The renumber of a core reset must last until the port leaves request, and
-no longer.
+A renumber that drops every unacknowledged frame also drops chunks that
+were never sent.
 
-1. B is reset. A takes one of its renumber requests and B, after its quiet
-   time, moves to confirm and then A to run.
+1. The top hands A a chunk. A has no credit for it yet.
+2. B is reset and sends renumber requests.
+3. A takes one and drops its whole queue, so the chunk is lost without ever
+   being sent.
+
+In the first model the same loss appeared for a chunk handed to A during
+the restart and dropped by B's next renumber request. Rule 3 removes both,
+as a renumber drops only the frames sent at least once and keeps the others,
+numbered from 0 (run ``link_drop_unsent``). Run ``link_renumber_each``
+lets every renumber request act and passes, so the model needs no
+once-per-restart limit once unsent chunks are kept. The RTL has the limit
+(``peer_renumber_q``), and the model keeps it. Directed test:
+``model_chunk_dropped_in_restart``.
+
+5.4 Renumber lost or repeated around a lane or transmit reset
+-------------------------------------------------------------
+
+The own renumber of a core reset must last until the port leaves request,
+and no longer. One trace shows each bound.
+
+The first trace has a lane reset that clears it (run ``link_reset_clears``).
+
+1. A is reset and has a lane reset before B has taken a renumber request.
+2. A sends plain requests. B takes one, keeps its old numbering, and A's
+   acknowledge (last accepted 7) covers a frame that B never sent.
+
+The second trace keeps it until the port runs (run ``link_clear_in_run``).
+
+1. B and then A are reset. B takes A's renumber request and moves to
+   confirm, A takes B's confirm and runs.
 2. A sends frame 0 of the new numbering.
-3. B has a transmit reset and goes back to request. If the renumber is kept
-   until B runs, its requests carry it again.
-4. A takes one, drops frame 0 and renumbers, while B accepts frame 0. The
-   two ends now disagree by one number.
+3. B has a lane reset before it runs, and its requests carry renumber again.
+4. A takes one and drops frame 0, although B kept its state.
 
-The checker reported an accepted frame with a number that its sender no
-longer holds. The interface specification states that a lane or transmit
-reset restarts without renumber, which would instead lose the renumber when
-the reset falls before the peer has taken it. The fix is section 6, rule 3.
-Directed test: ``model_renumber_after_transmit_reset``.
+Rules 4 and 5 remove them. Lane and transmit resets keep the own renumber,
+and it is cleared when the port leaves request. Directed test:
+``model_renumber_after_transmit_reset``.
 
 5.5 Read before the last words land
 -----------------------------------
@@ -306,34 +364,99 @@ A slot becomes ready on its verdict, while its last words can still be
 staged. Without the interlock the checker finds a read that starts in the
 cycle the ready flag rises and takes banks whose words of that slot are
 still staged. The interlock of the design specification (section 5) removes
-it, and the model shows no other read that overtakes a staged word. Directed test:
-``model_read_before_landing``.
+it, and the model shows no other read that overtakes a staged word.
+Directed test: ``model_read_before_landing``.
 
-6. Rules added by the models
-============================
+5.6 Old restart word after a core reset
+---------------------------------------
 
-The link model applies three rules that the interface specification must
-adopt. Rules 1 and 2 can be switched back in ``link.m`` to reproduce their
-findings.
+With the adopted rules, a port can leave request after its core reset on a
+confirm or a renumber request that its peer sent before taking any of the
+port's renumber requests. The checker prints one of two traces. The first
+has an old confirm and breaks the invariant ``running ends agree on the
+numbering``.
 
-1. After its own core reset, a port stays in request, sends renumber
-   requests and ignores every word it receives for a quiet time
-   (``QUIET_AFTER_RESET``). The quiet time must be longer than the time the
-   peer needs to take one of the requests (a hunt of 67 words included) plus
-   the time for every word the peer sent before it to arrive (both transmit
-   FIFOs, the lanes and the elastic buffers). The replay timeout is a
-   suitable length if the link round trip stays below it. The model ends the
-   quiet time exactly when both conditions hold.
-2. While its port is in request or confirm, the link controller takes no
-   queued chunk from the top (``HOLD_CHUNKS_IN_RESTART``).
-3. The renumber of a core reset is kept through lane and transmit resets
-   until the port leaves request, and is cleared when it does.
+1. A has a transmit reset and sends a plain request. B takes it and moves
+   to confirm.
+2. A takes B's confirm and runs. B goes on sending confirm words until it
+   takes A's idle word.
+3. A is reset. B's confirm words are still in flight, and A takes one
+   after its hunt.
+4. A runs with sequence number 0 next while B runs on its old numbering and
+   has not yet taken A's renumber request.
 
-Rule 1 rests on timing. If the peer's receiver hunts through the whole quiet
-time, for instance under repeated lane errors, findings 5.1 and 5.2 can
-occur again. No rule without a timer can remove them, because an engine
-that lost its state cannot tell an old word from a new one, so the bound
-must be stated with the quiet time.
+The second has an old renumber request and ends in the error ``header
+finds no reserved slot``.
+
+1. A is reset. B takes its renumber request and sends confirm words with
+   credit for one slot.
+2. B is reset. A takes B's confirm, which was sent before the reset, and
+   runs with that credit.
+3. B takes one of A's renumber requests, sent before A knew of B's reset,
+   and leaves request for confirm.
+4. A sends frame 0 under the old credit. B has no reserved slot for it, and
+   with a slot it would number the frame in a restart that A has not yet
+   seen.
+
+Both traces need the old word to arrive after the hunt of the reset port,
+which takes a link round trip longer than the reset and the 67-word hunt
+together. The interface specification bounds neither the round trip nor the
+lane latency. No rule without a timer removes the fault, because a port that
+lost its state cannot tell a word that its peer sent before the renumber
+request arrived from one sent after. The smallest change found is the guard
+of rule 6. Run ``link_no_guard`` shows the traces with it switched off. The
+directed test ``model_old_restart_word`` describes the case. It has not been
+run, and the present RTL is expected to fail it.
+
+6. Restart rules
+================
+
+The link model applies the restart rules listed below. Rules 1 to 5 are
+those of section 6.6 of the interface specification and of the link
+controller. Rule 6 is added by the model, and the interface specification
+and the RTL must still adopt it. Each rule can be switched off in
+``link.m``.
+
+.. table:: Restart rules
+
+   ====  ============================================  ==========================  ==============
+   rule  rule                                          constant                    answers
+   ====  ============================================  ==========================  ==============
+   1     a port in request takes only request and      ``RESTART_WORDS_ONLY``      5.2
+         confirm words, and writes no frame
+   2     a port with its own renumber leaves request   ``HOLD_FOR_RENUMBER``       5.1
+         only on a confirm or a renumber request
+   3     a renumber drops only the frames sent at      ``DROP_SENT_ONLY``          5.3
+         least once, and keeps and renumbers the rest
+   4     lane and transmit resets keep the own         ``RESETS_KEEP_RENUMBER``    5.4
+         renumber
+   5     the own renumber is cleared when the port     ``CLEAR_RENUMBER_ON_EXIT``  5.4
+         leaves request
+   6     after its core reset, a port leaves request   ``REQUEST_GUARD``           5.6
+         on a confirm or a renumber request only once
+         a guard time has passed
+   ====  ============================================  ==========================  ==============
+
+The renumber of rule 3 acts once per restart (``RENUMBER_ONCE``), as in the
+RTL. The model passes without that limit.
+
+The guard of rule 6 starts at the release of the core reset. It must be
+longer than the link round trip, from the port's first renumber request to
+the peer and the peer's words back to the port, with both transmit FIFOs,
+the lanes, the elastic buffers and the peer's restart decision. A peer whose
+receiver hunts in confirm (after a header that fails its check) sends
+confirm words for one further hunt, so the guard must also cover a hunt of
+67 words at the peer. During the guard the port still takes the fields of
+request and confirm words and acts on a renumber request. The model ends the
+guard exactly when every confirm and renumber request that the peer sent
+before taking one of the port's renumber requests is gone. Repeated lane
+errors at the peer can stretch that time beyond any guard, as with any timed
+rule.
+
+Plain requests are left out of the guard, because rule 2 already holds the
+port. A guard over every restart word would make rule 2 redundant. With
+such a guard and rule 2 switched off, the configuration of
+``link_plain_request`` passed (53,225,920 states, 265 s).
 
 7. Decisions
 ============
@@ -348,14 +471,18 @@ decide them as listed.
    ===========================================  ==================================================
    words of a hunting run                       ignored, their fields are not taken
    frame in progress at a rewind                cut; the receiver counts the next words into it
+   header received in request                   counted as a frame that is never accepted
    timed replay during a frame                  the frame is finished before the filler words
    slot freed while its frame is being sent     the frame is finished; it no longer names a chunk
-   acknowledge of a renumber request            frees nothing, as every frame is dropped
+   acknowledge of a renumber request            frees nothing, as the peer's numbering is new
+   negative-acknowledge count at a renumber     cleared, as the peer's count is cleared
    confirm received in run                      no state change, its fields are taken
-   frames received in request or confirm        taken as in run
-   leaving request                              only after the port has sent one request word,
-                                                since its receiver hunts first
-   acknowledge beyond the queued frames         an error (a message no state expects)
+   frames received in confirm                   taken as in run
+   entering request or confirm                  rewinds the sender
+   leaving request                              after a hunt, only once the port has sent one
+                                                request word
+   acknowledge beyond the sent frames           an error (a message no state expects), except as
+                                                in section 3
    reservation quota                            counted at the start of the cycle, so a release
                                                 frees quota from the next cycle
    ready flag                                   raised on the verdict; reads wait on the
@@ -369,12 +496,20 @@ decide them as listed.
 
 The models leave out the following. Markers and deskew are not modelled,
 since in sync a marker only counts toward a run. Data values, CRCs and row
-counts are abstracted to the chunk identity and a pass or fail. The link
-model bounds each run to the budgets of section 4, and has B send chunks
-only in ``link_both``, where no faults or resets occur. A run with chunks in
-both directions and a reset did not finish within five minutes. The slot
-model checks the two windows separately, uses one boundary register stage
-instead of two, models no backpressure on the row stream and no send-bank
-rotation, and lets the matmul request and release any ready slot at any
-cycle. Progress is proved only in ``link_settle_r``, ``link_settle_f`` and
-both slot runs.
+counts are abstracted to the chunk identity and a pass or fail. A header
+stands for the fetch of its frame, so a frame fetched and then dropped from
+the send buffer before its header goes out is not modelled. The RTL also
+holds back every frame at or below the peer's stored acknowledge. The model
+stores no acknowledge. An old one that reaches a port in request frees
+nothing, and the word that ends request replaces it, as in the RTL. A core
+reset delivers the words already in flight. Losing the newest of them as
+well adds no state, as was checked on ``link_restart`` and ``link_mixed``.
+
+The link model bounds each run to the budgets of section 4, and has B send
+chunks only in ``link_both``, where no faults or resets occur. A run with
+chunks in both directions and a reset did not finish within five minutes.
+The slot model checks the two windows separately, uses one boundary
+register stage instead of two, models no backpressure on the row stream and
+no send-bank rotation, and lets the matmul request and release any ready
+slot at any cycle. Progress is proved only in ``link_settle_r``,
+``link_settle_f`` and both slot runs.

@@ -23,9 +23,14 @@ const
   LANE_RESETS : true;   -- lane and transmit resets among the resets
   PROGRESS    : false;  -- prove that every state can still settle
 
--- Rules that the model adds to the link protocol
-  QUIET_AFTER_RESET      : true;
-  HOLD_CHUNKS_IN_RESTART : true;
+-- Restart rules, each switched off in one run of run.sh
+  RESTART_WORDS_ONLY     : true;   -- in request, only request and confirm words count
+  HOLD_FOR_RENUMBER      : true;   -- own renumber: a plain request does not end request
+  DROP_SENT_ONLY         : true;   -- a renumber keeps the chunks never sent
+  RENUMBER_ONCE          : true;   -- one renumber per restart until run
+  RESETS_KEEP_RENUMBER   : true;   -- lane and transmit resets keep the own renumber
+  CLEAR_RENUMBER_ON_EXIT : true;   -- own renumber cleared on leaving request, not in run
+  REQUEST_GUARD          : true;   -- own renumber: no old confirm or renumber request ends it
 
 -- -----------------------------------------------------------------------------
 -- Types
@@ -68,28 +73,29 @@ type
 
   port_t : record
     -- restart
-    link      : link_t;
-    renum     : boolean;
-    req_sent  : boolean;
-    quiet     : boolean;
+    link       : link_t;
+    renum      : boolean;
+    peer_renum : boolean;
+    deaf       : boolean;
 
     -- sender
-    acked     : seq_t;
-    queued    : entry_t;
-    send_pos  : entry_t;
-    in_frame  : boolean;
-    tx_seq    : seq_t;
-    credit    : seq_t;
-    nack_seen : nack_t;
-    filler    : run_t;
+    acked      : seq_t;
+    queued     : entry_t;
+    sent       : entry_t;
+    send_pos   : entry_t;
+    in_frame   : boolean;
+    tx_seq     : seq_t;
+    credit     : seq_t;
+    nack_seen  : nack_t;
+    filler     : run_t;
 
     -- receiver
-    parse     : parse_t;
-    run       : run_t;
-    frame_seq : seq_t;
-    last      : seq_t;
-    nack      : nack_t;
-    resv      : slots_t;
+    parse      : parse_t;
+    run        : run_t;
+    frame_seq  : seq_t;
+    last       : seq_t;
+    nack       : nack_t;
+    resv       : slots_t;
   end;
 
   -- One direction, indexed by the sending engine
@@ -98,8 +104,6 @@ type
     delivered : made_t;
     lost      : array [chunk_t] of boolean;
     caught_up : boolean;
-    restarted : boolean;
-    late      : entry_t;
   end;
 
 var
@@ -200,36 +204,41 @@ begin
   cut_frame(e);
 end;
 
-procedure drop_queue(e : engine_t);
+-- Frames dropped from the head
+procedure drop_head(e : engine_t; count : entry_t);
 begin
   for k : chunk_t do
-    if k >= head_chunk(e) & k < flow[e].made then
+    if k >= head_chunk(e) & k < head_chunk(e) + count then
       flow[e].lost[k] := true;
     end;
   end;
-  port[e].queued   := 0;
-  port[e].send_pos := 0;
-  flow[e].late     := 0;
+  port[e].queued := port[e].queued - count;
+  port[e].sent   := 0;
+  rewind(e);
 end;
 
-procedure free_upto(e : engine_t; a : seq_t);
+-- Only frames sent at least once are freed. An old acknowledge can pass the
+-- sent frames of a port that has not sent since its core reset, when the
+-- peer sent it before it took the renumber. It then frees nothing.
+procedure free_upto(e : engine_t; w : word_t);
 var k : seq_t;
 begin
-  k := dist(port[e].acked, a);
+  k := dist(port[e].acked, w.ack);
   if k > 0 & k < SEQ_MOD / 2 then
-    if k > port[e].queued then
-      error "acknowledge of a frame that was never queued";
+    if k > port[e].sent then
+      if w.unaware & port[e].sent = 0 then
+        return;
+      end;
+      error "acknowledge of a frame that was never sent";
     end;
     for i := 1 to k do
       if head_chunk(e) >= flow[e].delivered then
         error "send slot freed before its frame was accepted";
       end;
       port[e].queued := port[e].queued - 1;
+      port[e].sent   := port[e].sent - 1;
       if port[e].send_pos > 0 then
         port[e].send_pos := port[e].send_pos - 1;
-      end;
-      if flow[e].late > port[e].queued then
-        flow[e].late := port[e].queued;
       end;
       port[e].acked := plus(port[e].acked, 1);
     end;
@@ -238,7 +247,7 @@ end;
 
 procedure take_fields(e : engine_t; w : word_t);
 begin
-  free_upto(e, w.ack);
+  free_upto(e, w);
   port[e].credit := plus(w.ack, w.resv);
   if w.nack != port[e].nack_seen then
     port[e].nack_seen := w.nack;
@@ -246,21 +255,26 @@ begin
   end;
 end;
 
--- A renumber request drops every unacknowledged frame. Its acknowledge
--- belongs to the peer's new numbering, so it frees nothing here.
+-- A renumber request acts once per restart. Its acknowledge belongs to the
+-- peer's new numbering, so it frees nothing here.
 procedure take_request(e : engine_t; w : word_t);
+var dropped : entry_t;
 begin
-  if w.renum then
-    if flow[e].late > 0 then
-      error "chunk handed to the port after its restart began was dropped";
+  if w.renum & (!RENUMBER_ONCE | !port[e].peer_renum) then
+    dropped := DROP_SENT_ONLY ? port[e].sent : port[e].queued;
+    if dropped > port[e].sent then
+      error "renumber dropped a chunk that was never sent";
     end;
-    drop_queue(e);
-    cut_frame(e);
-    port[e].acked     := SEQ_MOD - 1;
-    port[e].last      := SEQ_MOD - 1;
-    port[e].credit    := plus(SEQ_MOD - 1, w.resv);
-    port[e].nack_seen := w.nack;
-    flow[e].restarted := true;
+    if flow[e].caught_up & dropped > 0 then
+      error "renumber dropped chunks although the peer kept its state";
+    end;
+    drop_head(e, dropped);
+    port[e].acked      := SEQ_MOD - 1;
+    port[e].credit     := plus(SEQ_MOD - 1, w.resv);
+    port[e].nack_seen  := w.nack;
+    port[e].last       := SEQ_MOD - 1;
+    port[e].nack       := 0;
+    port[e].peer_renum := true;
     if !w.orphan then
       flow[e].caught_up := true;
     end;
@@ -286,50 +300,54 @@ end;
 
 procedure enter_request(e : engine_t);
 begin
-  if port[e].link != REQUESTING then
-    port[e].link     := REQUESTING;
-    port[e].req_sent := false;
-  end;
-  cut_frame(e);
+  port[e].link := REQUESTING;
+  rewind(e);
 end;
 
--- The renumber is kept through lane and transmit resets until the port
--- leaves request, because the peer may not have taken it yet.
 procedure enter_confirm(e : engine_t);
 begin
-  port[e].link  := CONFIRMING;
-  port[e].renum := false;
-  cut_frame(e);
+  port[e].link := CONFIRMING;
+  if CLEAR_RENUMBER_ON_EXIT then
+    port[e].renum := false;
+  end;
+  rewind(e);
 end;
 
 procedure enter_run(e : engine_t);
 begin
-  port[e].link      := RUNNING;
-  port[e].renum     := false;
-  flow[e].restarted := false;
-  flow[e].late      := 0;
+  port[e].link       := RUNNING;
+  port[e].renum      := false;
+  port[e].peer_renum := false;
 end;
 
--- A port in request acts only once it has sent a request word. The
--- receiver hunts for a run of words after every reset while the transmit
--- side sends a request in each cycle.
-procedure follow_restart(e : engine_t; kind : kind_t);
+-- The guard stands for a minimum time in request after a core reset, longer
+-- than the link round trip. Every confirm or renumber request that the peer
+-- sent before taking one of this port's renumber requests arrives within it.
+function guarded(e : engine_t; w : word_t) : boolean;
+begin
+  return REQUEST_GUARD & port[e].renum & w.unaware
+         & (w.kind = CONFIRM | w.renum);
+end;
+
+-- A port that is deaf has a hunting receiver and has not yet sent a request.
+-- The hunt is longer than the first request, so it cannot leave request yet.
+procedure follow_restart(e : engine_t; w : word_t);
 begin
   switch port[e].link
   case REQUESTING:
-    if port[e].req_sent then
-      if kind = REQUEST then
+    if !port[e].deaf & !guarded(e, w) then
+      if w.kind = REQUEST & (w.renum | !port[e].renum | !HOLD_FOR_RENUMBER) then
         enter_confirm(e);
-      elsif kind = CONFIRM then
+      elsif w.kind = CONFIRM then
         enter_run(e);
       end;
     end;
   case CONFIRMING:
-    if kind = CONFIRM | kind = IDLE | kind = HEADER then
+    if w.kind = CONFIRM | w.kind = IDLE | w.kind = HEADER then
       enter_run(e);
     end;
   case RUNNING:
-    if kind = REQUEST then
+    if w.kind = REQUEST then
       enter_confirm(e);
     end;
   end;
@@ -347,7 +365,7 @@ var i : seq_t;
 begin
   if !w.orphan then
     i := dist(port[p].acked, w.seq);
-    if i = 0 | i > port[p].queued then
+    if i = 0 | i > port[p].sent then
       error "accepted frame has a number that its sender does not hold";
     elsif w.chunk != head_chunk(p) + i - 1 then
       error "accepted frame carries another chunk than its number";
@@ -371,12 +389,15 @@ begin
   port[e].resv := port[e].resv - 1;
 end;
 
+function open_to_frames(e : engine_t) : boolean;
+begin
+  return port[e].link != REQUESTING | !RESTART_WORDS_ONLY;
+end;
+
+-- A frame that starts while the port is in request is counted but never
+-- accepted, so its number is left undefined.
 procedure receive(e : engine_t; p : engine_t; w : word_t);
 begin
-  if port[e].quiet then
-    return;
-  end;
-
   switch port[e].parse
   case HUNTING:
     if w.kind = IDLE | w.kind = REQUEST | w.kind = CONFIRM then
@@ -391,31 +412,41 @@ begin
 
   case IN_SYNC:
     switch w.kind
-    case IDLE, CONFIRM:
+    case IDLE:
+      if open_to_frames(e) then
+        take_fields(e, w);
+      end;
+      follow_restart(e, w);
+    case CONFIRM:
       take_fields(e, w);
-      follow_restart(e, w.kind);
+      follow_restart(e, w);
     case REQUEST:
       take_request(e, w);
-      follow_restart(e, w.kind);
+      follow_restart(e, w);
     case HEADER:
-      take_fields(e, w);
-      follow_restart(e, w.kind);
-      if w.seq = plus(port[e].last, 1) & port[e].resv = 0 then
-        error "header finds no reserved slot";
+      port[e].parse := IN_FRAME;
+      undefine port[e].frame_seq;
+      if open_to_frames(e) then
+        take_fields(e, w);
+        follow_restart(e, w);
+        if w.seq = plus(port[e].last, 1) & port[e].resv = 0 then
+          error "header finds no reserved slot";
+        end;
+        port[e].frame_seq := w.seq;
       end;
-      port[e].parse     := IN_FRAME;
-      port[e].frame_seq := w.seq;
     else
       port[e].parse := HUNTING;
       port[e].run   := 0;
     end;
 
   case IN_FRAME:
-    if port[e].frame_seq = plus(port[e].last, 1) then
-      if w.kind = CHECK & w.seq = port[e].frame_seq then
-        accept(e, p, w);
-      else
-        port[e].nack := (port[e].nack + 1) % NACK_MOD;
+    if !isundefined(port[e].frame_seq) then
+      if port[e].frame_seq = plus(port[e].last, 1) then
+        if w.kind = CHECK & w.seq = port[e].frame_seq then
+          accept(e, p, w);
+        else
+          port[e].nack := (port[e].nack + 1) % NACK_MOD;
+        end;
       end;
     end;
     port[e].parse := IN_SYNC;
@@ -430,22 +461,23 @@ end;
 procedure reset_port(e : engine_t);
 begin
   undefine port[e];
-  port[e].link      := REQUESTING;
-  port[e].renum     := true;
-  port[e].req_sent  := false;
-  port[e].quiet     := QUIET_AFTER_RESET;
-  port[e].acked     := SEQ_MOD - 1;
-  port[e].queued    := 0;
-  port[e].send_pos  := 0;
-  port[e].in_frame  := false;
-  port[e].credit    := SEQ_MOD - 1;
-  port[e].nack_seen := 0;
-  port[e].filler    := 0;
-  port[e].parse     := HUNTING;
-  port[e].run       := 0;
-  port[e].last      := SEQ_MOD - 1;
-  port[e].nack      := 0;
-  port[e].resv      := 0;
+  port[e].link       := REQUESTING;
+  port[e].renum      := true;
+  port[e].peer_renum := false;
+  port[e].deaf       := true;
+  port[e].acked      := SEQ_MOD - 1;
+  port[e].queued     := 0;
+  port[e].sent       := 0;
+  port[e].send_pos   := 0;
+  port[e].in_frame   := false;
+  port[e].credit     := SEQ_MOD - 1;
+  port[e].nack_seen  := 0;
+  port[e].filler     := 0;
+  port[e].parse      := HUNTING;
+  port[e].run        := 0;
+  port[e].last       := SEQ_MOD - 1;
+  port[e].nack       := 0;
+  port[e].resv       := 0;
 end;
 
 -- -----------------------------------------------------------------------------
@@ -462,7 +494,7 @@ begin
     reset_port(e);
     port[e].link   := RUNNING;
     port[e].renum  := false;
-    port[e].quiet  := false;
+    port[e].deaf   := false;
     port[e].parse  := IN_SYNC;
     port[e].acked  := START_LAST;
     port[e].last   := START_LAST;
@@ -474,8 +506,6 @@ begin
       flow[e].lost[k] := false;
     end;
     flow[e].caught_up := true;
-    flow[e].restarted := false;
-    flow[e].late      := 0;
   end;
 end;
 
@@ -488,17 +518,11 @@ ruleset e : engine_t; p : engine_t do
   -- Sender
 
   rule "hand a chunk to the port"
-    e != p
-    & flow[e].made < supply(e)
-    & port[e].queued < WINDOW
-    & (!HOLD_CHUNKS_IN_RESTART | port[e].link = RUNNING)
+    e != p & flow[e].made < supply(e) & port[e].queued < WINDOW
   ==>
   begin
     flow[e].made   := flow[e].made + 1;
     port[e].queued := port[e].queued + 1;
-    if flow[e].restarted then
-      flow[e].late := flow[e].late + 1;
-    end;
   end;
 
   rule "send request"
@@ -506,7 +530,7 @@ ruleset e : engine_t; p : engine_t do
   ==>
   begin
     push(chan[e], control_word(e, REQUEST));
-    port[e].req_sent := true;
+    port[e].deaf := false;
     step_filler(e);
   end;
 
@@ -544,6 +568,9 @@ ruleset e : engine_t; p : engine_t do
     port[e].in_frame := true;
     port[e].tx_seq   := w.seq;
     port[e].send_pos := port[e].send_pos + 1;
+    if port[e].sent < port[e].send_pos then
+      port[e].sent := port[e].send_pos;
+    end;
     push(chan[e], w);
   end;
 
@@ -588,18 +615,6 @@ ruleset e : engine_t; p : engine_t do
     receive(e, p, w);
   end;
 
-  -- A quiet port ends its quiet time once the peer has taken one of its
-  -- renumber requests and every word the peer sent before that is gone.
-  rule "end quiet time"
-    e != p & port[e].quiet & flow[p].caught_up
-    & forall i : 0..CHAN_DEPTH-1 do
-        i >= chan[p].count | !chan[p].words[i].unaware
-      endforall
-  ==>
-  begin
-    port[e].quiet := false;
-  end;
-
   -- Receive slots
 
   -- An accepted chunk is taken and released at once. Slots held by ready
@@ -640,8 +655,7 @@ ruleset e : engine_t; p : engine_t do
   ==>
   begin
     resets_left := resets_left - 1;
-    drop_queue(e);
-    flow[e].restarted := false;
+    drop_head(e, port[e].queued);
     reset_port(e);
     flow[e].caught_up := true;
     flow[p].caught_up := false;
@@ -662,16 +676,33 @@ ruleset e : engine_t; p : engine_t do
     resets_left := resets_left - 1;
     port[e].parse := HUNTING;
     port[e].run   := 0;
+    port[e].deaf  := true;
     undefine port[e].frame_seq;
+    if !RESETS_KEEP_RENUMBER then
+      port[e].renum := false;
+    end;
     enter_request(e);
   end;
 
-  rule "transmit reset"
-    e != p & resets_left > 0 & LANE_RESETS
-  ==>
-  begin
-    resets_left := resets_left - 1;
-    enter_request(e);
+  -- The reset clears the transmit FIFO, so any number of the newest words
+  -- in flight are lost.
+  ruleset keep : depth_t do
+    rule "transmit reset"
+      e != p & resets_left > 0 & LANE_RESETS & keep <= chan[e].count
+    ==>
+    begin
+      resets_left := resets_left - 1;
+      for i := 0 to CHAN_DEPTH - 1 do
+        if i >= keep then
+          undefine chan[e].words[i];
+        end;
+      end;
+      chan[e].count := keep;
+      if !RESETS_KEEP_RENUMBER then
+        port[e].renum := false;
+      end;
+      enter_request(e);
+    end;
   end;
 
 end;
@@ -680,9 +711,9 @@ end;
 -- Properties
 -- -----------------------------------------------------------------------------
 
-invariant "send position within the queue"
+invariant "send pointers within the queue"
   forall e : engine_t do
-    port[e].send_pos <= port[e].queued
+    port[e].send_pos <= port[e].sent & port[e].sent <= port[e].queued
   endforall;
 
 invariant "running ends agree on the numbering"
@@ -690,8 +721,7 @@ invariant "running ends agree on the numbering"
     forall p : engine_t do
       e = p
       | port[e].link != RUNNING | port[p].link != RUNNING
-      | port[e].quiet | port[p].quiet
-      | dist(port[e].acked, port[p].last) <= port[e].queued
+      | dist(port[e].acked, port[p].last) <= port[e].sent
     endforall
   endforall;
 

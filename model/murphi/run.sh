@@ -6,8 +6,8 @@
 # Usage: run.sh [BUILD_DIR] [RUN...]
 # A run passes when its verifier finds no error, invariant or liveness
 # violation or deadlock inside the time limit. A run marked with an
-# expected error keeps a rule as the interface specification states it, and
-# passes only when the verifier reports that error.
+# expected error switches one rule off, and passes only when the verifier
+# reports that error.
 
 set -euo pipefail
 
@@ -22,19 +22,26 @@ limit=300
 # Runs: name, model, expected error (- for none), constant overrides
 # ----------------------------------------------------------------------------
 
+# With several threads the verifier may report either of two traces of one
+# fault, so an expected error can list alternatives separated by |.
+
 runs=(
-  "link_restart   link   -  RESETS=2 FAULTS=0 SYNC_RUN=1"
-  "link_faults    link   -  RESETS=0 FAULTS=3"
-  "link_mixed     link   -  RESETS=1 FAULTS=1 SYNC_RUN=1"
-  "link_both      link   -  CHUNKS_B=2 RESETS=0 FAULTS=0"
-  "link_settle_r  link   -  RESETS=1 FAULTS=0 PROGRESS=true"
-  "link_settle_f  link   -  RESETS=0 FAULTS=1 PROGRESS=true"
-  "slots_receive  slots  -  SEND=false"
-  "slots_send     slots  -  RECEIVE=false"
-  "link_no_quiet  link   acknowledge_of_a_frame_that_was_never_queued  RESETS=2 QUIET_AFTER_RESET=false"
-  "link_stale     link   header_finds_no_reserved_slot  RESETS=1 LANE_RESETS=false QUIET_AFTER_RESET=false"
-  "link_no_hold   link   chunk_handed_to_the_port_after_its_restart_began_was_dropped  RESETS=1 HOLD_CHUNKS_IN_RESTART=false"
-  "slots_no_lock  slots  read_overtakes_a_staged_word_of_its_slot  SEND=false READ_INTERLOCK=false"
+  "link_restart        link   -  RESETS=2 FAULTS=0 SYNC_RUN=1"
+  "link_faults         link   -  RESETS=0 FAULTS=3"
+  "link_mixed          link   -  RESETS=1 FAULTS=1 SYNC_RUN=1"
+  "link_both           link   -  CHUNKS_B=2 RESETS=0 FAULTS=0"
+  "link_settle_r       link   -  RESETS=1 FAULTS=0 PROGRESS=true"
+  "link_settle_f       link   -  RESETS=0 FAULTS=1 PROGRESS=true"
+  "link_renumber_each  link   -  RESETS=2 SYNC_RUN=1 RENUMBER_ONCE=false"
+  "slots_receive       slots  -  SEND=false"
+  "slots_send          slots  -  RECEIVE=false"
+  "link_open_request   link   header_finds_no_reserved_slot  RESETS=1 LANE_RESETS=false RESTART_WORDS_ONLY=false"
+  "link_plain_request  link   acknowledge_of_a_frame_that_was_never_sent  RESETS=2 HOLD_FOR_RENUMBER=false"
+  "link_drop_unsent    link   renumber_dropped_a_chunk_that_was_never_sent  RESETS=1 DROP_SENT_ONLY=false"
+  "link_reset_clears   link   acknowledge_of_a_frame_that_was_never_sent  RESETS=2 RESETS_KEEP_RENUMBER=false"
+  "link_clear_in_run   link   renumber_dropped_chunks_although_the_peer_kept_its_state  RESETS=3 SYNC_RUN=1 CLEAR_RENUMBER_ON_EXIT=false"
+  "link_no_guard       link   running_ends_agree_on_the_numbering|header_finds_no_reserved_slot  RESETS=2 REQUEST_GUARD=false"
+  "slots_no_lock       slots  read_overtakes_a_staged_word_of_its_slot  SEND=false READ_INTERLOCK=false"
 )
 
 selected=("$@")
@@ -91,7 +98,14 @@ for entry in "${runs[@]}"; do
       failed=$((failed + 1))
     fi
   else
-    if [ $status -ne 0 ] && [[ "$found" == *"${expect//_/ }"* ]]; then
+    matched=false
+    IFS='|' read -ra choices <<< "$expect"
+    for choice in "${choices[@]}"; do
+      if [[ "$found" == *"${choice//_/ }"* ]]; then
+        matched=true
+      fi
+    done
+    if [ $status -ne 0 ] && $matched; then
       echo "PASS $name (finds: $found, $states, $seconds s)"
       passed=$((passed + 1))
     else
