@@ -260,3 +260,57 @@ on each core-side port against ``core_clk``. The top then has the rest of
 the cycle, about 700 ps after its own uncertainty, for its wiring between
 its boundary registers and the partition pins. The lane ports keep the
 requirement's 400 ps to their own clocks.
+
+11. Floorplan
+=============
+
+11.1 Partition
+--------------
+
+The partition outline is 1:2 with its long edge horizontal. Its core is
+sized from the scan netlist's cell area, grown by the 14% that the routed
+layout was seen to add for repair, the clock tree and taps, over the 62%
+utilization target. The derivation is given below.
+
+.. table:: Partition outline
+
+   ==================================  ==========================
+   figure                              value
+   ==================================  ==========================
+   synthesized cell area, depth 8      4,001 um2
+   scan flops in place of plain ones   +575 um2
+   scan netlist area A                 4,576 um2
+   core area, A x 1.14 / 0.62          8,414 um2
+   die                                 130.464 x 65.880 um
+   core (240 rows)                     129.384 x 64.800 um
+   ==================================  ==========================
+
+The receive lanes' pins are on the south edge in lane order, lane 0 to the
+west, each lane's clock and reset ahead of its data, with the transmit
+clock and reset between the two lanes. The input registers and buffer write
+side of each lane sit above its pins, and the core-domain logic fills the
+northern half towards the core-side pins on the north edge. Signals route
+on M2 to M6. The power grid has M5 and M6 straps at a 5.4 um pitch, and the
+M6 straps are the partition's supply pins.
+
+11.2 Top
+--------
+
+The top die is 610 x 265 um. The four partitions stand in a row on its
+south edge with plain channels of 8.64 um, and their lane pins meet the
+top's lane ports at the die edge. Partition origins are multiples of
+0.432 um, so that their pins stay on the top's M5 tracks.
+
+The sixteen SRAM banks stand in one row as eight back-to-back pairs with
+channels of 37.8 um between pairs, in four groups from west to east. Group
+``j`` holds send banks ``j`` and ``j+4`` and receive banks ``j`` and
+``j+4``, because slice ``j`` of a router or matmul row always goes to bank
+``j`` or ``j+4``. The band between the partitions' north edges and the SRAM
+row is 50 um tall and carries the crossbars and staging registers, above
+the 45 um that about 1,100 horizontal crossbar wires need. The router pair
+queue, the matmul reader and the header tables sit between the SRAM row and
+the north edge, with slice ``j`` of ``rt_data`` and ``mm_data`` above
+group ``j``. The command channel and the configuration registers sit at the
+west edge. Signals route on M2 to M7. The grid has M5 and M6 straps at
+10.8 um, M7 at 21.6 um, and an M8 and M9 mesh at 43.2 um that joins each
+partition's M6 pins through M7 and M8.
