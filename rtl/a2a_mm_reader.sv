@@ -473,11 +473,21 @@ module a2a_mm_reader (
   // ==========================================================================
 
   // mm_ready takes part only in the enable of these registers
+  // The frame marks are control outputs, so they leave reset known
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mm_valid <= 1'b0;
+      mm_first <= 1'b0;
+      mm_last  <= 1'b0;
     end else if (out_open) begin
       mm_valid <= skid_valid || out_load;
+      if (skid_valid) begin
+        mm_first <= skid_first;
+        mm_last  <= skid_last;
+      end else if (out_load) begin
+        mm_first <= load_row == 4'd0;
+        mm_last  <= load_last;
+      end
     end
   end
 
@@ -488,8 +498,6 @@ module a2a_mm_reader (
         mm_slot   <= skid_slot;
         mm_row    <= skid_row;
         mm_expert <= skid_expert;
-        mm_first  <= skid_first;
-        mm_last   <= skid_last;
         mm_rows   <= skid_rows;
         mm_counts <= skid_counts;
         mm_port   <= skid_port;
@@ -499,8 +507,6 @@ module a2a_mm_reader (
         mm_slot   <= desc_slot[load_id];
         mm_row    <= load_row;
         mm_expert <= desc_experts[load_id][3*load_row +: 3];
-        mm_first  <= load_row == 4'd0;
-        mm_last   <= load_last;
         mm_rows   <= desc_rows[load_id];
         mm_counts <= desc_counts[load_id];
         mm_port   <= desc_port[load_id];
