@@ -21,9 +21,9 @@ and the router and matmul logic towards the north edge. Drawn by
 
 The partition `a2a_port` is signed off: the sign-off command gives
 **SIGNOFF PASS** on its routed layout (run p6, commit 74f66f1). The top
-`osuna_a2a` is **not signed off**. It has been taken to GDS once (run t3),
-with 47 setup misses and hold misses in shift mode, and its full sign-off
-has not been run yet. Each open item stands in `signoff/pending` with its
+`osuna_a2a` is **not signed off**. It has been taken to GDS once (run t3).
+The sign-off timer reads setup misses at scan ports and hold misses in
+shift mode there, and its whole sign-off has not been run yet. Each open item stands in `signoff/pending` with its
 figure. The targets of the specification against what has been measured
 are listed below, with the run and commit of each figure (runs are recorded
 in `runs/`).
@@ -39,8 +39,8 @@ in `runs/`).
 | partition clock insertion / skew per domain | 350 / 80 ps | 241 / 28 ps at SS | p6, 74f66f1 |
 | Gray-bus path / spread, partition | 560 / 120 ps | 437.8 / 16.0 ps at SS | p6, 74f66f1 |
 | SLVT share, partition | at most 28% | 0% | p6, 74f66f1 |
-| top setup at SS, routed | 0 ps or better | -287.3 ps (47 ends) | t3, 74f66f1 |
-| top hold in shift at SS | 0 ps or better | -273.5 ps (512 ends) | t3, 74f66f1 |
+| top setup at SS, routed (sign-off timer) | 0 ps or better | -290.3 ps, worst at scan ports in functional mode | t3, 74f66f1 |
+| top hold in shift at SS (sign-off timer) | 0 ps or better | -163.0 ps on the tx_data outputs | t3, 74f66f1 |
 | core_clk insertion from the top pin | 600 ps | 560 to 581 ps (SS) | t3, 74f66f1 |
 | partition cells (synthesized) | 22,000 planned | 22,830 at EB_DEPTH 8 | p6, 74f66f1 |
 | top cells (synthesized) | 20,000 planned, 60,000 limit | 51,257 | t3, 74f66f1 |
