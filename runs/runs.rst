@@ -18,7 +18,7 @@ figure that the stage does not produce.
    t1      osuna_a2a  detailed place   -415.8       -472,245     -19.6      -         -          73,953 (84,100 cells)
    p3      a2a_port   GDS              +1.9         0            +0.1       0         0          5,384 (30,138 cells)
    p6      a2a_port   GDS, sign-off    +7.0         0            +3.4       0         0          5,141 (28,195 cells)
-   t3      osuna_a2a  GDS              -287.3       -3,938       -273.5     0         0          18,333 (125,563 cells)
+   t3      osuna_a2a  GDS              -297.8       -4,428.6     -186.0     46        0          17,965 (119,514 cells)
    ======  =========  ===============  ===========  ===========  =========  ========  =========  ==========================
 
 Run p1 used the RTL of the working tree before commit 8902554, with the
@@ -26,13 +26,16 @@ bit-serial CRC. Runs p2 and t1 used commit c9aeea1, and run p3 the partition of 
 54002eb at ``EB_DEPTH`` 12. Runs p6 and t3 used the RTL of commit a326ecb
 (the partition as of commit d126c46, at depth 8) and the flow committed as
 74f66f1. Hold is the worst of both corners and both
-modes; for t3 it is the shift mode at SS, and functional hold is +39.9 ps.
+modes; for t3 it is the shift mode at SS, and functional hold is +25.3 ps.
+The overflow of t3 counts gcell edges over the adjusted capacity, all with
+free tracks; detailed routing ended without violations.
 The hold figure of p1 to t1 is with ideal clocks. Area is the standard-cell
 area without macros. The sign-off command passes on run p6.
 
 The records are ``p1_crc_chain.rst``, ``p2_partition_placed.rst``,
 ``t1_top_placed.rst``, ``p3_partition_routed.rst``,
 ``p4_input_window.rst``, ``p5_shift_hold.rst``, ``p6_outline_eb8.rst``,
-``t2_top_clock_tree.rst`` and, for synthesis alone, ``s1_cell_counts.rst``.
+``t2_top_clock_tree.rst``, ``t3_top_routed.rst`` and, for synthesis alone,
+``s1_cell_counts.rst``.
 ``signoff.csv`` holds the figures of the sign-off run of p6, written by the
 sign-off command.
