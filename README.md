@@ -41,7 +41,7 @@ in `runs/`).
 | SLVT share, partition | at most 28% | 0% | p6, 74f66f1 |
 | top setup at SS, routed (sign-off timer) | 0 ps or better | -290.3 ps, worst at scan ports in functional mode | t3, 74f66f1 |
 | top hold in shift at SS (sign-off timer) | 0 ps or better | -163.0 ps on the tx_data outputs | t3, 74f66f1 |
-| core_clk insertion from the top pin | 600 ps | 560 to 581 ps (SS) | t3, 74f66f1 |
+| core_clk insertion from the top pin, top registers | 600 ps | 491 to 536 ps at SS, skew 45 ps | t3, 74f66f1 |
 | partition cells (synthesized) | 22,000 planned | 22,830 at EB_DEPTH 8 | p6, 74f66f1 |
 | top cells (synthesized) | 20,000 planned, 60,000 limit | 51,257 | t3, 74f66f1 |
 | static IR drop | 3% per rail (0.8% partition, 2.2% top) | partition 0.42%; top not measured | p6, 74f66f1 |
