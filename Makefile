@@ -269,8 +269,8 @@ handoff: gds-a2a_port gds-osuna_a2a abstract-a2a_port abstract-osuna_a2a
 
 # Shift is left out: scan_en is held at 0, and the scan outputs, which the
 # RTL ties low, are taken off both sides.
-.PHONY: eqcheck-a2a_port
-eqcheck-a2a_port: $(a2a_port_PLACE_STAMP)
+.PHONY: equivalence-a2a_port
+equivalence-a2a_port: $(a2a_port_PLACE_STAMP)
 	$(call prove_equal,a2a_port,$(BUILD)/a2a_port/equivalence,$(call snapshot,a2a_port),$(BUILD)/a2a_port/placed.v,$(BUILD)/a2a_port/synth/stages,$(a2a_port_CLOCKS),scan_en: 0,,scan_out)
 
 # ----------------------------------------------------------------------------
@@ -350,10 +350,10 @@ check-floorplan-test: place-a2a_port
 
 # Steps after place-a2a_port need its layout, so they are counted as failed
 # without a run when it fails.
-CI_STEPS := bench-a2a_port bench-osuna_a2a place-a2a_port eqcheck-a2a_port \
+CI_STEPS := bench-a2a_port bench-osuna_a2a place-a2a_port equivalence-a2a_port \
             scan-shift-a2a_port scan-shift-test \
             early check-floorplan-a2a_port check-floorplan-test
-CI_AFTER_PLACE := eqcheck-a2a_port scan-shift-a2a_port scan-shift-test \
+CI_AFTER_PLACE := equivalence-a2a_port scan-shift-a2a_port scan-shift-test \
                   early check-floorplan-a2a_port check-floorplan-test
 
 .PHONY: ci
@@ -394,7 +394,7 @@ help:
 	@echo "abstract-LEVEL   LEF and per-corner Liberty of a level"
 	@echo "picture-LEVEL    PNG of the layout"
 	@echo "handoff          views of both levels in build/handoff"
-	@echo "eqcheck-a2a_port placed partition netlist against the RTL"
+	@echo "equivalence-a2a_port placed partition netlist against the RTL"
 	@echo "scan-shift-LEVEL shift test of the placed netlist's chains"
 	@echo "early            early sign-off of both levels"
 	@echo "signoff          both levels to GDS, then their full sign-off"
