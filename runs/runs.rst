@@ -19,6 +19,9 @@ figure that the stage does not produce.
    p3      a2a_port   GDS              +1.9         0            +0.1       0         0          5,384 (30,138 cells)
    p6      a2a_port   GDS, sign-off    +7.0         0            +3.4       0         0          5,141 (28,195 cells)
    t3      osuna_a2a  GDS              -297.8       -4,428.6     -186.0     46        0          17,965 (119,514 cells)
+   p7      a2a_port   GDS, sign-off    +2.2         0            +3.1       0         0          5,167 (28,682 cells)
+   t4      osuna_a2a  GDS              -283.4       -4,318.9     -210.5     86        0          17,853 (118,720 cells)
+   t5      osuna_a2a  GDS              -257.1       -4,057.1     -206.7     -         0          18,954 (137,570 cells)
    ======  =========  ===============  ===========  ===========  =========  ========  =========  ==========================
 
 Run p1 used the RTL of the working tree before commit 8902554, with the
@@ -29,13 +32,19 @@ bit-serial CRC. Runs p2 and t1 used commit c9aeea1, and run p3 the partition of 
 modes; for t3 it is the shift mode at SS, and functional hold is +25.3 ps.
 The overflow of t3 counts gcell edges over the adjusted capacity, all with
 free tracks; detailed routing ended without violations.
+Run p7 used commit 8dceba0, which changed assertions alone, and runs t4
+and t5 commit 83fb2d6.
+The worst setup of t3 to t5 is on scan ports, and their hold on the lane
+outputs in shift. Functional hold is met in all of them. Run t5 was taken
+back, and t4 stands. The overflow of t5 was not read before its logs were
+replaced.
 The hold figure of p1 to t1 is with ideal clocks. Area is the standard-cell
-area without macros. The sign-off command passes on run p6.
+area without macros. The sign-off command passes on runs p6 and p7.
 
 The records are ``p1_crc_chain.rst``, ``p2_partition_placed.rst``,
 ``t1_top_placed.rst``, ``p3_partition_routed.rst``,
 ``p4_input_window.rst``, ``p5_shift_hold.rst``, ``p6_outline_eb8.rst``,
-``t2_top_clock_tree.rst``, ``t3_top_routed.rst`` and, for synthesis alone,
-``s1_cell_counts.rst``.
+``t2_top_clock_tree.rst``, ``t3_top_routed.rst`` (runs t3 to t5),
+``p7_port_buffers.rst`` and, for synthesis alone, ``s1_cell_counts.rst``.
 ``signoff.csv`` holds the figures of the sign-off run of p6, written by the
 sign-off command.
