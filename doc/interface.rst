@@ -440,14 +440,14 @@ sequence number 0 (the next frame sent is 0, and the next expected is 0).
 Chunks that it holds but has never sent are kept and numbered from 0. Otherwise the port resends
 from the frame after the request's acknowledge, with the same numbers.
 
-A restart after a core reset can still be ended early by a confirm or a
-renumbering request that the peer sent before it took this port's first
-request, if such a word is still in flight when the port leaves its hunt.
-The link model shows this when the round trip exceeds the reset and the
-hunt. A guard time after a core reset, longer than the round trip and one
-hunt at the peer, removes it in the model. The design does not have that
-guard yet, so the round trip of a link must stay below the 32 ns reset
-plus 67 transmit cycles for a core reset to restart cleanly.
+After a core reset a port stays in request for 512 core cycles (483 ns
+at the 943 ps period), whatever it receives, and takes fields from restart
+words only. A confirm or a renumbering request that the peer sent before
+it took this port's first request can then no longer end the restart, as
+long as the link round trip, with the peer's hunt of 67 words, stays below
+400 ns. The link model without this guard shows such an old word ending a
+core-reset restart once the round trip exceeds the reset and the hunt.
+A lane or transmit reset has no guard.
 
 Sequence numbers and the last accepted number live in the core domain, so a
 lane or transmit reset keeps them. Such a restart loses no chunk and

@@ -64,6 +64,12 @@ module a2a_link_ctrl
   // 96 core cycles cover 67 transmit words with margin for a slow lane clock
   localparam logic [6:0] QUIET_CYCLES = 7'd96;
 
+  // After a core reset the port stays in request for 512 core cycles
+  // (483 ns). Confirm and renumber requests that the peer sent before it
+  // took this port's first request arrive within that time, as long as the
+  // link round trip stays below 400 ns.
+  localparam int RESTART_GUARD_BITS = 9;
+
   typedef enum logic [1:0] {
     LINK_REQUEST,
     LINK_CONFIRM,
@@ -110,6 +116,20 @@ module a2a_link_ctrl
 
   assign any_reset = !(&lane_rst_n) || !tx_rst_n;
 
+  // Guard after a core reset
+  logic [RESTART_GUARD_BITS:0] restart_guard_q;
+  logic                        restart_guard_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart_guard_q <= '0;
+    end else if (!restart_guard_done) begin
+      restart_guard_q <= restart_guard_q + 1'b1;
+    end
+  end
+
+  assign restart_guard_done = restart_guard_q[RESTART_GUARD_BITS];
+
   always_comb begin
     state_next = state_q;
     if (any_reset) begin
@@ -120,7 +140,9 @@ module a2a_link_ctrl
           // After a core reset a plain request does not end this state. Its
           // sender may have been deaf to the renumber requests, and would
           // then take the confirm as leave to run on the old numbers.
-          if (pkt_request_in && (pkt_renumber || !own_renumber_q)) begin
+          if (own_renumber_q && !restart_guard_done) begin
+            state_next = LINK_REQUEST;
+          end else if (pkt_request_in && (pkt_renumber || !own_renumber_q)) begin
             state_next = LINK_CONFIRM;
           end else if (pkt_confirm_in) begin
             state_next = LINK_RUN;
