@@ -83,7 +83,8 @@
       "+test=reset_min",
       "+test=reset_sweep",
       "+test=directed",
-      "+test=restart"
+      "+test=restart",
+      "+test=restart_late"
     ]
   },
   "spec": "doc/spec.rst",

@@ -24,6 +24,11 @@ module osuna_a2a_tb;
   localparam real FAST_PERIOD   = 0.9997;
   localparam real SLOW_PERIOD   = 1.0003;
 
+  // Words each way on the long link of restart_late. The round trip of about
+  // 300 ns and the peer's hunt stay inside the 400 ns that the guard after a
+  // core reset covers (interface specification, section 6.6).
+  localparam int  LATE_WORDS    = 150;
+
   // Tolerated lane skew of the partition's elastic buffer depth
   localparam int  EB_DEPTH      = 8;
   localparam real SKEW_WORDS    = (EB_DEPTH == 8) ? 3.0 : ((EB_DEPTH == 12) ? 6.0 : 10.0);
@@ -1236,6 +1241,154 @@ module osuna_a2a_tb;
   endtask
 
   // ==========================================================================
+  // Restarts on a long link
+  // ==========================================================================
+
+  task automatic wait_engine_word(int port, logic [7:0] kind, real limit_ns);
+    logic [127:0] word;
+    real          start;
+    start = now_ns();
+    while (now_ns() - start < limit_ns) begin
+      @(posedge tx_clk[port]);
+      wait_ns(0.05);
+      word = {tx_data[2*port + 1], tx_data[2*port]};
+      if (is_link_word(word) && word[127:120] == kind) begin
+        return;
+      end
+    end
+    bench_error($sformatf("no %h word from port %0d within %0.0f ns", kind, port, limit_ns));
+  endtask
+
+  // Core reset with every peer sending old idle words and headers until it
+  // takes a renumber request
+  task automatic late_core_reset(real length_ns);
+    for (int p = 0; p < PORTS; p++) begin
+      peer[p].old_words_from = now_ns();
+    end
+    core_reset_begin();
+    wait_ns(length_ns);
+    core_reset_end();
+    for (int p = 0; p < PORTS; p++) begin
+      peer[p].engine_reset_ns = now_ns();
+    end
+  endtask
+
+  // Chunks each way on one port after a restart
+  task automatic wait_chunks(int port, int count, real limit_ns);
+    int  sent;
+    int  read;
+    real start;
+    sent  = board.sent_total[port];
+    read  = board.read_total[port];
+    start = now_ns();
+    while (board.sent_total[port] - sent < count || board.read_total[port] - read < count) begin
+      if (now_ns() - start > limit_ns) begin
+        bench_error($sformatf("port %0d: %0d chunks sent and %0d read in %0.0f ns, not %0d",
+                              port, board.sent_total[port] - sent, board.read_total[port] - read,
+                              limit_ns, count));
+        return;
+      end
+      wait_ns(20.0);
+    end
+  endtask
+
+  // Peer 0 sent old words, and every engine port left request. The other
+  // peers may take the engine's first request before they send any.
+  task automatic check_late_restart(string step, int old_words [PORTS], int holds [PORTS]);
+    if (peer[0].old_words_sent == old_words[0]) begin
+      bench_error($sformatf("%s: peer 0 sent no old word", step));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (peer[p].requests_held == holds[p]) begin
+        bench_error($sformatf("%s: port %0d never left request", step, p));
+      end
+    end
+    bench_note($sformatf("%s: old words %0d %0d %0d %0d", step,
+                         peer[0].old_words_sent - old_words[0],
+                         peer[1].old_words_sent - old_words[1],
+                         peer[2].old_words_sent - old_words[2],
+                         peer[3].old_words_sent - old_words[3]));
+  endtask
+
+  task automatic run_restart_late();
+    tb_chunk owed [$];
+    int      old_words [PORTS];
+    int      holds [PORTS];
+    int      failed;
+    for (int p = 0; p < PORTS; p++) begin
+      set_port_lanes(p, (p % 2 == 0) ? FAST_PERIOD : SLOW_PERIOD, SKEW_SCALE * ((p % 2 == 0) ? 1.4 : -2.6));
+      peer[p].marker_interval = 150;
+      peer[p].nack_allowed    = 1'b1;
+    end
+    peer[0].add_lane_delay[0] += LATE_WORDS;
+    peer[0].add_lane_delay[1] += LATE_WORDS;
+    peer[0].receive_delay      = LATE_WORDS;
+    all_peers(1'b1, 16, 16);
+    power_on(1'b0);
+    traffic_on(RANDOM);
+    wait_ns(600.0);
+
+    // Transmit reset through a frame. Old words acknowledge the cut frame,
+    // so an engine that took them in request would never resend it. After a
+    // core reset nothing has been sent, and the restart word that ends
+    // request overwrites every field, so only this step shows a field taken.
+    bench_note("transmit reset with old words in flight");
+    wait_engine_word(0, WORD_HEADER, 2000.0);
+    wait_ns(12.0);
+    old_words[0] = peer[0].old_words_sent;
+    failed       = peer[0].frames_failed;
+    board.owed_now(0, owed);
+    peer[0].old_words_from = now_ns();
+    reset_pulse(2, 0, 40.0);
+    wait_link(4'h1, LINK_BOUND_NS);
+    settle_peers(4'h1);
+    expect_delivery(4'h1, owed, LINK_BOUND_NS);
+    if (peer[0].old_words_sent == old_words[0] || peer[0].frames_failed == failed) begin
+      bench_error($sformatf("transmit reset: %0d old words, %0d frames cut",
+                            peer[0].old_words_sent - old_words[0],
+                            peer[0].frames_failed - failed));
+    end else begin
+      bench_note($sformatf("transmit reset: %0d old words, %0d frames cut",
+                           peer[0].old_words_sent - old_words[0], peer[0].frames_failed - failed));
+    end
+    wait_ns(300.0);
+
+    // Case a: the core reset follows the engine's first idle word, while
+    // the peer's confirm words are still in flight
+    bench_note("case a: core reset after a transmit reset");
+    wait_engine_word(0, WORD_HEADER, 2000.0);
+    reset_pulse(2, 0, 40.0);
+    wait_engine_word(0, WORD_IDLE, LINK_BOUND_NS);
+    for (int p = 0; p < PORTS; p++) begin
+      old_words[p] = peer[p].old_words_sent;
+      holds[p]     = peer[p].requests_held;
+    end
+    late_core_reset(40.0);
+    wait_chunks(0, 16, 6000.0);
+    wait_link(4'hF, LINK_BOUND_NS);
+    settle_peers();
+    check_late_restart("case a", old_words, holds);
+
+    // Case b: the core reset comes 80 confirm words after the engine took
+    // the peer's renumber request. The peer can find sync on them and run,
+    // while its renumber requests are still in flight.
+    bench_note("case b: core reset during a peer restart with renumber");
+    peer_restart(4'b0001, 1'b1);
+    wait_engine_word(0, WORD_CONFIRM, 2000.0);
+    wait_ns(80.0);
+    for (int p = 0; p < PORTS; p++) begin
+      old_words[p] = peer[p].old_words_sent;
+      holds[p]     = peer[p].requests_held;
+    end
+    late_core_reset(40.0);
+    wait_chunks(0, 16, 6000.0);
+    wait_link(4'hF, LINK_BOUND_NS);
+    settle_peers();
+    check_late_restart("case b", old_words, holds);
+    drain(6000.0);
+  endtask
+
+  // ==========================================================================
   // Directed case from the reference model
   // ==========================================================================
 
@@ -1500,19 +1653,20 @@ module osuna_a2a_tb;
     bench_note($sformatf("run %s, seed %0d, core_clk %0.4f ns", test_name, seed, core_period_ns));
 
     case (test_name)
-      "workload":    run_workload();
-      "crc":         run_crc();
-      "double":      run_double();
-      "credit":      run_credit();
-      "tails":       run_tails();
-      "skew":        run_skew();
-      "config":      run_config();
-      "resets":      run_resets();
-      "reset_min":   run_reset_min();
-      "reset_sweep": run_reset_sweep();
-      "directed":    run_directed();
-      "restart":     run_restart();
-      default:       bench_error({"unknown run ", test_name});
+      "workload":     run_workload();
+      "crc":          run_crc();
+      "double":       run_double();
+      "credit":       run_credit();
+      "tails":        run_tails();
+      "skew":         run_skew();
+      "config":       run_config();
+      "resets":       run_resets();
+      "reset_min":    run_reset_min();
+      "reset_sweep":  run_reset_sweep();
+      "directed":     run_directed();
+      "restart":      run_restart();
+      "restart_late": run_restart_late();
+      default:        bench_error({"unknown run ", test_name});
     endcase
     finish_run();
   end

@@ -49,6 +49,17 @@ package tb_env_pkg;
     // Set when the engine's transmit side leaves reset: restart words are due
     bit     restart_due           = 1'b0;
 
+    // Words from the engine reach the peer this many transmit cycles late
+    int     receive_delay         = 0;
+
+    // Engine words sent from this time must stay renumber requests until an
+    // answer to one of them can have reached the engine
+    real    engine_reset_ns       = -1.0;
+
+    // Idle words and headers sent from this time carry fields that would be
+    // wrong for the engine's restart, until a request it sent later arrives
+    real    old_words_from        = -1.0;
+
     // Checks of the engine's transmit side are relaxed until this time
     real    relaxed_until         = 0.0;
     bit     nack_allowed          = 1'b0;
@@ -59,11 +70,14 @@ package tb_env_pkg;
     int     frames_accepted       = 0;
     int     frames_rejected       = 0;
     int     frames_discarded      = 0;
+    int     frames_failed         = 0;
     int     engine_nack_changes   = 0;
     int     engine_nacks_owed     = 0;
     int     timer_replays         = 0;
     int     rewinds_checked       = 0;
     int     timed_replays_checked = 0;
+    int     old_words_sent        = 0;
+    int     requests_held         = 0;
 
     // Words in the measurement window
     longint receive_words         = 0;

@@ -54,6 +54,12 @@ module tb_peer #(
     int          frees;
   } lane_entry_t;
 
+  typedef struct {
+    logic [127:0] data;
+    real          sent_ns;
+    bit           restart_due;
+  } receive_entry_t;
+
   tb_peer_control control;
   tb_random       random;
 
@@ -148,10 +154,16 @@ module tb_peer #(
   real          last_tx_edge        = 0.0;
   logic [127:0] kept_words [$];
 
+  // Engine words on their way, and the one being taken
+  receive_entry_t receive_queue [$];
+  real          word_sent_ns        = 0.0;
+  bit           restart_words_due   = 1'b0;
+
   // Engine restart as seen on its words
   int           engine_phase        = LINK_REQUEST;
   real          engine_phase_since  = 0.0;
   bit           engine_rejoined     = 1'b0;
+  real          answer_reach_ns     = -1.0;
 
   // Rewinds the engine owes
   bit           rewind_pending      = 1'b0;
@@ -193,10 +205,32 @@ module tb_peer #(
     return limit;
   endfunction
 
+  // Words sent before we heard of the engine's restart. Their fields would
+  // free every frame the engine can have sent, give credit past our window
+  // and rewind it.
+  function automatic bit old_word_due();
+    return control.old_words_from >= 0.0 && link_state == LINK_RUN;
+  endfunction
+
+  function automatic logic [7:0] old_ack();
+    return last_accepted + 8'(MAX_UNACKED);
+  endfunction
+
+  function automatic logic [7:0] old_credit();
+    return old_ack() + 8'(control.credit_window);
+  endfunction
+
   function automatic logic [127:0] filler_word(logic [7:0] kind, bit renumber);
     link_fields_t fields;
     fields          = '0;
     fields.kind     = kind;
+    if (kind == WORD_IDLE && old_word_due()) begin
+      fields.ack    = old_ack();
+      fields.credit = old_credit();
+      fields.nack   = nack_count + 2'd1;
+      control.old_words_sent++;
+      return control_word(fields);
+    end
     fields.ack      = last_accepted;
     fields.credit   = credit_now();
     fields.nack     = nack_count;
@@ -383,13 +417,17 @@ module tb_peer #(
     check = 1'b0;
     skip  = 1'b0;
     if (frame_word == 0) begin
-      if (control.stale_headers && field_history.size() >= HEADER_LAG) begin
+      fields_sent = 1'b1;
+      if (old_word_due()) begin
+        word        = frame.header_word(frame_seq, old_ack(), old_credit(), nack_count + 2'd1);
+        fields_sent = 1'b0;
+        control.old_words_sent++;
+      end else if (control.stale_headers && field_history.size() >= HEADER_LAG) begin
         word = frame.header_word(frame_seq, field_history[0].ack, field_history[0].credit,
                                  nack_count);
       end else begin
         word = frame.header_word(frame_seq, last_accepted, credit_now(), nack_count);
       end
-      fields_sent = 1'b1;
       frame_crc = crc32_add(32'hFFFF_FFFF, word);
       if (frame_bad_header) begin
         word[101]      = ~word[101];
@@ -711,6 +749,20 @@ module tb_peer #(
     int           span;
     fields = fields_of(word);
 
+    // A request sent after our old words began means we have heard of the
+    // restart. Our next words answer the first renumber request after an
+    // engine core reset, and reach the engine no sooner than the lane queue
+    // allows.
+    if (fields.kind == WORD_REQUEST) begin
+      if (control.old_words_from >= 0.0 && word_sent_ns >= control.old_words_from) begin
+        control.old_words_from = -1.0;
+      end
+      if (fields.renumber && control.engine_reset_ns >= 0.0 && answer_reach_ns < 0.0
+          && word_sent_ns >= control.engine_reset_ns) begin
+        answer_reach_ns = now_ns() + real'(lane_queue[0].size() - 1) * lane_period_ns[2 * PORT];
+      end
+    end
+
     span = seq_distance(fields.ack, fields.credit);
     if (span < 0 || span > RECEIVE_QUOTA) begin
       bench_error($sformatf("port %0d credit limit %0d is %0d past its acknowledge %0d", PORT,
@@ -970,6 +1022,9 @@ module tb_peer #(
     if (!good && !relaxed()) begin
       bench_error($sformatf("port %0d frame %0d failed its check", PORT, receive_seq));
     end
+    if (!good) begin
+      control.frames_failed++;
+    end
     if (control.reject_frame > 0) begin
       control.reject_frame--;
       control.frames_rejected++;
@@ -1024,13 +1079,13 @@ module tb_peer #(
 
     // After a reset the transmit side sends nothing but markers until its
     // first restart word
-    if (control.restart_due) begin
+    if (restart_words_due) begin
       if (link_word && word[127:120] inside {WORD_REQUEST, WORD_CONFIRM}) begin
-        control.restart_due = 1'b0;
+        restart_words_due = 1'b0;
       end else if (word !== '0 && !marker) begin
         bench_error($sformatf("port %0d sent %h after its reset, before any restart word", PORT,
                               word));
-        control.restart_due = 1'b0;
+        restart_words_due = 1'b0;
       end
     end
 
@@ -1092,10 +1147,52 @@ module tb_peer #(
     endcase
   endfunction
 
+  // After its core reset the engine stays in request, sending renumber
+  // requests with nothing accepted, until our answer to one of them can have
+  // reached it. Any other word sent before that was sent on an old word.
+  function automatic void check_request_hold(logic [127:0] word, real sent_ns);
+    link_fields_t fields;
+    if (control.engine_reset_ns < 0.0 || sent_ns < control.engine_reset_ns
+        || !is_link_word(word)) begin
+      return;
+    end
+    fields = fields_of(word);
+    if (fields.kind == WORD_REQUEST && fields.renumber) begin
+      if (fields.ack != 8'hFF) begin
+        bench_error($sformatf("port %0d acknowledged frame %0d in request after its core reset",
+                              PORT, fields.ack));
+      end
+      return;
+    end
+    if (answer_reach_ns < 0.0) begin
+      bench_error($sformatf("port %0d sent %h at %0.1f ns after its core reset, %s", PORT,
+                            fields.kind, sent_ns, "before we took any of its renumber requests"));
+    end else if (sent_ns < answer_reach_ns) begin
+      bench_error($sformatf("port %0d sent %h at %0.1f ns after its core reset, %s %0.1f ns", PORT,
+                            fields.kind, sent_ns, "before our answer could reach it at",
+                            answer_reach_ns));
+    end
+    bench_note($sformatf("port %0d left request %0.1f ns after our answer could reach it", PORT,
+                         sent_ns - answer_reach_ns));
+    control.engine_reset_ns = -1.0;
+    answer_reach_ns         = -1.0;
+    control.requests_held++;
+  endfunction
+
+  // Engine words pass a delay line of receive_delay cycles
   always @(posedge tx_clk) begin
+    receive_entry_t entry;
     last_tx_edge = now_ns();
     if (control != null) begin
-      receive_step({tx_data_hi, tx_data_lo});
+      receive_queue.push_back('{{tx_data_hi, tx_data_lo}, now_ns(), control.restart_due});
+      control.restart_due = 1'b0;
+      if (receive_queue.size() > control.receive_delay) begin
+        entry             = receive_queue.pop_front();
+        word_sent_ns      = entry.sent_ns;
+        restart_words_due = restart_words_due || entry.restart_due;
+        check_request_hold(entry.data, entry.sent_ns);
+        receive_step(entry.data);
+      end
     end
   end
 
