@@ -27,6 +27,7 @@ MACRO_HALO         = 2.0            # um around an SRAM without cells
 TOP_LAYER          = {"a2a_port": "M6", "osuna_a2a": "M7"}
 PARTITION_CHAINS   = 4              # chains of each partition, after the top's own
 SCAN_SWAP          = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
+SCAN_PORT          = re.compile(r"^scan_(?:in|out)\[(\d+)\]$")
 LANE_PIN           = re.compile(r"^(rx_data|tx_data|rx_clk|rx_rst_n)_(\d+)(\[\d+\])?$|^(tx_clk|tx_rst_n)(_\d+)?$")
 
 # ----------------------------------------------------------------------------
@@ -273,7 +274,7 @@ def check_top(layout, sizes, lef_pins, report):
     report.check(f"SRAM halo of {MACRO_HALO:g} um", not near, ", ".join(near[:4]))
 
     # Pins: rt_ and mm_ north with slice j over group j, command and test west,
-    # lanes south under their partition pins
+    # lanes and the partitions' scan chains south
     misplaced, off_slice, off_lane = [], [], []
     spans = []
     for index in range(4):
@@ -301,6 +302,8 @@ def check_top(layout, sizes, lef_pins, report):
                     direct = abs(entry[1] + (px0 + px1) / 2 - x) <= 0.5
             if not direct:
                 off_lane.append(name)
+        elif SCAN_PORT.match(name) and int(SCAN_PORT.match(name).group(1)) >= 4:
+            want = "south"
         else:
             want = "west"
         if side != want:

@@ -19,6 +19,19 @@ foreach clock [all_clocks] {
   }
 }
 
+# A point inside the core beside a pin box, which detailed placement then
+# legalizes
+proc beside {box core dbu} {
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2 * $dbu)}]
+  list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+
+# The buffers are kept as placed, since repair took out those it found no
+# use for, core_rst_n's among them. A port that also feeds partition pins
+# gets a buffer beside each of them: scan_clk and test_mode run about
+# 500 um to the partitions, and the shift clock, which no tree serves in
+# functional mode, reached them with 570 ps of slew.
 set added 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -27,8 +40,13 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set logic 0
+  set block_pins {}
   foreach iterm [$net getITerms] {
-    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+      lappend block_pins $iterm
+    }
+    if {![string match BUF* [$master getName]]} {
       set logic 1
     }
   }
@@ -36,12 +54,13 @@ foreach bterm [$block getBTerms] {
     continue
   }
 
-  # Beside the pin, inside the core; detailed placement legalizes it
-  set box [$bterm getBBox]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu)}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2 * $dbu)}]
-  insert_buffer -buffer_cell $buffer -net [$net getName] -buffer_name port_buffer \
-    -net_name port_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  foreach iterm $block_pins {
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set_dont_touch [insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin] -buffer_name port_buffer \
+      -net_name port_net -location [beside [$iterm getBBox] $core $dbu]]
+  }
+  set_dont_touch [insert_buffer -buffer_cell $buffer -net [$net getName] -buffer_name port_buffer \
+    -net_name port_net -location [beside [$bterm getBBox] $core $dbu]]
   incr added
 }
 global_connect

@@ -45,10 +45,15 @@ foreach name $south {
 # North edge: core side, status, core clock and reset, scan
 # ----------------------------------------------------------------------------
 
+# The scan chain pins take the west end, where the top's scan ports for
+# this partition stand in the channel beside it.
+set chain_pins [lmap port [get_ports {scan_in* scan_out*}] { get_full_name $port }]
+set_io_pin_constraint -pin_names $chain_pins -region [format "top:%.3f-%.3f" $edge_margin [expr {$edge_margin + 10.0}]]
+
 set north {}
 foreach port [get_ports *] {
   set name [get_full_name $port]
-  if {$name ni $south} {
+  if {$name ni $south && $name ni $chain_pins} {
     lappend north $name
   }
 }

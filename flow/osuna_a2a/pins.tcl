@@ -40,6 +40,27 @@ foreach bterm [$block getBTerms] {
 }
 
 # ----------------------------------------------------------------------------
+# South edge: partition scan chains beside their partition
+# ----------------------------------------------------------------------------
+
+# Chain 4 + 4p + k is chain k of partition p, whose chain pins stand at the
+# west end of its north edge. Its two ports go on the die edge in the
+# channel west of the partition, 0.48 um apart, so that each link runs up
+# the channel to a port buffer at the core's edge and on to the pin.
+set chain_ports {}
+for {set port 0} {$port < 4} {incr port} {
+  set x [expr {[::plan::partition_x $port] - 1.0}]
+  for {set chain [expr {4 + 4 * $port}]} {$chain < 8 + 4 * $port} {incr chain} {
+    foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+      set track [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]
+      place_pin -pin_name $name -layer M5 -location [list $track 0] -force_to_die_boundary
+      lappend chain_ports $name
+      set x [expr {$x - 0.48}]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # North edge: router and matmul ports
 # ----------------------------------------------------------------------------
 
@@ -77,7 +98,10 @@ set_io_pin_constraint -pin_names $control -region top:*
 # Above the partition row, next to the command decoder
 set west {}
 foreach port [get_ports {cmd_* sts_* core_clk core_rst_n scan_clk test_mode scan_en scan_in* scan_out*}] {
-  lappend west [get_full_name $port]
+  set name [get_full_name $port]
+  if {$name ni $chain_ports} {
+    lappend west $name
+  }
 }
 set west_bottom [expr {$::plan::partition_top + 5.0}]
 set_io_pin_constraint -pin_names $west -region [format "left:%.3f-%.3f" $west_bottom $::plan::core_top]
