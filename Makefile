@@ -130,7 +130,7 @@ SCAN_ENABLE_CASE := ^set_case_analysis 0 \[get_ports scan_en\]$$
 
 # $(call layout_rules,LEVEL,FLOOR_KEY_EXTRA,FLOOR_PREREQUISITES,GDS_KEY_EXTRA,GDS_PREREQUISITES)
 define layout_rules
-$(1)_FLOOR_KEY   := $$(call content_key,$$(wildcard flow/$(1)/*) $(FLOOR_FILES),$$($(1)_SYNTH_KEY) $(2) $(DONT_USE))
+$(1)_FLOOR_KEY   := $$(call content_key,$$(wildcard flow/$(1)/*) $(FLOOR_FILES) constraints/$(1).shift.sdc,$$($(1)_SYNTH_KEY) $(2) $(DONT_USE))
 $(1)_FLOOR_STAMP := $(BUILD)/$(1)/stamps/floorplan-$$($(1)_FLOOR_KEY)
 $(1)_PLACE_KEY   := $$(call content_key,$(PLACE_FILES),$$($(1)_FLOOR_KEY))
 $(1)_PLACE_STAMP := $(BUILD)/$(1)/stamps/place-$$($(1)_PLACE_KEY)
@@ -281,7 +281,7 @@ equivalence-a2a_port: $(a2a_port_PLACE_STAMP)
 scan-shift-a2a_port: place-a2a_port
 	$(call scan_shift,$(BUILD)/a2a_port/scan_shift,$(BUILD)/a2a_port/reports/scan_chains.txt,$(BUILD)/a2a_port/placed.v,,)
 
-scan-shift-osuna_a2a: place-osuna_a2a
+scan-shift-osuna_a2a: $(osuna_a2a_PLACE_STAMP)
 	$(call scan_shift,$(BUILD)/osuna_a2a/scan_shift,$(BUILD)/osuna_a2a/reports/scan_chains.txt,$(BUILD)/osuna_a2a/placed.v $(BUILD)/a2a_port/placed.v,$(ROOT)/rtl/macros/fakeram_256x128.sv,--partition-report $(BUILD)/a2a_port/reports/scan_chains.txt)
 
 # The test must fail on a copy of the partition with one scan input cut in
@@ -320,10 +320,19 @@ bench-a2a_port bench-osuna_a2a: bench-%:
 model:
 	bash model/murphi/run.sh $(BUILD)/murphi
 
-# Every level to GDS, then the full sign-off of each, the partition first
+# Every level to GDS, then the full sign-off of each, the partition first,
+# the own checks and the shift tests. Every step runs, and the target fails
+# if any of them fails.
 signoff: gds-a2a_port abstract-a2a_port gds-osuna_a2a
-	$(SIGNOFF) run signoff/a2a_port.toml
-	$(SIGNOFF) run signoff/osuna_a2a.toml
+	status=0; \
+	for level in a2a_port osuna_a2a; do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(NUM_CORES) || status=1; \
+	done; \
+	for level in a2a_port osuna_a2a; do \
+	  BUILD=$(BUILD) bash signoff/scripts/run_all.sh $$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory scan-shift-a2a_port scan-shift-osuna_a2a || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Floorplan check
