@@ -7,10 +7,15 @@
 # ----------------------------------------------------------------------------
 
 # In shift every lane and transmit root inside the partitions selects
-# scan_clk. The partitions' timing views tie their lane and transmit
-# registers to the lane and transmit clock pins, so scan_clk is also defined
-# on those ports to time that side of each partition at the shift period.
-create_clock -name scan_clk -period 5000.0 [get_ports {scan_clk rx_clk_* tx_clk_*}]
+# scan_clk, but the partitions' timing views tie their lane and transmit
+# registers to the lane and transmit clock pins. The scan clock is defined
+# there as scan_clk, at the shift period, and on the scan_clk port as
+# scan_clk_core, which reaches the top's registers through the core root
+# multiplexer. Each port budget then counts from the registers that really
+# launch or capture it: the top's for scan_clk_core, and the partition pins
+# (no register of the top) for scan_clk.
+create_clock -name scan_clk      -period 5000.0 [get_ports {rx_clk_* tx_clk_*}]
+create_clock -name scan_clk_core -period 5000.0 [get_ports scan_clk]
 
 set_clock_uncertainty -setup 30.0 [all_clocks]
 set_clock_uncertainty -hold   8.0 [all_clocks]
@@ -54,14 +59,40 @@ set_load 5.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # ----------------------------------------------------------------------------
-# scan_clk: every port
+# scan_clk_core: core ports and the core-side chains
 # ----------------------------------------------------------------------------
 
-set shift_inputs  [get_ports -filter "direction == input" {scan_in* cmd_* rt_* mm_* rx_data_* core_rst_n rx_rst_n_* tx_rst_n_*}]
-set shift_outputs [all_outputs]
-set shift_outside [at_mean_arrival scan_clk]
+# Chains 0 to 3 are the top's own, and chain 4 + 4p is the core chain of
+# partition p. Chains 4 + 4p + k for k = 1 to 3 run in its lane and
+# transmit domains.
+set core_chains {}
+set lane_chains {}
+for {set chain 0} {$chain < 20} {incr chain} {
+  if {$chain >= 4 && ($chain - 4) % 4 != 0} {
+    lappend lane_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
+  } else {
+    lappend core_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+}
 
-set_input_delay  {*}$shift_outside -max 2000.0 $shift_inputs
-set_input_delay  {*}$shift_outside -min    0.0 $shift_inputs
-set_output_delay {*}$shift_outside -max 2000.0 $shift_outputs
-set_output_delay {*}$shift_outside -min    0.0 $shift_outputs
+set core_inputs  [get_ports -filter "direction == input" [concat $core_chains {cmd_* rt_* mm_* core_rst_n rx_rst_n_* tx_rst_n_*}]]
+set core_outputs [get_ports -filter "direction == output" [concat $core_chains {cmd_* rt_* mm_* sts_*}]]
+set core_outside [at_mean_arrival scan_clk_core]
+
+set_input_delay  {*}$core_outside -max 2000.0 $core_inputs
+set_input_delay  {*}$core_outside -min    0.0 $core_inputs
+set_output_delay {*}$core_outside -max 2000.0 $core_outputs
+set_output_delay {*}$core_outside -min    0.0 $core_outputs
+
+# ----------------------------------------------------------------------------
+# scan_clk: lane ports and the lane-side chains
+# ----------------------------------------------------------------------------
+
+set lane_inputs  [get_ports -filter "direction == input" [concat $lane_chains rx_data_*]]
+set lane_outputs [get_ports -filter "direction == output" [concat $lane_chains tx_data_*]]
+set lane_outside [at_mean_arrival scan_clk]
+
+set_input_delay  {*}$lane_outside -max 2000.0 $lane_inputs
+set_input_delay  {*}$lane_outside -min    0.0 $lane_inputs
+set_output_delay {*}$lane_outside -max 2000.0 $lane_outputs
+set_output_delay {*}$lane_outside -min    0.0 $lane_outputs
