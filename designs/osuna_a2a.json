@@ -83,8 +83,7 @@
       "+test=reset_min",
       "+test=reset_sweep",
       "+test=directed",
-      "+test=restart",
-      "+test=restart_late"
+      "+test=restart"
     ]
   },
   "spec": "doc/spec.rst",

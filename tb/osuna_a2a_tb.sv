@@ -1220,7 +1220,9 @@ module osuna_a2a_tb;
     peer_restart(4'b1111, 1'b1);
     core_reset(40.0);
     wait_ns(400.0);
-    drain(6000.0);
+
+    // Then the same link on a round trip of about 300 ns
+    restart_late();
   endtask
 
   task automatic peer_restart(logic [3:0] ports, bit renumber);
@@ -1310,22 +1312,14 @@ module osuna_a2a_tb;
                          peer[3].old_words_sent - old_words[3]));
   endtask
 
-  task automatic run_restart_late();
+  task automatic restart_late();
     tb_chunk owed [$];
     int      old_words [PORTS];
     int      holds [PORTS];
     int      failed;
-    for (int p = 0; p < PORTS; p++) begin
-      set_port_lanes(p, (p % 2 == 0) ? FAST_PERIOD : SLOW_PERIOD, SKEW_SCALE * ((p % 2 == 0) ? 1.4 : -2.6));
-      peer[p].marker_interval = 150;
-      peer[p].nack_allowed    = 1'b1;
-    end
     peer[0].add_lane_delay[0] += LATE_WORDS;
     peer[0].add_lane_delay[1] += LATE_WORDS;
     peer[0].receive_delay      = LATE_WORDS;
-    all_peers(1'b1, 16, 16);
-    power_on(1'b0);
-    traffic_on(RANDOM);
     wait_ns(600.0);
 
     // Transmit reset through a frame. Old words acknowledge the cut frame,
@@ -1665,7 +1659,6 @@ module osuna_a2a_tb;
       "reset_sweep":  run_reset_sweep();
       "directed":     run_directed();
       "restart":      run_restart();
-      "restart_late": run_restart_late();
       default:        bench_error({"unknown run ", test_name});
     endcase
     finish_run();
