@@ -113,7 +113,6 @@ if [ "$level" = osuna_a2a ]; then
   export CHECK_NETLISTS="$top_netlist $port_netlist"
   export CHECK_SPEF="$top_spef u_port0=$port_spef u_port1=$port_spef u_port2=$port_spef u_port3=$port_spef"
   export CHECK_LIBS=$sram_lib
-  export CHECK_PARTITION_SDC=$sdc_dir/a2a_port.func.sdc
   export CHECK_DATABASE="osuna_a2a $top_source with a2a_port $port_def in u_port0 to u_port3"
 else
   export CHECK_TOP=a2a_port
@@ -134,9 +133,17 @@ for check in "${checks[@]}"; do
     slvt)
       run slvt python3 "$scripts/slvt_share.py" --top $level $CHECK_NETLISTS
       ;;
-    gray_spread|clock_tree|flat_timing)
+    gray_spread|clock_tree)
       for corner in $corners; do
         CHECK_CORNER=$corner CHECK_SDC=$sdc_dir/$level.func.sdc run "${check}_$corner" timer $check
+      done
+      ;;
+    flat_timing)
+      for mode in func shift; do
+        for corner in $corners; do
+          CHECK_CORNER=$corner CHECK_MODE=$mode CHECK_SDC=$sdc_dir/$level.$mode.sdc \
+            CHECK_PARTITION_SDC=$sdc_dir/a2a_port.$mode.sdc run "flat_timing_${mode}_$corner" timer flat_timing
+        done
       done
       ;;
     clock_slew)
@@ -157,7 +164,8 @@ for check in "${checks[@]}"; do
         run xcheck_netlist make -C "$root" --no-print-directory -f tools/xcheck.mk xcheck-netlist \
           XCHECK_OUT="$out/xcheck" XCHECK_NETLISTS="$netlists"
       else
-        echo "N/A xcheck_netlist: no synthesized netlist of both levels" | tee -a "$summary"
+        echo "FAIL xcheck_netlist: no synthesized netlist of both levels" | tee -a "$summary"
+        failed=$((failed + 1))
       fi
       ;;
     *)
