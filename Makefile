@@ -308,9 +308,10 @@ early-a2a_port: place-a2a_port
 early-osuna_a2a: synth-osuna_a2a
 	$(SIGNOFF) run signoff/osuna_a2a.toml --early $(call early_input,osuna_a2a)
 
-# The testbench passes, so its mutants run with it
+# The testbench passes, so its mutants run with it, and coverage since the
+# RTL freeze
 bench-a2a_port bench-osuna_a2a: bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(MUTANT_CORES)
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(MUTANT_CORES)
 
 # ----------------------------------------------------------------------------
 # Protocol models
