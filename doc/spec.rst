@@ -289,8 +289,9 @@ The receive lanes' pins are on the south edge in lane order, lane 0 to the
 west, each lane's clock and reset ahead of its data, with the transmit
 clock and reset between the two lanes. The input registers and buffer write
 side of each lane sit above its pins, and the core-domain logic fills the
-northern half towards the core-side pins on the north edge. Signals route
-on M2 to M6. The power grid has M5 and M6 straps at a 5.4 um pitch, and the
+northern half towards the core-side pins on the north edge. The scan chain
+pins take the west end of the north edge, next to the top's scan ports for
+that partition. Signals route on M2 to M6. The power grid has M5 and M6 straps at a 5.4 um pitch, and the
 M6 straps are the partition's supply pins.
 
 11.2 Top
@@ -299,7 +300,12 @@ M6 straps are the partition's supply pins.
 The top die is 610 x 265 um. The four partitions stand in a row on its
 south edge with plain channels of 8.64 um, and their lane pins meet the
 top's lane ports at the die edge. Partition origins are multiples of
-0.432 um, so that their pins stay on the top's M5 tracks.
+0.432 um, so that their pins stay on the top's M5 tracks. The scan ports of
+each partition's four chains stand on the south edge in the channel west of
+it, so that a chain link runs about 75 um up the channel to a buffer at the
+core edge and on to the partition's pin. Across the die from the west edge
+it took 400 to 450 ps, which left the functional budget of 470 ps outside
+no room.
 
 The sixteen SRAM banks stand in one row as eight back-to-back pairs with
 channels of 37.8 um between pairs, in four groups from west to east. Group
