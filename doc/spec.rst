@@ -259,7 +259,9 @@ to its pin, so its constraints place an external delay of 943 - 200 = 743 ps
 on each core-side port against ``core_clk``. The top then has the rest of
 the cycle, about 700 ps after its own uncertainty, for its wiring between
 its boundary registers and the partition pins. The lane ports keep the
-requirement's 400 ps to their own clocks.
+requirement's 400 ps to their own clocks. The scan ports of the partition
+take 570 ps outside, which leaves 100 ps of the top's 470 ps for the link
+from each top scan port up the channel to the partition pin.
 
 11. Floorplan
 =============
@@ -320,3 +322,13 @@ group ``j``. The command channel and the configuration registers sit at the
 west edge. Signals route on M2 to M7. The grid has M5 and M6 straps at
 10.8 um, M7 at 21.6 um, and an M8 and M9 mesh at 43.2 um that joins each
 partition's M6 pins through M7 and M8.
+
+12. RTL freeze
+==============
+
+The RTL of both levels is frozen at commit 1a3cddd, which added the guard
+after a core reset (interface specification, section 6.6). The layouts,
+the sign-off runs and the figures of the run table from runs p8 and t6 on
+are built from it. A later change to the RTL needs a reason from a
+sign-off report, a review or a failing test, and its commit names that
+reason.
