@@ -259,9 +259,12 @@ to its pin, so its constraints place an external delay of 943 - 200 = 743 ps
 on each core-side port against ``core_clk``. The top then has the rest of
 the cycle, about 700 ps after its own uncertainty, for its wiring between
 its boundary registers and the partition pins. The lane ports keep the
-requirement's 400 ps to their own clocks. The scan ports of the partition
-take 570 ps outside, which leaves 100 ps of the top's 470 ps for the link
-from each top scan port up the channel to the partition pin.
+requirement's 400 ps to their own clocks. The scan outputs of the
+partition take 570 ps outside, which leaves 100 ps of the top's 470 ps for
+the link from the partition pin down the channel to the top's scan port.
+The scan inputs take the top's 470 ps, because a lane-side chain head
+needs hold buffers against its clock pin that a tighter setup budget
+leaves no room for.
 
 11. Floorplan
 =============
