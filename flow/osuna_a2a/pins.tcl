@@ -82,10 +82,15 @@ for {set group 0} {$group < 4} {incr group} {
   lappend sliced {*}$names
 }
 
+# mm_ready enables every register of the matmul row output, which spans
+# all four groups, so it enters at the middle of the edge.
+set middle [expr {$::plan::die_width / 2}]
+set_io_pin_constraint -pin_names mm_ready -region [format "top:%.3f-%.3f" [expr {$middle - 5.0}] [expr {$middle + 5.0}]]
+
 set control {}
 foreach port [get_ports {rt_* mm_*}] {
   set name [get_full_name $port]
-  if {$name ni $sliced} {
+  if {$name ni $sliced && $name ne "mm_ready"} {
     lappend control $name
   }
 }
