@@ -65,10 +65,14 @@ runs.
 The partitions sit in a row along the block's south edge, and their lane
 pins meet the block's ``rx_data_<l>`` and ``tx_data_<l>`` pins there in lane
 order, lane 0 to the west. The router and matmul ports are on the north edge,
-with slice ``j`` of ``rt_data`` and ``mm_data`` above SRAM group ``j``. The
-command channel, ``core_clk``, ``core_rst_n``, ``scan_clk`` and the scan
-ports are on the west edge. Signals use M2 to M7. M8 and M9 carry only the
-power mesh, which the chip grid joins from above.
+with slice ``j`` of ``rt_data`` and ``mm_data`` above SRAM group ``j``. ``mm_ready``
+stands at the middle of the north edge. The command channel, ``core_clk``,
+``core_rst_n``, ``scan_clk``, ``scan_en``, ``test_mode`` and the scan ports
+of chains 0 to 3 are on the west edge. The scan ports of chains 4 to 19
+(the partitions' chains) are on the south edge, in the channel west of
+their partition. Signals use M2 to M7. M7 also carries power straps every
+10.8 um, and M8 and M9 carry only the power mesh at 21.6 um, which the chip
+grid joins from above.
 
 5. Port timing
 ==============
@@ -86,8 +90,18 @@ side.
    tx_data_<l>                     400 ps to tx_clk_<l/2>
    cmd_*                           510 ps to core_clk
    rt_*, mm_*, sts_*               470 ps to core_clk
-   every port in shift             2000 ps to scan_clk
+   scan_in, scan_out (functional)  470 ps to the clock of the chain
+   every port in shift             2000 ps to the scan clock
    ==============================  =========================================
+
+In shift the scan clock is constrained twice with the same waveform:
+``scan_clk_core`` at the ``scan_clk`` pin, for the block's own registers,
+the core ports and the core-side chains, and ``scan_clk`` at the lane and
+transmit clock pins, for the lane ports and the lane-side chains. Inside
+the partitions every lane and transmit domain takes ``scan_clk`` through
+its clock multiplexer, but the partitions' timing views launch and capture
+those registers from the lane and transmit clock pins, so the shift
+constraints place the scan clock there.
 
 Each input is driven as by a BUFx2 cell and each output sees 5 fF.
 

@@ -61,6 +61,11 @@ foreach bterm [$block getBTerms] {
   }
   set_dont_touch [insert_buffer -buffer_cell $buffer -net [$net getName] -buffer_name port_buffer \
     -net_name port_net -location [beside [$bterm getBBox] $core $dbu]]
+
+  # A kept buffer alone did not hold: repair still replaced the one on
+  # core_rst_n by its own and later took that out (run t9). The stub from
+  # the port to the buffer is kept as well.
+  set_dont_touch [get_nets [[$bterm getNet] getName]]
   incr added
 }
 global_connect
