@@ -50,7 +50,13 @@ foreach bterm [$block getBTerms] {
       set logic 1
     }
   }
+  # A port that repair has already buffered keeps that buffer, since later
+  # repair took out such a buffer on core_rst_n (run t9).
   if {!$logic} {
+    foreach iterm [$net getITerms] {
+      set_dont_touch [get_cells [[$iterm getInst] getName]]
+    }
+    set_dont_touch [get_nets [$net getName]]
     continue
   }
 
@@ -62,9 +68,6 @@ foreach bterm [$block getBTerms] {
   set_dont_touch [insert_buffer -buffer_cell $buffer -net [$net getName] -buffer_name port_buffer \
     -net_name port_net -location [beside [$bterm getBBox] $core $dbu]]
 
-  # A kept buffer alone did not hold: repair still replaced the one on
-  # core_rst_n by its own and later took that out (run t9). The stub from
-  # the port to the buffer is kept as well.
   set_dont_touch [get_nets [[$bterm getNet] getName]]
   incr added
 }
