@@ -72,8 +72,10 @@ Each of them held for the plan.
        chunk a second time under a new number.                              last accepted number; restart words carry the acknowledge.  delivered twice
                                                                             Only a core reset renumbers, and then the peer drops its
                                                                             unacknowledged chunks (at most once).
-   5   Repeated restart words cannot be told from a new reset,    serious   Request until a restart word returns, then confirm; only a  link model; ``+test=restart``
-       so the link restarts forever or hangs.                               request restarts a running link.
+   5   Repeated restart words cannot be told from a new reset,    serious   Request until a restart word returns, then confirm; only a  link model; ``+test=restart``, with core
+       so the link restarts forever or hangs.                               request restarts a running link. After a core reset a port  resets on a 300 ns round trip
+                                                                            stays in request for 512 core cycles, so that no old
+                                                                            confirm ends its restart.
    6   An asynchronously asserted reset reaches synchronous       serious   Each reset synchronizer is followed by two plain stages,    ``+test=reset_sweep`` (assertion swept over
        logic inside its setup window in a running domain.                   which alone drive synchronous resets; the minimum reset     a lane and transmit cycle); crossings check
                                                                             length includes them.
