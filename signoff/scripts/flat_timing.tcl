@@ -81,7 +81,10 @@ run_check "Flat timing" {
     lappend exceptions [string map {{[get_cells } {[scoped_cells } {[get_clocks } {[scoped_clocks }} $line]
   }
   close $file
-  if {[llength $exceptions] == 0} {
+  # In shift every domain runs on scan_clk, so the partition's shift SDC
+  # rightly has no crossing bound. In functional mode none would mean the
+  # wrong file.
+  if {[llength $exceptions] == 0 && [setting CHECK_MODE func] ne "shift"} {
     error "$partition_sdc holds no crossing bound"
   }
 
@@ -122,6 +125,6 @@ run_check "Flat timing" {
   worst_paths min 10
   puts ""
 
-  verdict [expr {$wns >= $setup_slack}] "func $::corner setup" "WNS [ps $wns] ps, TNS [ps $tns] ps, limit $setup_slack ps"
-  verdict [expr {$hold >= $hold_slack}] "func $::corner hold" "worst [ps $hold] ps, TNS [ps $hold_tns] ps, limit $hold_slack ps"
+  verdict [expr {$wns >= $setup_slack}] "[setting CHECK_MODE func] $::corner setup" "WNS [ps $wns] ps, TNS [ps $tns] ps, limit $setup_slack ps"
+  verdict [expr {$hold >= $hold_slack}] "[setting CHECK_MODE func] $::corner hold" "worst [ps $hold] ps, TNS [ps $hold_tns] ps, limit $hold_slack ps"
 }

@@ -54,7 +54,9 @@ run_check "Gray-bus spread" {
   set max_spread [limit GRAY_MAX_SPREAD_PS 120]
 
   puts "Arrival at the first synchronizer stage from the launch clock source,"
-  puts "late analysis, in ps. The spread covers both edges of every bit."
+  puts "late analysis, in ps. The spread covers both edges of every bit, with"
+  puts "the launch clock. The path of a bit starts at its register's clock pin,"
+  puts "as the crossing bound does, which ignores clock latency."
   puts ""
 
   foreach instance [partition_instances] {
@@ -69,6 +71,7 @@ run_check "Gray-bus spread" {
 
       puts [format "%-26s %4s %8s %8s %8s %8s" $item bit clock data rise fall]
       set arrivals {}
+      set paths    {}
       set edges    {}
       set constant_bits 0
       foreach bit [lsort -integer [dict keys $sources]] {
@@ -91,6 +94,7 @@ run_check "Gray-bus spread" {
         set fall    [get_property $end arrival_max_fall]
         set arrival [expr {max($rise, $fall)}]
         lappend arrivals $arrival
+        lappend paths [expr {$arrival - $clock}]
         lappend edges $rise $fall
         puts [format "%-26s %4d %8s %8s %8s %8s" "" $bit [ps $clock] [ps [expr {$arrival - $clock}]] [ps $rise] [ps $fall]]
       }
@@ -98,7 +102,7 @@ run_check "Gray-bus spread" {
         continue
       }
 
-      set longest [tcl::mathfunc::max {*}$arrivals]
+      set longest [tcl::mathfunc::max {*}$paths]
       set spread  [expr {[tcl::mathfunc::max {*}$edges] - [tcl::mathfunc::min {*}$edges]}]
       puts [format "%-26s %4s %8s %8s" "" "" "path" [ps $longest]]
       puts [format "%-26s %4s %8s %8s" "" "" "spread" [ps $spread]]
