@@ -22,6 +22,17 @@ figure that the stage does not produce.
    p7      a2a_port   GDS, sign-off    +2.2         0            +3.1       0         0          5,167 (28,682 cells)
    t4      osuna_a2a  GDS              -283.4       -4,318.9     -210.5     86        0          17,853 (118,720 cells)
    t5      osuna_a2a  GDS              -257.1       -4,057.1     -206.7     -         0          18,954 (137,570 cells)
+   p8      a2a_port   GDS              +6.1         0            +0.3       -         0          5,198 (28,938 cells)
+   t6      osuna_a2a  GDS, sign-off    -7.4         -27.0        +18.6      -         0          18,134 (124,096 cells)
+   p9      a2a_port   GDS              +5.6         0            -6.3       -         0          5,172 (28,667 cells)
+   t7      osuna_a2a  GDS              +14.5        0            +5.7       -         0          18,027 (119,022 cells)
+   p10     a2a_port   GDS              +2.3         0            +2.4       1         0          5,155 (28,543 cells)
+   t8      osuna_a2a  GDS              -14.2        -325.2       +18.7      -         0          18,424 (126,728 cells)
+   t9      osuna_a2a  GDS              +12.2        0            +9.7       94        0          17,734 (116,247 cells)
+   t10     osuna_a2a  GDS              +10.5        0            +18.8      76        0          18,282 (124,863 cells)
+   t11     osuna_a2a  GDS              +11.0        0            +19.1      103       0          18,277 (126,189 cells)
+   p12     a2a_port   GDS              +4.8         0            +2.4       2         0          5,164 (28,588 cells)
+   t12     osuna_a2a  GDS, sign-off    +27.0        0            +20.4      82        0          18,068 (122,835 cells)
    ======  =========  ===============  ===========  ===========  =========  ========  =========  ==========================
 
 Run p1 used the RTL of the working tree before commit 8902554, with the
@@ -38,6 +49,13 @@ The worst setup of t3 to t5 is on scan ports, and their hold on the lane
 outputs in shift. Functional hold is met in all of them. Run t5 was taken
 back, and t4 stands. The overflow of t5 was not read before its logs were
 replaced.
+Runs p8 to p12 and t6 to t12 are built from the frozen RTL of commit
+1a3cddd, with the flow and constraints of the commits named in their
+record. The overflow of p8, p9 and t6 to t8 was not read before their
+logs were replaced. Run t6 had a sign-off run of everything but DRC. The
+sign-off run of t9 was stopped once t12 was built, before its DRC,
+mutant, clock and constraint checks had ended. Run p11 gave the same
+partition as p10.
 The hold figure of p1 to t1 is with ideal clocks. Area is the standard-cell
 area without macros. The sign-off command passes on runs p6 and p7.
 
@@ -45,6 +63,7 @@ The records are ``p1_crc_chain.rst``, ``p2_partition_placed.rst``,
 ``t1_top_placed.rst``, ``p3_partition_routed.rst``,
 ``p4_input_window.rst``, ``p5_shift_hold.rst``, ``p6_outline_eb8.rst``,
 ``t2_top_clock_tree.rst``, ``t3_top_routed.rst`` (runs t3 to t5),
-``p7_port_buffers.rst`` and, for synthesis alone, ``s1_cell_counts.rst``.
+``p7_port_buffers.rst``, ``p8_restart_guard_scan_ports.rst`` (runs p8 to
+p12 and t6 to t12) and, for synthesis alone, ``s1_cell_counts.rst``.
 ``signoff.csv`` holds the figures of the sign-off run of p6, written by the
 sign-off command.

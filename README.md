@@ -12,39 +12,51 @@ link-port partition `a2a_port` four times.
 
 ![Routed top osuna_a2a](doc/images/osuna_a2a.png)
 
-The routed top of run t3: the four partitions in a row on the south edge,
-the crossbar band above them, the sixteen SRAM banks (dark) in four groups,
-and the router and matmul logic towards the north edge. Drawn by
-`make picture-osuna_a2a` (`flow/picture.py`).
+The routed top of run t12 (commit 606b6c8): the four partitions in a row on
+the south edge, the crossbar band above them, the sixteen SRAM banks (dark)
+in four groups, the router and matmul logic towards the north edge, and
+the M8 and M9 power mesh over all. Drawn by `make picture-osuna_a2a`
+(`flow/picture.py`).
 
 ## Status
 
-The partition `a2a_port` is signed off: the sign-off command gives
-**SIGNOFF PASS** on its routed layout (run p6, commit 74f66f1). The top
-`osuna_a2a` is **not signed off**. It has been taken to GDS once (run t3).
-The sign-off timer reads setup misses at scan ports and hold misses in
-shift mode there, and its whole sign-off has not been run yet. Each open item stands in `signoff/pending` with its
-figure. The targets of the specification against what has been measured
-are listed below, with the run and commit of each figure (runs are recorded
-in `runs/`).
+The RTL of both levels is frozen at commit 1a3cddd (design specification,
+section 12). `make signoff` was run from a clean checkout of commit
+15c64c0 (runs p12 and t12). The partition `a2a_port` passed every check
+but the comparison with its recorded figures, which were then recorded
+from the same layout, where the sign-off command gives **SIGNOFF PASS**.
+The top `osuna_a2a` is **not signed off**: the sign-off command reads a
+clock-pin slew miss at typical on 15 registers and counts the 1,036 lane
+ports wired straight to partition pins as ports without a buffer, and the
+own flat timing check misses in both modes. Each miss stands in
+`signoff/pending` with its figure and cause. The targets of the specification against what has been measured are
+listed below, with the run and commit of each figure (runs are recorded in
+`runs/`).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| send throughput (+-300 ppm, tolerated skew) | at least 490 Gb/s | 495.4 Gb/s | bench workload, 8dceba0 |
-| receive throughput | at least 490 Gb/s | 496.1 Gb/s | bench workload, 8dceba0 |
-| ready latency | at most 16 core cycles | 12.9 | bench workload, 8dceba0 |
-| partition setup, SS / hold, SS and FF, both modes | 0 ps or better | +7.0 / +3.4 ps | p6, 74f66f1 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS | p6, 74f66f1 |
-| partition utilization, routed | 62% | 61.7% | p6, 74f66f1 |
-| partition clock insertion / skew per domain | 350 / 80 ps | 241 / 28 ps at SS | p6, 74f66f1 |
-| Gray-bus path / spread, partition | 560 / 120 ps | 437.8 / 16.0 ps at SS | p6, 74f66f1 |
-| SLVT share, partition | at most 28% | 0% | p6, 74f66f1 |
-| top setup at SS, routed (sign-off timer) | 0 ps or better | -290.3 ps, worst at scan ports in functional mode | t3, 74f66f1 |
-| top hold in shift at SS (sign-off timer) | 0 ps or better | -163.0 ps on the tx_data outputs | t3, 74f66f1 |
-| core_clk insertion from the top pin, top registers | 600 ps | 491 to 536 ps at SS, skew 45 ps | t3, 74f66f1 |
-| partition cells (synthesized) | 22,000 planned | 22,830 at EB_DEPTH 8 | p6, 74f66f1 |
-| top cells (synthesized) | 20,000 planned, 60,000 limit | 51,257 | t3, 74f66f1 |
-| static IR drop | 3% per rail (0.8% partition, 2.2% top) | partition 0.42%; top not measured | p6, 74f66f1 |
+| send throughput (+-300 ppm, tolerated skew) | at least 490 Gb/s | 495.3 Gb/s | bench workload, 15c64c0 |
+| receive throughput | at least 490 Gb/s | 495.9 Gb/s | bench workload, 15c64c0 |
+| ready latency | at most 16 core cycles | 12.91 | bench workload, 15c64c0 |
+| coverage, lines / branches | 90% / 90% | 100% / 98.1% partition, 100% / 99.1% top | sign-off, 15c64c0 |
+| mutants caught, all / control | 85% / 70% | 90% / 85% partition, 90% / 90% top | sign-off, 15c64c0 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS | p12, 606b6c8 |
+| partition setup at SS / hold at FF, both modes | 0 ps or better | +6.7 / +2.8 ps | p12, 606b6c8 |
+| partition utilization, routed | 62% | 62.0% | p12, 606b6c8 |
+| partition clock insertion / skew per domain | 350 / 80 ps | 233.1 / 26.9 ps at SS, worst of each | p12, 606b6c8 |
+| Gray-bus path / spread, every pointer of both levels | 560 / 120 ps | 210.9 / 14.0 ps at SS | t12, 76a4db6 (own check) |
+| partition static IR drop | 0.8% | 0.38% | p12, 606b6c8 |
+| top setup at SS / hold at FF, both modes (sign-off timer, partition views) | 0 ps or better | +30.4 / +20.3 ps | t12, 606b6c8 |
+| top flat timing across the hierarchy, setup at SS, functional | 0 ps or better | -36.6 ps, lane-side scan inputs | t12, 606b6c8 |
+| top flat timing across the hierarchy, hold at SS, shift | 0 ps or better | -578.7 ps, lane-side chains (see `signoff/pending`) | t12, 76a4db6 |
+| core_clk insertion from the top pin / skew across the hierarchy | 600 / 100 ps | 567.7 / 56.0 ps at SS | t12, 606b6c8 (own check) |
+| clock-pin slew at TT | 60 ps | 77.6 ps on 15 matmul output registers | t12, 606b6c8 |
+| a buffer at every switching port | every port | 1,036 lane ports wired straight to partition pins | t12, 606b6c8 |
+| top static IR drop | 2.2% | 1.59% | t12, 606b6c8 |
+| DRC, LVS | clean | clean at both levels | p12, t12, 606b6c8 |
+| SLVT share | at most 28% | 0% partition, 5.2% top | p12, t12, 606b6c8 |
+| partition cells (synthesized) | 22,000 planned | 22,857 at EB_DEPTH 8 | p12, 606b6c8 |
+| top cells (synthesized) | 40,000 planned, at most 1.5 times | 50,222 | t12, 606b6c8 |
 
 ## Using it
 
@@ -56,11 +68,11 @@ named in `tools/README.rst`, which also says which tool runs each step.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench checks of both levels, partition placement with its checks, equivalence of the placed partition, early sign-off of both levels, floorplan and scan checks |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks of both levels, partition placement with its checks, equivalence of the placed partition, early sign-off of both levels, floorplan and scan checks |
 | `tests/run_bench.sh` | the twelve testbench runs |
 | `make place-a2a_port`, `make place-osuna_a2a` | synthesis and layout through placement |
 | `make gds-a2a_port`, `make gds-osuna_a2a`, `make handoff` | layout to GDS, and the hand-off views |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command on each level |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command on each level, the own checks of both levels and the scan shift tests |
 | `make model` | the protocol models of the link and the slot pipeline (needs the Debian package `rumur`) |
 | `signoff/scripts/run_all.sh LEVEL` | the project's own checks of the targets that the sign-off command does not measure |
 
