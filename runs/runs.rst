@@ -65,5 +65,6 @@ The records are ``p1_crc_chain.rst``, ``p2_partition_placed.rst``,
 ``t2_top_clock_tree.rst``, ``t3_top_routed.rst`` (runs t3 to t5),
 ``p7_port_buffers.rst``, ``p8_restart_guard_scan_ports.rst`` (runs p8 to
 p12 and t6 to t12) and, for synthesis alone, ``s1_cell_counts.rst``.
-``signoff.csv`` holds the figures of the sign-off run of p6, written by the
-sign-off command.
+``signoff.csv`` holds the figures of the sign-off runs of p12 and t12 with
+``--record``, written by the sign-off command on the layouts of commit
+606b6c8.

@@ -29,7 +29,10 @@ The top `osuna_a2a` is **not signed off**: the sign-off command reads a
 clock-pin slew miss at typical on 15 registers and counts the 1,036 lane
 ports wired straight to partition pins as ports without a buffer, and the
 own flat timing check misses in both modes. Each miss stands in
-`signoff/pending` with its figure and cause. The targets of the specification against what has been measured are
+`signoff/pending` with its figure and cause. In the same run the scan
+shift tests passed through every chain (4 in the partition, 20 at the
+top), and the four-state check found no control output unknown in the
+400 core cycles after reset, on the RTL and on both netlists. The targets of the specification against what has been measured are
 listed below, with the run and commit of each figure (runs are recorded in
 `runs/`).
 
