@@ -32,8 +32,8 @@ own flat timing check misses in both modes. Each miss stands in
 `signoff/pending` with its figure and cause. In the same run the scan
 shift tests passed through every chain (4 in the partition, 20 at the
 top), and the four-state check found no control output unknown in the
-400 core cycles after reset, on the RTL and on both netlists. The targets of the specification against what has been measured are
-listed below, with the run and commit of each figure (runs are recorded in
+400 core cycles after reset, on the RTL and on both netlists. The targets
+of the specification against what has been measured are listed below, with the run and commit of each figure (runs are recorded in
 `runs/`).
 
 | target | limit | measured | run, commit |
@@ -47,7 +47,7 @@ listed below, with the run and commit of each figure (runs are recorded in
 | partition setup at SS / hold at FF, both modes | 0 ps or better | +6.7 / +2.8 ps | p12, 606b6c8 |
 | partition utilization, routed | 62% | 62.0% | p12, 606b6c8 |
 | partition clock insertion / skew per domain | 350 / 80 ps | 233.1 / 26.9 ps at SS, worst of each | p12, 606b6c8 |
-| Gray-bus path / spread, every pointer of both levels | 560 / 120 ps | 210.9 / 14.0 ps at SS | t12, 76a4db6 (own check) |
+| Gray-bus path / spread, every pointer of the four partition copies | 560 / 120 ps | 210.9 / 14.0 ps at SS | t12, 76a4db6 (own check) |
 | partition static IR drop | 0.8% | 0.38% | p12, 606b6c8 |
 | top setup at SS / hold at FF, both modes (sign-off timer, partition views) | 0 ps or better | +30.4 / +20.3 ps | t12, 606b6c8 |
 | top flat timing across the hierarchy, setup at SS, functional | 0 ps or better | -36.6 ps, lane-side scan inputs | t12, 606b6c8 |
