@@ -41,3 +41,8 @@ ir_drop_pct = 0.8                   # of the 3% per rail, the rest in the top gr
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline at the 62% routed utilization (RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 8600.0
