@@ -34,5 +34,22 @@ read_sdc $::env(OBJECTS_DIR)/abstract.sdc
 set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(ABSTRACT_CORNER)
-write_timing_model $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$corner.lib
+set view $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model $view
+
+# Lane and transmit clocks reach no register of the top, whose budgets for
+# them therefore count from the pin. Their arcs are moved to count from the
+# mean register arrival, as this level's own budgets do. core_clk keeps its
+# tree in the view, since the top's tree is balanced against it.
+set moves {}
+foreach clock [expr {[info exists ::env(VIEW_MEAN_CLOCKS)] ? $::env(VIEW_MEAN_CLOCKS) : {}}] {
+  set mean [mean_clock_arrival $clock]
+  if {$mean <= 0} {
+    error "$clock has no clock tree to count from"
+  }
+  lappend moves $clock=$mean
+}
+if {[llength $moves]} {
+  puts [exec python3 [file join [file dirname [file normalize [info script]]] mean_reference.py] $view {*}$moves]
+}
 write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME).lef

@@ -119,3 +119,6 @@ export HOLD_ECO_TARGET        = 3
 # ----------------------------------------------------------------------------
 
 export ABSTRACT_SOURCE ?= 6_final
+
+# The lane and transmit clocks' arcs count from their mean register arrival
+export VIEW_MEAN_CLOCKS = rx_clk_0 rx_clk_1 tx_clk
