@@ -47,9 +47,9 @@ set_timing_derate -late  1.05 -net_delay
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5.0 [all_outputs]
 
-# 80 ps at SS keeps clock pins under the 60 ps that sign-off reads at TT,
-# since the tree's buffers are at least 1.33 times slower at SS
-set_max_transition 80.0 -clock_path [all_clocks]
+# 78 ps at SS keeps clock pins under the 60 ps that sign-off reads at TT,
+# since the tree's buffers are at least 1.30 times slower at SS
+set_max_transition 78.0 -clock_path [all_clocks]
 
 # Budgets count from the mean clock arrival at the registers once the tree
 # is built
@@ -75,24 +75,25 @@ set_output_delay {*}$core_outside -min   0.0 $core_outputs
 # rx_clk_0, rx_clk_1: lane receive
 # ----------------------------------------------------------------------------
 
-# The top's port buffer and its wire to the partition pin take 30 ps of
-# the 400 ps lane budget. The lane clock's own top buffer is not counted,
-# because both levels count from the mean register arrival behind it.
+# The top's lane buffer (the BUFx2 that drives every input here) and its
+# wire to the partition pin take 40 ps of the 400 ps lane budget. The lane
+# clock's own top buffer is not counted, because both levels count from
+# the mean register arrival behind it.
 set lane0_outside [at_mean_arrival rx_clk_0]
-set_input_delay {*}$lane0_outside -max 430.0 [get_ports rx_data_0*]
+set_input_delay {*}$lane0_outside -max 440.0 [get_ports rx_data_0*]
 set_input_delay {*}$lane0_outside -min   0.0 [get_ports rx_data_0*]
 
 set lane1_outside [at_mean_arrival rx_clk_1]
-set_input_delay {*}$lane1_outside -max 430.0 [get_ports rx_data_1*]
+set_input_delay {*}$lane1_outside -max 440.0 [get_ports rx_data_1*]
 set_input_delay {*}$lane1_outside -min   0.0 [get_ports rx_data_1*]
 
 # ----------------------------------------------------------------------------
 # tx_clk: lane transmit
 # ----------------------------------------------------------------------------
 
-# The top's port buffer and wire take 30 ps, as on the receive side
+# The top's lane buffer and wire take 40 ps, as on the receive side
 set transmit_outside [at_mean_arrival tx_clk]
-set_output_delay {*}$transmit_outside -max 430.0 [get_ports {tx_data_0* tx_data_1*}]
+set_output_delay {*}$transmit_outside -max 440.0 [get_ports {tx_data_0* tx_data_1*}]
 set_output_delay {*}$transmit_outside -min   0.0 [get_ports {tx_data_0* tx_data_1*}]
 
 # ----------------------------------------------------------------------------

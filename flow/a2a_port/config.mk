@@ -14,8 +14,9 @@ export DESIGN_NICKNAME = a2a_port
 export PLATFORM        = asap7
 export SDC_FILE       ?= $(PROJECT_ROOT)/constraints/a2a_port.func.sdc
 
-# LVT first: it gives the flops, clock buffers, taps and fillers.
-export ASAP7_USE_VT    = LVT RVT
+# LVT first: it gives the flops, taps and fillers. SLVT is loaded for the
+# clock tree, whose insertion counts into the top's 600 ps.
+export ASAP7_USE_VT    = LVT RVT SLVT
 export CORNER          = WC
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES)
@@ -88,10 +89,11 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 # ----------------------------------------------------------------------------
 
 # Every domain has at most 350 ps of insertion from its pin and 80 ps of
-# skew. Clock wires are estimated on M5, and the tree is of BUFx12.
+# skew. Clock wires are estimated on M5, and the tree is of SLVT BUFx12:
+# the LVT tree took 209 ps of core_clk's 600 ps from the top pin (run p14).
 export LAYER_PARASITICS_FILE  = $(PROJECT_ROOT)/flow/layer_rc.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
+                                -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL
 export CLOCK_SKEW_BUDGET      = 80
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/cts_pre.tcl
