@@ -95,6 +95,7 @@ module osuna_a2a_tb;
   string        cases_dir          = "tests/cases";
   tb_random     random;
   real          watchdog_ns        = 40000.0;
+  real          latency_limit;
   logic [7:0]   lane_error_allowed = 8'h0;
   bit           finishing          = 1'b0;
   bit           slot_watch         = 1'b0;
@@ -404,6 +405,8 @@ module osuna_a2a_tb;
   function automatic void set_port_lanes(int port, real period, real skew_words);
     int  delay;
     real fraction;
+    real applied;
+    bit  whole;
     lane_period_ns[2*port]     = period;
     lane_period_ns[2*port + 1] = period;
     if (skew_words >= 0.0) begin
@@ -415,13 +418,47 @@ module osuna_a2a_tb;
       fraction = real'(delay) + skew_words;
       peer[port].add_lane_delay[0] = delay;
     end
-    if (fraction < 0.05) begin
+
+    // Lane edges stay 0.05 word apart, so that lane 1 never takes a word in
+    // the step that queues it. A whole-word skew keeps the lanes in phase
+    // instead, with one more word on both lanes. Lane 1 then never finds its
+    // queue empty when both edges fall in one step, so the order of the two
+    // lane processes cannot change the skew, and every port keeps the same
+    // lag whichever lane is late.
+    whole = delay > 0 && fraction == 0.0;
+    if (whole) begin
+      peer[port].add_lane_delay[0] = (skew_words < 0.0) ? delay + 1 : 1;
+      peer[port].add_lane_delay[1] = (skew_words < 0.0) ? 1 : delay + 1;
+    end
+    if (fraction < 0.05 && !whole) begin
       fraction = 0.05;
     end
     if (fraction > 0.95) begin
       fraction = 0.95;
     end
     rx_phase[2*port + 1] = rx_phase[2*port] + fraction * period;
+
+    applied = (skew_words >= 0.0) ? real'(delay) + fraction : real'(delay) - fraction;
+    bench_note($sformatf("port %0d: lanes at %0.4f ns (%s ppm), lane %0d late by %0.2f words", port,
+                         period, ppm_text(period), (skew_words >= 0.0) ? 2*port + 1 : 2*port, applied));
+  endfunction
+
+  function automatic string ppm_text(real period);
+    if (period < 1.0) begin
+      return $sformatf("+%0d", int'(ppm_of(period)));
+    end
+    return $sformatf("%0d", int'(ppm_of(period)));
+  endfunction
+
+  // Both lanes of a port come from one transmitter, so they change rate together
+  function automatic void swap_lane_rates();
+    real period;
+    for (int p = 0; p < PORTS; p++) begin
+      period                  = (lane_period_ns[2*p] < 1.0) ? SLOW_PERIOD : FAST_PERIOD;
+      lane_period_ns[2*p]     = period;
+      lane_period_ns[2*p + 1] = period;
+      bench_note($sformatf("port %0d: lanes now at %0.4f ns (%s ppm)", p, period, ppm_text(period)));
+    end
   endfunction
 
   function automatic void all_peers(bit send, int rows_low, int rows_high);
@@ -671,22 +708,53 @@ module osuna_a2a_tb;
   // Runs
   // ==========================================================================
 
+  // The plusargs skew_words, rate_swap and crc_faults spoil the latency
+  // conditions on purpose, so that their checks can be seen to fail.
   task automatic run_workload();
     real window_ns;
+    real swap_ns;
     real tx_gbps;
     real rx_gbps;
+    real skew_words;
+    int  rate_swap;
+    int  crc_faults;
     longint tx_words;
     longint rx_words;
+    if (!$value$plusargs("skew_words=%f", skew_words)) begin
+      skew_words = SKEW_WORDS;
+    end
+    if (!$value$plusargs("rate_swap=%d", rate_swap)) begin
+      rate_swap = 1;
+    end
+    if (!$value$plusargs("crc_faults=%d", crc_faults)) begin
+      crc_faults = 0;
+    end
     for (int p = 0; p < PORTS; p++) begin
-      set_port_lanes(p, (p % 2 == 0) ? FAST_PERIOD : SLOW_PERIOD, (p < 2) ? SKEW_MAX : -SKEW_MAX);
+      set_port_lanes(p, (p % 2 == 0) ? FAST_PERIOD : SLOW_PERIOD, (p < 2) ? skew_words : -skew_words);
     end
     all_peers(1'b1, 16, 16);
+    if (crc_faults > 0) begin
+      peer[0].nack_allowed = 1'b1;
+      peer[0].corrupt_crc  = crc_faults;
+    end
     power_on(1'b0);
 
     traffic_on(ROUND_ROBIN);
     window_ns       = 4000.0;
     window_start_ns = now_ns() + 800.0;
     window_end_ns   = window_start_ns + window_ns;
+
+    // Every port spends half of the window at each lane rate
+    swap_ns = window_start_ns + window_ns / 2.0;
+    fork
+      begin
+        wait_ns(swap_ns - now_ns());
+        if (rate_swap != 0) begin
+          swap_lane_rates();
+        end
+      end
+    join_none
+
     while (now_ns() < window_end_ns) begin
       wait_ns(250.0);
       router.pattern = (router.pattern == ROUND_ROBIN) ? RANDOM : ROUND_ROBIN;
@@ -716,7 +784,31 @@ module osuna_a2a_tb;
     if (tx_gbps < 490.0 || rx_gbps < 490.0) begin
       bench_error($sformatf("throughput below 490 Gb/s: tx %0.1f rx %0.1f", tx_gbps, rx_gbps));
     end
+    check_latency_conditions();
   endtask
+
+  // The latency figure stands only if every port was measured at both lane
+  // rates and at the full skew, each chunk from its one transmission
+  function automatic void check_latency_conditions();
+    real expected;
+    for (int p = 0; p < PORTS; p++) begin
+      if (matmul.rate_samples[p][0] == 0 || matmul.rate_samples[p][1] == 0) begin
+        bench_error($sformatf("port %0d: latency of %0d chunks at %s ppm and %0d at %s ppm", p,
+                              matmul.rate_samples[p][0], ppm_text(FAST_PERIOD),
+                              matmul.rate_samples[p][1], ppm_text(SLOW_PERIOD)));
+      end
+      expected = (p < 2) ? SKEW_WORDS : -SKEW_WORDS;
+      if (matmul.skew_low[p] > matmul.skew_high[p] || matmul.skew_low[p] < expected - 0.01
+          || matmul.skew_high[p] > expected + 0.01) begin
+        bench_error($sformatf("port %0d: lane skew %0.3f to %0.3f words at the check words, not %0.2f",
+                              p, matmul.skew_low[p], matmul.skew_high[p], expected));
+      end
+    end
+    if (matmul.latency_resent > 0) begin
+      bench_error($sformatf("%0d chunks sent more than once before their ready flag",
+                            matmul.latency_resent));
+    end
+  endfunction
 
   task automatic run_crc();
     for (int p = 0; p < PORTS; p++) begin
@@ -1576,6 +1668,29 @@ module osuna_a2a_tb;
   // Run control
   // ==========================================================================
 
+  function automatic void report_latency();
+    if (matmul.latency_samples == 0) begin
+      return;
+    end
+    $display("RESULT ready latency worst %0.2f of %0.1f cycles: port %0d slot %0d tag %0d rows %0d, %s",
+             matmul.max_latency_cycles, matmul.latency_limit, matmul.worst_port, matmul.worst_slot,
+             matmul.worst_tag, matmul.worst_rows,
+             $sformatf("check word on lane %0d at %0.3f ns (%s ppm), mm_slot_ready at %0.3f ns",
+                       matmul.worst_lane, matmul.worst_check_ns, ppm_text(matmul.worst_period),
+                       matmul.worst_ready_ns));
+    for (int p = 0; p < PORTS; p++) begin
+      for (int r = 0; r < 3; r++) begin
+        if (matmul.rate_samples[p][r] > 0) begin
+          $display("RESULT ready latency port %0d at %s ppm: %0d chunks, worst %0.2f cycles", p,
+                   ppm_text(matmul.rate_period[p][r]), matmul.rate_samples[p][r],
+                   matmul.rate_worst[p][r]);
+        end
+      end
+      $display("RESULT lane skew port %0d: lane %0d after lane %0d by %0.3f to %0.3f words", p,
+               2*p + 1, 2*p, matmul.skew_low[p], matmul.skew_high[p]);
+    end
+  endfunction
+
   task automatic finish_run();
     if (finishing) begin
       return;
@@ -1601,6 +1716,7 @@ module osuna_a2a_tb;
     $display("RESULT rows %0d commands %0d, matmul chunks %0d rows %0d, ready latency %0.2f cycles",
              router.rows_accepted, router.commands_accepted, matmul.chunks_read, matmul.rows_read,
              matmul.max_latency_cycles);
+    report_latency();
     if (matmul.latency_samples == 0 && test_name != "directed") begin
       bench_error("no receive chunk reached the matmul port");
     end
@@ -1625,6 +1741,9 @@ module osuna_a2a_tb;
     end
     if (!$value$plusargs("cases=%s", cases_dir)) begin
       cases_dir = "tests/cases";
+    end
+    if ($value$plusargs("latency_limit=%f", latency_limit)) begin
+      matmul.latency_limit = latency_limit;
     end
     run_seed           = seed;
     random             = new(64'(seed));

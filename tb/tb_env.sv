@@ -142,7 +142,50 @@ package tb_env_pkg;
     real max_latency_cycles         = 0.0;
     int  latency_samples            = 0;
     int  max_ready [PORTS]          = '{0, 0, 0, 0};
+
+    // Ready latency, worst chunk
+    real latency_limit              = 16.0;
+    int  latency_resent             = 0;
+    int  worst_port                 = -1;
+    int  worst_slot                 = -1;
+    int  worst_tag                  = -1;
+    int  worst_rows                 = 0;
+    int  worst_lane                 = -1;
+    real worst_period               = 1.0;
+    real worst_check_ns             = 0.0;
+    real worst_ready_ns             = 0.0;
+
+    // Ready latency by port and lane rate, and lane skew by port
+    int  rate_samples [PORTS][3];
+    real rate_worst   [PORTS][3];
+    real rate_period  [PORTS][3];
+    real skew_low     [PORTS];
+    real skew_high    [PORTS];
+
+    function new();
+      for (int p = 0; p < PORTS; p++) begin
+        for (int r = 0; r < 3; r++) begin
+          rate_samples[p][r] = 0;
+          rate_worst[p][r]   = 0.0;
+          rate_period[p][r]  = 0.0;
+        end
+        skew_low[p]  = 1.0e9;
+        skew_high[p] = -1.0e9;
+      end
+    endfunction
   endclass
+
+  // Lane rate class: 0 above 1 GHz, 1 below, 2 at 1 GHz
+  function automatic int rate_index(real period_ns);
+    if (period_ns < 0.99999) begin
+      return 0;
+    end
+    return (period_ns > 1.00001) ? 1 : 2;
+  endfunction
+
+  function automatic real ppm_of(real period_ns);
+    return (1.0 / period_ns - 1.0) * 1.0e6;
+  endfunction
 
   // ==========================================================================
   // Common handles and run state

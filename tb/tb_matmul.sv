@@ -29,7 +29,6 @@ module tb_matmul (
   import tb_env_pkg::*;
 
   localparam int RELEASE_SETTLE = 4;
-  localparam real LATENCY_LIMIT = 16.0;
 
   typedef struct {
     int     slot;
@@ -115,21 +114,39 @@ module tb_matmul (
     return null;
   endfunction
 
+  // The check word of each lane is taken from the last transmission that
+  // reached the pins before the flag rose. A chunk sent more than once
+  // before that is counted, because an earlier copy may be the one taken.
   function automatic void ready_latency(int slot, tb_chunk read_chunk);
-    real later;
-    real latency;
+    real rise;
     real lane0;
     real lane1;
-    lane0 = -1.0;
-    lane1 = -1.0;
+    real later;
+    real latency;
+    real period;
+    real skew;
+    int  index0;
+    int  sent0;
+    int  sent1;
+    int  rate;
+    int  port;
+    rise   = slot_rise[slot];
+    lane0  = -1.0;
+    lane1  = -1.0;
+    index0 = -1;
+    sent0  = 0;
+    sent1  = 0;
     foreach (read_chunk.check_lane0[i]) begin
-      if (read_chunk.check_lane0[i] <= slot_rise[slot]) begin
-        lane0 = read_chunk.check_lane0[i];
+      if (read_chunk.check_lane0[i] <= rise) begin
+        lane0  = read_chunk.check_lane0[i];
+        index0 = i;
+        sent0++;
       end
     end
     foreach (read_chunk.check_lane1[i]) begin
-      if (read_chunk.check_lane1[i] <= slot_rise[slot]) begin
+      if (read_chunk.check_lane1[i] <= rise) begin
         lane1 = read_chunk.check_lane1[i];
+        sent1++;
       end
     end
     if (lane0 < 0.0 || lane1 < 0.0) begin
@@ -137,16 +154,47 @@ module tb_matmul (
                             read_chunk.describe()));
       return;
     end
+
+    port    = read_chunk.port;
     later   = (lane0 > lane1) ? lane0 : lane1;
+    latency = (rise - later) / core_period_ns;
     phase_seen[read_chunk.rows][core_phase_of(later)] = 1'b1;
-    latency = (slot_rise[slot] - later) / core_period_ns;
     matmul.latency_samples++;
+    if (sent0 > 1 && sent1 > 1) begin
+      matmul.latency_resent++;
+    end
+
+    // Lane rate and skew at the check word
+    period = (index0 < read_chunk.check_period.size()) ? read_chunk.check_period[index0]
+                                                        : lane_period_ns[2 * port];
+    rate   = rate_index(period);
+    skew   = (lane1 - lane0) / period;
+    matmul.rate_samples[port][rate]++;
+    matmul.rate_period[port][rate] = period;
+    if (latency > matmul.rate_worst[port][rate]) begin
+      matmul.rate_worst[port][rate] = latency;
+    end
+    if (skew < matmul.skew_low[port]) begin
+      matmul.skew_low[port] = skew;
+    end
+    if (skew > matmul.skew_high[port]) begin
+      matmul.skew_high[port] = skew;
+    end
+
     if (latency > matmul.max_latency_cycles) begin
       matmul.max_latency_cycles = latency;
+      matmul.worst_port         = port;
+      matmul.worst_slot         = slot;
+      matmul.worst_tag          = read_chunk.tag;
+      matmul.worst_rows         = read_chunk.rows;
+      matmul.worst_lane         = 2 * port + int'(lane1 > lane0);
+      matmul.worst_period       = period;
+      matmul.worst_check_ns     = later;
+      matmul.worst_ready_ns     = rise;
     end
-    if (latency > LATENCY_LIMIT) begin
-      bench_error($sformatf("slot %0d ready %0.2f core cycles after the check word of %s", slot,
-                            latency, read_chunk.describe()));
+    if (latency > matmul.latency_limit) begin
+      bench_error($sformatf("slot %0d ready at %0.3f ns, %0.2f core cycles after the check word of %s at %0.3f ns",
+                            slot, rise, latency, read_chunk.describe(), later));
     end
   endfunction
 

@@ -655,9 +655,21 @@ module tb_peer #(
       chunk = board.lookup(PORT, entry.tag);
       if (chunk != null && lane == 0) begin
         chunk.check_lane0.push_back(now_ns());
+        chunk.check_period.push_back(lane_period_ns[2 * PORT]);
       end else if (chunk != null) begin
         chunk.check_lane1.push_back(now_ns());
       end
+    end
+  endfunction
+
+  // Either lane process may run first when both lane edges fall in one time
+  // step, so the handle is taken by whichever does. Lane 1 would otherwise
+  // lose its first word in one order and not in the other, which changes the
+  // skew by a word.
+  function automatic void take_control();
+    if (control == null) begin
+      control = tb_env_pkg::peer[PORT];
+      random  = new(64'(run_seed) * 64'd1000 + 64'(PORT));
     end
   endfunction
 
@@ -669,10 +681,7 @@ module tb_peer #(
     bit           link_word;
     bit           header;
     logic [63:0]  lane_data;
-    if (control == null) begin
-      control = tb_env_pkg::peer[PORT];
-      random  = new(64'(run_seed) * 64'd1000 + 64'(PORT));
-    end
+    take_control();
     if (control != null) begin
       transmit_step(word, tag, check, skip);
       word_frees = 0;
@@ -702,6 +711,7 @@ module tb_peer #(
 
   always @(posedge rx_clk_hi) begin
     logic [63:0] lane_data;
+    take_control();
     if (control != null) begin
       lane_output(1, lane_data);
       rx_data_hi <= lane_data;

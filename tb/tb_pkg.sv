@@ -183,6 +183,7 @@ package tb_pkg;
     bit           delivered  = 1'b0;
     real          check_lane0 [$];
     real          check_lane1 [$];
+    real          check_period [$];
 
     function new(int port_index);
       port = port_index;
