@@ -46,7 +46,7 @@ PLACE_FILES      := flow/check_place.tcl flow/report_timing.tcl flow/export_plac
 CTS_FILES        := flow/cts_pre.tcl flow/cts_post.tcl flow/report_layout.tcl $(ROUTER_HOOK_FILES)
 GRT_FILES        := flow/congestion.py flow/grt_pre.tcl
 ROUTE_FILES      := flow/route_post.tcl flow/hold_eco.tcl
-VIEW_FILES       := flow/write_abstract.tcl
+VIEW_FILES       := flow/write_abstract.tcl flow/mean_reference.py
 
 # Reports are written one corner a session, as sign-off times them
 CORNERS := slow fast
@@ -77,15 +77,17 @@ osuna_a2a_MACRO_LIBS := $(FAKERAM_LIB)
 osuna_a2a_MACRO_LEFS := $(FAKERAM_LEF)
 osuna_a2a_VIEWS      := slow fast
 
-# $(call orfs,LEVEL) runs the open flow's make on the level's settings
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# $(call orfs,LEVEL) runs the open flow's make on the level's settings, and
+# $(call orfs_at,LEVEL,FOLDER) does so in another build folder
+orfs_at = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk FLOW_HOME=$(FLOW_HOME) \
-  WORK_HOME=$(BUILD)/$(1) RESULTS_DIR=$(BUILD)/$(1)/results \
-  LOG_DIR=$(BUILD)/$(1)/logs REPORTS_DIR=$(BUILD)/$(1)/reports \
-  OBJECTS_DIR=$(BUILD)/$(1)/objects NUM_CORES=$(NUM_CORES) \
+  WORK_HOME=$(2) RESULTS_DIR=$(2)/results \
+  LOG_DIR=$(2)/logs REPORTS_DIR=$(2)/reports \
+  OBJECTS_DIR=$(2)/objects NUM_CORES=$(NUM_CORES) \
   OPENROAD_EXE=$(ROUTER) 'DONT_USE_CELLS=$(DONT_USE)' \
-  FLOW_SDC_FILE=$(BUILD)/$(1)/flow.sdc SHIFT_SDC_FILE=$(ROOT)/constraints/$(1).shift.sdc \
+  FLOW_SDC_FILE=$(2)/flow.sdc SHIFT_SDC_FILE=$(ROOT)/constraints/$(1).shift.sdc \
   ROUTER_HOOKS=$(ROUTER_HOOKS)
+orfs = $(call orfs_at,$(1),$(BUILD)/$(1))
 
 # $(call report,LEVEL,STAGE) writes the stage's timing, clock and area
 # report, one session a corner
@@ -343,6 +345,29 @@ signoff: gds-a2a_port abstract-a2a_port gds-osuna_a2a
 check-floorplan-a2a_port check-floorplan-osuna_a2a: check-floorplan-%: place-%
 	$(PYTHON) flow/check_floorplan.py --level $* --def $(BUILD)/$*/placed.def
 
+# The top's floorplan is checked against views of the placed partition,
+# whose outline and pins are those of the routed one, so that CI needs no
+# routed partition. The views serve only this check.
+PLAN := $(BUILD)/plan
+.PHONY: check-floorplan-plan
+check-floorplan-plan: place-a2a_port synth-osuna_a2a
+	rm -rf $(PLAN) && mkdir -p $(PLAN)/views $(PLAN)/osuna_a2a/results
+	for corner in slow fast; do \
+	  $(call orfs,a2a_port) run RUN_SCRIPT=$(ROOT)/flow/write_abstract.tcl \
+	    RUN_LOG_NAME_STEM=plan_view_$$corner CORNERS=$$corner ABSTRACT_CORNER=$$corner \
+	    ABSTRACT_SOURCE=3_place VIEW_MEAN_CLOCKS= ABSTRACT_DIR=$(PLAN)/views > /dev/null \
+	    || { tail -20 $(BUILD)/a2a_port/logs/plan_view_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/osuna_a2a/synth/synth.v $(PLAN)/osuna_a2a/results/1_2_yosys.v
+	grep -v '$(SCAN_ENABLE_CASE)' $(ROOT)/$(osuna_a2a_SDC) > $(PLAN)/osuna_a2a/flow.sdc
+	cp $(PLAN)/osuna_a2a/flow.sdc $(PLAN)/osuna_a2a/results/1_2_yosys.sdc
+	$(call orfs_at,osuna_a2a,$(PLAN)/osuna_a2a) PARTITION_VIEWS=$(PLAN)/views do-1_synth do-floorplan > $(PLAN)/floorplan.log \
+	  || { tail -20 $(PLAN)/floorplan.log; exit 1; }
+	$(call orfs_at,osuna_a2a,$(PLAN)/osuna_a2a) PARTITION_VIEWS=$(PLAN)/views run \
+	  RUN_SCRIPT=$(ROOT)/flow/export_floorplan.tcl RUN_LOG_NAME_STEM=2_5_export > /dev/null
+	$(PYTHON) flow/check_floorplan.py --level osuna_a2a --stage floorplan \
+	  --def $(PLAN)/osuna_a2a/floorplan.def --partition-lef $(PLAN)/views/a2a_port.lef
+
 # The check must reject a copy of the placed partition with one lane pin
 # moved from the south edge to the north edge, and for that reason alone.
 check-floorplan-test: place-a2a_port
@@ -362,9 +387,9 @@ check-floorplan-test: place-a2a_port
 # without a run when it fails.
 CI_STEPS := bench-a2a_port bench-osuna_a2a place-a2a_port equivalence-a2a_port \
             scan-shift-a2a_port scan-shift-test \
-            early check-floorplan-a2a_port check-floorplan-test
+            early check-floorplan-a2a_port check-floorplan-test check-floorplan-plan
 CI_AFTER_PLACE := equivalence-a2a_port scan-shift-a2a_port scan-shift-test \
-                  early check-floorplan-a2a_port check-floorplan-test
+                  early check-floorplan-a2a_port check-floorplan-test check-floorplan-plan
 
 .PHONY: ci
 ci:

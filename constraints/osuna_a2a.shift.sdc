@@ -56,9 +56,10 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5.0 [all_outputs]
 
-# 78 ps at SS keeps clock pins under the 60 ps that sign-off reads at TT,
-# since the tree's buffers are at least 1.30 times slower at SS
-set_max_transition 78.0 -clock_path [all_clocks]
+# 73 ps at SS keeps clock pins under the 60 ps that sign-off reads at TT,
+# since the tree's buffers (BUFx24 the least) are at least 1.22 times
+# slower at SS
+set_max_transition 73.0 -clock_path [all_clocks]
 
 source /opt/signoff/sdc.tcl
 

@@ -21,6 +21,8 @@ ABSTRACT_LEF = os.path.join(ROOT, "build", "a2a_port", "abstract", "a2a_port.lef
 ROUTED_UTILIZATION = 0.62
 GROWTH_TO_ROUTED   = (1.00, 1.24)   # placed scan netlist to routed layout
 PARTITION_CHANNEL  = 10.0           # um between partitions, at most
+PORT_STRIP         = 6.48           # um of rows under the partitions for lane port buffers
+LANE_BUFFER_REACH  = 3.0            # um from a lane port's buffer to its pin, at most
 CROSSBAR_BAND      = 45.0           # um between partitions and SRAMs, at least
 SRAM_CHANNEL       = 5.0            # um in front of an SRAM pin edge, at least
 MACRO_HALO         = 2.0            # um around an SRAM without cells
@@ -122,6 +124,9 @@ class Report:
         self.lines.append(f"{'pass' if ok else 'FAIL':4s}  {name:34s} {detail}")
         self.failed += 0 if ok else 1
 
+    def skip(self, name, reason):
+        self.lines.append(f"{'skip':4s}  {name:34s} not checked: {reason}")
+
 
 def pin_side(layout, name):
     _, x, y, _ = layout["pins"][name]
@@ -201,7 +206,7 @@ def check_partition_supply(layout, report):
     report.check("supply pins on M6 straps", supply == {"M6"}, ", ".join(sorted(supply)))
 
 
-def check_top(layout, sizes, lef_pins, report):
+def check_top(layout, sizes, lef_pins, stage, report):
     components = layout["components"]
     ports = sorted((name for name, entry in components.items() if entry[0] == "a2a_port"),
                    key=lambda name: components[name][1])
@@ -218,16 +223,25 @@ def check_top(layout, sizes, lef_pins, report):
     gaps = [components[b][1] - components[a][1] - width for a, b in zip(ports, ports[1:])]
     report.check("partitions in one row, in order", len(ys) == 1 and names == ["0", "1", "2", "3"],
                  " ".join(f"u_port{n}" for n in names))
-    report.check("partitions on the south edge", min(ys) - layout["die"][1] <= 2.0, f"y = {min(ys):.3f} um")
+    core_bottom = min(row[1] for row in layout["rows"])
+    partition_y = min(ys)
+    report.check("partitions on the port strip", abs(partition_y - core_bottom - PORT_STRIP) < 0.001
+                 and core_bottom - layout["die"][1] <= 2.2,
+                 f"y = {partition_y:.3f} um, strip of {partition_y - core_bottom:.2f} um above the core edge")
     report.check("partition channels", all(0.0 <= gap <= PARTITION_CHANNEL for gap in gaps),
                  " ".join(f"{gap:.2f}" for gap in gaps) + " um")
     report.check("partitions unrotated", all(components[name][3] == "N" for name in ports))
-    partition_top = min(ys) + height
+    partition_top = partition_y + height
 
-    # Plain channels: no cell in the partition row
+    # Plain channels: no cell in the partition row, only port buffers and
+    # taps in the strip under it
     in_row = [name for name, (master, x, y, _) in components.items()
-              if master not in ("a2a_port", "fakeram_256x128") and y < partition_top]
+              if master not in ("a2a_port", "fakeram_256x128") and partition_y <= y < partition_top]
     report.check("partition row free of cells", not in_row, ", ".join(in_row[:4]))
+    in_strip = [name for name, (master, x, y, _) in components.items()
+                if y < partition_y and not master.startswith("TAPCELL")
+                and not name.startswith(("lane_buffer", "port_buffer"))]
+    report.check("strip holds port buffers only", not in_strip, ", ".join(in_strip[:4]))
 
     # SRAMs: one row, four groups of slice j, pin edges on channels
     sram_width, sram_height = sizes["fakeram_256x128"]
@@ -294,14 +308,9 @@ def check_top(layout, sizes, lef_pins, report):
                     off_slice.append(name)
         elif LANE_PIN.match(name):
             want = "south"
-            direct = False
-            for instance, pin in layout["nets"].get(name, []):
-                entry = components.get(instance)
-                if entry and entry[0] == "a2a_port" and pin in partition_pins:
-                    _, px0, _, px1, _ = partition_pins[pin]
-                    direct = abs(entry[1] + (px0 + px1) / 2 - x) <= 0.5
-            if not direct:
-                off_lane.append(name)
+            fault = lane_path(layout, name, x, partition_pins, partition_y, stage)
+            if fault:
+                off_lane.append(f"{name} {fault}")
         elif SCAN_PORT.match(name) and int(SCAN_PORT.match(name).group(1)) >= 4:
             want = "south"
         else:
@@ -310,8 +319,45 @@ def check_top(layout, sizes, lef_pins, report):
             misplaced.append(f"{name} on the {side}")
     report.check("pin edges by interface", not misplaced, ", ".join(misplaced[:4]))
     report.check("row slices above their SRAM group", not off_slice, ", ".join(off_slice[:4]))
+    detail = "buffered in the strip" if stage == "placed" else "buffers not placed before placement"
     report.check("lane ports under partition pins", bool(partition_pins) and not off_lane,
-                 ", ".join(off_lane[:4]) if partition_pins else "no partition LEF")
+                 ", ".join(off_lane[:4]) if off_lane else detail if partition_pins else "no partition LEF")
+
+
+def lane_path(layout, port, x, partition_pins, partition_y, stage):
+    """Why a lane port does not reach its partition pin as planned, or ''."""
+    components = layout["components"]
+    nets = [net for net, pins in layout["nets"].items() if ("PIN", port) in pins]
+    if len(nets) != 1:
+        return "has no net"
+    buffer = None
+    for instance, pin in layout["nets"][nets[0]]:
+        entry = components.get(instance)
+        if entry and entry[0] == "a2a_port":
+            if stage == "placed":
+                return "has no buffer"
+            _, px0, _, px1, _ = partition_pins.get(pin, (None, 0, 0, 0, 0))
+            return "" if abs(entry[1] + (px0 + px1) / 2 - x) <= 0.5 else "not under its pin"
+        if entry and entry[0].startswith("BUF"):
+            buffer = instance
+    if buffer is None:
+        return "meets neither a buffer nor a partition"
+    master, bx, by, _ = components[buffer]
+    if by >= partition_y:
+        return f"buffer {buffer} outside the strip"
+    for net, pins in layout["nets"].items():
+        if (buffer, "A") in pins or (buffer, "Y") in pins:
+            for instance, pin in pins:
+                entry = components.get(instance)
+                if entry and entry[0] == "a2a_port" and pin in partition_pins:
+                    _, px0, _, px1, _ = partition_pins[pin]
+                    pin_x = entry[1] + (px0 + px1) / 2
+                    if abs(pin_x - x) > 0.5:
+                        return "not under its pin"
+                    if abs(bx - pin_x) > LANE_BUFFER_REACH:
+                        return f"buffer {bx - pin_x:+.1f} um from the pin"
+                    return ""
+    return f"buffer {buffer} meets no partition pin"
 
 
 def read_chain_report(path):
@@ -379,16 +425,24 @@ def check_scan(layout, level, chain_report, report):
         return
     net_of = {pin: net for net, pins in layout["nets"].items() for pin in pins}
 
-    # Pins that a net reaches, through the buffers that repair put on it
+    # Pins that a net reaches with its own polarity, through the buffers
+    # and inverter pairs that repair put on it
     def reach(net):
-        pins, nets = set(), [net]
+        pins, nets, seen = set(), [(net, 0)], set()
         while nets:
-            connections = layout["nets"].get(nets.pop(), [])
-            pins.update(connections)
+            net, inverted = nets.pop()
+            if (net, inverted) in seen:
+                continue
+            seen.add((net, inverted))
+            connections = layout["nets"].get(net, [])
+            if not inverted:
+                pins.update(connections)
             for instance, pin in connections:
                 master = layout["components"].get(instance, ("",))[0]
                 if pin == "A" and master.startswith(("BUF", "HB")) and instance in output_net:
-                    nets.append(output_net[instance])
+                    nets.append((output_net[instance], inverted))
+                if pin == "A" and master.startswith("INV") and instance in output_net:
+                    nets.append((output_net[instance], 1 - inverted))
         return pins
 
     ports = sorted(name for name, entry in layout["components"].items() if entry[0] == "a2a_port")
@@ -420,9 +474,11 @@ def move_pin(path, name, output):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Checks a placed DEF against the floorplan targets.")
+    parser = argparse.ArgumentParser(description="Checks a floorplan or placed DEF against the floorplan targets.")
     parser.add_argument("--level", required=True, choices=sorted(TOP_LAYER))
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--stage", choices=("floorplan", "placed"), default="placed")
+    parser.add_argument("--partition-lef", default=ABSTRACT_LEF, help="the partition's abstract")
     parser.add_argument("--move-pin", help="write a copy with this pin on the opposite edge")
     parser.add_argument("--write", help="file for the copy of --move-pin")
     args = parser.parse_args()
@@ -434,8 +490,8 @@ def main():
     settings = read_settings(args.level)
     lefs = glob.glob(os.path.join(PLATFORM_DIR, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
     lefs.append(os.path.join(PLATFORM_DIR, "lef", "fakeram_256x128.lef"))
-    if os.path.exists(ABSTRACT_LEF):
-        lefs.append(ABSTRACT_LEF)
+    if os.path.exists(args.partition_lef):
+        lefs.append(args.partition_lef)
     sizes, lef_pins = read_lef_sizes(lefs)
     layout = read_def(args.def_file)
 
@@ -446,14 +502,18 @@ def main():
         check_partition_pins(layout, report)
         check_partition_supply(layout, report)
     else:
-        check_top(layout, sizes, lef_pins, report)
+        check_top(layout, sizes, lef_pins, args.stage, report)
     chain_report = os.path.join(os.path.dirname(os.path.abspath(args.def_file)), "reports", "scan_chains.txt")
-    check_scan(layout, args.level, chain_report, report)
+    if args.stage == "placed":
+        check_scan(layout, args.level, chain_report, report)
+    else:
+        report.skip("scan chains", "stitched after global placement")
 
     print(f"Floorplan check of {args.level}: {args.def_file}")
     print("\n".join(report.lines))
     passed = len([line for line in report.lines if line.startswith("pass")])
-    print(f"Items that pass: {passed}, that fail: {report.failed}")
+    skipped = len([line for line in report.lines if line.startswith("skip")])
+    print(f"Items that pass: {passed}, that fail: {report.failed}, not checked at this stage: {skipped}")
     return 1 if report.failed else 0
 
 

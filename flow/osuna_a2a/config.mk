@@ -37,12 +37,13 @@ export ADDITIONAL_GDS  = $(PARTITION_DIR)/final.gds
 # Width: four partitions of 130.464 um and three channels of 8.640 um take
 #   547.776 um. The die stays at 610 um, about 31 um on each side for the
 #   west-edge logic and the pins, so that the SRAM channels keep 37 um.
-# Height: the partitions stand from 1.080 to 66.960 um, then come a crossbar
-#   band of 50 um, the SRAM row of 84 um and a north band of about 62 um for
-#   the router pair queue, the matmul reader and the header table: 265 um.
-# The core starts 2.160 um above the partition row, which holds no cells.
-export DIE_AREA  = 0 0 610 265
-export CORE_AREA = 1.080 69.120 608.920 263.920
+# Height: a strip of 24 rows (6.48 um) above the core's edge holds the lane
+#   port buffers. The partitions stand on it, from 8.640 to 74.520 um, then
+#   come a crossbar band of 50 um, the SRAM row of 84 um and a north band of
+#   about 62 um for the router pair queue, the matmul reader and the header
+#   table: 272.16 um, a whole number of 2.16 um steps.
+export DIE_AREA  = 0 0 610 272.160
+export CORE_AREA = 1.080 2.160 608.920 271.080
 
 export FOOTPRINT_TCL       = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
@@ -57,15 +58,17 @@ export MIN_CLK_ROUTING_LAYER = M4
 # Placement
 # ----------------------------------------------------------------------------
 
-# Lane ports go straight to partition pins through nets that the pin script
-# keeps untouched, and the other ports are buffered by repair where needed.
+# Each lane port gets its buffer in the strip under its partition pin, and
+# the other ports are buffered where they meet logic, both by the hook.
 export DONT_BUFFER_PORTS      = 1
 export PLACE_DENSITY          = 0.40
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN      = 5
-export PRE_DETAIL_PLACE_TCL   = $(PROJECT_ROOT)/flow/port_buffers.tcl
+export PRE_DETAIL_PLACE_TCL   = $(LEVEL_DIR)/lane_buffers.tcl
 export PORT_BUFFER_CELL       = BUFx4_ASAP7_75t_L
+export LANE_BUFFER_CELL       = BUFx2_ASAP7_75t_R
+export PORT_CLOCK_BUFFER_CELL = BUFx12_ASAP7_75t_SL
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -82,12 +85,14 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 # ----------------------------------------------------------------------------
 
 # core_clk has at most 600 ps of insertion from the top pin, the partitions'
-# own 350 included, and 100 ps of skew across the hierarchy. The partition
+# own 350 included, and 100 ps of skew across the hierarchy. The long runs
+# of this die are wire-bound, so the tree may use BUFx16f and BUFx24,
+# which cut 38 ps of insertion at SS against BUFx12 alone. The partition
 # views give the tree the latency behind each partition clock pin. The SRAM
 # clock pins are hung on the register tree after it is built.
 export LAYER_PARASITICS_FILE  = $(PROJECT_ROOT)/flow/layer_rc.tcl
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_ASAP7_75t_SL \
+                                -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 export CLOCK_SKEW_BUDGET      = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/cts_pre.tcl

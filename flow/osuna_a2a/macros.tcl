@@ -9,8 +9,8 @@ source [file join [file dirname [info script]] plan.tcl]
 # ----------------------------------------------------------------------------
 
 # u_port0 to the west, so that lanes 0 to 7 run west to east along the edge.
-# The partition row lies below the core, where place_macro refuses to go, so
-# the instances are placed through the database.
+# The row is placed through the database, on the 0.432 um grid that
+# place_macro would not keep.
 set dbu $::plan::dbu
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne "a2a_port"} {
@@ -22,6 +22,22 @@ foreach inst [[ord::get_db_block] getInsts] {
     [expr {round($::plan::partition_y * $dbu)}]
   $inst setPlacementStatus FIRM
 }
+
+# The channels and the ends of the partition row stay plain routing, so
+# the rows there are taken out before taps go in. The strip below is kept
+# for the port buffers: the placer leaves it empty, and legalizing may
+# still put a buffer there.
+set block [ord::get_db_block]
+foreach row [$block getRows] {
+  set y [expr {[lindex [$row getOrigin] 1] / double($dbu)}]
+  if {$y >= $::plan::partition_y - 0.001 && $y < $::plan::partition_top} {
+    odb::dbRow_destroy $row
+  }
+}
+set strip [odb::dbBlockage_create $block [expr {round($::plan::core_left * $dbu)}] \
+  [expr {round($::plan::core_bottom * $dbu)}] [expr {round($::plan::core_right * $dbu)}] \
+  [expr {round($::plan::partition_y * $dbu)}]]
+$strip setSoft
 
 # ----------------------------------------------------------------------------
 # SRAMs

@@ -11,9 +11,10 @@ set dbu   $::plan::dbu
 # South edge: lane ports under the partition pins
 # ----------------------------------------------------------------------------
 
-# A lane, lane clock or lane reset port is wired straight to a partition pin
-# on that partition's south edge. The port goes on the same M5 track at the
-# die edge, so that the wire between them is a short vertical stub.
+# A lane, lane clock or lane reset port meets a partition pin on that
+# partition's south edge. The port goes on the same M5 track at the die
+# edge, so that its buffer in the strip between them sits on a short
+# vertical run, in the lane order of the partition's pins.
 set south {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -33,7 +34,7 @@ foreach bterm [$block getBTerms] {
     set x [expr {[::plan::partition_x $port] + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     place_pin -pin_name [$bterm getName] -layer M5 -location [list $x 0] -force_to_die_boundary
 
-    # No buffer may come between: the partition row has no rows to hold one.
+    # Kept from repair until its buffer goes in, ahead of legalizing
     $net setDoNotTouch 1
     lappend south [$bterm getName]
   }
@@ -102,7 +103,7 @@ set_io_pin_constraint -pin_names $control -region top:*
 
 # Above the partition row, next to the command decoder
 set west {}
-foreach port [get_ports {cmd_* sts_* core_clk core_rst_n scan_clk test_mode scan_en scan_in* scan_out*}] {
+foreach port [get_ports {cmd_* sts_* core_rst_n test_mode scan_en scan_in* scan_out*}] {
   set name [get_full_name $port]
   if {$name ni $chain_ports} {
     lappend west $name
@@ -110,5 +111,12 @@ foreach port [get_ports {cmd_* sts_* core_clk core_rst_n scan_clk test_mode scan
 }
 set west_bottom [expr {$::plan::partition_top + 5.0}]
 set_io_pin_constraint -pin_names $west -region [format "left:%.3f-%.3f" $west_bottom $::plan::core_top]
+
+# core_clk and scan_clk enter halfway up the edge, level with the middle of
+# the sinks, since the tree's trunk from the lower end of the edge cost
+# 55 ps of the 600 ps insertion at SS
+set clock_middle [expr {[[$block getDieArea] dy] / 2.0 / $dbu}]
+set_io_pin_constraint -pin_names {core_clk scan_clk} \
+  -region [format "left:%.3f-%.3f" [expr {$clock_middle - 3.0}] [expr {$clock_middle + 3.0}]]
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.0

@@ -27,9 +27,13 @@ namespace eval ::plan {
   # --------------------------------------------------------------------------
 
   # Origins are multiples of 0.432 um, which holds the partition pins on the
-  # top's M5 tracks (0.048 um) and on the placement sites (0.054 um).
+  # top's M5 tracks (0.048 um) and on the placement sites (0.054 um). The
+  # row stands on a strip of 24 rows for the lane port buffers, of which
+  # the 2 um next to the partitions are cut for the macro halo.
   variable channel_width 8.640
-  variable partition_y   1.080
+  variable core_bottom   [expr {[$core yMin] / double($dbu)}]
+  variable strip_height  6.480
+  variable partition_y   [expr {$core_bottom + $strip_height}]
   variable row_width     [expr {4 * $partition_width + 3 * $channel_width}]
   variable partition_x0  [expr {floor(($die_width - $row_width) / 2 / 0.432) * 0.432}]
   variable partition_top [expr {$partition_y + $partition_height}]
@@ -40,13 +44,13 @@ namespace eval ::plan {
 
   # The band between the partitions and the SRAMs carries the crossbars and
   # the receive staging registers, about 1,100 horizontal wires. The row
-  # is lifted to a multiple of 2.16 um, which is whole rows (0.27 um) and
-  # whole M4 tracks (0.048 um), so that the banks' M4 pins lie on tracks.
+  # is lifted to a multiple of 2.16 um, which is whole M4 tracks (0.048 um)
+  # and, since the core starts on one too, whole rows (0.27 um), so that the
+  # banks' M4 pins lie on tracks.
   # Off the tracks the router finds no access to any of them.
   variable band_height 50.0
   variable sram_step   2.160
-  variable core_bottom [expr {[$core yMin] / double($dbu)}]
-  variable sram_y      [expr {$core_bottom + ceil(($partition_top + $band_height - $core_bottom) / $sram_step) * $sram_step}]
+  variable sram_y      [expr {ceil(($partition_top + $band_height) / $sram_step - 1e-6) * $sram_step}]
 
   # Nine equal channels, one at each end of the row and one between pairs,
   # snapped to the sites so that the rows between the pairs stay whole.
