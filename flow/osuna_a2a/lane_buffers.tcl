@@ -75,6 +75,38 @@ foreach bterm [$block getBTerms] {
 puts "lane_buffers: [llength $lane_ports] lane ports buffered in the strip"
 
 # ----------------------------------------------------------------------------
+# Partition chain outputs
+# ----------------------------------------------------------------------------
+
+# A partition's scan_out pin drives its top port with no logic between, so
+# the port gets a buffer in the strip above it, at the foot of the channel.
+set chain_outputs 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set from_partition 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isOutputSignal]} {
+      set from_partition 1
+    }
+  }
+  if {!$from_partition || [llength [$net getITerms]] != 1} {
+    continue
+  }
+
+  set pin_box [$bterm getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$core yMin] / double($dbu) + $::plan::partition_y) / 2.0 - 1.0}]
+  $net setDoNotTouch 0
+  set_dont_touch [insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net [$net getName] \
+    -buffer_name port_buffer -net_name port_net -location [list $x $y]]
+  incr chain_outputs
+}
+puts "lane_buffers: $chain_outputs partition outputs buffered at their ports"
+
+# ----------------------------------------------------------------------------
 # Other ports
 # ----------------------------------------------------------------------------
 
