@@ -245,25 +245,15 @@ $(eval $(call layout_rules,osuna_a2a,$(a2a_port_VIEW_KEY),$(a2a_port_VIEW_STAMP)
 # Hand-off
 # ----------------------------------------------------------------------------
 
-HANDOFF := $(BUILD)/handoff
-
-# $(call handoff_level,LEVEL) copies one level's views
-define handoff_level
-	mkdir -p $(HANDOFF)/$(1)
-	cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_*.lib $(HANDOFF)/$(1)/
-	cp $(BUILD)/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
-	for corner in $(CORNERS); do cp $(BUILD)/$(1)/final_$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef; done
-	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
-endef
+# The SDC of each mode is written from the final layout with every value
+# resolved, then read back into a fresh timer session. The runs may be named
+# for the README: HANDOFF_RUNS='a2a_port=p14 osuna_a2a=t14'.
+HANDOFF      := $(BUILD)/handoff
+HANDOFF_RUNS ?=
 
 .PHONY: handoff
-handoff: gds-a2a_port gds-osuna_a2a abstract-a2a_port abstract-osuna_a2a
-	rm -rf $(HANDOFF)
-	$(call handoff_level,a2a_port)
-	$(call handoff_level,osuna_a2a)
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
-	@echo "Hand-off views in $(HANDOFF)"
+handoff: gds-a2a_port abstract-a2a_port gds-osuna_a2a abstract-osuna_a2a
+	PLATFORM_DIR=$(PLATFORM_DIR) bash flow/handoff.sh $(BUILD) $(HANDOFF) $(HANDOFF_RUNS)
 
 # ----------------------------------------------------------------------------
 # Equivalence
