@@ -96,7 +96,7 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -root
 export CLOCK_SKEW_BUDGET      = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/cts_pre.tcl
-export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/cts_post.tcl
+export POST_CTS_TCL           = $(LEVEL_DIR)/sram_clocks.tcl
 
 # ----------------------------------------------------------------------------
 # Routing
