@@ -87,49 +87,98 @@ run_check "Clock-pin slew" {
   set mode [setting CHECK_MODE func]
   set item "$mode $::corner"
 
+  # The limit is required, so a mode without one fails
   if {[dict size $clock_limits] == 0} {
-    puts "N/A $item: the SDC sets no set_max_transition -clock_path"
+    verdict 0 "$item limit" "the SDC sets no set_max_transition -clock_path"
     return
   }
-  dict for {clock value} $clock_limits {
-    puts [format "limit       %-12s %s ps" $clock $value]
+  foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+    if {[dict exists $clock_limits $clock]} {
+      puts [format "limit       %-14s %s ps" $clock [dict get $clock_limits $clock]]
+    } else {
+      verdict 0 "$item $clock limit" "the SDC sets no set_max_transition -clock_path on the clock"
+    }
   }
   puts ""
 
-  set checked 0
-  set over    {}
-  set worst   {0 ""}
+  # Each pin counts for every clock that it carries
+  set figures   {}
+  set over_pins {}
+  set read      {}
   foreach pin [clock_network_pins] {
-    set limits {}
-    foreach clock [get_property $pin clocks] {
-      if {[dict exists $clock_limits [get_name $clock]]} {
-        lappend limits [dict get $clock_limits [get_name $clock]]
+    set slew [get_property $pin slew_max]
+    set name [get_full_name $pin]
+    dict set read $name 1
+    foreach clock [lsort -unique [lmap clock [get_property $pin clocks] { get_name $clock }]] {
+      if {![dict exists $clock_limits $clock]} {
+        continue
+      }
+      set bound [dict get $clock_limits $clock]
+      if {![dict exists $figures $clock]} {
+        dict set figures $clock {count 0 excess 0 worst -1 at ""}
+      }
+      dict with figures $clock {
+        incr count
+        if {$slew > $worst} {
+          set worst $slew
+          set at    $name
+        }
+        if {$slew > $bound} {
+          incr excess
+          dict set over_pins $name [list $slew $bound]
+        }
       }
     }
-    if {[llength $limits] == 0} {
-      continue
-    }
-    set bound [tcl::mathfunc::min {*}$limits]
-    set slew  [get_property $pin slew_max]
-    incr checked
-    if {$slew > [lindex $worst 0]} {
-      set worst [list $slew [get_full_name $pin] $bound]
-    }
-    if {$slew > $bound} {
-      lappend over [list $slew [get_full_name $pin] $bound]
-    }
   }
-  if {$checked == 0} {
+  if {[dict size $figures] == 0} {
     error "no clock tree pin carries a limited clock"
   }
 
-  puts [format "%-12s %d" "pins" $checked]
-  puts [format "%-12s %s ps at %s" "worst" [ps [lindex $worst 0]] [lindex $worst 1]]
-  foreach entry [lrange [lsort -real -decreasing -index 0 $over] 0 19] {
-    lassign $entry slew pin bound
-    puts [format "%-12s %s ps at %s, limit %s ps" "over" [ps $slew] $pin $bound]
+  # A register clock pin that the walk from the sources missed was not read
+  foreach clock [all_clocks] {
+    set missed {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {![dict exists $read [get_full_name $pin]]} {
+        lappend missed [get_full_name $pin]
+      }
+    }
+    if {[llength $missed] > 0} {
+      verdict 0 "$item [get_name $clock] pins" \
+        "[llength $missed] register clock pins not reached from the clock source, such as [lindex $missed 0]"
+    }
+  }
+
+  puts "Worst slew over the pins of each clock network, late analysis, in ps."
+  puts ""
+  puts [format "%-14s %7s %8s %7s %6s  %s" clock pins worst limit over "worst pin"]
+  foreach clock [lsort [dict keys $figures]] {
+    dict with figures $clock {
+      puts [format "%-14s %7d %8s %7s %6d  %s" $clock $count [ps $worst] [dict get $clock_limits $clock] $excess $at]
+    }
   }
   puts ""
-  verdict [expr {[llength $over] == 0}] "$item clock slew" \
-    "[llength $over] of $checked clock pins over the limit, worst [ps [lindex $worst 0]] ps"
+
+  set ranked {}
+  dict for {name entry} $over_pins {
+    lappend ranked [list {*}$entry $name]
+  }
+  foreach entry [lrange [lsort -real -decreasing -index 0 $ranked] 0 19] {
+    lassign $entry slew bound name
+    puts [format "over %8s ps at %s, limit %s ps" [ps $slew] $name $bound]
+  }
+  if {[llength $ranked] > 0} {
+    puts ""
+  }
+
+  # A clock that reaches no pin has no network to judge
+  foreach clock [lsort [dict keys $clock_limits]] {
+    if {![dict exists $figures $clock]} {
+      verdict 0 "$item $clock clock slew" "no clock tree pin carries the clock"
+      continue
+    }
+    dict with figures $clock {
+      verdict [expr {$excess == 0}] "$item $clock clock slew" \
+        "$excess of $count pins over the limit, worst [ps $worst] ps at $at, limit [dict get $clock_limits $clock] ps"
+    }
+  }
 }

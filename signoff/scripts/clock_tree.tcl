@@ -4,6 +4,9 @@
 
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 
+# Clock pins of a partition copy. At the top only core_clk is judged from
+# the partition pin. A lane or transmit clock is judged from the top port,
+# through the top's clock buffer, and its pin arrival is only shown.
 set partition_clock_pins {core_clk rx_clk_0 rx_clk_1 tx_clk}
 
 # A net that still drives this many register clock pins has no tree
@@ -28,6 +31,21 @@ proc sink_arrival {pin clock} {
   return [get_property $pin arrival_max_rise]
 }
 
+# Top cells that a clock's source port drives, ahead of any partition pin
+proc port_loads {clock} {
+  set cells {}
+  foreach source [get_property $clock sources] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $source]]] {
+      if {[get_property $pin direction] ne "input" || [sta::Pin_is_hierarchical $pin]} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      lappend cells "[get_full_name $cell] ([get_property $cell ref_name])"
+    }
+  }
+  return [lsort -unique $cells]
+}
+
 proc summary {values} {
   set total 0.0
   foreach value $values {
@@ -50,6 +68,8 @@ run_check "Clock tree" {
   set core_skew           [limit CORE_SKEW_PS 100]
   set partition_insertion [limit PARTITION_INSERTION_PS 350]
   set partition_skew      [limit PARTITION_SKEW_PS 80]
+  set lane_insertion      [limit LANE_INSERTION_PS 350]
+  set lane_skew           [limit LANE_SKEW_PS 80]
 
   set instances [partition_instances]
   set flat      [expr {[lindex $instances 0] ne ""}]
@@ -58,9 +78,10 @@ run_check "Clock tree" {
   # Sinks
   # --------------------------------------------------------------------------
 
-  set sinks  {}
-  set macros {}
-  set nets   {}
+  set sinks       {}
+  set macros      {}
+  set nets        {}
+  set lane_copies {}
   foreach clock [all_clocks] {
     set name [get_name $clock]
     foreach pin [all_registers -clock $clock -clock_pins] {
@@ -70,13 +91,26 @@ run_check "Clock tree" {
         dict lappend macros $name $arrival
         continue
       }
-      set domain [list $name [owner $instances $pin]]
+      set instance [owner $instances $pin]
+      if {$name ne "core_clk"} {
+        dict set lane_copies $name $instance 1
+        set instance ""
+      }
+      set domain [list $name $instance]
       dict lappend sinks $domain $arrival
       dict incr nets [list $domain [get_full_name [get_nets -of_objects $pin]]]
     }
   }
   if {[dict size $sinks] == 0} {
     error "no register is clocked"
+  }
+
+  # A clock without registers has lost its tree or its partition
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {[dict size [dict filter $sinks script {domain arrivals} {expr {[lindex $domain 0] eq $name}}]] == 0} {
+      verdict 0 "$name $::corner" "no register clock pin carries the clock"
+    }
   }
 
   set widest {}
@@ -155,11 +189,15 @@ run_check "Clock tree" {
     }
   }
 
-  # Each domain of each partition, from the partition pin
+  # Lane and transmit clocks from their port, core_clk of each partition
+  # from its pin
   foreach domain [lsort [dict keys $sinks]] {
     lassign $domain clock instance
     set values [dict get $sinks $domain]
     set label  [string trim "$instance $clock"]
+    if {$flat && $clock eq "core_clk" && $instance eq ""} {
+      set label "core_clk, top"
+    }
     if {$instance eq ""} {
       if {![dict exists $top_root $clock]} {
         verdict 0 "$label $::corner" "the clock has no source pin"
@@ -183,11 +221,17 @@ run_check "Clock tree" {
     }
 
     # In a flat top, the top's own core_clk registers count only across the hierarchy
-    if {$flat && $instance eq ""} {
-      continue
+    if {$clock eq "core_clk"} {
+      if {$flat && $instance eq ""} {
+        continue
+      }
+      lappend results [list "$label $::corner insertion" $insertion $partition_insertion "from the partition pin"]
+      lappend results [list "$label $::corner skew" $skew $partition_skew "inside the partition"]
+    } else {
+      set where [expr {$flat ? "from the top pin" : "from the partition pin"}]
+      lappend results [list "$label $::corner insertion" $insertion $lane_insertion $where]
+      lappend results [list "$label $::corner skew" $skew $lane_skew "inside the partition"]
     }
-    lappend results [list "$label $::corner insertion" $insertion $partition_insertion "from the partition pin"]
-    lappend results [list "$label $::corner skew" $skew $partition_skew "inside the partition"]
   }
 
   dict for {clock arrivals} $macros {
@@ -195,6 +239,33 @@ run_check "Clock tree" {
     puts [format "%-22s %6d %-16s %8s %8s %8s" "$clock, macros" [llength $arrivals] "(not judged)" [ps $low] [ps $mean] [ps $high]]
   }
   puts ""
+
+  # Top share of each lane and transmit clock, up to the partition pin
+  if {$flat} {
+    puts "Lane and transmit clocks at the partition pins, late arrival in ps. The"
+    puts "top share is the pin arrival less the port arrival."
+    puts ""
+    puts [format "%-10s %-8s %-9s %8s %8s %7s  %s" clock copy pin port "pin" share "driven by the port"]
+    foreach clock [lsort [dict keys $lane_copies]] {
+      if {![dict exists $top_root $clock]} {
+        continue
+      }
+      set port_arrival [dict get $top_root $clock]
+      foreach instance [lsort [dict keys [dict get $lane_copies $clock]]] {
+        if {$instance eq ""} {
+          continue
+        }
+        if {![dict exists $partition_root [list $clock $instance]]} {
+          verdict 0 "$clock $::corner" "no clock pin of $instance carries the clock"
+          continue
+        }
+        lassign [dict get $partition_root [list $clock $instance]] arrival pin_name
+        puts [format "%-10s %-8s %-9s %8s %8s %7s  %s" $clock $instance $pin_name [ps $port_arrival] \
+          [ps $arrival] [ps [expr {$arrival - $port_arrival}]] [join [port_loads [get_clocks $clock]] {, }]]
+      }
+    }
+    puts ""
+  }
 
   foreach result $results {
     lassign $result item value bound where

@@ -53,6 +53,13 @@ run_check "Gray-bus spread" {
   set max_path   [limit GRAY_MAX_PATH_PS 560]
   set max_spread [limit GRAY_MAX_SPREAD_PS 120]
 
+  # A copy without its netlist is a black box whose buses cannot be timed
+  foreach cell [get_cells -quiet -filter "ref_name == a2a_port" *] {
+    if {[llength [get_cells -quiet [get_full_name $cell]/*]] == 0} {
+      verdict 0 "[get_full_name $cell] $::corner" "the partition copy is not linked, its Gray buses cannot be timed"
+    }
+  }
+
   puts "Arrival at the first synchronizer stage from the launch clock source,"
   puts "late analysis, in ps. The spread covers both edges of every bit, with"
   puts "the launch clock. The path of a bit starts at its register's clock pin,"
@@ -71,8 +78,8 @@ run_check "Gray-bus spread" {
 
       puts [format "%-26s %4s %8s %8s %8s %8s" $item bit clock data rise fall]
       set arrivals {}
-      set paths    {}
       set edges    {}
+      set worst    {}
       set constant_bits 0
       foreach bit [lsort -integer [dict keys $sources]] {
         set source [dict get $sources $bit]
@@ -93,20 +100,28 @@ run_check "Gray-bus spread" {
         set rise    [get_property $end arrival_max_rise]
         set fall    [get_property $end arrival_max_fall]
         set arrival [expr {max($rise, $fall)}]
+        set path    [expr {$arrival - $clock}]
         lappend arrivals $arrival
-        lappend paths [expr {$arrival - $clock}]
         lappend edges $rise $fall
-        puts [format "%-26s %4d %8s %8s %8s %8s" "" $bit [ps $clock] [ps [expr {$arrival - $clock}]] [ps $rise] [ps $fall]]
+        if {$worst eq "" || $path > [lindex $worst 0]} {
+          set worst [list $path $bit [get_full_name $source]]
+        }
+        puts [format "%-26s %4d %8s %8s %8s %8s" "" $bit [ps $clock] [ps $path] [ps $rise] [ps $fall]]
       }
       if {[llength $arrivals] + $constant_bits != [dict size $sources]} {
         continue
       }
+      if {[llength $arrivals] == 0} {
+        verdict 0 $item "every bit is tied, no crossing was timed"
+        continue
+      }
 
-      set longest [tcl::mathfunc::max {*}$paths]
-      set spread  [expr {[tcl::mathfunc::max {*}$edges] - [tcl::mathfunc::min {*}$edges]}]
-      puts [format "%-26s %4s %8s %8s" "" "" "path" [ps $longest]]
+      lassign $worst longest worst_bit worst_register
+      set spread [expr {[tcl::mathfunc::max {*}$edges] - [tcl::mathfunc::min {*}$edges]}]
+      puts [format "%-26s %4s %8s %8s   bit %d %s" "" "" "path" [ps $longest] $worst_bit $worst_register]
       puts [format "%-26s %4s %8s %8s" "" "" "spread" [ps $spread]]
-      verdict [expr {$longest <= $max_path}] "$item path" "[ps $longest] ps, limit $max_path ps"
+      verdict [expr {$longest <= $max_path}] "$item path" \
+        "[ps $longest] ps at bit $worst_bit ($worst_register), limit $max_path ps"
       verdict [expr {$spread <= $max_spread}] "$item spread" "[ps $spread] ps, limit $max_spread ps"
       puts ""
     }
