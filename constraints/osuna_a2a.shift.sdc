@@ -14,6 +14,12 @@
 # multiplexer. Each port budget then counts from the registers that really
 # launch or capture it: the top's for scan_clk_core, and the partition pins
 # (no register of the top) for scan_clk.
+#
+# Sign-off reads one timing view of the partition at each corner for every
+# mode, and that view refers its lane-side arcs to the lane and transmit
+# clock pins alone, so the shift clock is kept on those ports. The flat
+# timing check instead clocks the partitions from scan_clk through their
+# root multiplexers, as the silicon does.
 create_clock -name scan_clk      -period 5000.0 [get_ports {rx_clk_* tx_clk_*}]
 create_clock -name scan_clk_core -period 5000.0 [get_ports scan_clk]
 

@@ -84,8 +84,9 @@ proc require_file {file} {
 }
 
 # Netlists, parasitics and constraints of CHECK_CORNER. Each parasitics
-# entry is a file or INSTANCE=FILE for a copy of a partition.
-proc load_corner {} {
+# entry is a file or INSTANCE=FILE for a copy of a partition. A script given
+# as before_constraints runs on the linked design ahead of the SDC.
+proc load_corner {{before_constraints {}}} {
   set corner [setting CHECK_CORNER]
   if {$corner ni {slow fast}} {
     error "CHECK_CORNER must be slow or fast, not '$corner'"
@@ -144,11 +145,56 @@ proc load_corner {} {
   }
 
   set ::clock_tree_built [setting CHECK_CLOCK_TREE 1]
+  uplevel #0 $before_constraints
   foreach sdc $constraints {
     read_sdc $sdc
   }
   puts "constraints [join $constraints { }]"
   puts ""
+}
+
+# Drivers whose parasitics cover only some pins of their net, and drivers
+# with a load but no parasitics at all. A driver with no load has no wire
+# to extract, so it is only counted.
+proc parasitic_coverage {} {
+  with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+  set lists {unannotated {} partial {}}
+  set current ""
+  foreach line [split $text \n] {
+    if {[regexp {^Found \d+ unannotated drivers\.$} $line]} {
+      set current unannotated
+    } elseif {[regexp {^Found \d+ partially unannotated drivers\.$} $line]} {
+      set current partial
+    } elseif {[regexp {^ (\S+)$} $line -> name] && $current ne ""} {
+      dict lappend lists $current $name
+    } elseif {[regexp {^  \S+$} $line] && $current eq "partial"} {
+      continue
+    } elseif {[string trim $line] ne ""} {
+      error "cannot parse the parasitics coverage line '$line'"
+    }
+  }
+  if {$current ne "partial"} {
+    error "the parasitics coverage report has no count of partially annotated drivers"
+  }
+
+  set loaded {}
+  set dangling 0
+  foreach name [dict get $lists unannotated] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$pin eq "" || [llength $pin] != 1} {
+      error "cannot find the driver $name of the parasitics coverage report"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net]] > 1} {
+      lappend loaded $name
+    } else {
+      incr dangling
+    }
+  }
+  dict create loaded $loaded partial [dict get $lists partial] dangling $dangling
 }
 
 # Hardened partitions linked from their own netlist, or the partition itself
@@ -167,4 +213,73 @@ proc partition_instances {} {
 
 proc scoped {instance name} {
   expr {$instance eq "" ? $name : "$instance/$name"}
+}
+
+# ----------------------------------------------------------------------------
+# Port classes
+# ----------------------------------------------------------------------------
+
+# Partition pins of each class of paths between the top and a copy
+set port_classes {
+  lane_rx   {rx_data_*}
+  tx        {tx_data_*}
+  core      {cfg_* snd_* rcv_* sts_* core_rst_n}
+  scan_in   {scan_in*}
+  scan_out  {scan_out*}
+}
+
+# Worst setup and hold path through the pins of each class over every copy,
+# as {class {setup {SLACK FROM TO} hold {SLACK FROM TO}}}, slack in ps or
+# "none" where no constrained path passes. Each worst path is printed in
+# full as it is found.
+proc port_class_paths {instances} {
+  set found {}
+  foreach {class patterns} $::port_classes {
+    set pins {}
+    foreach instance $instances {
+      foreach pattern $patterns {
+        lappend pins {*}[get_pins -quiet [scoped $instance $pattern]]
+      }
+    }
+    if {[llength $pins] == 0} {
+      error "no pin of class $class ($patterns) on [join $instances {, }]"
+    }
+
+    foreach {check delay} {setup max hold min} {
+      set ends [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -sort_by_slack]
+      if {[llength $ends] == 0} {
+        dict set found $class $check {none - -}
+        puts "$class $check: no constrained path through [llength $pins] pins"
+        puts ""
+        continue
+      }
+      set end   [lindex $ends 0]
+      set slack [get_property $end slack]
+      set from  [get_property $end startpoint]
+      set to    [get_property $end endpoint]
+      dict set found $class $check [list [ps $slack] [get_full_name $from] [get_full_name $to]]
+
+      puts "$class $check, worst of [llength $pins] pins:"
+      report_checks -from $from -through $pins -to $to -path_delay $delay \
+        -format full_clock_expanded -fields {input_pins slew cap} -digits 1
+    }
+  }
+  return $found
+}
+
+proc print_port_classes {paths} {
+  puts "Port classes, worst slack through the partition pins (ps):"
+  puts [format "  %-10s %10s %10s" class setup hold]
+  dict for {class checks} $paths {
+    puts [format "  %-10s %10s %10s" $class [lindex [dict get $checks setup] 0] [lindex [dict get $checks hold] 0]]
+  }
+  puts ""
+  puts "Worst path of each class:"
+  dict for {class checks} $paths {
+    dict for {check path} $checks {
+      lassign $path slack from to
+      puts [format "  %-10s %-6s %9s  %s -> %s" $class $check $slack $from $to]
+    }
+  }
+  puts ""
 }

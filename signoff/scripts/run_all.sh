@@ -133,16 +133,55 @@ for check in "${checks[@]}"; do
     slvt)
       run slvt python3 "$scripts/slvt_share.py" --top $level $CHECK_NETLISTS
       ;;
-    gray_spread|clock_tree)
+    gray_spread)
       for corner in $corners; do
-        CHECK_CORNER=$corner CHECK_SDC=$sdc_dir/$level.func.sdc run "${check}_$corner" timer $check
+        CHECK_CORNER=$corner CHECK_SDC=$sdc_dir/$level.func.sdc run "gray_spread_$corner" timer gray_spread
+      done
+      gray_reports="$level=$out/gray_spread"
+
+      # The partition alone goes into the table beside its copies
+      if [ "$level" = osuna_a2a ]; then
+        for corner in $corners; do
+          CHECK_TOP=a2a_port CHECK_NETLISTS=$port_netlist CHECK_SPEF=$port_spef CHECK_LIBS= \
+            CHECK_DATABASE="a2a_port $port_def" CHECK_CORNER=$corner CHECK_SDC=$sdc_dir/a2a_port.func.sdc \
+            run "gray_spread_port_$corner" timer gray_spread
+        done
+        gray_reports="a2a_port=$out/gray_spread_port $gray_reports"
+      fi
+
+      run gray_report python3 "$scripts/gray_report.py" --run "${RUN_NAME:-unnamed}" \
+        --commit "${RUN_COMMIT:-$(git -C "$root" describe --always --dirty)}" \
+        --output "${GRAY_TABLE:-$out/gray_buses.rst}" $gray_reports
+      ;;
+    clock_tree)
+      for corner in $corners; do
+        CHECK_CORNER=$corner CHECK_SDC=$sdc_dir/$level.func.sdc run "clock_tree_$corner" timer clock_tree
       done
       ;;
     flat_timing)
-      for mode in func shift; do
+      if [ "$level" != osuna_a2a ]; then
+        echo "FAIL flat_timing: only osuna_a2a holds partition copies" | tee -a "$summary"
+        failed=$((failed + 1))
+        continue
+      fi
+      flat_modes=${FLAT_MODES:-func shift}
+
+      for mode in $flat_modes; do
         for corner in $corners; do
           CHECK_CORNER=$corner CHECK_MODE=$mode CHECK_SDC=$sdc_dir/$level.$mode.sdc \
             CHECK_PARTITION_SDC=$sdc_dir/a2a_port.$mode.sdc run "flat_timing_${mode}_$corner" timer flat_timing
+        done
+      done
+
+      # The same top read from its DEF with the partition's timing views, as
+      # sign-off reads it, against each flat report
+      for mode in $flat_modes; do
+        for corner in $corners; do
+          CHECK_CORNER=$corner CHECK_MODE=$mode CHECK_SDC=$sdc_dir/$level.$mode.sdc \
+            CHECK_DEF=$top_def CHECK_LEFS="$sram_lef $port_lef" CHECK_WORK=$out/export \
+            CHECK_LIBS="$sram_lib $(dirname "$port_lef")/a2a_port_$corner.lib" \
+            CHECK_FLAT_REPORT=$out/flat_timing_${mode}_$corner.txt \
+            run "view_flat_${mode}_$corner" openroad -exit -no_init -threads $threads "$scripts/view_flat.tcl"
         done
       done
       ;;
