@@ -7,10 +7,12 @@ Osuna-A2A design review record
 
 The architecture was reviewed before design work by reviewers who had only
 the requirements and the plan, and a second set of cases was read against
-the plan later. Each finding below was worked through a concrete case. Every
-fix is part of the interface and design specifications, and each finding is
-covered by a named testbench run, model or flow run of this repository.
-Testbench runs are named by their ``+test`` plusarg.
+the plan later. A later change of the top's south edge, the lane port
+budgets and the clock slew limit was reviewed in the same way. Each finding
+below was worked through a concrete case. Every fix is part of the
+interface and design specifications, and each finding is covered by a
+named testbench run, model or flow run of this repository. Testbench runs
+are named by their ``+test`` plusarg.
 
 2. First review
 ===============
@@ -79,4 +81,97 @@ Each of them held for the plan.
    6   An asynchronously asserted reset reaches synchronous       serious   Each reset synchronizer is followed by two plain stages,    ``+test=reset_sweep`` (assertion swept over
        logic inside its setup window in a running domain.                   which alone drive synchronous resets; the minimum reset     a lane and transmit cycle); crossings check
                                                                             length includes them.
+   ==  =========================================================  ========  ==========================================================  ============================================
+
+4. Review of the south edge, port budgets and clock slew
+========================================================
+
+The change stands the partition row on a strip of lane port buffers,
+shares each lane budget between the top's buffer and the partition, moves
+the lane arcs of the partition's views to the mean register arrival and
+limits clock-path slew to 80 ps at SS, as first proposed. Its timing cases were read on the
+routed partition of run p14 at SS and FF with the sign-off derates, alone,
+through its views and as a netlist under a top of one copy that holds the
+strip's lane buffers but no top wiring. Slew was also read at TT, and the
+grid cases were worked on a scratch floorplan with the top's grid script.
+Cases 1 to 5 failed. Their fixes are in the constraints, the top's flow,
+the flat timing check and the design specification (runs p15 and t18).
+
+The cases and their results are listed below.
+
+.. table:: Review of the south edge, port budgets and clock slew
+
+   ==  =========================================================  ========  ==========================================================  ============================================
+   #   failing case                                               severity  fix                                                         covered by
+   ==  =========================================================  ========  ==========================================================  ============================================
+   1   In shift, flat timing counts the lane-side chain heads     serious   The flat check carries the partition's case analysis into   flat timing own check, shift, SS and FF
+       and lane data inputs from the port edge and captures them            every copy and counts each copy's lane port groups from     (run t18)
+       on the scan clock at their registers, but the partition              the register nearest their mean arrival, the reference of
+       now repairs their hold only against the mean. On a top of            sign-off, since the clock on the lane clock ports reaches
+       one p14 copy, whose scan clock reaches the copy through              no register of a linked copy. The scan flops' checks on D
+       one BUFx12, scan_in[1] reads hold -63.8 ps at FF and                 are left out in shift, where the Liberty shows the next
+       -76.7 ps at SS, and all 128 lane data inputs fail (worst             state free of D. The skew between a partition's core and
+       -108.3 ps, rx_data_1[62], SS). The views read +47.7 and              lane domains in shift (up to 390 ps at SS) stays, and
+       +113.0 ps.                                                           would matter only in a capture cycle, which is not a
+                                                                            signed-off mode.
+   2   The views and flat timing do not agree. The views move     moderate  None in the views, which cannot hold the top's clock path.  view-against-flat table of the own checks,
+       the lane arcs by the mean insertion behind the partition             The design specification, section 10, gives the causes of   both modes, SS and FF (run t18)
+       pin, but the top counts from its port, ahead of its own              each difference by port class, and flat timing rather than
+       clock path (port drive and BUFx12, 26.0 ps at SS), and               the top's timing on views judges the lane ports.
+       flat timing counts from the derated arrival of a
+       reference register. On p14 the views read lane input
+       setup 43 to 44 ps better than flat timing and transmit
+       output setup 38 to 48 ps worse at SS, and hold at
+       rx_data_1[53] 12.3 ps better at FF (49.7 against 37.4
+       ps).
+   3   The top's buffer shortens the minimum delay. The           moderate  The top's lane buffer is now the BUFx2_ASAP7_75t_R that     flat timing own check, func, FF and SS
+       partition models its lane input driver as a                          the partition's constraints name as the driver, so both
+       BUFx2_ASAP7_75t_R, but the top's BUFx4_ASAP7_75t_L drives            levels repair hold against the same edge (runs p15, t18).
+       the pin faster and with a sharper edge. At rx_data_1[51]
+       (FF) the partition reads hold 51.8 ps, the views 50.3 ps
+       and flat timing 38.1 ps, and lane 1 loses up to 24.0 ps
+       at SS. A bit closed at the partition's 8 ps repair margin
+       fails flat timing by about 6 ps.
+   4   The top's 30 ps share is used up. Its BUFx4_ASAP7_75t_L    minor     The top keeps 40 ps of the 400 ps and the partition takes   flat timing own check, func, SS
+       takes 29.5 ps at SS and the port drive 1.8 ps before any             440 ps outside. The BUFx2 takes 34 to 38 ps at SS
+       top wire, against the 15 to 20 ps stated. On p14 flat                (design specification, section 10; run p15).
+       top wire, against the 15 to 20 ps stated. On p14 flat
+       setup on lane 0 is up to 0.1 ps below the partition's own
+       figure, so no reserve is left. No path fails, with 252 ps
+       of lane input setup slack.
+   5   The SS to TT slew ratio at the register clock pins of p14  moderate  Each level's limit is 60 ps times the smallest ratio of     clock-slew own check at SS and FF; sign-off
+       falls to 1.32 (u_frame_builder.s1_word_q[27], 45.8                   its tree buffers: 78 ps in the partition (BUFx12, 1.30)     clock-pin slew at TT, runs p15 and t18
+       against 34.7 ps), at tree buffer inputs to 1.23, and the             and 73 ps at the top (BUFx24, 1.22). Sign-off reads
+       BUFx12_ASAP7_75t_SL fall edge gives 1.30 at 90 fF. A                 register clock pins at TT against 60 ps.
+       clock pin at 80 ps at SS then reads 60.7 to 65 ps at TT
+       (80/1.33 is already 60.2 ps). Sign-off fails it there,
+       while the own check, run at SS and FF only, passes it.
+   6   A partition has 262 south pins (256 data, 3 resets, 3      held      None for the plan. The design specification, section 11.2,  floorplan check in CI (port strip, strip
+       clocks), and their buffers take 100.5 um of row, 4.8% of             should give 262 buffers and 5% of the rows instead of       cells, lane buffers within 3 um of their
+       the 16 rows left beside the halo. Placed at y = 4.40 um              about 259 and a quarter.                                    pins)
+       under pins 0.480 to 0.528 um apart, the 0.378 um BUFx4
+       cells fit in lane order in one row, and a BUFx12 or a tap
+       moves its neighbours by less than 1 um.
+   7   34 of the 1,048 lane pins lie on the track of a core M5    held      None. The grid script's note that the partitions lie below  top detailed route and grid checks of run
+       strap. With the top's grid script on a scratch floorplan             the core is out of date.                                    t14
+       the straps run from the core edge and stop at 6.23 um
+       (VDD) and 6.50 um (VSS), 2.1 um under the partitions, so
+       these nets step one track aside on M4 and reach their
+       pins. The straps feed the strip's rails, and the core M7
+       stops at the partitions, whose own M7 covers them.
+   8   With the top's BUFx12 the largest lane or transmit clock   held      None. The partition's own 350 ps from its pin leaves out    clock-tree own check at the top, from the
+       insertion from the top port is 237.4 ps at SS (tx_clk,               the top's 26 ps, which the top's check from the port        port
+       p14, flat), of which the port drive and the BUFx12 take              covers.
+       26.0 ps, against 350 ps.
+   9   Channels are 8.64 um, under 10 um. Rows from 8.64 to       held      None.                                                       floorplan check in CI (channels, partition
+       74.52 um are removed across the core before the taps go                                                                          row free of cells)
+       in, so no tap, filler or buffer stands in a channel or at
+       a row end.
+   10  Setup and recovery arcs move by the mean register arrival  held      None. The clock-tree-path arcs are listed as kept, so a     flat timing own check, func, SS and FF
+       T of their clock, and hold, removal and clock-to-output              view that gives them a related pin still keeps the real
+       arcs by -T, which is the same as counting each lane port             insertion.
+       from T. The clock-tree-path arcs carry no related pin and
+       keep the real insertion (rx_clk_0 at SS, 186.8 to 250.9
+       ps on p14). No clock-to-output arc turns negative (least
+       52.9 ps, FF).
    ==  =========================================================  ========  ==========================================================  ============================================

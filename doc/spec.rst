@@ -153,6 +153,68 @@ The units of ``osuna_a2a`` are listed below.
    osuna_a2a            integration, core clock root, core reset, partitions
    ===================  =========================================================
 
+4.1 Planned size
+----------------
+
+The requirements estimate the top's own logic at about 20,000 cells. Its
+synthesis gives 50,222 cells, 22,042 of them registers, and the top is
+planned at that size. The estimate is below the registers alone, because
+the wide state takes 11,936 of them: the staging registers (4 ports x
+8 entries of 137 bits), the pair queue (two pairs of 1,024 bits), the
+chunker's pending row for each destination (4 x 512 bits) and the two
+header tables (32 x 53 and 32 x 55 bits). The synthesized top stays under
+the sign-off bar of 60,000 cells, which is 1.5 times its setting of
+40,000.
+
+The cells of each unit are listed below, as ``flow/cell_counts.py`` counts
+them in the synthesized netlist of run t18 (commit 7d23882), which
+is the same unit for unit as that of commit 60e6a06. A clock gate counts
+with the registers that it clocks, and other logic with the unit whose
+registers it feeds. The crossbars are the four port word selects behind
+the send banks' read registers and the bank inputs that more than one unit
+drives.
+
+.. table:: Top cells by unit, synthesized
+
+   ==================  ===============================  =========  ========
+   unit                RTL                              registers  cells
+   ==================  ===============================  =========  ========
+   staging             a2a_rcv_stage                        4,384     5,793
+   pair queue          a2a_chunker (pq_*)                   2,080     5,624
+   matmul reader       a2a_mm_reader                        2,596     9,017
+   header tables       a2a_hdr_table                        3,456     4,554
+   semaphore table     a2a_sem_table                          685     4,304
+   crossbars           port word selects, bank inputs           0     5,537
+   chunker             a2a_chunker (other)                  4,049     6,706
+   port streams        a2a_snd_stream                       1,476     3,932
+   window read side    a2a_snd_window, a2a_rcv_window       2,078     2,563
+   command decoder     a2a_cmd_decoder                        251       702
+   integration         osuna_a2a                              987     1,490
+   total                                                   22,042    50,222
+   ==================  ===============================  =========  ========
+
+The requirements give the whole hierarchy as about 108,000 placed cells,
+from 22,000 a partition and 20,000 for the top. The placed cells of runs
+p15 (commit 3e02dcd) and t18 (commit 7d23882) are compared with that
+figure below. They are
+counted by the same script in the final layouts, without taps and fillers
+(decaps among them), and the partition counts four times.
+
+.. table:: Placed cells of the hierarchy
+
+   ============  ======  =====  ===========  ===========  ============
+   level         copies  run    synthesized  placed       in hierarchy
+   ============  ======  =====  ===========  ===========  ============
+   a2a_port      4       p15         22,727       28,145       112,580
+   osuna_a2a     1       t18         50,222       94,587        94,587
+   total                                                       207,167
+   requirement                                                 108,000
+   ============  ======  =====  ===========  ===========  ============
+
+The hierarchy comes to 1.9 times the requirement. The top grows most in
+layout: of its 94,587 placed cells, 28,301 are hold buffers and 12,221
+repair buffers and tie cells.
+
 5. Windows and crossbars
 ========================
 
@@ -230,12 +292,70 @@ given below, with 943 ps core cycles and lane cycles of up to 1000.3 ps.
    buffer read and alignment register                         1
    CRC compare and verdict register                           1
    partition output register, top input register              2
+   wait for acceptance at the semaphore table                 0 to 3
    semaphore ready and ``mm_slot_ready`` output register      2
-   total                                                      11.3 core cycles
+   total                                                      14.3 core cycles
    =========================================================  ==================
 
-That leaves about 4.7 cycles for further pipeline stages on long top wires.
-The testbench measures the latency on every chunk.
+The semaphore table accepts one finished chunk per cycle, lowest port first,
+so a chunk of port 3 waits up to three cycles when all four ports finish in
+the same cycle. That leaves about 1.7 cycles for further pipeline stages on
+long top wires.
+
+8.1 Measurement
+---------------
+
+The bound is measured by the workload run of the testbench
+(``+test=workload``, seed 1, ``core_clk`` at 0.943 ns). The same run gives
+the throughput figures of section 9 and the switching activity for power.
+Ports 0 and 2 start with both lanes at +300 ppm (0.9997 ns) and ports 1 and
+3 at -300 ppm (1.0003 ns). Both lanes of a port change to the other rate
+together at 3332 ns, halfway through the throughput window of 1332 to
+5332 ns, because they come from one transmitter. Lane 1 is 3 words late on
+ports 0 and 1, and lane 0 is 3 words late on ports 2 and 3, which is the
+skew that depth 8 tolerates. At a whole-word skew the two lanes of a port
+are clocked in phase, and both lanes carry one extra word of delay. The
+testbench's two lane processes may then run in either order within a time
+step without changing the skew.
+
+The latency of every chunk that the matmul model reads is taken from the
+later lane's check word at the pins to the ``core_clk`` edge that launches
+the chunk's ready flag. The run fails on any chunk above 16 cycles. It also
+fails if a port has no measured chunk at either rate, if the check words of
+a port are not 3 words apart at the pins (within 0.01 word), or if a chunk
+was sent more than once before its flag rose.
+
+The results of the workload run at commit 9a80bad are listed below.
+All 396 chunks of the run were read and measured. The run gives the same
+figures with the routed partition netlist in all four ports of the top,
+simulated without cell delays.
+
+.. table:: Worst ready latency by port and lane rate
+
+   ====  ===============  =============  ===============  =============
+   port  chunks +300 ppm  worst, cycles  chunks -300 ppm  worst, cycles
+   ====  ===============  =============  ===============  =============
+   0     42               11.10          57               11.11
+   1     57               12.09          42               11.08
+   2     42               12.86          57               12.88
+   3     57               13.85          42               12.85
+   ====  ===============  =============  ===============  =============
+
+The worst latency of the run is 13.85 cycles against the bound of 16. It
+occurred on port 3 at +300 ppm, for the 16-row chunk with tag 98 in slot 26,
+whose check word reached the pins of lane 6 (lane 0 of port 3) at
+7084.253 ns and whose ready flag was launched at 7097.318 ns. That is after
+the throughput window, while all rows go to one destination. The run prints
+it as ``FIGURE ready_latency_cycles``, with a ``RESULT`` line for each port
+and rate.
+
+The step of about one cycle from each port to the next is the wait for
+acceptance. The simulation has no metastable miss, but a miss only delays a
+pointer to the next sample, which the sweep of sampling phases in the run
+already covers. The run fails as intended with the bound lowered to 13.5
+cycles (``+latency_limit=13.5``, twelve chunks of port 3 above it), with 2.5
+words of skew (``+skew_words=2.5``), without the change of rate
+(``+rate_swap=0``), and with one CRC fault on port 0 (``+crc_faults=1``).
 
 9. Throughput
 =============
@@ -253,18 +373,52 @@ cycles, read latency of about 5 cycles and credit return of 2).
 10. Partition port budgets
 ==========================
 
+Both levels count every port budget from the mean clock arrival at the
+registers that launch or capture the port, as the sign-off timer does. A
+lane or transmit clock reaches no register of the top, so the top would
+count its lane budgets from the partition pin, about 150 ps (SS, run p15) ahead of
+the partition's own reference. The partition's timing views are therefore
+written with the arcs of ``rx_clk_0``, ``rx_clk_1`` and ``tx_clk`` moved to
+count from the mean register arrival of that clock at each corner, so that
+the top's timing on views and its timing on the flat netlists agree.
+``core_clk`` keeps its tree in the views, because the top's clock tree is
+balanced against it.
+
 Every core-side port of ``a2a_port`` is registered inside the partition. The
 partition is allowed 200 ps from a pin to its register and from a register
 to its pin, so its constraints place an external delay of 943 - 200 = 743 ps
 on each core-side port against ``core_clk``. The top then has the rest of
 the cycle, about 700 ps after its own uncertainty, for its wiring between
-its boundary registers and the partition pins. The lane ports keep the
-requirement's 400 ps to their own clocks. The scan outputs of the
-partition take 570 ps outside, which leaves 100 ps of the top's 470 ps for
-the link from the partition pin down the channel to the top's scan port.
-The scan inputs take the top's 470 ps, because a lane-side chain head
-needs hold buffers against its clock pin that a tighter setup budget
-leaves no room for.
+its boundary registers and the partition pins.
+
+Each lane port of the top has 400 ps to its own clock. It is shared between
+the top's lane buffer with its wire and the partition's pin-to-register
+path, as listed below. The lane clock passes a clock buffer of the top as
+well, but that delay is left out of both shares, because both levels count
+from the mean register arrival behind it.
+
+.. table:: Lane port budget at SS
+
+   =====================================  ===========  ===================
+   part                                   input        output
+   =====================================  ===========  ===================
+   outside the top's pin                  400 ps       400 ps
+   top lane buffer (BUFx2) and wire        40 ps        40 ps
+   outside the partition pin              440 ps       440 ps
+   =====================================  ===========  ===================
+
+The lane buffer is a ``BUFx2_ASAP7_75t_R``, the cell that the partition's
+constraints name as the driver of every input, so the partition is closed
+against the transition and minimum delay that the top really gives it. At
+SS it takes 34 to 38 ps with the 5% derate, for 10 to 20 ps at its input
+and 3 fF of pin and wire, and the 7 um to the partition pin add less than
+1 ps. The minimum delay stays 0 ps at both levels, which the buffer only
+lengthens.
+
+The scan chains of a partition run from the top's scan ports up the channel
+beside it, which took up to 87 ps (run t6). Both directions therefore keep
+100 ps of the top's 470 ps for that link, and the partition's scan inputs
+and outputs take 570 ps outside.
 
 11. Floorplan
 =============
@@ -302,15 +456,24 @@ M6 straps are the partition's supply pins.
 11.2 Top
 --------
 
-The top die is 610 x 265 um. The four partitions stand in a row on its
-south edge with plain channels of 8.64 um, and their lane pins meet the
-top's lane ports at the die edge. Partition origins are multiples of
-0.432 um, so that their pins stay on the top's M5 tracks. The scan ports of
-each partition's four chains stand on the south edge in the channel west of
-it, so that a chain link runs about 75 um up the channel to a buffer at the
-core edge and on to the partition's pin. Across the die from the west edge
-it took 400 to 450 ps, which left the functional budget of 470 ps outside
-no room.
+The top die is 610 x 272.16 um. The four partitions stand in a row near
+its south edge with plain channels of 8.64 um. Under the row, a strip of
+24 standard-cell rows (6.48 um) above the core's lower edge holds the
+top's buffer of every lane, lane clock and lane reset port. Each port is
+on the die edge under its partition pin, on the same M5 track, and its
+buffer stands in the strip between them, so the buffers keep the lane
+order of the pin plan. The 2 um next to the partitions are kept free for
+their halo, which leaves 16 rows for the 262 buffers of a partition, which
+take about 5% of their length. Data and reset ports get a BUFx2 and clock
+ports a BUFx12, whose delay counts into the 350 ps of lane and transmit
+clock insertion. The channels and the ends of the row hold no cells, and the
+placer keeps other logic out of the strip. Partition origins are
+multiples of 0.432 um, so that their pins stay on the top's M5 tracks.
+The scan ports of each partition's four chains stand on the south edge in
+the channel west of it, so that a chain link runs from a buffer in the
+strip about 75 um up the channel to the partition's pin. Across the die
+from the west edge it took 400 to 450 ps, which left the functional budget
+of 470 ps outside no room.
 
 The sixteen SRAM banks stand in one row as eight back-to-back pairs with
 channels of 37.8 um between pairs, in four groups from west to east. Group
@@ -322,9 +485,33 @@ the 45 um that about 1,100 horizontal crossbar wires need. The router pair
 queue, the matmul reader and the header tables sit between the SRAM row and
 the north edge, with slice ``j`` of ``rt_data`` and ``mm_data`` above
 group ``j``. The command channel and the configuration registers sit at the
-west edge. Signals route on M2 to M7. The grid has M5 and M6 straps at
-10.8 um, M7 at 21.6 um, and an M8 and M9 mesh at 43.2 um that joins each
-partition's M6 pins through M7 and M8.
+west edge. Signals route on M2 to M7. The grid has M5, M6 and M7 straps at
+10.8 um and an M8 and M9 mesh at 21.6 um that joins each partition's M6
+pins through M7 and M8.
+
+11.3 Clock slew
+---------------
+
+Sign-off allows at most 60 ps of slew at a register clock pin at TT. Each
+level's constraints limit the slew on clock paths at SS to 60 ps times the
+smallest SS to TT ratio of its tree buffers, which the tree builder aims at
+and repair keeps. The ratios below are taken from the buffers' output
+transition at equal input slew and load (20 to 40 ps in, 6 to 92 fF out).
+
+.. table:: SS to TT ratio of the tree buffers and the slew limit
+
+   ======================  ===========  ============  ==============
+   cell                    used in      SS / TT       limit at SS
+   ======================  ===========  ============  ==============
+   BUFx12_ASAP7_75t_SL     both levels  1.30 to 1.41  78 ps partition
+   BUFx16f_ASAP7_75t_SL    top          1.25 to 1.37
+   BUFx24_ASAP7_75t_SL     top          1.22 to 1.30  73 ps top
+   ======================  ===========  ============  ==============
+
+A slew set by a long wire rather than by the buffer's edge changes less
+between corners, so sign-off's reading at TT, not the ratio, decides. The
+project's own check reads the slew at every pin of each clock network at SS
+and FF in both modes against the limit.
 
 12. RTL freeze
 ==============

@@ -56,11 +56,13 @@ meets every path at both corners in both modes.
    =====  =======  ==========================================  ========  =========  ==========
 
 Run p10 has 28,543 cells and 5,155 um2 of them, 61.9% of its core with the
-taps. Run t9 has 116,247 cells and 17,734 um2, 63.4% of its core with the
-SRAMs and taps. Global routing of t9 ended with 94 gcell edges over the
-adjusted capacity, none short of tracks, and detailed routing without a
-violation. ``core_clk`` reaches the top's registers 481.8 to 531.0 ps
-after the pin at SS in the flow's report.
+taps. Run t9 has 116,247 cells and 17,734 um2, which with the SRAMs fill
+34.0% of its core. The flow's final report gives 63.4%, a figure that also
+counts the taps and the four partitions (see run t12 below). Global
+routing of t9 ended with 94 gcell edges over the adjusted capacity, none
+short of tracks, and detailed routing without a violation. ``core_clk``
+reaches the top's registers 481.8 to 531.0 ps after the pin at SS in the
+flow's report.
 
 The sign-off run of t9 then read a static drop of 3.33% on VDD and 3.31%
 on VSS against the top's 2.2% (t6: 3.44% and 3.11%), spread over the SRAM
@@ -92,10 +94,15 @@ already put on a port, with its stub.
    t12    606b6c8  on p12                                      +27.0     +20.4      +52.7
    =====  =======  ==========================================  ========  =========  ==========
 
-Run t12 has 122,835 cells and 18,068 um2 of them, 63.7% of its core, and
-global routing ended with 82 gcell edges over the adjusted capacity, none
-short of tracks. Detailed routing of every run here ended without a
-violation.
+Run t12 has 122,835 cells and 18,068 um2 of them. With the 22,472 um2 of
+the sixteen SRAMs they fill 34.3% of the top's core of 118,325 um2
+(607.824 x 194.67 um, the rows above the partition row). The flow's final
+report gives 63.7% for the same layout, because its utilization adds the
+taps (about 0.4%) and every block to the cells, the four partitions
+(34,380 um2, 29.1%) included, although they stood below the core in this
+floorplan. Global routing ended with 82 gcell edges over the adjusted
+capacity, none short of tracks. Detailed routing of every run here ended
+without a violation.
 
 ``make signoff`` from a clean checkout of commit 15c64c0 rebuilt both
 levels (the same layouts as p12 and t12, cell for cell) and ran the
