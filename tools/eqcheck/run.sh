@@ -17,8 +17,10 @@ mkdir -p "$work/in"
 # Libraries
 # ----------------------------------------------------------------------------
 
+# The layout's clock tree and repair also place SLVT cells, which synthesis
+# does not use
 libraries=()
-for vt in $SYNTH_VT; do
+for vt in $(printf '%s\n' $SYNTH_VT SLVT | awk '!seen[$0]++'); do
   for group in INVBUF SIMPLE AO OA SEQ; do
     for file in "$PLATFORM_DIR"/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*; do
       libraries+=("$file")
