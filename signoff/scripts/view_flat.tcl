@@ -164,6 +164,13 @@ run_check "View and flat timing" {
   set missing 0
   foreach row $rows {
     lassign $row class check view_slack flat_slack difference
+    # In shift the flat check leaves out the scan flops' checks on D, so a
+    # class whose paths all end on D has no flat path there
+    if {$difference eq "" && $mode eq "shift" && $flat_slack eq "none"} {
+      puts [format "%-8s %s %s %s %s: view %s ps, no flat path, since every path of the class ends on D" \
+        "-" $mode $corner $class $check $view_slack]
+      continue
+    }
     if {$difference eq ""} {
       verdict 0 "$mode $corner $class $check" "no figure to compare (view $view_slack, flat $flat_slack)"
       incr missing
