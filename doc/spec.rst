@@ -415,6 +415,45 @@ and 3 fF of pin and wire, and the 7 um to the partition pin add less than
 1 ps. The minimum delay stays 0 ps at both levels, which the buffer only
 lengthens.
 
+The own checks time the top twice, on the partition views as sign-off
+does and flat with the partitions' netlists, and compare the worst slack
+through the partition pins by port class. The figures of run t18 are
+listed below, as view-based against flat slack in ps.
+
+.. table:: View-based against flat slack by port class, run t18
+
+   ==========  =====  =============  =============  =============  =============
+   class       mode   setup SS       hold SS        setup FF       hold FF
+   ==========  =====  =============  =============  =============  =============
+   lane rx     func   271.7 / 235.1  154.2 / 171.1  430.0 / 409.9   58.6 / 69.5
+   tx          func   214.2 / 276.1  173.3 / 149.2  399.3 / 434.7   80.6 / 66.2
+   core side   func   256.3 / 256.2   70.4 / 64.8   578.2 / 584.1   37.4 / 32.5
+   scan in     func   129.4 / 141.6   93.0 / 88.2   265.0 / 268.3   31.3 / 28.3
+   scan out    func   145.6 / 183.4  180.0 / 180.7  319.8 / 320.6   89.0 / 88.6
+   tx          shift  2614 / 2676    173.3 / 149.0  2799 / 2835     80.6 / 66.2
+   scan in     shift  2659 / 2565     92.1 / 95.6   2788 / 2758     35.3 / 39.5
+   scan out    shift  2616 / 2654    181.4 / 164.8  2792 / 2814     85.4 / 77.5
+   ==========  =====  =============  =============  =============  =============
+
+The core side and the scan ports in functional mode agree within 6 ps,
+except the scan ports' setup at SS (12 and 38 ps), whose worst paths lie
+on the lane-side chains and differ as the lane classes do. Those differ
+by 11 to 62 ps, for three reasons read off their paths. The top's
+``BUFx12`` on the lane clock takes 24 to 29 ps at SS, which the views
+count ahead of the partition's mean arrival and flat timing after it, so
+the views read receive setup better and transmit setup worse by about that
+much. The flat reference register is taken at its late arrival against an
+early capture, about 14 ps at SS that the views' mean leaves out. The
+views also give the transmit pins a slower output edge than the routed
+netlist (153 against 104 ps of slew), about 20 ps. In shift the views
+clock the lane-side registers from the lane clock pins, while the silicon
+clocks them through the partition's ``scan_clk`` pin, which the top
+reaches through a buffered wire of up to 690 ps (port 3, SS), so the
+scan input setup differs by up to 94 ps. The lane receive and core side
+classes have no flat path in shift, because all their paths end on the D
+pins of scan flops, which do not take data with ``scan_en`` at 1. Flat
+timing judges the hierarchy, and it meets in both modes at both corners.
+
 The scan chains of a partition run from the top's scan ports up the channel
 beside it, which took up to 87 ps (run t6). Both directions therefore keep
 100 ps of the top's 470 ps for that link, and the partition's scan inputs
