@@ -1,37 +1,37 @@
 name,figure,value
-a2a_port,bench_ready_latency_cycles,12.91
+a2a_port,bench_ready_latency_cycles,13.85
 a2a_port,bench_rx_gbps,495.9
 a2a_port,bench_tx_gbps,495.3
 a2a_port,bench_window_end_ns,5332
 a2a_port,bench_window_start_ns,1332
-a2a_port,cell_area_um2,5164.09
+a2a_port,cell_area_um2,5058.6
 a2a_port,core_area_um2,8384.08
 a2a_port,die_area_um2,8594.97
 a2a_port,excepted_endpoints,702
 a2a_port,exceptions,28
-a2a_port,hold_slack_ns,0.002817
+a2a_port,hold_slack_ns,0.007724
 a2a_port,max_delays_ns,0.56
 a2a_port,period_ns,0.943
-a2a_port,power_mw,15.5835
-a2a_port,setup_slack_ns,0.006749
-a2a_port,synth_cells,22857
+a2a_port,power_mw,15.2253
+a2a_port,setup_slack_ns,0.002865
+a2a_port,synth_cells,22727
 a2a_port,timed_endpoints,33274
-a2a_port,wire_length_um,141663
-osuna_a2a,bench_ready_latency_cycles,12.91
+a2a_port,wire_length_um,141875
+osuna_a2a,bench_ready_latency_cycles,13.85
 osuna_a2a,bench_rx_gbps,495.9
 osuna_a2a,bench_tx_gbps,495.3
 osuna_a2a,bench_window_end_ns,5332
 osuna_a2a,bench_window_start_ns,1332
-osuna_a2a,cell_area_um2,18068.1
-osuna_a2a,core_area_um2,118325
-osuna_a2a,die_area_um2,161650
+osuna_a2a,cell_area_um2,15793.1
+osuna_a2a,core_area_um2,163456
+osuna_a2a,die_area_um2,166018
 osuna_a2a,excepted_endpoints,28
 osuna_a2a,exceptions,10
-osuna_a2a,hold_slack_ns,0.020326
+osuna_a2a,hold_slack_ns,0.018727
 osuna_a2a,max_delays_ns,0.56
 osuna_a2a,period_ns,0.943
-osuna_a2a,power_mw,201.702
-osuna_a2a,setup_slack_ns,0.030414
+osuna_a2a,power_mw,196.756
+osuna_a2a,setup_slack_ns,0.02507
 osuna_a2a,synth_cells,50222
 osuna_a2a,timed_endpoints,104255
-osuna_a2a,wire_length_um,1.34118e+06
+osuna_a2a,wire_length_um,1.35554e+06
