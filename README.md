@@ -12,54 +12,61 @@ link-port partition `a2a_port` four times.
 
 ![Routed top osuna_a2a](doc/images/osuna_a2a.png)
 
-The routed top of run t12 (commit 606b6c8): the four partitions in a row on
-the south edge, the crossbar band above them, the sixteen SRAM banks (dark)
-in four groups, the router and matmul logic towards the north edge, and
-the M8 and M9 power mesh over all. Drawn by `make picture-osuna_a2a`
-(`flow/picture.py`).
+The routed top of run t18 (commit 7d23882): the four partitions in a row
+on a strip of lane port buffers along the south edge, the crossbar band
+above them, the SRAM row and the router and matmul logic towards the north
+edge, and the M8 and M9 power mesh over all. Drawn by
+`make picture-osuna_a2a` (`flow/picture.py`).
 
 ## Status
 
 The RTL of both levels is frozen at commit 1a3cddd (design specification,
-section 12). `make signoff` was run from a clean checkout of commit
-15c64c0 (runs p12 and t12). The partition `a2a_port` passed every check
-but the comparison with its recorded figures, which were then recorded
-from the same layout, where the sign-off command gives **SIGNOFF PASS**.
-The top `osuna_a2a` is **not signed off**: the sign-off command reads a
-clock-pin slew miss at typical on 15 registers and counts the 1,036 lane
-ports wired straight to partition pins as ports without a buffer, and the
-own flat timing check misses in both modes. Each miss stands in
-`signoff/pending` with its figure and cause. In the same run the scan
-shift tests passed through every chain (4 in the partition, 20 at the
-top), and the four-state check found no control output unknown in the
-400 core cycles after reset, on the RTL and on both netlists. The targets
-of the specification against what has been measured are listed below, with the run and commit of each figure (runs are recorded in
-`runs/`).
+section 12). The partition `a2a_port` of run p15 (commit 3e02dcd) gives
+**SIGNOFF PASS** from the sign-off command. The top `osuna_a2a` of run t18
+(commit 7d23882) is **not signed off**: its sign-off run passed every check
+that had ended when this commit was made (electrical, clocks, slack, LVS,
+IR drop and 20 more), but DRC, the mutants and the record were still
+running. On both layouts every own check passed: flat
+timing across the hierarchy in both modes at SS and FF, the Gray buses of
+every copy at both corners, clock insertion, skew and slew, SLVT share,
+utilization, the four-state check, and the scan shift tests through every
+chain (4 in the partition, 20 at the top). These runs were made on the
+working build, piece by piece; `make signoff` from a clean checkout has not
+been run on this commit, and release 1.0 is not made. `signoff/pending`
+lists every item that still fails. The workload run stops at seed 5 with
+`rt_ready` low while 28 of 32 send slots are held, with the committed
+testbench as well as the current one; its cause is not yet found, and the
+sign-off runs use seed 1. The targets of the specification
+against what has been measured are listed below, with the run and commit
+of each figure (runs are recorded in `runs/`).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| send throughput (+-300 ppm, tolerated skew) | at least 490 Gb/s | 495.3 Gb/s | bench workload, 15c64c0 |
-| receive throughput | at least 490 Gb/s | 495.9 Gb/s | bench workload, 15c64c0 |
-| ready latency | at most 16 core cycles | 12.91 | bench workload, 15c64c0 |
-| coverage, lines / branches | 90% / 90% | 100% / 98.1% partition, 100% / 99.1% top | sign-off, 15c64c0 |
-| mutants caught, all / control | 85% / 70% | 90% / 85% partition, 90% / 90% top | sign-off, 15c64c0 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS | p12, 606b6c8 |
-| partition setup at SS / hold at FF, both modes | 0 ps or better | +6.7 / +2.8 ps | p12, 606b6c8 |
-| partition utilization, routed | 62% | 62.0% | p12, 606b6c8 |
-| partition clock insertion / skew per domain | 350 / 80 ps | 233.1 / 26.9 ps at SS, worst of each | p12, 606b6c8 |
-| Gray-bus path / spread, every pointer of the four partition copies | 560 / 120 ps | 210.9 / 14.0 ps at SS | t12, 76a4db6 (own check) |
-| partition static IR drop | 0.8% | 0.38% | p12, 606b6c8 |
-| top setup at SS / hold at FF, both modes (sign-off timer, partition views) | 0 ps or better | +30.4 / +20.3 ps | t12, 606b6c8 |
-| top flat timing across the hierarchy, setup at SS, functional | 0 ps or better | -36.6 ps, lane-side scan inputs | t12, 606b6c8 |
-| top flat timing across the hierarchy, hold at SS, shift | 0 ps or better | -578.7 ps, lane-side chains (see `signoff/pending`) | t12, 76a4db6 |
-| core_clk insertion from the top pin / skew across the hierarchy | 600 / 100 ps | 567.7 / 56.0 ps at SS | t12, 606b6c8 (own check) |
-| clock-pin slew at TT | 60 ps | 77.6 ps on 15 matmul output registers | t12, 606b6c8 |
-| a buffer at every switching port | every port | 1,036 lane ports wired straight to partition pins | t12, 606b6c8 |
-| top static IR drop | 2.2% | 1.59% | t12, 606b6c8 |
-| DRC, LVS | clean | clean at both levels | p12, t12, 606b6c8 |
-| SLVT share | at most 28% | 0% partition, 5.2% top | p12, t12, 606b6c8 |
-| partition cells (synthesized) | 22,000 planned | 22,857 at EB_DEPTH 8 | p12, 606b6c8 |
-| top cells (synthesized) | 40,000 planned, at most 1.5 times | 50,222 | t12, 606b6c8 |
+| send throughput (+-300 ppm, 3 words of skew) | at least 490 Gb/s | 495.3 Gb/s | bench workload, 9a80bad |
+| receive throughput | at least 490 Gb/s | 495.9 Gb/s | bench workload, 9a80bad |
+| ready latency (+-300 ppm, 3 words of skew) | at most 16 core cycles | 13.85, port 3 at +300 ppm | bench workload, 9a80bad |
+| coverage, lines / branches | 90% / 90% | 100% / 98.1% partition, 100% / 99.1% top | sign-off, a6d76a6 |
+| mutants caught, all / control | 85% / 70% | 90% / 85% partition, 90% / 90% top | sign-off, a6d76a6 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS | p15, 3e02dcd |
+| partition setup at SS / hold at FF, both modes | 0 ps or better | +2.9 / +7.7 ps | p15, 3e02dcd |
+| partition utilization, routed | 62% | 60.8% | p15, 3e02dcd |
+| partition clock insertion / skew per domain | 350 / 80 ps | 183.4 / 13.7 ps at SS, worst of each | p15, 3e02dcd (own check) |
+| Gray-bus path / spread, every pointer of every copy | 560 / 120 ps | 253.1 / 37.6 ps at SS, 115.4 / 13.5 ps at FF | t18, 7d23882 (own check, `runs/gray_buses.rst`) |
+| partition static IR drop | 0.8% | 0.40% | p15, 3e02dcd |
+| top sign-off | SIGNOFF PASS | not reached: every finished check passed, DRC and mutants unfinished | t18, 7d23882 |
+| top setup / hold, both modes and corners (sign-off timer, partition views) | 0 ps or better | +25.1 / +18.7 ps | t18, 7d23882 |
+| flat timing across the hierarchy, functional: setup at SS / hold at FF | 0 ps or better | +41.6 / +12.5 ps | t18, 7d23882 (own check) |
+| flat timing across the hierarchy, shift: setup at SS / hold at FF | 0 ps or better | +2565.1 / +12.9 ps | t18, 7d23882 (own check) |
+| core_clk insertion from the top pin / skew across the hierarchy | 600 / 100 ps | 514.6 / 50.8 ps at SS | t18, 7d23882 (own check) |
+| lane and transmit clock insertion from the top pin | 350 ps | 198.2 ps at SS | t18, 7d23882 (own check) |
+| clock-pin slew at TT | 60 ps | under 60 ps at every register (sign-off clocks, 10 of 10 items) | t18, 7d23882 |
+| a buffer at every switching port | every port | every port | t18, 7d23882 |
+| top static IR drop | 2.2% | 1.56% | t18, 7d23882 |
+| DRC, LVS | clean | both clean for the partition; LVS clean, DRC unfinished for the top | p15, t18 |
+| SLVT share | at most 28% | 3.7% partition, 5.0% hierarchy | p15, t18 (own check) |
+| partition cells, synthesized | about 22,000 (estimate) | 22,727 | p15, 3e02dcd |
+| top cells of its own, synthesized | about 20,000 (estimate) | 50,222; the planned size by unit is in the design specification, section 4.1 | t18, 7d23882 |
+| placed cells of the whole hierarchy | about 108,000 | 207,167 | p15, t18 |
 
 ## Using it
 
