@@ -278,8 +278,8 @@ in the arcs of both levels.
 The block and its partitions come from runs p15 (partition, commit
 3e02dcd) and t18 (block, commit 7d23882). The partition gives
 ``SIGNOFF PASS``. The block is not signed off: its sign-off run passed
-every check that had ended when these notes were written, but its DRC,
-mutant and record checks had not ended. The README lists the measured
+every check that had ended when these notes were written, but its DRC
+and record checks had not ended. The README lists the measured
 figures against the targets, and ``signoff/pending`` every item that is
 known to fail. The items still open are listed below.
 
@@ -288,7 +288,7 @@ known to fail. The items still open are listed below.
    ==========================================  ==============================================
    item                                        state
    ==========================================  ==============================================
-   top DRC, mutants, record                    not ended in the sign-off run of t18
+   top DRC and record                          not ended in the sign-off run of t18
    clean rebuild and sign-off of both levels   not run from a clean checkout on this commit
    release 1.0                                 not made
    workload at seed 5                          stops with rt_ready low, cause not found

@@ -124,7 +124,7 @@ are those in ``signoff.csv``:
    SIGNOFF PARTIAL osuna_a2a (not signed off): 11 passed; not run: lock, coverage, mutants, ...
 
 The full run on t18 passed every check that had ended when this record was
-written, and DRC, the mutants and the record comparison had not ended:
+written, and DRC and the record comparison had not ended:
 
 .. code-block:: text
 
@@ -133,6 +133,7 @@ written, and DRC, the mutants and the record comparison had not ended:
    PASS  lvs          7 of 7 items passed
    PASS  ir           2 of 2 items passed
    PASS  clocks       10 of 10 items passed
+   PASS  mutants      2 of 2 items passed
 
 An earlier full run on t18 was killed by the kernel for lack of memory,
 while other runs shared the machine, before its timing checks ended.

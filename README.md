@@ -25,7 +25,7 @@ section 12). The partition `a2a_port` of run p15 (commit 3e02dcd) gives
 **SIGNOFF PASS** from the sign-off command. The top `osuna_a2a` of run t18
 (commit 7d23882) is **not signed off**: its sign-off run passed every check
 that had ended when this commit was made (electrical, clocks, slack, LVS,
-IR drop and 20 more), but DRC, the mutants and the record were still
+IR drop, mutants and 20 more), but DRC and the record were still
 running. On both layouts every own check passed: flat
 timing across the hierarchy in both modes at SS and FF, the Gray buses of
 every copy at both corners, clock insertion, skew and slew, SLVT share,
@@ -53,7 +53,7 @@ of each figure (runs are recorded in `runs/`).
 | partition clock insertion / skew per domain | 350 / 80 ps | 183.4 / 13.7 ps at SS, worst of each | p15, 3e02dcd (own check) |
 | Gray-bus path / spread, every pointer of every copy | 560 / 120 ps | 253.1 / 37.6 ps at SS, 115.4 / 13.5 ps at FF | t18, 7d23882 (own check, `runs/gray_buses.rst`) |
 | partition static IR drop | 0.8% | 0.40% | p15, 3e02dcd |
-| top sign-off | SIGNOFF PASS | not reached: every finished check passed, DRC and mutants unfinished | t18, 7d23882 |
+| top sign-off | SIGNOFF PASS | not reached: every finished check passed, DRC unfinished | t18, 7d23882 |
 | top setup / hold, both modes and corners (sign-off timer, partition views) | 0 ps or better | +25.1 / +18.7 ps | t18, 7d23882 |
 | flat timing across the hierarchy, functional: setup at SS / hold at FF | 0 ps or better | +41.6 / +12.5 ps | t18, 7d23882 (own check) |
 | flat timing across the hierarchy, shift: setup at SS / hold at FF | 0 ps or better | +2565.1 / +12.9 ps | t18, 7d23882 (own check) |
