@@ -291,7 +291,6 @@ known to fail. The items still open are listed below.
    top DRC and record                          not ended in the sign-off run of t18
    clean rebuild and sign-off of both levels   not run from a clean checkout on this commit
    release 1.0                                 not made
-   workload at seed 5                          stops with rt_ready low, cause not found
    ==========================================  ==============================================
 
 Until both levels give ``SIGNOFF PASS`` from a clean checkout, the views

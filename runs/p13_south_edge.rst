@@ -168,10 +168,16 @@ The sign-off items that t12 missed are listed below against run t18.
    top setup / hold, sign-off timer           +30.4 / +20.3 ps            +25.1 / +18.7 ps
    =========================================  ==========================  ==========================
 
-Open
-====
+Testbench slot watch
+====================
 
-The workload run of the testbench stops at seed 5 (``rt_ready`` low while
-28 of 32 send slots are held, at 5535.7 ns) with the testbench of this
-commit and with the one before it. Seeds 1 to 4 and 6 pass, and the
-sign-off runs use seed 1. The cause has not been found.
+The workload run of the testbench stopped at seed 5 (``rt_ready`` low while
+28 of 32 send slots were held, at 5535.7 ns), and at seed 8 as well. A row
+to port 3, offered before the switch to one destination, completed a pair
+while the pair queue was full, so ``rt_ready`` was low for one cycle, as the
+interface allows when the row pipeline is full. The testbench's slot watch
+had started in the same time step as the switch. It now starts 16 core
+cycles later, and seeds 5 and 8 are in the run list. All 14 runs pass, and
+a change that holds ``rt_ready`` low with one slot free still fails the
+workload runs. A freed slot that becomes usable one cycle late is not seen
+by this watch.

@@ -720,6 +720,7 @@ module osuna_a2a_tb;
     int  crc_faults;
     longint tx_words;
     longint rx_words;
+    real settle_ns;
     if (!$value$plusargs("skew_words=%f", skew_words)) begin
       skew_words = SKEW_WORDS;
     end
@@ -760,10 +761,15 @@ module osuna_a2a_tb;
       router.pattern = (router.pattern == ROUND_ROBIN) ? RANDOM : ROUND_ROBIN;
     end
 
-    // One destination: the send slots run out, and each acknowledge frees one
+    // One destination: the send slots run out, and each acknowledge frees one.
+    // Rows to other ports that were offered before the switch can still fill
+    // the pair queue, which holds rt_ready low for a cycle with slots free, so
+    // the slot watch starts 16 cycles after the switch.
     router.port_mask = 4'b0100;
+    settle_ns        = 16.0 * core_period_ns;
+    wait_ns(settle_ns);
     slot_watch       = 1'b1;
-    wait_ns(1500.0);
+    wait_ns(1500.0 - settle_ns);
     slot_watch       = 1'b0;
     router.port_mask = 4'hF;
     drain(4000.0);

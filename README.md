@@ -33,10 +33,11 @@ utilization, the four-state check, and the scan shift tests through every
 chain (4 in the partition, 20 at the top). These runs were made on the
 working build, piece by piece; `make signoff` from a clean checkout has not
 been run on this commit, and release 1.0 is not made. `signoff/pending`
-lists every item that still fails. The workload run stops at seed 5 with
-`rt_ready` low while 28 of 32 send slots are held, with the committed
-testbench as well as the current one; its cause is not yet found, and the
-sign-off runs use seed 1. The targets of the specification
+lists every item that still fails. The workload run stopped at seeds 5
+and 8 because the testbench watched the send slots from the very cycle at
+which it switched to one destination, while rows to other ports still
+filled the pair queue, which the interface allows. The watch now starts 16
+cycles later, and both seeds are in the run list. The targets of the specification
 against what has been measured are listed below, with the run and commit
 of each figure (runs are recorded in `runs/`).
 
@@ -79,7 +80,7 @@ named in `tools/README.rst`, which also says which tool runs each step.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutant checks of both levels, partition placement with its checks, equivalence of the placed partition, early sign-off of both levels, floorplan and scan checks |
-| `tests/run_bench.sh` | the twelve testbench runs |
+| `tests/run_bench.sh` | the fourteen testbench runs |
 | `make place-a2a_port`, `make place-osuna_a2a` | synthesis and layout through placement |
 | `make gds-a2a_port`, `make gds-osuna_a2a`, `make handoff` | layout to GDS, and the hand-off views |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command on each level, the own checks of both levels and the scan shift tests |
