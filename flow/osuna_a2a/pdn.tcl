@@ -47,7 +47,7 @@ add_pdn_connect -grid sram -layers {M4 M5}
 # Partitions
 # ----------------------------------------------------------------------------
 
-# The partitions lie below the core. Their M6 supply pins take M7 straps,
+# The partitions stand on the port buffer strip. Their M6 supply pins take M7 straps,
 # which an M8 strap over each partition joins to the M9 mesh.
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells a2a_port \
   -grid_over_boundary
