@@ -12,7 +12,7 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=${BENCH_BUILD:-/var/cache/osuna-a2a/build/bench}
+build=${BENCH_BUILD:-$root/build/bench}
 period=${BENCH_PERIOD_NS:-0.943}
 cd "$root"
 
