@@ -3,7 +3,7 @@
 # ============================================================================
 
 SIMULATOR   ?= poppy
-BENCH_BUILD ?= /var/cache/osuna-a2a/build/bench
+BENCH_BUILD ?= $(CURDIR)/build/bench
 BENCH_SIM    = $(BENCH_BUILD)/four_state
 
 # Every entry of tests/bench_runs.txt, with core_clk at the harness period.
