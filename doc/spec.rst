@@ -116,8 +116,13 @@ transmit FIFO, computing the CRC-32 as the words pass. The transmit FIFO has
 16 entries of 130 bits (the word and its first and last flags) and Gray
 pointers in both directions. The transmit side sends FIFO words when a frame
 is available and otherwise idle or restart words, whose fields come from the
-core through a holding register and a toggle synchronizer. It inserts a
-marker between frames at least once in every 1024 cycles.
+core through a holding register and a toggle synchronizer. A marker falls
+due 896 cycles after the last one while the link runs, and 64 cycles after it
+while the link restarts, so that a peer whose lanes realign finds one soon. A
+marker that falls due during a frame waits for its end, which keeps markers at
+most 896 + 66 = 962 cycles apart, within the 1024 that the link protocol
+allows. Without frames, markers are thus 897 cycles apart between idle words
+and 65 cycles apart between restart words.
 
 3.3 Link control
 ----------------
