@@ -34,6 +34,7 @@ module osuna_a2a_tb;
   localparam real SKEW_WORDS    = (EB_DEPTH == 8) ? 3.0 : ((EB_DEPTH == 12) ? 6.0 : 10.0);
   localparam real SKEW_MAX      = SKEW_WORDS - 0.1;
   localparam real SKEW_SCALE    = SKEW_WORDS / 6.0;
+  localparam real DRIFT_NS      = 3000.0;
 
   // ==========================================================================
   // Clocks, resets and ports
@@ -946,6 +947,7 @@ module osuna_a2a_tb;
         && matmul.max_ready[2] < RECEIVE_QUOTA && matmul.max_ready[3] < RECEIVE_QUOTA) begin
       bench_error("no port reached its receive quota");
     end
+    slow_transmit();
   endtask
 
   task automatic run_tails();
@@ -1060,7 +1062,39 @@ module osuna_a2a_tb;
     clear_lane_errors();
     lane_error_allowed = 8'h0;
     wait_ns(400.0);
+    drift_port0();
     drain(6000.0);
+    check_marker_periods();
+  endtask
+
+  // Lane 1 of port 0 runs 600 ppm slower than lane 0 while the link is
+  // locked, so the skew grows past the tolerance without a marker ever
+  // falling out of step
+  task automatic drift_port0();
+    lane_error_allowed   = 8'h02;
+    peer[0].nack_allowed = 1'b1;
+    lane_period_ns[1]    = SLOW_PERIOD;
+    wait_ns(DRIFT_NS);
+    lane_period_ns[1]    = FAST_PERIOD;
+    wait_ns(100.0);
+    expect_lane_errors(8'b0000_0010);
+
+    // The skew stays beyond the tolerance, so alignment must keep failing
+    repeat (200) begin
+      @(posedge core_clk);
+      if (sts_link_up[0] !== 1'b0) begin
+        bench_error("port 0 link up with lane 1 beyond the tolerated skew");
+        break;
+      end
+    end
+
+    // Back within tolerance
+    peer[0].drop_lane_word[1] = 2;
+    wait_link(4'h1, LINK_BOUND_NS);
+    wait_ns(300.0);
+    clear_lane_errors();
+    lane_error_allowed = 8'h0;
+    wait_ns(300.0);
   endtask
 
   task automatic expect_lane_errors(logic [7:0] late);
@@ -1168,6 +1202,7 @@ module osuna_a2a_tb;
       wait_ns(150.0);
     end
     drain(6000.0);
+    scan_clocks();
   endtask
 
   task automatic run_reset_min();
@@ -1321,6 +1356,7 @@ module osuna_a2a_tb;
 
     // Then the same link on a round trip of about 300 ns
     restart_late();
+    restart_late_others();
   endtask
 
   task automatic peer_restart(logic [3:0] ports, bit renumber);
@@ -1478,6 +1514,217 @@ module osuna_a2a_tb;
     settle_peers();
     check_late_restart("case b", old_words, holds);
     drain(6000.0);
+  endtask
+
+  // ==========================================================================
+  // Old words on the other long links
+  // ==========================================================================
+
+  // The transmit reset of restart_late, on ports 1 to 3 together
+  task automatic restart_late_others();
+    for (int p = 1; p < PORTS; p++) begin
+      peer[p].add_lane_delay[0] += LATE_WORDS;
+      peer[p].add_lane_delay[1] += LATE_WORDS;
+      peer[p].receive_delay      = LATE_WORDS;
+    end
+    all_peers(1'b1, 4, 16);
+    traffic_on(RANDOM);
+    wait_ns(600.0);
+    fork
+      old_words_reset(1);
+      old_words_reset(2);
+      old_words_reset(3);
+    join
+    drain(6000.0);
+  endtask
+
+  task automatic old_words_reset(int port);
+    tb_chunk owed [$];
+    int      old_words;
+    int      failed;
+    wait_engine_word(port, WORD_HEADER, 2000.0);
+    wait_ns(12.0);
+    old_words = peer[port].old_words_sent;
+    failed    = peer[port].frames_failed;
+    board.owed_now(port, owed);
+    peer[port].old_words_from = now_ns();
+    reset_pulse(2, port, 40.0);
+    wait_link(4'h1 << port, LINK_BOUND_NS);
+    settle_peers(4'h1 << port);
+    expect_delivery(4'h1 << port, owed, LINK_BOUND_NS);
+    if (peer[port].old_words_sent == old_words || peer[port].frames_failed == failed) begin
+      bench_error($sformatf("port %0d transmit reset: %0d old words, %0d frames cut", port,
+                            peer[port].old_words_sent - old_words,
+                            peer[port].frames_failed - failed));
+    end else begin
+      bench_note($sformatf("port %0d transmit reset: %0d old words, %0d frames cut", port,
+                           peer[port].old_words_sent - old_words, peer[port].frames_failed - failed));
+    end
+  endtask
+
+  // ==========================================================================
+  // Slow transmit clocks
+  // ==========================================================================
+
+  // 1 ns is the fastest transmit period, and a slower source is allowed. At
+  // 2 ns the builders wait on their FIFOs, so the send buffers fill and every
+  // stream runs out of word credits.
+  localparam real SLOW_TX_PERIOD = 2.0;
+
+  task automatic slow_transmit();
+    bench_note($sformatf("transmit clocks at %0.1f ns", SLOW_TX_PERIOD));
+    for (int p = 0; p < PORTS; p++) begin
+      tx_period[p]          = SLOW_TX_PERIOD;
+      peer[p].credit_window = MAX_UNACKED;
+    end
+    traffic_on(ROUND_ROBIN);
+    wait_ns(1500.0);
+    drain(6000.0);
+  endtask
+
+  // ==========================================================================
+  // Marker periods
+  // ==========================================================================
+
+  // A marker falls due 896 cycles after the last one on a running link and
+  // 64 cycles after it during a restart. Without frames, markers are thus
+  // 897 cycles apart between idle words and 65 between restart words.
+  localparam int RUN_MARKER_PERIOD     = 897;
+  localparam int RESTART_MARKER_PERIOD = 65;
+
+  // A core reset restarts every port for at least 512 core cycles, and the
+  // links then stay idle
+  task automatic check_marker_periods();
+    bench_note("marker periods through a core reset");
+    fork
+      core_reset(40.0);
+      marker_periods(0);
+      marker_periods(1);
+      marker_periods(2);
+      marker_periods(3);
+    join
+  endtask
+
+  task automatic marker_periods(int port);
+    logic [127:0] word;
+    logic [127:0] previous;
+    int           cycles;
+    int           since;
+    int           expected;
+    int           restart_periods;
+    int           run_periods;
+    previous        = '0;
+    cycles          = 0;
+    since           = -1;
+    restart_periods = 0;
+    run_periods     = 0;
+    while (run_periods < 2 && cycles < 4 * MARKER_SPACING) begin
+      @(posedge tx_clk[port]);
+      wait_ns(0.05);
+      cycles++;
+      word = {tx_data[2*port + 1], tx_data[2*port]};
+      if (word === MARKER_WORD) begin
+        // The word before the marker shows which interval applied. Markers
+        // sent in place of restart words before the first fields do not
+        // restart the interval, so only a marker after a link word starts one.
+        if (since >= 0 && is_link_word(previous)) begin
+          expected = (previous[127:120] == WORD_IDLE) ? RUN_MARKER_PERIOD : RESTART_MARKER_PERIOD;
+          if (since != expected) begin
+            bench_error($sformatf("port %0d markers %0d cycles apart after %h words, not %0d", port,
+                                  since, previous[127:120], expected));
+          end
+          if (expected == RUN_MARKER_PERIOD) begin
+            run_periods++;
+          end else begin
+            restart_periods++;
+          end
+        end
+        since = is_link_word(previous) ? 1 : -1;
+      end else if (is_link_word(word) && word[127:120] != WORD_HEADER) begin
+        since = (since >= 0) ? since + 1 : -1;
+      end else begin
+        since = -1;
+      end
+      previous = word;
+    end
+    if (restart_periods < 2 || run_periods < 2) begin
+      bench_error($sformatf("port %0d: %0d restart and %0d run marker periods in %0d cycles", port,
+                            restart_periods, run_periods, cycles));
+    end else begin
+      bench_note($sformatf("port %0d: %0d restart and %0d run marker periods", port,
+                           restart_periods, run_periods));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test mode clocks
+  // ==========================================================================
+
+  // Recovered lane clocks stop without a line signal, so they are held low
+  // while test_mode selects scan_clk. The core and transmit pins follow
+  // scan_clk, so that the models' edge checks still hold. Each lane then
+  // holds an idle word, which both lanes of a port must take in step, and
+  // the lane and transmit resets must have no effect. scan_en stays 0,
+  // because the netlists shift their scan flops with it.
+  localparam int TEST_CYCLES = 64;
+
+  function automatic int peer_since_marker(int port);
+    case (port)
+      0: return u_peer0.since_marker;
+      1: return u_peer1.since_marker;
+      2: return u_peer2.since_marker;
+      default: return u_peer3.since_marker;
+    endcase
+  endfunction
+
+  // The late lane of a port shows words from before the last marker for as
+  // many words as the skew
+  function automatic bit lanes_hold_idle();
+    for (int p = 0; p < PORTS; p++) begin
+      if (peer_since_marker(p) < int'(SKEW_WORDS) + 3) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic scan_clocks();
+    bench_note("test mode with the lane clocks stopped");
+    do begin
+      @(negedge scan_clk);
+    end while (!lanes_hold_idle());
+
+    force rx_clk   = '0;
+    force tx_clk   = {PORTS{scan_clk}};
+    force core_clk = scan_clk;
+    test_mode = 1'b1;
+
+    rx_rst_n = '0;
+    tx_rst_n = '0;
+    repeat (TEST_CYCLES / 2) @(posedge scan_clk);
+    rx_rst_n = '1;
+    tx_rst_n = '1;
+    repeat (TEST_CYCLES / 2) @(posedge scan_clk);
+    if (sts_link_up !== 4'hF || sts_lane_error !== 8'h0) begin
+      bench_error($sformatf("test mode: sts_link_up %b sts_lane_error %b", sts_link_up,
+                            sts_lane_error));
+    end
+
+    // The core clock comes back first. A lane or transmit edge ahead of the
+    // first core edge would move its pointer twice between two samples,
+    // because in test mode every synchronizer samples in step with its source.
+    @(negedge scan_clk);
+    force tx_clk = '0;
+    test_mode = 1'b0;
+    release core_clk;
+    repeat (4) @(posedge core_clk);
+    release tx_clk;
+    release rx_clk;
+    wait_ns(300.0);
+    if (sts_link_up !== 4'hF || sts_lane_error !== 8'h0) begin
+      bench_error($sformatf("after test mode: sts_link_up %b sts_lane_error %b", sts_link_up,
+                            sts_lane_error));
+    end
   endtask
 
   // ==========================================================================

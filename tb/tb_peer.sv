@@ -154,6 +154,11 @@ module tb_peer #(
   real          last_tx_edge        = 0.0;
   logic [127:0] kept_words [$];
 
+  // Data of recently accepted frames, by sequence number
+  logic [31:0]  accepted_sum   [256];
+  int           accepted_rows  [256];
+  bit           accepted_known [256];
+
   // Engine words on their way, and the one being taken
   receive_entry_t receive_queue [$];
   real          word_sent_ns        = 0.0;
@@ -277,6 +282,7 @@ module tb_peer #(
     corrupt_pending = 1'b0;
     field_history.delete();
     acks_owed.delete();
+    accepted_known = '{default: 1'b0};
   endfunction
 
   function automatic tb_chunk new_chunk();
@@ -946,6 +952,9 @@ module tb_peer #(
       kept_words.push_back(check_word);
     end
 
+    accepted_sum[receive_seq]   = data_sum();
+    accepted_rows[receive_seq]  = receive_rows;
+    accepted_known[receive_seq] = 1'b1;
     last_accepted      = receive_seq;
     last_accept_change = now_ns();
     acks_owed.push_back(receive_seq);
@@ -997,6 +1006,28 @@ module tb_peer #(
     end
   endfunction
 
+  function automatic logic [31:0] data_sum();
+    logic [31:0] sum;
+    sum = 32'hFFFF_FFFF;
+    for (int w = 0; w < receive_words; w++) begin
+      sum = crc32_add(sum, receive_data[w]);
+    end
+    return sum;
+  endfunction
+
+  // A frame sent again under a number that was already accepted must carry
+  // the same chunk. Its slot may only be reused once the resend has left.
+  function automatic void check_resent(bit good);
+    logic [7:0] behind;
+    behind = last_accepted - receive_seq;
+    if (!good || behind >= 8'(MAX_UNACKED) || !accepted_known[receive_seq]) begin
+      return;
+    end
+    if (accepted_rows[receive_seq] != receive_rows || accepted_sum[receive_seq] != data_sum()) begin
+      bench_error($sformatf("port %0d frame %0d sent again with other data", PORT, receive_seq));
+    end
+  endfunction
+
   function automatic void finish_frame(logic [127:0] word);
     logic [31:0] crc;
     bit          good;
@@ -1022,6 +1053,7 @@ module tb_peer #(
     end
 
     if (receive_seq != last_accepted + 8'd1) begin
+      check_resent(good);
       control.frames_discarded++;
       return;
     end
