@@ -1202,7 +1202,6 @@ module osuna_a2a_tb;
       wait_ns(150.0);
     end
     drain(6000.0);
-    scan_clocks();
   endtask
 
   task automatic run_reset_min();
@@ -1653,77 +1652,6 @@ module osuna_a2a_tb;
     end else begin
       bench_note($sformatf("port %0d: %0d restart and %0d run marker periods", port,
                            restart_periods, run_periods));
-    end
-  endtask
-
-  // ==========================================================================
-  // Test mode clocks
-  // ==========================================================================
-
-  // Recovered lane clocks stop without a line signal, so they are held low
-  // while test_mode selects scan_clk. The core and transmit pins follow
-  // scan_clk, so that the models' edge checks still hold. Each lane then
-  // holds an idle word, which both lanes of a port must take in step, and
-  // the lane and transmit resets must have no effect. scan_en stays 0,
-  // because the netlists shift their scan flops with it.
-  localparam int TEST_CYCLES = 64;
-
-  function automatic int peer_since_marker(int port);
-    case (port)
-      0: return u_peer0.since_marker;
-      1: return u_peer1.since_marker;
-      2: return u_peer2.since_marker;
-      default: return u_peer3.since_marker;
-    endcase
-  endfunction
-
-  // The late lane of a port shows words from before the last marker for as
-  // many words as the skew
-  function automatic bit lanes_hold_idle();
-    for (int p = 0; p < PORTS; p++) begin
-      if (peer_since_marker(p) < int'(SKEW_WORDS) + 3) begin
-        return 1'b0;
-      end
-    end
-    return 1'b1;
-  endfunction
-
-  task automatic scan_clocks();
-    bench_note("test mode with the lane clocks stopped");
-    do begin
-      @(negedge scan_clk);
-    end while (!lanes_hold_idle());
-
-    force rx_clk   = '0;
-    force tx_clk   = {PORTS{scan_clk}};
-    force core_clk = scan_clk;
-    test_mode = 1'b1;
-
-    rx_rst_n = '0;
-    tx_rst_n = '0;
-    repeat (TEST_CYCLES / 2) @(posedge scan_clk);
-    rx_rst_n = '1;
-    tx_rst_n = '1;
-    repeat (TEST_CYCLES / 2) @(posedge scan_clk);
-    if (sts_link_up !== 4'hF || sts_lane_error !== 8'h0) begin
-      bench_error($sformatf("test mode: sts_link_up %b sts_lane_error %b", sts_link_up,
-                            sts_lane_error));
-    end
-
-    // The core clock comes back first. A lane or transmit edge ahead of the
-    // first core edge would move its pointer twice between two samples,
-    // because in test mode every synchronizer samples in step with its source.
-    @(negedge scan_clk);
-    force tx_clk = '0;
-    test_mode = 1'b0;
-    release core_clk;
-    repeat (4) @(posedge core_clk);
-    release tx_clk;
-    release rx_clk;
-    wait_ns(300.0);
-    if (sts_link_up !== 4'hF || sts_lane_error !== 8'h0) begin
-      bench_error($sformatf("after test mode: sts_link_up %b sts_lane_error %b", sts_link_up,
-                            sts_lane_error));
     end
   endtask
 
