@@ -49,6 +49,12 @@ module osuna_a2a_tb;
   logic [3:0]   tx_rst_n;
   logic         test_mode  = 1'b0;
   logic         scan_en    = 1'b0;
+
+  // Test-mode clock plan, applied by the generators
+  bit           core_clk_held = 1'b0;
+  bit           tx_clk_held   = 1'b0;
+  bit           rx_clk_held   = 1'b0;
+  bit           scan_drives   = 1'b0;
   logic [19:0]  scan_in    = '0;
   logic [19:0]  scan_out;
 
@@ -272,7 +278,9 @@ module osuna_a2a_tb;
     edge_ns = core_phase_ns;
     forever begin
       #((edge_ns - now_ns()) * 1ns);
-      core_clk = ~core_clk;
+      if (!core_clk_held) begin
+        core_clk = ~core_clk;
+      end
       edge_ns += core_period_ns / 2.0;
     end
   end
@@ -284,7 +292,9 @@ module osuna_a2a_tb;
       edge_ns = rx_phase[l];
       forever begin
         #((edge_ns - now_ns()) * 1ns);
-        rx_clk[l] = ~rx_clk[l];
+        if (!rx_clk_held) begin
+          rx_clk[l] = ~rx_clk[l];
+        end
         edge_ns += lane_period_ns[l] / 2.0;
       end
     end
@@ -297,7 +307,9 @@ module osuna_a2a_tb;
       edge_ns = tx_phase[p];
       forever begin
         #((edge_ns - now_ns()) * 1ns);
-        tx_clk[p] = ~tx_clk[p];
+        if (!tx_clk_held) begin
+          tx_clk[p] = ~tx_clk[p];
+        end
         edge_ns += tx_period[p] / 2.0;
       end
     end
@@ -310,6 +322,10 @@ module osuna_a2a_tb;
     forever begin
       #((edge_ns - now_ns()) * 1ns);
       scan_clk = ~scan_clk;
+      if (scan_drives) begin
+        core_clk = scan_clk;
+        tx_clk   = {PORTS{scan_clk}};
+      end
       edge_ns += 2.5;
     end
   end
@@ -1202,6 +1218,7 @@ module osuna_a2a_tb;
       wait_ns(150.0);
     end
     drain(6000.0);
+    scan_clocks();
   endtask
 
   task automatic run_reset_min();
@@ -1652,6 +1669,87 @@ module osuna_a2a_tb;
     end else begin
       bench_note($sformatf("port %0d: %0d restart and %0d run marker periods", port,
                            restart_periods, run_periods));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test mode clocks
+  // ==========================================================================
+
+  // Recovered lane clocks stop without a line signal, so they are held low
+  // while test_mode selects scan_clk. The core and transmit pins follow
+  // scan_clk, so that the models' edge checks still hold. Each lane then
+  // holds an idle word, which both lanes of a port must take in step, and
+  // the lane and transmit resets must have no effect. scan_en stays 0,
+  // because the netlists shift their scan flops with it.
+  //
+  // The clock pins are driven through the generators and never forced. The
+  // simulator reads a forced variable through a shadow copy, which starts
+  // from random bits in runs with random initial values (the gate-level
+  // ones). That gave some lanes an extra rx_clk edge at 0 ns and moved the
+  // peer skew by a word, also in runs that never reach this phase.
+  localparam int TEST_CYCLES = 64;
+
+  function automatic int peer_since_marker(int port);
+    case (port)
+      0: return u_peer0.since_marker;
+      1: return u_peer1.since_marker;
+      2: return u_peer2.since_marker;
+      default: return u_peer3.since_marker;
+    endcase
+  endfunction
+
+  // The late lane of a port shows words from before the last marker for as
+  // many words as the skew
+  function automatic bit lanes_hold_idle();
+    for (int p = 0; p < PORTS; p++) begin
+      if (peer_since_marker(p) < int'(SKEW_WORDS) + 3) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic scan_clocks();
+    bench_note("test mode with the lane clocks stopped");
+    do begin
+      @(negedge scan_clk);
+    end while (!lanes_hold_idle());
+
+    core_clk_held = 1'b1;
+    tx_clk_held   = 1'b1;
+    rx_clk_held   = 1'b1;
+    rx_clk        = '0;
+    tx_clk        = {PORTS{scan_clk}};
+    core_clk      = scan_clk;
+    scan_drives   = 1'b1;
+    test_mode     = 1'b1;
+
+    rx_rst_n = '0;
+    tx_rst_n = '0;
+    repeat (TEST_CYCLES / 2) @(posedge scan_clk);
+    rx_rst_n = '1;
+    tx_rst_n = '1;
+    repeat (TEST_CYCLES / 2) @(posedge scan_clk);
+    if (sts_link_up !== 4'hF || sts_lane_error !== 8'h0) begin
+      bench_error($sformatf("test mode: sts_link_up %b sts_lane_error %b", sts_link_up,
+                            sts_lane_error));
+    end
+
+    // The core clock comes back first. A lane or transmit edge ahead of the
+    // first core edge would move its pointer twice between two samples,
+    // because in test mode every synchronizer samples in step with its source.
+    @(negedge scan_clk);
+    scan_drives   = 1'b0;
+    test_mode     = 1'b0;
+    core_clk_held = 1'b0;
+    repeat (4) @(posedge core_clk);
+    tx_clk_held   = 1'b0;
+    rx_clk_held   = 1'b0;
+    wait_ns(300.0);
+    if (sts_link_up !== 4'hF || sts_lane_error !== 8'h0) begin
+      bench_error($sformatf("after test mode: sts_link_up %b sts_lane_error %b", sts_link_up,
+                            sts_lane_error));
     end
   endtask
 
