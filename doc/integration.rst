@@ -275,23 +275,21 @@ in the arcs of both levels.
 9. Sign-off state
 =================
 
-The block and its partitions come from runs p15 (partition, commit
-3e02dcd) and t18 (block, commit 7d23882). The partition gives
-``SIGNOFF PASS``. The block is not signed off: its sign-off run passed
-every check that had ended when these notes were written, but its DRC
-and record checks had not ended. The README lists the measured
-figures against the targets, and ``signoff/pending`` every item that is
-known to fail. The items still open are listed below.
+Release 1.0 is commit e3010c3. The block and its partitions come from
+runs p17 (partition) and t20 (block), rebuilt by ``make signoff`` from a
+fresh clone with an empty build folder, and they are the same layouts as
+runs p15 and t18. Both levels give ``SIGNOFF PASS`` under the release bars,
+and every own check and the scan shift test of every chain pass. The
+README lists the measured figures against the targets. The items still
+open are listed below.
 
 .. table:: Open items
 
    ==========================================  ==============================================
    item                                        state
    ==========================================  ==============================================
-   top DRC and record                          not ended in the sign-off run of t18
-   clean rebuild and sign-off of both levels   not run from a clean checkout on this commit
-   release 1.0                                 not made
+   DRC                                         run on the windows that the sign-off command samples
+   mutant survivors                            partition 25, 97, 100 and top 107, within the bars
+   test mode in the testbench                  run added after the release (commit e4aaacd)
+   scan capture cycle                          not timed
    ==========================================  ==============================================
-
-Until both levels give ``SIGNOFF PASS`` from a clean checkout, the views
-come from the best routed layouts and are not signed off.

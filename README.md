@@ -12,62 +12,69 @@ link-port partition `a2a_port` four times.
 
 ![Routed top osuna_a2a](doc/images/osuna_a2a.png)
 
-The routed top of run t18 (commit 7d23882): the four partitions in a row
-on a strip of lane port buffers along the south edge, the crossbar band
-above them, the SRAM row and the router and matmul logic towards the north
-edge, and the M8 and M9 power mesh over all. Drawn by
+The routed top of run t18 (commit 7d23882), which the release runs rebuilt
+unchanged: the four partitions in a row on a strip of lane port buffers
+along the south edge, the crossbar band above them, the SRAM row and the
+router and matmul logic towards the north edge, and the M8 and M9 power
+mesh over all. Drawn by
 `make picture-osuna_a2a` (`flow/picture.py`).
 
 ## Status
 
 The RTL of both levels is frozen at commit 1a3cddd (design specification,
-section 12). The partition `a2a_port` of run p15 (commit 3e02dcd) gives
-**SIGNOFF PASS** from the sign-off command. The top `osuna_a2a` of run t18
-(commit 7d23882) is **not signed off**: its sign-off run passed every check
-that had ended when this commit was made (electrical, clocks, slack, LVS,
-IR drop, mutants and 20 more), but DRC and the record were still
-running. On both layouts every own check passed: flat
-timing across the hierarchy in both modes at SS and FF, the Gray buses of
-every copy at both corners, clock insertion, skew and slew, SLVT share,
-utilization, the four-state check, and the scan shift tests through every
-chain (4 in the partition, 20 at the top). These runs were made on the
-working build, piece by piece; `make signoff` from a clean checkout has not
-been run on this commit, and release 1.0 is not made. `signoff/pending`
-lists every item that still fails. The workload run stopped at seeds 5
-and 8 because the testbench watched the send slots from the very cycle at
-which it switched to one destination, while rows to other ports still
-filled the pair queue, which the interface allows. The watch now starts 16
-cycles later, and both seeds are in the run list. The targets of the specification
+section 12). Release 1.0 is commit e3010c3 (tag `v1.0`). From a fresh clone of it,
+with an empty `build/`, `make signoff` rebuilt both levels to GDS (runs
+p17 and t20, the same layouts as p15 and t18) and gave **SIGNOFF PASS** from
+the sign-off command for the partition `a2a_port` and for the top
+`osuna_a2a`. Every own check passed: flat timing across the hierarchy in
+both modes at SS and FF, the Gray buses of every copy at both corners,
+clock insertion, skew and slew, SLVT share, utilization, the four-state
+check, and the scan shift test through every chain (4 in the partition,
+20 at the top). `signoff run --release` then passed at both levels.
+The run is recorded in `runs/p16_clean_release.rst`, and
+`signoff/pending` holds no row.
+
+Some things are still open. DRC is sampled by the sign-off command (342 of
+the top's 1,708 windows and 36 of the partition's 98). In release 1.0,
+mutants 25, 30, 97 and 100 of the partition and 21 and 107 of the top
+survive the testbench, each within the bars, and the run record gives
+what keeps each alive. After the release, commit e4aaacd put a test-mode
+phase into the `resets` run with the clock pins driven instead of forced.
+On it the sign-off command's design, bench, coverage, mutant and gate
+simulation checks pass at both levels and mutants 21 and 30 are caught,
+but the rest of the sign-off was not repeated. The testbench's send-slot
+watch does not see a freed slot that becomes usable one cycle late, and
+the capture cycle of scan is not timed. The targets of the specification
 against what has been measured are listed below, with the run and commit
 of each figure (runs are recorded in `runs/`).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| send throughput (+-300 ppm, 3 words of skew) | at least 490 Gb/s | 495.3 Gb/s | bench workload, 9a80bad |
-| receive throughput | at least 490 Gb/s | 495.9 Gb/s | bench workload, 9a80bad |
-| ready latency (+-300 ppm, 3 words of skew) | at most 16 core cycles | 13.85, port 3 at +300 ppm | bench workload, 9a80bad |
-| coverage, lines / branches | 90% / 90% | 100% / 98.1% partition, 100% / 99.1% top | sign-off, a6d76a6 |
-| mutants caught, all / control | 85% / 70% | 90% / 85% partition, 90% / 90% top | sign-off, a6d76a6 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS | p15, 3e02dcd |
-| partition setup at SS / hold at FF, both modes | 0 ps or better | +2.9 / +7.7 ps | p15, 3e02dcd |
-| partition utilization, routed | 62% | 60.8% | p15, 3e02dcd |
-| partition clock insertion / skew per domain | 350 / 80 ps | 183.4 / 13.7 ps at SS, worst of each | p15, 3e02dcd (own check) |
-| Gray-bus path / spread, every pointer of every copy | 560 / 120 ps | 253.1 / 37.6 ps at SS, 115.4 / 13.5 ps at FF | t18, 7d23882 (own check, `runs/gray_buses.rst`) |
-| partition static IR drop | 0.8% | 0.40% | p15, 3e02dcd |
-| top sign-off | SIGNOFF PASS | not reached: every finished check passed, DRC unfinished | t18, 7d23882 |
-| top setup / hold, both modes and corners (sign-off timer, partition views) | 0 ps or better | +25.1 / +18.7 ps | t18, 7d23882 |
-| flat timing across the hierarchy, functional: setup at SS / hold at FF | 0 ps or better | +41.6 / +12.5 ps | t18, 7d23882 (own check) |
-| flat timing across the hierarchy, shift: setup at SS / hold at FF | 0 ps or better | +2565.1 / +12.9 ps | t18, 7d23882 (own check) |
-| core_clk insertion from the top pin / skew across the hierarchy | 600 / 100 ps | 514.6 / 50.8 ps at SS | t18, 7d23882 (own check) |
-| lane and transmit clock insertion from the top pin | 350 ps | 198.2 ps at SS | t18, 7d23882 (own check) |
-| clock-pin slew at TT | 60 ps | under 60 ps at every register (sign-off clocks, 10 of 10 items) | t18, 7d23882 |
-| a buffer at every switching port | every port | every port | t18, 7d23882 |
-| top static IR drop | 2.2% | 1.56% | t18, 7d23882 |
-| DRC, LVS | clean | both clean for the partition; LVS clean, DRC unfinished for the top | p15, t18 |
-| SLVT share | at most 28% | 3.7% partition, 5.0% hierarchy | p15, t18 (own check) |
-| partition cells, synthesized | about 22,000 (estimate) | 22,727 | p15, 3e02dcd |
-| top cells of its own, synthesized | about 20,000 (estimate) | 50,222; the planned size by unit is in the design specification, section 4.1 | t18, 7d23882 |
-| placed cells of the whole hierarchy | about 108,000 | 207,167 | p15, t18 |
+| send throughput (+-300 ppm, 3 words of skew) | at least 490 Gb/s | 495.3 Gb/s | bench workload in the release sign-off, e3010c3 |
+| receive throughput | at least 490 Gb/s | 495.9 Gb/s | bench workload in the release sign-off, e3010c3 |
+| ready latency (+-300 ppm, 3 words of skew) | at most 16 core cycles | 13.85, port 3 at +300 ppm | bench workload in the release sign-off, e3010c3 |
+| coverage, lines / branches | 90% / 90% | 100% / 98.4% partition, 100% / 99.2% top | release sign-off, e3010c3 |
+| mutants caught, all / control | 85% / 70% | 93% / 90% partition, 97% / 95% top | release sign-off, e3010c3 |
+| partition sign-off and release bars | SIGNOFF PASS | SIGNOFF PASS | p17, e3010c3 |
+| partition setup at SS / hold at FF, both modes | 0 ps or better | +2.9 / +7.7 ps | p17, e3010c3 |
+| partition utilization, routed | 62% | 60.8% | p17, e3010c3 |
+| partition clock insertion / skew per domain | 350 / 80 ps | 183.4 / 13.7 ps at SS, worst of each | p17, e3010c3 (own check) |
+| Gray-bus path / spread, every pointer of every copy | 560 / 120 ps | 253.1 / 37.6 ps at SS, 115.4 / 13.5 ps at FF | t20, e3010c3 (own check, `runs/gray_buses.rst`) |
+| partition static IR drop | 0.8% | 0.40% | p17, e3010c3 |
+| top sign-off and release bars | SIGNOFF PASS | SIGNOFF PASS | t20, e3010c3 |
+| top setup / hold, both modes and corners (sign-off timer, partition views) | 0 ps or better | +25.1 / +18.7 ps | t20, e3010c3 |
+| flat timing across the hierarchy, functional: setup at SS / hold at FF | 0 ps or better | +41.6 / +12.5 ps | t20, e3010c3 (own check) |
+| flat timing across the hierarchy, shift: setup at SS / hold at FF | 0 ps or better | +2565.1 / +12.9 ps | t20, e3010c3 (own check) |
+| core_clk insertion from the top pin / skew across the hierarchy | 600 / 100 ps | 514.6 / 50.8 ps at SS | t20, e3010c3 (own check) |
+| lane and transmit clock insertion from the top pin | 350 ps | 198.2 ps at SS | t20, e3010c3 (own check) |
+| clock-pin slew at TT | 60 ps | under 60 ps at every register (sign-off clocks, 10 of 10 items) | t20, e3010c3 |
+| a buffer at every switching port | every port | every port | t20, e3010c3 |
+| top static IR drop | 2.2% | 1.56% | t20, e3010c3 |
+| DRC, LVS | clean | clean at both levels; DRC on the windows that the sign-off command samples | p17, t20, e3010c3 |
+| SLVT share | at most 28% | 3.7% partition, 5.0% hierarchy | p17, t20 (own check) |
+| partition cells, synthesized | about 22,000 (estimate) | 22,727 | p17, e3010c3 |
+| top cells of its own, synthesized | about 20,000 (estimate) | 50,222; the planned size by unit is in the design specification, section 4.1 | t20, e3010c3 |
+| placed cells of the whole hierarchy | about 108,000 | 207,167 | p17, t20 |
 
 ## Using it
 
