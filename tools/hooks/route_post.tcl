@@ -7,6 +7,7 @@
 # so the level passes its margin as ROUTED_HOLD_MARGIN. Every net is priced
 # exactly: the quick pricing read the core-side inputs 5 ps better than the
 # final extraction did. Hold repair keeps 3 ps of setup in hand, which the
-# final extraction can take back at those inputs.
+# final extraction can take back at those inputs, and pads only the ends
+# that miss the margin.
 repair_routed_timing -rounds 3 -setup_margin 3 -hold_margin $::env(ROUTED_HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $::env(RCX_RULES) -exact]
+  -hold_args {-hold_missed_only} -extract_args [list -ext_model_file $::env(RCX_RULES) -exact]
