@@ -43,7 +43,8 @@ SYNTH_TOOL_FILES := tools/synth.tcl tools/tools.mk
 FLOOR_FILES      := flow/scan_replace.tcl flow/layer_rc.tcl flow/modes.tcl
 PLACE_FILES      := flow/check_place.tcl flow/report_timing.tcl flow/export_place.tcl flow/scan_stitch.tcl \
                     flow/port_buffers.tcl
-CTS_FILES        := flow/cts_pre.tcl flow/cts_post.tcl flow/report_layout.tcl $(ROUTER_HOOK_FILES)
+CTS_FILES        := flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl flow/report_layout.tcl \
+                    $(ROUTER_HOOK_FILES)
 GRT_FILES        := flow/congestion.py flow/grt_pre.tcl
 ROUTE_FILES      := flow/route_post.tcl flow/hold_eco.tcl
 VIEW_FILES       := flow/write_abstract.tcl flow/mean_reference.py
@@ -66,6 +67,7 @@ a2a_port_VIEWS      := slow typical fast
 
 FAKERAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 FAKERAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+CELL_LEFS   := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # The partitions stay black boxes in the top's synthesis: their ports are
 # registered on both sides, and their views come from their own layout.
@@ -150,7 +152,7 @@ $(1)_VIEW_KEY    := $$(call content_key,$(VIEW_FILES),$$($(1)_FINAL_KEY))
 $(1)_VIEW_STAMP  := $(BUILD)/$(1)/stamps/abstract-$$($(1)_VIEW_KEY)
 
 .PHONY: floorplan-$(1) place-$(1) check-place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1)
-.PHONY: abstract-$(1) picture-$(1)
+.PHONY: abstract-$(1) picture-$(1) floorplan-picture-$(1)
 floorplan-$(1): $$($(1)_FLOOR_STAMP)
 place-$(1): check-place-$(1)
 cts-$(1): $$($(1)_CTS_STAMP)
@@ -234,12 +236,41 @@ $$($(1)_VIEW_STAMP): | $$($(1)_FINAL_STAMP)
 picture-$(1): gds-$(1)
 	$(KLAYOUT) -zz -r $(ROOT)/flow/picture.py -rd gds=$(BUILD)/$(1)/final.gds \
 	  -rd png=$(BUILD)/$(1)/reports/layout.png
+
+# Placement alone, cells coloured by unit, without wiring or power grid
+floorplan-picture-$(1): final-$(1)
+	$(PYTHON) $(ROOT)/flow/layout_picture.py --def $(BUILD)/$(1)/final.def \
+	  --png $(BUILD)/$(1)/reports/floorplan.png $(CELL_LEFS) $$($(1)_MACRO_LEFS) \
+	  $$(foreach block,$$($(1)_BLACKBOXES),$(BUILD)/$$(block)/abstract/$$(block).lef)
 endef
 
 # The top is laid out against the routed partition's views, and its GDS
 # takes in the partition's.
 $(eval $(call layout_rules,a2a_port,,,,))
 $(eval $(call layout_rules,osuna_a2a,$(a2a_port_VIEW_KEY),$(a2a_port_VIEW_STAMP),$(a2a_port_GDS_KEY),$(a2a_port_GDS_STAMP)))
+
+# The chains of the final netlist against the reports written with them,
+# and the check's own test: it must fail on a swapped pair of flops.
+.PHONY: scan-trace-a2a_port scan-trace-osuna_a2a scan-trace-test
+scan-trace-a2a_port scan-trace-osuna_a2a: scan-trace-%: final-%
+	$(PYTHON) flow/scan_trace.py $(BUILD)/$*/final.v --order $(BUILD)/$*/reports/scan_order.txt \
+	  --summary $(BUILD)/$*/reports/scan_chains.txt
+
+scan-trace-test: final-a2a_port
+	! $(PYTHON) flow/scan_trace.py $(BUILD)/a2a_port/final.v --order $(BUILD)/a2a_port/reports/scan_order.txt \
+	  --summary $(BUILD)/a2a_port/reports/scan_chains.txt --swap 17
+	@echo "The scan trace rejects the swapped flops"
+
+# Hold buffer chains of the final layout by path class, scene and clock
+# skew, one session a corner
+.PHONY: buffer-classes-a2a_port buffer-classes-osuna_a2a
+buffer-classes-a2a_port buffer-classes-osuna_a2a: buffer-classes-%: final-%
+	for corner in $(CORNERS); do \
+	  $(call orfs,$*) run RUN_SCRIPT=$(ROOT)/flow/buffer_classes.tcl \
+	    RUN_LOG_NAME_STEM=buffer_classes_$$corner LAYOUT_STAGE=6_final CORNERS=$$corner > /dev/null \
+	    || { tail -20 $(BUILD)/$*/logs/buffer_classes_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) flow/buffer_classes.py --reports $(BUILD)/$*/reports --out $(BUILD)/$*/reports/buffer_classes.txt
 
 # ----------------------------------------------------------------------------
 # Hand-off
@@ -270,11 +301,18 @@ equivalence-a2a_port: $(a2a_port_PLACE_STAMP)
 # ----------------------------------------------------------------------------
 
 .PHONY: scan-shift-a2a_port scan-shift-osuna_a2a scan-shift-test
-scan-shift-a2a_port: place-a2a_port
-	$(call scan_shift,$(BUILD)/a2a_port/scan_shift,$(BUILD)/a2a_port/reports/scan_chains.txt,$(BUILD)/a2a_port/placed.v,,)
+# The chains are reordered once the clock tree is built, so the test of a
+# layout runs on its final netlists. CI, which builds no tree, tests the
+# placed partition.
+scan-shift-a2a_port: final-a2a_port
+	$(call scan_shift,$(BUILD)/a2a_port/scan_shift,$(BUILD)/a2a_port/reports/scan_chains.txt,$(BUILD)/a2a_port/final.v,,)
 
-scan-shift-osuna_a2a: $(osuna_a2a_PLACE_STAMP)
-	$(call scan_shift,$(BUILD)/osuna_a2a/scan_shift,$(BUILD)/osuna_a2a/reports/scan_chains.txt,$(BUILD)/osuna_a2a/placed.v $(BUILD)/a2a_port/placed.v,$(ROOT)/rtl/macros/fakeram_256x128.sv,--partition-report $(BUILD)/a2a_port/reports/scan_chains.txt)
+scan-shift-osuna_a2a: final-osuna_a2a
+	$(call scan_shift,$(BUILD)/osuna_a2a/scan_shift,$(BUILD)/osuna_a2a/reports/scan_chains.txt,$(BUILD)/osuna_a2a/final.v $(BUILD)/a2a_port/final.v,$(ROOT)/rtl/macros/fakeram_256x128.sv,--partition-report $(BUILD)/a2a_port/reports/scan_chains.txt)
+
+.PHONY: scan-shift-placed-a2a_port
+scan-shift-placed-a2a_port: place-a2a_port
+	$(call scan_shift,$(BUILD)/a2a_port/scan_shift_placed,$(BUILD)/a2a_port/reports/scan_chains.txt,$(BUILD)/a2a_port/placed.v,,)
 
 # The test must fail on a copy of the partition with one scan input cut in
 # the middle of chain 1, and on that chain alone. The judge checks both.
@@ -325,6 +363,7 @@ signoff: gds-a2a_port abstract-a2a_port gds-osuna_a2a
 	  BUILD=$(BUILD) bash signoff/scripts/run_all.sh $$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift-a2a_port scan-shift-osuna_a2a || status=1; \
+	$(MAKE) --no-print-directory scan-trace-a2a_port scan-trace-osuna_a2a scan-trace-test || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -376,9 +415,9 @@ check-floorplan-test: place-a2a_port
 # Steps after place-a2a_port need its layout, so they are counted as failed
 # without a run when it fails.
 CI_STEPS := bench-a2a_port bench-osuna_a2a place-a2a_port equivalence-a2a_port \
-            scan-shift-a2a_port scan-shift-test \
+            scan-shift-placed-a2a_port scan-shift-test \
             early check-floorplan-a2a_port check-floorplan-test check-floorplan-plan
-CI_AFTER_PLACE := equivalence-a2a_port scan-shift-a2a_port scan-shift-test \
+CI_AFTER_PLACE := equivalence-a2a_port scan-shift-placed-a2a_port scan-shift-test \
                   early check-floorplan-a2a_port check-floorplan-test check-floorplan-plan
 
 .PHONY: ci
@@ -418,9 +457,12 @@ help:
 	@echo "gds-LEVEL        merged GDS"
 	@echo "abstract-LEVEL   LEF and per-corner Liberty of a level"
 	@echo "picture-LEVEL    PNG of the layout"
+	@echo "floorplan-picture-LEVEL PNG of the placement, cells coloured by unit"
 	@echo "handoff          views of both levels in build/handoff"
 	@echo "equivalence-a2a_port placed partition netlist against the RTL"
-	@echo "scan-shift-LEVEL shift test of the placed netlist's chains"
+	@echo "scan-shift-LEVEL shift test of the final netlist's chains"
+	@echo "buffer-classes-LEVEL hold buffers of the final layout by path class"
+	@echo "scan-trace-LEVEL the final netlist's chains against the chain reports"
 	@echo "early            early sign-off of both levels"
 	@echo "signoff          both levels to GDS, then their full sign-off"
 	@echo "ci               what continuous integration runs"

@@ -83,6 +83,14 @@ if {[info exists ::sram_clock_pins] && [llength $::sram_clock_pins] > 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Scan order
+# ----------------------------------------------------------------------------
+
+if {[info exists ::env(SCAN_CHAINS)] && [llength $::env(SCAN_CHAINS)] > 0} {
+  source [file join [file dirname [info script]] scan_reorder.tcl]
+}
+
+# ----------------------------------------------------------------------------
 # Repair against the tree
 # ----------------------------------------------------------------------------
 
@@ -90,9 +98,12 @@ if {[info exists ::sram_clock_pins] && [llength $::sram_clock_pins] > 0} {
 # the constraints look up once the tree is marked as built. Shift mode is
 # repaired too.
 source [file join [file dirname [info script]] modes.tcl]
+if {[info exists ::env(ROUTER_HOOKS)] && [file exists $::env(ROUTER_HOOKS)/repair.tcl]} {
+  source $::env(ROUTER_HOOKS)/repair.tcl
+}
 estimate_parasitics -placement
 
-repair_timing_helper
+repair_timing_helper {*}$::env(CTS_REPAIR_ARGS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -12,6 +12,11 @@ if {[lsearch -glob $scenes shift_*] < 0} {
   set_mode func
   read_sdc $::env(FLOW_SDC_FILE)
 
+  # Scan links are timed in shift alone, as sign-off times them. The flow
+  # leaves scan_en free in func only so that its net gets a buffer tree,
+  # and setup repair would otherwise buffer the links for the core clock.
+  set_false_path -to [get_pins -quiet */SI]
+
   # The shift scenes come first: the port budgets look up the mean clock
   # arrival in them as the constraints are read.
   set_mode shift

@@ -33,18 +33,17 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 # SDFH of its size):
 #   core area = A x g / 0.62, with g the growth from the scan netlist to
 #   the routed layout (cells and taps) and 0.62 the routed utilization.
-# The first outline took g = 1.2. Routed at EB_DEPTH = 12, the partition
-# grew by 1.14 only (5,578 um2 from A = 4,912 um2) and came to 58.7%, so g
-# is now 1.14.
 # At EB_DEPTH = 8 the netlist has 4,001 um2 of cells and 7,885 DFFHQN, and
-# the swap adds 575 um2, so A = 4,576 um2 and the core needs 8,414 um2:
-# 129.7 x 64.9 um at 2:1.
-# The die is 130.464 x 65.880 um, a multiple of 0.432 um wide so that the
+# the swap adds 575 um2, so A = 4,576 um2. Since hold is repaired only where
+# the routed layout misses it, the partition grows by 1.087 (4,975 um2 of
+# cells and taps, run p18), and the core needs 8,023 um2: 126.7 x 63.3 um
+# at 2:1.
+# The die is 128.304 x 64.260 um, a multiple of 0.432 um wide so that the
 # pins stay on the top's M5 tracks when the partition is placed there. The
-# core keeps 0.540 um of it on each side for the pins: 129.384 x 64.800 um
-# (240 rows), 8,384 um2.
-export DIE_AREA        = 0 0 130.464 65.880
-export CORE_AREA       = 0.540 0.540 129.924 65.340
+# core keeps 0.540 um of it on each side for the pins: 127.224 x 63.180 um
+# (234 rows), 8,038 um2.
+export DIE_AREA        = 0 0 128.304 64.260
+export CORE_AREA       = 0.540 0.540 127.764 63.720
 
 export FOOTPRINT_TCL   = $(LEVEL_DIR)/pins.tcl
 export TAPCELL_TCL     = $(LEVEL_DIR)/tapcell.tcl
@@ -98,6 +97,7 @@ export CLOCK_SKEW_BUDGET      = 80
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/cts_post.tcl
+export CTS_REPAIR_ARGS        = -setup
 
 # ----------------------------------------------------------------------------
 # Routing

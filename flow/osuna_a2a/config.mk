@@ -34,11 +34,11 @@ export ADDITIONAL_GDS  = $(PARTITION_DIR)/final.gds
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Width: four partitions of 130.464 um and three channels of 8.640 um take
-#   547.776 um. The die stays at 610 um, about 31 um on each side for the
+# Width: four partitions of 128.304 um and three channels of 8.640 um take
+#   539.136 um. The die stays at 610 um, about 35 um on each side for the
 #   west-edge logic and the pins, so that the SRAM channels keep 37 um.
 # Height: a strip of 24 rows (6.48 um) above the core's edge holds the lane
-#   port buffers. The partitions stand on it, from 8.640 to 74.520 um, then
+#   port buffers. The partitions stand on it, from 8.640 to 72.900 um, then
 #   come a crossbar band of 50 um, the SRAM row of 84 um and a north band of
 #   about 62 um for the router pair queue, the matmul reader and the header
 #   table: 272.16 um, a whole number of 2.16 um steps.
@@ -95,8 +95,14 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -root
                                 -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 export CLOCK_SKEW_BUDGET      = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+# Repair against the tree mends setup alone. Hold is repaired on global
+# routes and again on the extracted routing, once the wires that decide it
+# are known: on placement estimates the repair padded thousands of ends
+# that met hold after routing.
+export CTS_REPAIR_ARGS        = -setup
 export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL           = $(LEVEL_DIR)/sram_clocks.tcl
+export SRAM_CLOCK_LEVELS      = 3
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -59,11 +59,15 @@ if {[llength $leaves] == 0} {
 # SRAM clock buffers
 # ----------------------------------------------------------------------------
 
-# Each SRAM clock pin gets a buffer of its own at the pin, fed from the net
-# that feeds the nearest leaf buffer, so that it keeps about the leaves'
-# latency. Hung on a leaf net directly, two SRAMs on one leaf reached
-# 123 ps of slew at SS (run t17), and a buffer beside the leaf still left
-# the 25 fF clock pin at the end of up to 78 um of wire.
+# Each SRAM clock pin gets a buffer of its own at the pin. Hung on a leaf
+# net directly, two SRAMs on one leaf reached 123 ps of slew at SS (run
+# t17), and a buffer beside the leaf still left the 25 fF clock pin at the
+# end of up to 78 um of wire. The buffer is fed from the tree a few levels
+# above the nearest leaf, so that a bank captures ahead of the registers
+# that launch its write data and address. A bank asks 50 ps of hold, and
+# fed beside the leaves it captured 29 ps after them, for which 2,025 of
+# its data pins took 6,984 hold buffers (run t20). Its read data had 165 ps
+# of hold to spare.
 set index 0
 foreach entry $::sram_clock_pins {
   set name [lindex $entry 0]
@@ -81,16 +85,26 @@ foreach entry $::sram_clock_pins {
   }
   lassign $best leaf_buffer distance
 
+  # The tap lies SRAM_CLOCK_LEVELS buffers above the leaf
+  set tap [[$leaf_buffer findITerm A] getNet]
+  for {set level 1} {$level < $::env(SRAM_CLOCK_LEVELS)} {incr level} {
+    set driver [output_driver $tap]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set tap [[[$driver getInst] findITerm A] getNet]
+  }
+
   set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] sram_clock_buffer_$index]
   set net [odb::dbNet_create $block sram_clock_net_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm A] connect $tap
   [$buffer findITerm Y] connect $net
   $pin connect $net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts [format "sram_clocks: %s from the net of %s, %.1f um away" $name [$leaf_buffer getName] \
-    [expr {$distance / double($dbu)}]]
+  puts [format "sram_clocks: %s from %s, %d levels above %s, %.1f um away" $name [$tap getName] \
+    $level [$leaf_buffer getName] [expr {$distance / double($dbu)}]]
   incr index
 }
 global_connect

@@ -6,8 +6,8 @@ source [file join [file dirname [file normalize [info script]]] load.tcl]
 
 run_check "Partition utilization" {
   set target  62.0
-  set highest [limit UTILIZATION_MAX_PCT 62.5]
-  set lowest  [limit UTILIZATION_MIN_PCT 55.0 min]
+  set highest [limit UTILIZATION_MAX_PCT 63.0]
+  set lowest  [limit UTILIZATION_MIN_PCT 61.0 min]
   set def     [setting CHECK_DEF]
   if {$def eq ""} {
     error "no layout given (CHECK_DEF)"
