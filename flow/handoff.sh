@@ -24,6 +24,7 @@ platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 constraints=$(realpath "${HANDOFF_CONSTRAINTS:-$root/constraints}")
 work=$final_out.work
 threads=${HANDOFF_THREADS:-2}
+python=${PYTHON:-python3}
 sessions=${HANDOFF_SESSIONS:-2}
 
 levels=(a2a_port osuna_a2a)
@@ -93,7 +94,8 @@ for level in "${levels[@]}"; do
   done
   layouts[$level]=$(basename "$(compgen -G "$dir/stamps/final-*")")
 
-  for file in final.gds final.def final.v flow.sdc abstract/$level.lef; do
+  for file in final.gds final.def final.v flow.sdc abstract/$level.lef \
+              reports/scan_chains.txt reports/scan_order.txt; do
     [ -f "$dir/$file" ] || fail "inputs: $dir/$file is missing"
   done
   for mode in "${modes[@]}"; do
@@ -150,6 +152,16 @@ for level in "${levels[@]}"; do
   for corner in ${spef_corners[$level]}; do
     deliver "$dir/final_$corner.spef" "$level/${level}_$corner.spef" $level SPEF $corner -
   done
+
+  # The chain reports date from the clock tree, and routing repairs the
+  # links after it, so they must still match the final netlist's chains.
+  trace_log=$work/logs/scan_$level.log
+  "$python" "$root/flow/scan_trace.py" "$dir/final.v" --order "$dir/reports/scan_order.txt" \
+    --summary "$dir/reports/scan_chains.txt" > "$trace_log" 2>&1 \
+    || fail "scan $level: $(tail -n 1 "$trace_log" | sed 's/^scan_trace: //')"
+  pass "scan $level: $(tail -n 1 "$trace_log" | sed "s/^$level: //")"
+  deliver "$dir/reports/scan_chains.txt" "$level/${level}_scan_chains.txt" $level scan - -
+  deliver "$dir/reports/scan_order.txt" "$level/${level}_scan_order.txt" $level scan - -
 done
 
 # ----------------------------------------------------------------------------
@@ -348,6 +360,14 @@ ${lib_corners[a2a_port]// /, } for a2a_port and ${lib_corners[osuna_a2a]// /, } 
 the kit's SS corner, typical TT and fast FF. The top's GDS contains the
 partitions. The partition's LEF and Liberty are byte for byte the views
 that the top was laid out with, which its sign-off also reads.
+
+Each level folder also holds its scan chains, as traced from the final
+netlist. Chain k runs from the port scan_in[k] to scan_out[k]: scan_chains
+gives its clock, length, head and tail flop, and scan_order the order of
+its flops from scan_in on. The top's files list its own chains 0 to 3. Its
+chains 4 to 19 are those of the partitions: chain 4 + 4P + k of the top is
+chain k of u_portP. The flops shift through their inverting output, so a
+bit leaves scan_out inverted once for each flop of its chain.
 
 The standard cells and the SRAM views are the kit's own and are not copied
 here. The top needs fakeram_256x128.lef and fakeram_256x128.lib of the
