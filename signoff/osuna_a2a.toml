@@ -69,3 +69,21 @@ scheme = "other"
 modes  = ["func"]
 from   = ["rx_rst_n_*", "tx_rst_n_*"]
 reason = "raw lane and transmit resets, wired to the reset synchronizers inside the partitions"
+
+# ----------------------------------------------------------------------------
+# Layout goals of release 1.1
+# ----------------------------------------------------------------------------
+
+# Placed cells without taps and fillers, cell area and workload power stay
+# below release 1.0 (94,587 cells, 15,793 um2, 196.8 mW)
+[[goal]]
+figure = "placed_cells"
+max = 70000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 15793
+
+[[goal]]
+figure = "power_mw"
+max = 196.7
