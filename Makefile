@@ -15,8 +15,10 @@ SIGNOFF      ?= signoff
 KLAYOUT      ?= klayout
 
 # A fixed thread count keeps placement and repair repeatable run to run.
+# The sign-off command's jobs can be set apart from it.
 NUM_CORES    ?= 4
 MUTANT_CORES ?= 6
+SIGNOFF_JOBS ?= $(NUM_CORES)
 
 # DFFHQx4 has no scan twin. The xp and x1p sizes are the platform's own bar,
 # because their pins crowd the tracks.
@@ -357,7 +359,7 @@ model:
 signoff: gds-a2a_port abstract-a2a_port gds-osuna_a2a
 	status=0; \
 	for level in a2a_port osuna_a2a; do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(NUM_CORES) || status=1; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
 	for level in a2a_port osuna_a2a; do \
 	  BUILD=$(BUILD) bash signoff/scripts/run_all.sh $$level || status=1; \

@@ -62,7 +62,14 @@ export MIN_CLK_ROUTING_LAYER = M4
 # the other ports are buffered where they meet logic, both by the hook.
 export DONT_BUFFER_PORTS      = 1
 export PLACE_DENSITY          = 0.40
+
+# Timing-driven placement weights nets by slack but keeps none of its own
+# buffering, which had placed 11,453 buffers for slew, load and setup on
+# ideal clocks together. The repair after placement then buffers for the
+# slew and load limits alone (6,316 buffers), and setup is repaired
+# against the tree.
 export GPL_TIMING_DRIVEN      = 1
+export GPL_KEEP_OVERFLOW      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN      = 5
 export PRE_DETAIL_PLACE_TCL   = $(LEVEL_DIR)/lane_buffers.tcl
