@@ -4,19 +4,19 @@ a2a_port,bench_rx_gbps,495.9
 a2a_port,bench_tx_gbps,495.3
 a2a_port,bench_window_end_ns,5332
 a2a_port,bench_window_start_ns,1332
-a2a_port,cell_area_um2,5058.6
-a2a_port,core_area_um2,8384.08
-a2a_port,die_area_um2,8594.97
+a2a_port,cell_area_um2,4936.72
+a2a_port,core_area_um2,8038.01
+a2a_port,die_area_um2,8244.82
 a2a_port,excepted_endpoints,702
 a2a_port,exceptions,28
-a2a_port,hold_slack_ns,0.007724
+a2a_port,hold_slack_ns,0.007614
 a2a_port,max_delays_ns,0.56
 a2a_port,period_ns,0.943
-a2a_port,power_mw,15.2253
-a2a_port,setup_slack_ns,0.002865
+a2a_port,power_mw,15.0349
+a2a_port,setup_slack_ns,0.003408
 a2a_port,synth_cells,22727
 a2a_port,timed_endpoints,33274
-a2a_port,wire_length_um,141875
+a2a_port,wire_length_um,144447
 osuna_a2a,bench_ready_latency_cycles,13.85
 osuna_a2a,bench_rx_gbps,495.9
 osuna_a2a,bench_tx_gbps,495.3
