@@ -22,16 +22,16 @@ osuna_a2a,bench_rx_gbps,495.9
 osuna_a2a,bench_tx_gbps,495.3
 osuna_a2a,bench_window_end_ns,5332
 osuna_a2a,bench_window_start_ns,1332
-osuna_a2a,cell_area_um2,15793.1
+osuna_a2a,cell_area_um2,14097.7
 osuna_a2a,core_area_um2,163456
 osuna_a2a,die_area_um2,166018
 osuna_a2a,excepted_endpoints,28
 osuna_a2a,exceptions,10
-osuna_a2a,hold_slack_ns,0.018727
+osuna_a2a,hold_slack_ns,0.004613
 osuna_a2a,max_delays_ns,0.56
 osuna_a2a,period_ns,0.943
-osuna_a2a,power_mw,196.756
-osuna_a2a,setup_slack_ns,0.02507
+osuna_a2a,power_mw,134.976
+osuna_a2a,setup_slack_ns,0.035544
 osuna_a2a,synth_cells,50222
 osuna_a2a,timed_endpoints,104255
-osuna_a2a,wire_length_um,1.35554e+06
+osuna_a2a,wire_length_um,1.3358e+06
