@@ -30,7 +30,7 @@ osuna_a2a,exceptions,10
 osuna_a2a,hold_slack_ns,0.004613
 osuna_a2a,max_delays_ns,0.56
 osuna_a2a,period_ns,0.943
-osuna_a2a,power_mw,134.976
+osuna_a2a,power_mw,195.115
 osuna_a2a,setup_slack_ns,0.035544
 osuna_a2a,synth_cells,50222
 osuna_a2a,timed_endpoints,104255
