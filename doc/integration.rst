@@ -25,10 +25,10 @@ below (lower-left corners in block coordinates).
    ==========  =========  ===========  ==========  ===================  ===========
    instance    ports      x (um)       y (um)      size (um)            orientation
    ==========  =========  ===========  ==========  ===================  ===========
-   u_port0     lanes 0,1   31.104       8.640      130.464 x 65.880     R0
-   u_port1     lanes 2,3  170.208       8.640      130.464 x 65.880     R0
-   u_port2     lanes 4,5  309.312       8.640      130.464 x 65.880     R0
-   u_port3     lanes 6,7  448.416       8.640      130.464 x 65.880     R0
+   u_port0     lanes 0,1   35.424       8.640      128.304 x 64.260     R0
+   u_port1     lanes 2,3  172.368       8.640      128.304 x 64.260     R0
+   u_port2     lanes 4,5  309.312       8.640      128.304 x 64.260     R0
+   u_port3     lanes 6,7  446.256       8.640      128.304 x 64.260     R0
    ==========  =========  ===========  ==========  ===================  ===========
 
 The strip under the partitions is 24 rows (6.48 um) tall and holds one
@@ -228,10 +228,15 @@ mode.
    7 + 4p       ``tx_clk_<p>``              213               south edge, west of partition p
    ===========  ==========================  ================  ====================================
 
-The chain lengths are those of runs p15 (commit 3e02dcd) and t18 (commit
-7d23882), and every partition copy has the same chains. Every chain
-shifts on ``scan_clk``, with ``test_mode`` and ``scan_en`` at 1. The RTL
-ties ``scan_out`` low, so only the final netlist carries the chains.
+Every partition copy has the same chains. Every chain shifts on
+``scan_clk``, with ``test_mode`` and ``scan_en`` at 1. The RTL ties
+``scan_out`` low, so only the final netlist carries the chains. Their
+order is set once the clock tree is built, leaf by leaf, and the hand-off
+gives it for each level in ``LEVEL_scan_order.txt`` (chain, position and
+flop from ``scan_in`` on) with ``LEVEL_scan_chains.txt`` (clock, length,
+head and tail), both traced from the final netlist. Each flop shifts
+through its inverting output, so a bit leaves ``scan_out`` inverted once
+for each flop of its chain.
 
 8. Views
 ========
@@ -251,6 +256,7 @@ signed off.
    netlist     final Verilog              final Verilog                  no
    SPEF        one extraction             one extraction                 no
    SDC         ``func``, ``shift``        ``func``, ``shift``            no
+   scan        chains 0 to 3, order       chains 0 to 3, order           no
    ==========  =========================  =============================  =========
 
 The kit has one set of extraction rules, so a level's single extraction
@@ -264,8 +270,8 @@ layouts, without crosstalk.
 
 The arcs of ``rx_clk_0``, ``rx_clk_1`` and ``tx_clk`` in the partition's
 views count from the mean arrival of that clock at the partition's
-registers, as its budgets do (148.8, 153.2 and 157.2 ps after the pin at
-SS in run p15). The block's views are written from its layout with those
+registers, as its budgets do (149.2, 147.8 and 173.4 ps after the pin at
+SS in run p22). The block's views are written from its layout with those
 partition views, so their lane and transmit arcs count from the same
 reference. At both levels the insertion from the pin is given by the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock
@@ -275,13 +281,16 @@ in the arcs of both levels.
 9. Sign-off state
 =================
 
-Release 1.0 is commit e3010c3. The block and its partitions come from
-runs p17 (partition) and t20 (block), rebuilt by ``make signoff`` from a
-fresh clone with an empty build folder, and they are the same layouts as
-runs p15 and t18. Both levels give ``SIGNOFF PASS`` under the release bars,
-and every own check and the scan shift test of every chain pass. The
-README lists the measured figures against the targets. The items still
-open are listed below.
+Release 1.1 is commit 35d4db1. The block and its partitions come from
+runs p22 (partition) and t29 (block), built by ``make signoff`` from a
+fresh clone with an empty build folder and four layout threads. Both
+levels give ``SIGNOFF PASS`` under the release bars, and every own check,
+the scan shift test and the scan trace of every chain pass. Against
+release 1.0 (commit e3010c3, runs p17 and t20), the RTL is unchanged and
+the layouts are new: the partition's outline is 128.304 x 64.260 um, and
+the block places 69,052 cells in place of 94,587. The README lists the
+measured figures against the targets. The items still open are listed
+below.
 
 .. table:: Open items
 
@@ -290,6 +299,6 @@ open are listed below.
    ==========================================  ==============================================
    DRC                                         run on the windows that the sign-off command samples
    mutant survivors                            partition 25, 97, 100 and top 107, within the bars
-   test mode in the testbench                  run added after the release (commit e4aaacd)
    scan capture cycle                          not timed
+   placed cells of the hierarchy               175,416 against about 108,000 in the requirements
    ==========================================  ==============================================

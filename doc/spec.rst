@@ -199,26 +199,59 @@ drives.
    ==================  ===============================  =========  ========
 
 The requirements give the whole hierarchy as about 108,000 placed cells,
-from 22,000 a partition and 20,000 for the top. The placed cells of runs
-p15 (commit 3e02dcd) and t18 (commit 7d23882) are compared with that
-figure below. They are
-counted by the same script in the final layouts, without taps and fillers
-(decaps among them), and the partition counts four times.
+from 22,000 a partition and 20,000 for the top. The placed cells of
+release 1.0 (runs p17 and t20, commit e3010c3) and release 1.1 (runs p22
+and t29) are compared with that figure below. They are counted by the
+same script in the final layouts, without taps and fillers (decaps among
+them), and the partition counts four times.
 
 .. table:: Placed cells of the hierarchy
 
    ============  ======  =====  ===========  ===========  ============
    level         copies  run    synthesized  placed       in hierarchy
    ============  ======  =====  ===========  ===========  ============
-   a2a_port      4       p15         22,727       28,145       112,580
-   osuna_a2a     1       t18         50,222       94,587        94,587
-   total                                                       207,167
+   a2a_port      4       p17         22,727       28,145       112,580
+   osuna_a2a     1       t20         50,222       94,587        94,587
+   release 1.0                                                 207,167
+   a2a_port      4       p22         22,727       26,591       106,364
+   osuna_a2a     1       t29         50,222       69,052        69,052
+   release 1.1                                                 175,416
    requirement                                                 108,000
    ============  ======  =====  ===========  ===========  ============
 
-The hierarchy comes to 1.9 times the requirement. The top grows most in
-layout: of its 94,587 placed cells, 28,301 are hold buffers and 12,221
-repair buffers and tie cells.
+The hierarchy comes to 1.6 times the requirement, which the synthesized
+cells already exceed. Of the top's 69,052 placed cells, 4,509 are hold
+buffers, 9,895 repair cells and ties, 2,998 clock tree cells and 1,673
+port buffers. In release 1.0 the top held 28,301 hold buffers. Most stood on
+scan links between flops on different clock leaves, on SRAM data inputs
+of banks clocked after their writers, and on ends that met hold without
+them, which the router's hold repair had padded beyond the flow's margin.
+Now the chains are ordered leaf by leaf after the tree, the banks are
+clocked ahead of their writers, and hold is repaired only where the
+routed layout misses the margin.
+
+The hold margins that the layout keeps are derived below. The 8 ps of
+uncertainty and the 5% derate, with the common clock path credited, are
+the specification's own and need no margin beside them. The flow repairs
+hold on global routes and again on the extracted routing, each time to
+the level's margin, and only at the ends that miss it.
+
+.. table:: Hold margins of the layout
+
+   =====================  ==========  ==============================================================
+   margin                 value       derivation
+   =====================  ==========  ==============================================================
+   partition              8 ps        flat timing at the top read a lane input 6 ps worse than
+                                      the partition alone (design review, section 4); in release
+                                      1.1 it reads no end below 5.7 ps, the partition alone 7.6 ps
+                                      in sign-off and 8.4 ps in the router
+   top                    5 ps        sign-off's timer read the worst end 1.9 ps below the router
+                                      (4.6 against 6.5 ps, run t28), and flat timing 0.8 ps below
+                                      (5.7 ps); the rest is kept for the routing of an ECO
+   hold ECO               3 ps        one BUFx2 on an end left under 3 ps where setup has room
+   SRAM banks             10% derate  in place of 5% on the banks' own arcs, whose view is typical
+                                      only; their read data keeps 54 ps of hold
+   =====================  ==========  ==============================================================
 
 5. Windows and crossbars
 ========================
@@ -471,8 +504,8 @@ and outputs take 570 ps outside.
 --------------
 
 The partition outline is 1:2 with its long edge horizontal. Its core is
-sized from the scan netlist's cell area, grown by the 14% that the routed
-layout was seen to add for repair, the clock tree and taps, over the 62%
+sized from the scan netlist's cell area, grown by the 8.7% that the routed
+layout adds for repair, the clock tree and taps (run p20), over the 62%
 utilization target. The derivation is given below.
 
 .. table:: Partition outline
@@ -483,10 +516,14 @@ utilization target. The derivation is given below.
    synthesized cell area, depth 8      4,001 um2
    scan flops in place of plain ones   +575 um2
    scan netlist area A                 4,576 um2
-   core area, A x 1.14 / 0.62          8,414 um2
-   die                                 130.464 x 65.880 um
-   core (240 rows)                     129.384 x 64.800 um
+   core area, A x 1.087 / 0.62         8,023 um2
+   die                                 128.304 x 64.260 um
+   core (234 rows)                     127.224 x 63.180 um
    ==================================  ==========================
+
+Release 1.0 had grown by 14% on an outline of 130.464 x 65.880 um, and
+came to 60.8%. With hold repaired only where the routed layout misses it,
+the partition takes 4,971 um2 of cells and taps, 61.8% of the new core.
 
 The receive lanes' pins are on the south edge in lane order, lane 0 to the
 west, each lane's clock and reset ahead of its data, with the transmit
@@ -501,7 +538,7 @@ M6 straps are the partition's supply pins.
 --------
 
 The top die is 610 x 272.16 um. The four partitions stand in a row near
-its south edge with plain channels of 8.64 um. Under the row, a strip of
+its south edge with plain channels of 8.64 um, from x = 35.424 um. Under the row, a strip of
 24 standard-cell rows (6.48 um) above the core's lower edge holds the
 top's buffer of every lane, lane clock and lane reset port. Each port is
 on the die edge under its partition pin, on the same M5 track, and its
@@ -532,6 +569,14 @@ group ``j``. The command channel and the configuration registers sit at the
 west edge. Signals route on M2 to M7. The grid has M5, M6 and M7 straps at
 10.8 um and an M8 and M9 mesh at 21.6 um that joins each partition's M6
 pins through M7 and M8.
+
+Each SRAM bank's clock pin is taken off the tree builder's macro tree and
+fed by a buffer of its own from the register tree, three buffer levels
+above the nearest leaf. A bank then captures 15 to 18 ps ahead of the
+registers that write it, which its 50 ps of hold needs, and its read data
+keeps 54 ps of hold at SS and 103 ps at FF (run t28). The scan chains of
+both levels are ordered once the tree is built, leaf by leaf, so that most
+shifts stay on one leaf.
 
 11.3 Clock slew
 ---------------
