@@ -175,3 +175,41 @@ The cases and their results are listed below.
        ps on p14). No clock-to-output arc turns negative (least
        52.9 ps, FF).
    ==  =========================================================  ========  ==========================================================  ============================================
+
+5. Review of release 1.2
+========================
+
+Release 1.2 holds a slot release while reads of the slot are still
+delivering rows (interface specification, section 5.1). The change was
+reviewed with the requirements, the specification and the RTL patch, and
+its cases were worked in a standalone simulation of the semaphore table,
+the matmul reader and the release hold against a model of the text. The
+first RTL took a due release in the same cycle as a protected release of
+its slot, and the text allowed either outcome (case 1). The RTL and the
+text were changed, and the cases below were run again on the changed RTL
+with no mismatch, in eight random runs of 100,000 cycles and twelve of
+60,000 with other traffic mixes.
+
+The findings are listed below.
+
+.. table:: Review of release 1.2
+
+   ==  =========================================================  ========  ==========================================================  ============================================
+   #   failing case                                               severity  fix                                                         covered by
+   ==  =========================================================  ========  ==========================================================  ============================================
+   1   Read A of slot 0 is accepted, release R1 is held by it,    serious   The lowest due slot is staged one cycle ahead of the        ``+test=directed``, case "due held again";
+       read B is accepted, and A's last row is taken. In the                channel. A protected release that names the staged slot     early releases in ``+test=workload`` and
+       cycle in which R1 becomes due and takes effect, release              stops it and joins it, and the text says so: nothing        ``+test=tails``
+       R2 of slot 0 is given to protect B. The RTL dropped R2,              takes effect in that cycle.
+       the slot was reserved again, and rows 4 to 15 of B came
+       from the next frame.
+   2   The table of requests that meet (interface               minor     Both rows give the release 1.2 outcome.                     ``+test=directed``, release cases
+       specification, section 8) still gave release 1.1's
+       outcome for a release during a read and for a release
+       and a reservation of one slot.
+   3   The pass and held registers took a 32-to-1 selection of    serious   The port's release is compared with the list and the        ECO timing of the release paths (run e1)
+       the ready flags by the release pins, and the due slot                acceptance registers alone, and the ready flags are read
+       was found from the list in the cycle that fed the                    one cycle later. The due flag is registered, and the
+       channel. Synthesis of the unit alone missed 943 ps by 44             lowest due slot is staged, so a held release takes effect
+       ps before layout.                                                    in cycle l+3.
+   ==  =========================================================  ========  ==========================================================  ============================================

@@ -237,11 +237,65 @@ is written into the oldest slot reserved to its port. A frame that fails
 its check leaves the slot reserved, and its retransmission fills it again.
 
 A slot becomes ready when its frame has passed the CRC check and all its
-data words have landed. ``mm_slot_ready[s]`` is then 1 until the slot is
-released. A release is registered at the port: with ``mm_rel_valid`` in
-cycle t, ``mm_slot_ready[s]`` is still 1 in cycle t+1 and 0 from cycle t+2,
-and the slot can be reserved from cycle t+2. A release of a slot that was
-not ready in cycle t is ignored.
+data words have landed. ``mm_slot_ready[s]`` is then 1 until a release of
+the slot takes effect. A release that takes effect in cycle e behaves the
+same in both releases: ``mm_slot_ready[s]`` is still 1 in cycle e+1 and 0
+from cycle e+2, the slot can be reserved from cycle e+2, and from cycle e+2
+it no longer counts against its port's quota.
+
+Release 1.1 (the rule of that release). A release with ``mm_rel_valid`` and
+``mm_rel_slot`` = s in cycle t takes effect in cycle t. A release of a slot
+that was not ready in cycle t is ignored.
+
+Release 1.2. A release may be given while reads of its slot are still
+delivering rows, and it then waits for them:
+
+- A release of slot s in cycle t counts if ``mm_slot_ready[s]`` is 1 in
+  cycle t and no release of s took effect in cycle t-1. Any other release
+  is ignored.
+- A read protects the release if it is a read of s accepted in cycle t or
+  earlier while ``mm_slot_ready[s]`` was 1, and its last row (the transfer
+  with ``mm_last``) is taken in cycle t or later.
+- A release that counts and that no read protects takes effect in cycle t,
+  as in release 1.1.
+- A release that counts and that a read protects is held. With the last row
+  of its last protecting read taken in cycle l, it becomes due in cycle
+  l+3.
+- A release of s that counts and is protected, given while an earlier
+  release of s is held or due, joins it. The slot is then released once,
+  when the last of the reads that protect either has delivered its last row.
+- At most one release takes effect in a cycle. In each cycle the release
+  of the lowest due slot takes effect, unless the port gives a release
+  that passes straight through, or a protected release of that slot, which
+  joins it. A release passes straight through when no read of its slot
+  accepted in an earlier cycle while the slot was ready still has its last
+  row to come, and no read of its slot is accepted in the same cycle. This
+  holds for releases that are ignored as well. A held or due release of s
+  is dropped when a release of s from the port takes effect, which can
+  happen between the last row of its reads and cycle l+3.
+- A release given in the cycle after a release of the same slot took effect
+  is ignored, since the slot is then released already. Reads accepted after
+  a release are not protected by it.
+- A core reset drops every held and due release, and frees every slot.
+
+A release with no protecting read therefore behaves exactly as in release
+1.1, cycle for cycle. The cases at the edges are listed below, for one read
+of s accepted in cycle a whose last row is taken in cycle l, with no other
+release.
+
+.. table:: Release 1.2 at the edges
+
+   ==============================  ==============  ==================
+   release in cycle t              held            takes effect in
+   ==============================  ==============  ==================
+   t = a                           yes             l+3
+   a < t < l (first or middle      yes             l+3
+   row)
+   t = l (last row)                yes             l+3
+   t = l+1                         no              l+1
+   s not ready in cycle t          ignored         never
+   core reset while held or due    dropped         never
+   ==============================  ==============  ==================
 
 5.2 Reads
 ---------
@@ -250,8 +304,17 @@ Requests are served one at a time, in order. A request for a ready slot
 with ``n`` rows gives ``n`` transfers on the row stream, rows 0 to ``n-1``,
 with ``mm_first`` on row 0 and ``mm_last`` on row ``n-1``. A request for a
 slot that is not ready is accepted and gives no rows. A slot may be read
-more than once before it is released. If a slot is released while its read
-is still in progress, the rows that follow are unspecified.
+more than once before it is released. The ready flag that decides is the
+one of the cycle in which the request is accepted.
+
+Release 1.1 (the rule of that release): if a slot is released while its
+read is still in progress, the rows that follow are unspecified.
+
+Release 1.2: a read of a ready slot delivers every row of the chunk that
+was ready when it was accepted, whatever releases of the slot are given
+while it runs, unless a release of the slot given before its acceptance
+takes effect before its last row (section 5.1). The rows of such a read
+are unspecified from the cycle after that release takes effect.
 
 5.3 Ready latency
 -----------------
@@ -506,13 +569,16 @@ listed below with their outcome.
                                                        of the same slot is still staged
    release and reservation of one slot in one cycle    the reservation in that cycle or the next does not
                                                        see the release; the slot can be reserved from the
-                                                       second cycle after the release cycle
+                                                       second cycle after the release takes effect
+                                                       (section 5.1)
    acknowledge free and chunk allocation in one cycle  the allocation does not see the free; the slot can
                                                        be allocated from the next cycle
    several acknowledges in one cycle                   up to four send slots are freed in one cycle, one
                                                        per port
    command and router row in one cycle                 the row is handled under the old setting
-   release during a read of that slot                  the remaining rows are unspecified
+   release during a read of that slot                  the read delivers every row, and the release waits
+                                                       (section 5.1); in release 1.1 the remaining rows
+                                                       were unspecified
    reset of one domain during traffic                  section 7
    ==================================================  ==================================================
 

@@ -288,6 +288,62 @@ cycle. Up to four send slots are freed per cycle, one per port. Each port may
 hold eight receive slots (reserved, filling or ready), and one slot is
 reserved per cycle.
 
+6.1 Release hold
+----------------
+
+Release 1.2 holds a release while reads of its slot are still delivering
+rows (interface specification, section 5.1). The release hold
+(``a2a_rel_hold``) sits in the top beside the semaphore table, and the
+partitions do not change. It keeps a list of the reads that give rows, in
+the order in which they were accepted. A read enters the list one cycle
+after its acceptance, when the matmul reader's copy of the ready flags of
+that cycle shows whether it gives rows, and leaves it one cycle after its
+last row is taken. Reads are served in order, so the head of the list is
+the read whose last row comes next.
+
+The port's release is compared in its own cycle with the slots in the
+list, the read accepted in the cycle before and the one accepted in the
+same cycle. The outcome (passed or held) is registered beside the
+semaphore table's own release registers. In the next cycle the hold drives
+the table's release channel: the port's release when it passed, and
+otherwise the due slot staged in the cycle before. The table then masks
+and applies the release exactly as in release 1.1, so a release that is not
+held takes the same cycles as before.
+
+A held release that counts marks every read of its slot in the list. When
+the head leaves with a mark and no younger read of the same slot carries
+one, the slot becomes due. The due flag is registered once more, and the
+lowest due slot is then staged for the channel. These three registers
+between the last row and the channel give the three cycles of the
+interface rule (l+3), and keep the list search, the lowest-slot search and
+the comparison with the release pins in separate cycles.
+
+The list needs six entries. The reader holds at most five reads that
+still owe their last row (one request, two chunk descriptors, and last rows
+in the skid entry and the output register), and a read stays in the list
+for one cycle after its last row. It has eight, and an assertion checks
+that it never overflows. The registers are listed below.
+
+.. table:: Release hold registers
+
+   =================  ======  =============================================
+   register           bits    holds
+   =================  ======  =============================================
+   read list          8 x 7   slot, valid and mark of each read
+   head, tail         2 x 3   list pointers
+   last row taken     1       the head's last row was taken
+   pass, held         2       the port's release of the cycle before
+   new due slot       6       the slot that became due, and its valid
+   due slots          32      releases waiting for the channel
+   staged slot        6       the slot for the next channel cycle
+   =================  ======  =============================================
+
+The 109 flip-flops and their gates are added to release 1.1's routed top as
+an ECO. The channel adds one multiplexer between the release registers and
+the table's release logic, whose path to the quota counters had 59 ps of
+setup slack at SS in release 1.1. The release pins reach the pass and held
+registers through the slot comparisons alone.
+
 7. Clock-domain crossings
 =========================
 
