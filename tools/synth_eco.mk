@@ -1,0 +1,16 @@
+# ============================================================================
+# synth_eco.mk : gatesyn recipe for a unit added by an ECO
+# ============================================================================
+
+UNIT_SYNTH_TOOL_FILES := tools/synth_eco.tcl tools/synth_eco.mk
+
+# $(call synthesize_unit,TOP,OUT_DIR,SOURCES,SDC)
+define synthesize_unit
+	mkdir -p $(2)
+	SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_SOURCES='$(3)' SYNTH_SDC='$(4)' \
+	SYNTH_DONT_USE='$(DONT_USE)' SYNTH_VT='$(SYNTH_VT)' SYNTH_EFFORT='$(SYNTH_EFFORT)' \
+	SYNTH_THREADS='$(NUM_CORES)' PLATFORM_DIR='$(PLATFORM_DIR)' \
+	$(GATESYN) --run-record $(2)/synth_record.json $(TOOLS_DIR)/synth_eco.tcl \
+	  > $(2)/synth.log 2>&1 || { tail -40 $(2)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-9]|PROOF-001' $(2)/synth.log || true
+endef
