@@ -33,7 +33,9 @@ include tools/scan.mk
 
 # A stage is redone when the content of its inputs changes, not their dates:
 # each stamp is named after a hash of the files and settings it was built from.
-content_key = $(shell { echo '$(2)'; echo '$(sort $(1))'; cat $(sort $(1)); } 2>/dev/null | sha256sum | cut -c1-16)
+# Paths inside the project count from its root, so that a build folder keeps
+# its keys in another checkout.
+content_key = $(shell { echo '$(2)'; echo '$(patsubst $(ROOT)/%,%,$(sort $(1)))'; cat $(sort $(1)); } 2>/dev/null | sha256sum | cut -c1-16)
 
 # Synthesis reads a copy of the sources, which the equivalence check then
 # proves against, so that an edit during a run cannot part the two.
@@ -253,8 +255,8 @@ $(eval $(call layout_rules,osuna_a2a,$(a2a_port_VIEW_KEY),$(a2a_port_VIEW_STAMP)
 
 # The chains of the final netlist against the reports written with them,
 # and the check's own test: it must fail on a swapped pair of flops.
-.PHONY: scan-trace-a2a_port scan-trace-osuna_a2a scan-trace-test
-scan-trace-a2a_port scan-trace-osuna_a2a: scan-trace-%: final-%
+.PHONY: scan-trace-a2a_port scan-trace-osuna_a2a scan-trace-osuna_a2a_eco1 scan-trace-test
+scan-trace-a2a_port scan-trace-osuna_a2a scan-trace-osuna_a2a_eco1: scan-trace-%: final-%
 	$(PYTHON) flow/scan_trace.py $(BUILD)/$*/final.v --order $(BUILD)/$*/reports/scan_order.txt \
 	  --summary $(BUILD)/$*/reports/scan_chains.txt
 
@@ -275,17 +277,80 @@ buffer-classes-a2a_port buffer-classes-osuna_a2a: buffer-classes-%: final-%
 	$(PYTHON) flow/buffer_classes.py --reports $(BUILD)/$*/reports --out $(BUILD)/$*/reports/buffer_classes.txt
 
 # ----------------------------------------------------------------------------
+# Release 1.2 sources
+# ----------------------------------------------------------------------------
+
+# Release 1.2 is a functional change on the routed top of release 1.1. The
+# RTL and testbench of release 1.1 stay as they are, and the change is a set
+# of patches applied to a copy of them.
+ECO_NAME     := osuna_a2a_eco1
+ECO_BUILD    := $(BUILD)/$(ECO_NAME)
+ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO_SRC_KEY  := $(call content_key,$(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv) $(ECO_PATCHES),eco-src)
+
+# Synthesis and layout follow the RTL alone, so that a testbench change
+# leaves them built
+ECO_RTL_KEY  := $(call content_key,$(wildcard rtl/*.sv rtl/macros/*.sv) eco/rtl.patch,eco-rtl)
+ECO_SRC_STAMP := $(ECO_BUILD)/stamps/src-$(ECO_SRC_KEY)
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC_STAMP)
+
+$(ECO_SRC_STAMP):
+	rm -rf $(ECO_BUILD)/src
+	mkdir -p $(ECO_BUILD)/src
+	cp -r rtl tb $(ECO_BUILD)/src/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 -s -d $(ECO_BUILD)/src < $$patch || exit 1; \
+	done
+	mkdir -p $(@D) && rm -f $(@D)/src-* && touch $@
+
+include flow/eco1/eco.mk
+
+# LEF and timing views of the ECO's top, one corner a session, as for a level
+ECO_VIEW_KEY   := $(call content_key,$(VIEW_FILES),$(ECO_FINAL_KEY))
+ECO_VIEW_STAMP := $(ECO_BUILD)/stamps/abstract-$(ECO_VIEW_KEY)
+
+.PHONY: abstract-osuna_a2a_eco1
+abstract-osuna_a2a_eco1: $(ECO_VIEW_STAMP)
+
+$(ECO_VIEW_STAMP): | $(ECO_FINAL_STAMP)
+	rm -rf $(ECO_BUILD)/abstract
+	mkdir -p $(ECO_BUILD)/abstract
+	for corner in $(osuna_a2a_VIEWS); do \
+	  $(call orfs_at,osuna_a2a,$(ECO_BUILD)) run RUN_SCRIPT=$(ROOT)/flow/write_abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner ABSTRACT_CORNER=$$corner \
+	    ABSTRACT_DIR=$(ECO_BUILD)/abstract > /dev/null \
+	    || { tail -20 $(ECO_BUILD)/logs/abstract_$$corner.log; exit 1; }; \
+	done
+	rm -f $(@D)/abstract-* && touch $@
+
+# The patched top is synthesized whole, as release 1.1's was, for the
+# equivalence check of the ECO's netlist
+osuna_a2a_eco1_SOURCES   := $(call design_files,osuna_a2a_eco1)
+ECO_SYNTH_KEY   := $(call content_key,$(SYNTH_TOOL_FILES) $(osuna_a2a_SDC),$(ECO_RTL_KEY) $(DONT_USE) $(SYNTH_VT) $(SYNTH_EFFORT))
+ECO_SYNTH_STAMP := $(ECO_BUILD)/stamps/synth-$(ECO_SYNTH_KEY)
+
+.PHONY: synth-osuna_a2a_eco1
+synth-osuna_a2a_eco1: $(ECO_SYNTH_STAMP)
+
+$(ECO_SYNTH_STAMP): | $(ECO_SRC_STAMP)
+	rm -rf $(ECO_BUILD)/synth
+	$(call synthesize,osuna_a2a,$(ECO_BUILD)/synth,$(osuna_a2a_eco1_SOURCES),$(ROOT)/$(osuna_a2a_SDC),,a2a_port,$(FAKERAM_LIB),$(FAKERAM_LEF))
+	mkdir -p $(@D) && rm -f $(@D)/synth-* && touch $@
+
+# ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
 
 # The SDC of each mode is written from the final layout with every value
 # resolved, then read back into a fresh timer session. The runs may be named
-# for the README: HANDOFF_RUNS='a2a_port=p14 osuna_a2a=t14'.
+# for the README: HANDOFF_RUNS='a2a_port=p14 osuna_a2a=t14 osuna_a2a_eco1=e1'.
 HANDOFF      := $(BUILD)/handoff
 HANDOFF_RUNS ?=
 
 .PHONY: handoff
-handoff: gds-a2a_port abstract-a2a_port gds-osuna_a2a abstract-osuna_a2a
+handoff: gds-a2a_port abstract-a2a_port gds-osuna_a2a abstract-osuna_a2a gds-osuna_a2a_eco1 abstract-osuna_a2a_eco1
 	PLATFORM_DIR=$(PLATFORM_DIR) bash flow/handoff.sh $(BUILD) $(HANDOFF) $(HANDOFF_RUNS)
 
 # ----------------------------------------------------------------------------
@@ -302,7 +367,7 @@ equivalence-a2a_port: $(a2a_port_PLACE_STAMP)
 # Scan shift
 # ----------------------------------------------------------------------------
 
-.PHONY: scan-shift-a2a_port scan-shift-osuna_a2a scan-shift-test
+.PHONY: scan-shift-a2a_port scan-shift-osuna_a2a scan-shift-osuna_a2a_eco1 scan-shift-test
 # The chains are reordered once the clock tree is built, so the test of a
 # layout runs on its final netlists. CI, which builds no tree, tests the
 # placed partition.
@@ -311,6 +376,9 @@ scan-shift-a2a_port: final-a2a_port
 
 scan-shift-osuna_a2a: final-osuna_a2a
 	$(call scan_shift,$(BUILD)/osuna_a2a/scan_shift,$(BUILD)/osuna_a2a/reports/scan_chains.txt,$(BUILD)/osuna_a2a/final.v $(BUILD)/a2a_port/final.v,$(ROOT)/rtl/macros/fakeram_256x128.sv,--partition-report $(BUILD)/a2a_port/reports/scan_chains.txt)
+
+scan-shift-osuna_a2a_eco1: final-osuna_a2a_eco1
+	$(call scan_shift,$(ECO_BUILD)/scan_shift,$(ECO_BUILD)/reports/scan_chains.txt,$(ECO_BUILD)/final.v $(BUILD)/a2a_port/final.v,$(ROOT)/rtl/macros/fakeram_256x128.sv,--partition-report $(BUILD)/a2a_port/reports/scan_chains.txt)
 
 .PHONY: scan-shift-placed-a2a_port
 scan-shift-placed-a2a_port: place-a2a_port
@@ -329,7 +397,7 @@ scan-shift-test: place-a2a_port
 # else the synthesized netlist.
 early_input = $(if $(wildcard $($(1)_PLACE_STAMP)),$(BUILD)/$(1)/placed.def,$(BUILD)/$(1)/synth/synth.v)
 
-.PHONY: early early-a2a_port early-osuna_a2a bench-a2a_port bench-osuna_a2a signoff
+.PHONY: early early-a2a_port early-osuna_a2a bench-a2a_port bench-osuna_a2a bench-osuna_a2a_eco1 signoff
 early: early-a2a_port early-osuna_a2a
 
 early-a2a_port: place-a2a_port
@@ -341,9 +409,17 @@ early-osuna_a2a: synth-osuna_a2a
 	$(SIGNOFF) run signoff/osuna_a2a.toml --early $(call early_input,osuna_a2a)
 
 # The testbench passes, so its mutants run with it, and coverage since the
-# RTL freeze
-bench-a2a_port bench-osuna_a2a: bench-%:
+# RTL freeze. Release 1.1's top is locked and unchanged, so its mutants and
+# coverage are left to the full sign-off, and those of the logic that
+# release 1.2 changes run on the ECO's RTL.
+bench-a2a_port: bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(MUTANT_CORES)
+
+bench-osuna_a2a:
+	$(SIGNOFF) run signoff/osuna_a2a.toml --only lock,design,bench -j $(MUTANT_CORES)
+
+bench-osuna_a2a_eco1: eco-sources
+	$(SIGNOFF) run signoff/osuna_a2a_eco1_ci.toml --only lock,design,bench,coverage,mutants -j $(MUTANT_CORES)
 
 # ----------------------------------------------------------------------------
 # Protocol models
@@ -353,19 +429,23 @@ bench-a2a_port bench-osuna_a2a: bench-%:
 model:
 	bash model/murphi/run.sh $(BUILD)/murphi
 
-# Every level to GDS, then the full sign-off of each, the partition first,
-# the own checks and the shift tests. Every step runs, and the target fails
-# if any of them fails.
-signoff: gds-a2a_port abstract-a2a_port gds-osuna_a2a
+# Every level to GDS and the ECO of release 1.2, then the full sign-off of
+# each, the partition first and the two tops side by side, the own checks
+# and the shift tests. Every step runs, and the target fails if any of them
+# fails.
+signoff: gds-a2a_port abstract-a2a_port gds-osuna_a2a gds-osuna_a2a_eco1 synth-osuna_a2a_eco1
 	status=0; \
-	for level in a2a_port osuna_a2a; do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
-	done; \
-	for level in a2a_port osuna_a2a; do \
+	$(SIGNOFF) run signoff/a2a_port.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/osuna_a2a.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_osuna_a2a.log 2>&1 & top=$$!; \
+	$(SIGNOFF) run signoff/osuna_a2a_eco1.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_osuna_a2a_eco1.log 2>&1 & eco=$$!; \
+	wait $$top || status=1; cat $(BUILD)/signoff_osuna_a2a.log; \
+	wait $$eco || status=1; cat $(BUILD)/signoff_osuna_a2a_eco1.log; \
+	for level in a2a_port osuna_a2a osuna_a2a_eco1; do \
 	  BUILD=$(BUILD) bash signoff/scripts/run_all.sh $$level || status=1; \
 	done; \
-	$(MAKE) --no-print-directory scan-shift-a2a_port scan-shift-osuna_a2a || status=1; \
-	$(MAKE) --no-print-directory scan-trace-a2a_port scan-trace-osuna_a2a scan-trace-test || status=1; \
+	$(MAKE) --no-print-directory scan-shift-a2a_port scan-shift-osuna_a2a scan-shift-osuna_a2a_eco1 || status=1; \
+	$(MAKE) --no-print-directory scan-trace-a2a_port scan-trace-osuna_a2a scan-trace-osuna_a2a_eco1 \
+	  scan-trace-test || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -416,7 +496,7 @@ check-floorplan-test: place-a2a_port
 
 # Steps after place-a2a_port need its layout, so they are counted as failed
 # without a run when it fails.
-CI_STEPS := bench-a2a_port bench-osuna_a2a place-a2a_port equivalence-a2a_port \
+CI_STEPS := bench-a2a_port bench-osuna_a2a bench-osuna_a2a_eco1 place-a2a_port equivalence-a2a_port \
             scan-shift-placed-a2a_port scan-shift-test \
             early check-floorplan-a2a_port check-floorplan-test check-floorplan-plan
 CI_AFTER_PLACE := equivalence-a2a_port scan-shift-placed-a2a_port scan-shift-test \

@@ -6,16 +6,16 @@
 set -uo pipefail
 
 usage() {
-  echo "usage: $0 BUILD OUT [a2a_port=RUN] [osuna_a2a=RUN]"
+  echo "usage: $0 BUILD OUT [a2a_port=RUN] [osuna_a2a=RUN] [osuna_a2a_eco1=RUN]"
   exit 2
 }
 [ $# -ge 2 ] || usage
 build=$(realpath "$1")
 final_out=$(realpath -m "$2")
 shift 2
-declare -A runs=([a2a_port]=- [osuna_a2a]=-)
+declare -A runs=([a2a_port]=- [osuna_a2a]=- [osuna_a2a_eco1]=-)
 for pair in "$@"; do
-  [[ $pair =~ ^(a2a_port|osuna_a2a)=([A-Za-z0-9._-]+)$ ]] || usage
+  [[ $pair =~ ^(a2a_port|osuna_a2a|osuna_a2a_eco1)=([A-Za-z0-9._-]+)$ ]] || usage
   runs[${BASH_REMATCH[1]}]=${BASH_REMATCH[2]}
 done
 
@@ -27,7 +27,10 @@ threads=${HANDOFF_THREADS:-2}
 python=${PYTHON:-python3}
 sessions=${HANDOFF_SESSIONS:-2}
 
-levels=(a2a_port osuna_a2a)
+# Release 1.2's top is the cell osuna_a2a too, laid out by ECO in a build
+# folder and hand-off folder of its own
+levels=(a2a_port osuna_a2a osuna_a2a_eco1)
+declare -A design=([a2a_port]=a2a_port [osuna_a2a]=osuna_a2a [osuna_a2a_eco1]=osuna_a2a)
 modes=(func shift)
 partition_views=$build/a2a_port/abstract
 sram_lib=$platform/lib/NLDM/fakeram_256x128.lib
@@ -86,6 +89,7 @@ same_files() {
 declare -A lib_corners spef_corners layouts
 for level in "${levels[@]}"; do
   dir=$build/$level
+  cell=${design[$level]}
 
   # A level is handed off only once its layout, GDS and views are complete
   for stage in final gds abstract; do
@@ -94,20 +98,20 @@ for level in "${levels[@]}"; do
   done
   layouts[$level]=$(basename "$(compgen -G "$dir/stamps/final-*")")
 
-  for file in final.gds final.def final.v flow.sdc abstract/$level.lef \
+  for file in final.gds final.def final.v flow.sdc abstract/$cell.lef \
               reports/scan_chains.txt reports/scan_order.txt; do
     [ -f "$dir/$file" ] || fail "inputs: $dir/$file is missing"
   done
   for mode in "${modes[@]}"; do
-    [ -f "$constraints/$level.$mode.sdc" ] || fail "inputs: $constraints/$level.$mode.sdc is missing"
+    [ -f "$constraints/$cell.$mode.sdc" ] || fail "inputs: $constraints/$cell.$mode.sdc is missing"
   done
 
   corners=()
   for corner in slow typical fast; do
-    [ -f "$dir/abstract/${level}_$corner.lib" ] && corners+=("$corner")
+    [ -f "$dir/abstract/${cell}_$corner.lib" ] && corners+=("$corner")
   done
   for corner in slow fast; do
-    [[ " ${corners[*]} " == *" $corner "* ]] || fail "inputs: $dir/abstract/${level}_$corner.lib is missing"
+    [[ " ${corners[*]} " == *" $corner "* ]] || fail "inputs: $dir/abstract/${cell}_$corner.lib is missing"
   done
   lib_corners[$level]="${corners[*]}"
 
@@ -121,12 +125,12 @@ for level in "${levels[@]}"; do
   # The layout's constraints begin with the functional SDC, less the line
   # that holds scan_en, which the flow leaves free. That the views, GDS and
   # shift SDC belong to this layout is held by make's content keys.
-  grep -v -x 'set_case_analysis 0 \[get_ports scan_en\]' "$constraints/$level.func.sdc" > "$work/$level.func.expected"
+  grep -v -x 'set_case_analysis 0 \[get_ports scan_en\]' "$constraints/$cell.func.sdc" > "$work/$level.func.expected"
   head -n "$(wc -l < "$work/$level.func.expected")" "$dir/flow.sdc" | cmp -s - "$work/$level.func.expected" \
-    || fail "constraints: $constraints/$level.func.sdc is not the SDC that the $level layout was made with"
+    || fail "constraints: $constraints/$cell.func.sdc is not the SDC that the $level layout was made with"
 done
-pass "layouts ${layouts[a2a_port]} and ${layouts[osuna_a2a]}"
-pass "functional SDC of both levels the one that their layout read"
+pass "layouts ${layouts[a2a_port]}, ${layouts[osuna_a2a]} and ${layouts[osuna_a2a_eco1]}"
+pass "functional SDC of every level the one that its layout read"
 
 # The top read the partition's views from its floorplan on, and merged the
 # partition's GDS into its own. Both come from the partition's build
@@ -141,12 +145,13 @@ pass "functional SDC of both levels the one that their layout read"
 # alike where the flow copied its one extraction
 for level in "${levels[@]}"; do
   dir=$build/$level
+  cell=${design[$level]}
   mkdir -p "$out/$level"
 
   deliver "$dir/final.gds" "$level/$level.gds" $level GDS - -
-  deliver "$dir/abstract/$level.lef" "$level/$level.lef" $level LEF - -
+  deliver "$dir/abstract/$cell.lef" "$level/$level.lef" $level LEF - -
   for corner in ${lib_corners[$level]}; do
-    deliver "$dir/abstract/${level}_$corner.lib" "$level/${level}_$corner.lib" $level Liberty $corner -
+    deliver "$dir/abstract/${cell}_$corner.lib" "$level/${level}_$corner.lib" $level Liberty $corner -
   done
   deliver "$dir/final.v" "$level/$level.v" $level netlist - -
   for corner in ${spef_corners[$level]}; do
@@ -199,13 +204,13 @@ write_sdc() {
     echo "FAIL write $name: no extraction for the $corner corner" > "$work/sdc/$name.status"
     return
   fi
-  if [ $level = osuna_a2a ]; then
+  if [ ${design[$level]} = osuna_a2a ]; then
     lefs="$sram_lef $partition_views/a2a_port.lef"
     libs="$sram_lib $partition_views/a2a_port_$corner.lib"
   fi
-  PLATFORM_DIR=$platform HANDOFF_TOP=$level HANDOFF_MODE=$mode HANDOFF_CORNER=$corner \
+  PLATFORM_DIR=$platform HANDOFF_TOP=${design[$level]} HANDOFF_MODE=$mode HANDOFF_CORNER=$corner \
   HANDOFF_LEFS="$lefs " HANDOFF_LIBS="$libs " HANDOFF_NETLIST=$build/$level/final.v \
-  HANDOFF_SPEF=$spef HANDOFF_SDC=$constraints/$level.$mode.sdc HANDOFF_OUT=$work/sdc/$name.sdc \
+  HANDOFF_SPEF=$spef HANDOFF_SDC=$constraints/${design[$level]}.$mode.sdc HANDOFF_OUT=$work/sdc/$name.sdc \
     openroad -no_init -no_splash -exit -threads $threads "$root/flow/write_handoff_sdc.tcl" > "$log" 2>&1
   status=$?
   if [ $status -ne 0 ] || [ ! -s "$work/sdc/$name.sdc" ]; then
@@ -284,10 +289,10 @@ for file in $(printf '%s\n' "${!sdc_files[@]}" | sort); do
     name=$(basename "$file" .sdc)
     [[ $name == *_$corner ]] || name+=_$corner
     libraries=()
-    if [ $level = osuna_a2a ]; then
+    if [ ${design[$level]} = osuna_a2a ]; then
       libraries=("$out/a2a_port/a2a_port_$corner.lib" "$sram_lib")
     fi
-    PLATFORM_DIR=$platform "$root/flow/check_handoff_sdc.sh" $level $corner "$out/$level/$level.v" \
+    PLATFORM_DIR=$platform "$root/flow/check_handoff_sdc.sh" ${design[$level]} $corner "$out/$level/$level.v" \
       "$out/$file" "$work/logs/check_$name.log" "${libraries[@]}" \
       | tee -a "$checks"
     [ "${PIPESTATUS[0]}" -eq 0 ] || sdc_failed=1
@@ -345,10 +350,15 @@ Osuna-A2A hand-off views
 
 Osuna-A2A is delivered as the hard block osuna_a2a, which contains four
 copies of the link-port partition a2a_port and 16 SRAM banks
-(fakeram_256x128). The views of a2a_port come from $(run_text a2a_port),
-those of osuna_a2a from $(run_text osuna_a2a). This folder was written by
-make handoff. MANIFEST gives the level, view, corner and mode of each file,
-and SHA256SUMS the checksum of every file but itself.
+(fakeram_256x128). Two releases of the top are here. Folder osuna_a2a holds
+release 1.1, and folder osuna_a2a_eco1 holds release 1.2, which is release
+1.1's layout with the release hold added by ECO. Both hold the cell
+osuna_a2a with the same ports, pins and outline, and both place the one
+partition a2a_port. The views of a2a_port come from $(run_text a2a_port),
+those of release 1.1 from $(run_text osuna_a2a) and those of release 1.2
+from $(run_text osuna_a2a_eco1). This folder was written by make handoff.
+MANIFEST gives the level, view, corner and mode of each file, and SHA256SUMS
+the checksum of every file but itself.
 
 1. Views
 --------
@@ -356,8 +366,8 @@ and SHA256SUMS the checksum of every file but itself.
 Each level folder contains the GDS, the abstract LEF, one Liberty timing
 model a corner, the final netlist, the extracted parasitics of each corner
 and the SDC of each mode (func, shift). The Liberty corners are
-${lib_corners[a2a_port]// /, } for a2a_port and ${lib_corners[osuna_a2a]// /, } for osuna_a2a, where slow is
-the kit's SS corner, typical TT and fast FF. The top's GDS contains the
+${lib_corners[a2a_port]// /, } for a2a_port and ${lib_corners[osuna_a2a]// /, } for each top, where slow
+is the kit's SS corner, typical TT and fast FF. Each top's GDS contains the
 partitions. The partition's LEF and Liberty are byte for byte the views
 that the top was laid out with, which its sign-off also reads.
 

@@ -16,11 +16,13 @@ sdc_dir=${SDC_DIR:-$root/constraints}
 corners=${CORNERS:-slow fast}
 threads=4
 
+# Release 1.2's top is release 1.1's with the ECO applied
 case $level in
-  a2a_port)  checks=(utilization slvt gray_spread clock_tree clock_slew) ;;
-  osuna_a2a) checks=(slvt flat_timing gray_spread clock_tree clock_slew xcheck) ;;
+  a2a_port)       design=a2a_port;  checks=(utilization slvt gray_spread clock_tree clock_slew) ;;
+  osuna_a2a)      design=osuna_a2a; checks=(slvt flat_timing gray_spread clock_tree clock_slew xcheck) ;;
+  osuna_a2a_eco1) design=osuna_a2a; checks=(slvt flat_timing gray_spread clock_tree clock_slew xcheck) ;;
   *)
-    echo "usage: $0 a2a_port|osuna_a2a [CHECK ...]"
+    echo "usage: $0 a2a_port|osuna_a2a|osuna_a2a_eco1 [CHECK ...]"
     echo "checks: utilization slvt gray_spread clock_tree clock_slew flat_timing xcheck"
     exit 2
     ;;
@@ -30,7 +32,7 @@ if [ $# -gt 0 ]; then
 fi
 
 port_def=${PORT_DEF:-$build/a2a_port/final.def}
-top_def=${TOP_DEF:-$build/osuna_a2a/final.def}
+top_def=${TOP_DEF:-$build/$level/final.def}
 port_lef=${PORT_LEF:-$build/a2a_port/abstract/a2a_port.lef}
 sram_lef=$platform/lef/fakeram_256x128.lef
 sram_lib=$platform/lib/NLDM/fakeram_256x128.lib
@@ -96,7 +98,7 @@ if [ $needs_timing -eq 1 ]; then
   export_layout a2a_port "$port_def" ""
 fi
 
-if [ "$level" = osuna_a2a ]; then
+if [ "$design" = osuna_a2a ]; then
   if [ -n "${TOP_NETLIST:-}" ]; then
     top_netlist=$TOP_NETLIST
     top_spef=${TOP_SPEF:?TOP_NETLIST needs TOP_SPEF, a file or none}
@@ -131,16 +133,16 @@ for check in "${checks[@]}"; do
       CHECK_DEF=$port_def run utilization openroad -exit -no_init -threads $threads "$scripts/utilization.tcl"
       ;;
     slvt)
-      run slvt python3 "$scripts/slvt_share.py" --top $level $CHECK_NETLISTS
+      run slvt python3 "$scripts/slvt_share.py" --top $design $CHECK_NETLISTS
       ;;
     gray_spread)
       for corner in $corners; do
-        CHECK_CORNER=$corner CHECK_SDC=$sdc_dir/$level.func.sdc run "gray_spread_$corner" timer gray_spread
+        CHECK_CORNER=$corner CHECK_SDC=$sdc_dir/$design.func.sdc run "gray_spread_$corner" timer gray_spread
       done
-      gray_reports="$level=$out/gray_spread"
+      gray_reports="$design=$out/gray_spread"
 
       # The partition alone goes into the table beside its copies
-      if [ "$level" = osuna_a2a ]; then
+      if [ "$design" = osuna_a2a ]; then
         for corner in $corners; do
           CHECK_TOP=a2a_port CHECK_NETLISTS=$port_netlist CHECK_SPEF=$port_spef CHECK_LIBS= \
             CHECK_DATABASE="a2a_port $port_def" CHECK_CORNER=$corner CHECK_SDC=$sdc_dir/a2a_port.func.sdc \
@@ -155,12 +157,12 @@ for check in "${checks[@]}"; do
       ;;
     clock_tree)
       for corner in $corners; do
-        CHECK_CORNER=$corner CHECK_SDC=$sdc_dir/$level.func.sdc run "clock_tree_$corner" timer clock_tree
+        CHECK_CORNER=$corner CHECK_SDC=$sdc_dir/$design.func.sdc run "clock_tree_$corner" timer clock_tree
       done
       ;;
     flat_timing)
-      if [ "$level" != osuna_a2a ]; then
-        echo "FAIL flat_timing: only osuna_a2a holds partition copies" | tee -a "$summary"
+      if [ "$design" != osuna_a2a ]; then
+        echo "FAIL flat_timing: only the top holds partition copies" | tee -a "$summary"
         failed=$((failed + 1))
         continue
       fi
@@ -168,7 +170,7 @@ for check in "${checks[@]}"; do
 
       for mode in $flat_modes; do
         for corner in $corners; do
-          CHECK_CORNER=$corner CHECK_MODE=$mode CHECK_SDC=$sdc_dir/$level.$mode.sdc \
+          CHECK_CORNER=$corner CHECK_MODE=$mode CHECK_SDC=$sdc_dir/$design.$mode.sdc \
             CHECK_PARTITION_SDC=$sdc_dir/a2a_port.$mode.sdc run "flat_timing_${mode}_$corner" timer flat_timing
         done
       done
@@ -177,7 +179,7 @@ for check in "${checks[@]}"; do
       # sign-off reads it, against each flat report
       for mode in $flat_modes; do
         for corner in $corners; do
-          CHECK_CORNER=$corner CHECK_MODE=$mode CHECK_SDC=$sdc_dir/$level.$mode.sdc \
+          CHECK_CORNER=$corner CHECK_MODE=$mode CHECK_SDC=$sdc_dir/$design.$mode.sdc \
             CHECK_DEF=$top_def CHECK_LEFS="$sram_lef $port_lef" CHECK_WORK=$out/export \
             CHECK_LIBS="$sram_lib $(dirname "$port_lef")/a2a_port_$corner.lib" \
             CHECK_FLAT_REPORT=$out/flat_timing_${mode}_$corner.txt \
@@ -188,16 +190,18 @@ for check in "${checks[@]}"; do
     clock_slew)
       for mode in func shift; do
         for corner in $corners; do
-          CHECK_CORNER=$corner CHECK_MODE=$mode CHECK_SDC=$sdc_dir/$level.$mode.sdc \
+          CHECK_CORNER=$corner CHECK_MODE=$mode CHECK_SDC=$sdc_dir/$design.$mode.sdc \
             run "clock_slew_${mode}_$corner" timer clock_slew
         done
       done
       ;;
     xcheck)
-      run xcheck_rtl make -C "$root" --no-print-directory -f tools/xcheck.mk xcheck-rtl XCHECK_OUT="$out/xcheck"
+      rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$root/designs/$level.json")
+      run xcheck_rtl make -C "$root" --no-print-directory -f tools/xcheck.mk xcheck-rtl XCHECK_OUT="$out/xcheck" \
+        XCHECK_RTL="$rtl"
       netlists=${XCHECK_NETLISTS:-}
-      if [ -z "$netlists" ] && [ -f "$build/osuna_a2a/synth/synth.v" ] && [ -f "$build/a2a_port/synth/synth.v" ]; then
-        netlists="$build/osuna_a2a/synth/synth.v $build/a2a_port/synth/synth.v"
+      if [ -z "$netlists" ] && [ -f "$build/$level/synth/synth.v" ] && [ -f "$build/a2a_port/synth/synth.v" ]; then
+        netlists="$build/$level/synth/synth.v $build/a2a_port/synth/synth.v"
       fi
       if [ -n "$netlists" ]; then
         run xcheck_netlist make -C "$root" --no-print-directory -f tools/xcheck.mk xcheck-netlist \
