@@ -325,6 +325,24 @@ $(ECO_VIEW_STAMP): | $(ECO_FINAL_STAMP)
 	done
 	rm -f $(@D)/abstract-* && touch $@
 
+# The release 1.2 testbench on release 1.1's RTL must fail: the directed
+# run's release cases and the workload's early releases find the slot freed
+# under a read. The runs' verdicts land in $(ECO_BUILD)/bench_release11.
+ECO_CHECK11 := $(ECO_BUILD)/bench_release11
+
+.PHONY: eco-bench-release11
+eco-bench-release11: eco-sources
+	rm -rf $(ECO_CHECK11) && mkdir -p $(ECO_CHECK11)
+	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  d["files"] = [f for f in json.load(open(sys.argv[2]))["files"]]; \
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' \
+	  designs/osuna_a2a_eco1.json designs/osuna_a2a.json $(ECO_CHECK11)/design.json
+	sed 's|^design  = .*|design  = "$(ECO_CHECK11)/design.json"|' signoff/osuna_a2a_eco1.toml > $(ECO_CHECK11)/release11.toml
+	! $(SIGNOFF) run $(ECO_CHECK11)/release11.toml --only design,bench -j $(MUTANT_CORES) --out $(ECO_CHECK11)/signoff \
+	  | tee $(ECO_CHECK11)/signoff.log
+	grep -q 'fail run/test=directed' $(ECO_CHECK11)/signoff.log
+	@echo "The release 1.2 testbench fails on release 1.1's RTL"
+
 # The patched top is synthesized whole, as release 1.1's was, for the
 # equivalence check of the ECO's netlist
 osuna_a2a_eco1_SOURCES   := $(call design_files,osuna_a2a_eco1)
