@@ -26,6 +26,7 @@ DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 include tools/tools.mk
 include tools/scan.mk
+include tools/release_check.mk
 
 # ----------------------------------------------------------------------------
 # Content keys
@@ -343,6 +344,17 @@ eco-bench-release11: eco-sources
 	grep -q 'fail run/test=directed' $(ECO_CHECK11)/signoff.log
 	@echo "The release 1.2 testbench fails on release 1.1's RTL"
 
+# The release hold with the semaphore table and the matmul reader of the
+# patched RTL, against a cycle model of its rule. The check must also fail
+# on two broken copies of the hold.
+.PHONY: release-check release-check-test
+release-check: eco-sources
+	$(call release_check,$(ECO_BUILD)/release_check,$(ECO_BUILD)/src/rtl)
+
+release-check-test: eco-sources
+	$(call release_check_broken,$(ECO_BUILD)/release_check_test/early_due,$(ECO_BUILD)/src/rtl,tests/release/early_due.sed)
+	$(call release_check_broken,$(ECO_BUILD)/release_check_test/same_cycle_read,$(ECO_BUILD)/src/rtl,tests/release/same_cycle_read.sed)
+
 # The patched top is synthesized whole, as release 1.1's was, for the
 # equivalence check of the ECO's netlist
 osuna_a2a_eco1_SOURCES   := $(call design_files,osuna_a2a_eco1)
@@ -514,7 +526,8 @@ check-floorplan-test: place-a2a_port
 
 # Steps after place-a2a_port need its layout, so they are counted as failed
 # without a run when it fails.
-CI_STEPS := bench-a2a_port bench-osuna_a2a bench-osuna_a2a_eco1 place-a2a_port equivalence-a2a_port \
+CI_STEPS := bench-a2a_port bench-osuna_a2a bench-osuna_a2a_eco1 release-check release-check-test \
+            place-a2a_port equivalence-a2a_port \
             scan-shift-placed-a2a_port scan-shift-test \
             early check-floorplan-a2a_port check-floorplan-test check-floorplan-plan
 CI_AFTER_PLACE := equivalence-a2a_port scan-shift-placed-a2a_port scan-shift-test \
@@ -563,6 +576,8 @@ help:
 	@echo "scan-shift-LEVEL shift test of the final netlist's chains"
 	@echo "buffer-classes-LEVEL hold buffers of the final layout by path class"
 	@echo "scan-trace-LEVEL the final netlist's chains against the chain reports"
+	@echo "release-check    release hold of the patched RTL against its rule"
+	@echo "release-check-test the release check on broken copies of the hold"
 	@echo "early            early sign-off of both levels"
 	@echo "signoff          both levels to GDS, then their full sign-off"
 	@echo "ci               what continuous integration runs"
