@@ -326,6 +326,13 @@ $(ECO_VIEW_STAMP): | $(ECO_FINAL_STAMP)
 	done
 	rm -f $(@D)/abstract-* && touch $@
 
+# Placement of the ECO's top, the release hold's cells in their own colour
+.PHONY: floorplan-picture-osuna_a2a_eco1
+floorplan-picture-osuna_a2a_eco1: final-osuna_a2a_eco1
+	$(PYTHON) $(ROOT)/flow/layout_picture.py --def $(ECO_BUILD)/final.def \
+	  --png $(ECO_BUILD)/reports/floorplan.png $(CELL_LEFS) $(osuna_a2a_MACRO_LEFS) \
+	  $(BUILD)/a2a_port/abstract/a2a_port.lef
+
 # The release 1.2 testbench on release 1.1's RTL must fail: the directed
 # run's release cases and the workload's early releases find the slot freed
 # under a read. The runs' verdicts land in $(ECO_BUILD)/bench_release11.

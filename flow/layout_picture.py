@@ -34,6 +34,7 @@ CLASSES = [
     (r"u_mm_reader\.",                                              "matmul reader",        "#229a3a"),
     (r"u_chunker\.pq_",                                             "router pair queue",    "#f06a10"),
     (r"u_chunker\.",                                                "chunker",              "#fdc48a"),
+    (r"u_rel_hold\.",                                               "release hold",         "#ff00ff"),
 ]
 
 # Units of other levels take colours from here in order of size
