@@ -13,7 +13,8 @@ with faults on the lanes and resets at either end. ``slots.m`` holds the
 slot tables of the top cycle by cycle: the send and receive slot states,
 find-first allocation and reservation, quotas, the partition's reserved
 slot FIFO behind a boundary register, the staging registers on the bank
-rotation and the matmul reader with its staged-word interlock.
+rotation, the matmul reads with their staged-word interlock and the slot
+release of release 1.2.
 
 Both models are checked by the explicit-state checker Rumur. The script
 ``model/murphi/run.sh`` (``make model``) builds and runs every configuration listed in
@@ -55,21 +56,84 @@ timing of the reservation rule covers.
 1.2 Slot model
 --------------
 
-The receive side steps one cycle per rule. In a cycle the model reads,
-releases, reserves, drains the staging entry of the bank each port owns,
-takes the words and verdicts of the last cycle from the boundary register,
-and advances the partition's frame. Decisions use the tables at the start
-of the cycle, so a release, a free or a reservation is seen from the next
-cycle. The partition takes a header only while it holds a reserved slot,
-as the peer sends one only under credit. A frame that fails its check
-leaves its slot at the head of the FIFO, and its retransmission fills it
-again.
+The receive side steps one cycle per rule. In a cycle the model accepts a
+read, reads banks, takes a last row, releases, frees, reserves, drains the
+staging entry of the bank each port owns, takes the words and verdicts of
+the last cycle from the boundary register, and advances the partition's
+frame. Decisions use the tables at the start of the cycle, so a free or a
+reservation is seen from the next cycle. The partition takes a header only
+while it holds a reserved slot, as the peer sends one only under credit. A
+frame that fails its check leaves its slot at the head of the FIFO, and its
+retransmission fills it again.
 
 The send side steps one cycle per rule as well. A router row to a port
 without an open chunk takes the lowest free slot, a chunk closes on a row or
 on a CLOSE, and each port takes its oldest queued chunk while it has a free
 entry. An acknowledge frees the oldest handed chunk of a port, at most one
 per port in a cycle.
+
+1.3 Reads and releases
+----------------------
+
+The matmul port of the slot model follows section 5 of the interface
+specification for release 1.2. An accepted read of a ready slot joins a
+list of reads in flight. The oldest read with banks left reads them in two
+cycles once the staged-word interlock lets it start, and its rows then wait
+for the matmul engine. The last row of the oldest read can be taken in any
+cycle after its banks are read, and the read leaves the list in that cycle.
+Every read in the list was therefore accepted while its slot was ready, and
+has its last row taken in the present cycle or later.
+
+A release of slot ``s`` counts when ``s`` is ready and no release of ``s``
+took effect in the cycle before. It is protected when the list holds a read
+of ``s``, and it passes straight through when the list holds no read of
+``s`` and no read of ``s`` is accepted in the same cycle. The outcomes in
+the model are listed below.
+
+.. table:: Release outcomes
+
+   ===================================  ==========================================
+   release                              outcome
+   ===================================  ==========================================
+   counts, passes straight through      takes effect in its own cycle and drops a
+                                        held or due release of its slot
+   counts, protected                    held; every read of its slot in the list
+                                        is marked, and a held or due release of the
+                                        slot is joined and held again
+   ignored, passes straight through     no release takes effect in its cycle
+   ignored, does not pass               none
+   held, reads end in cycle ``l``       due three cycles later, in ``l+3``
+   lowest due                           takes effect unless a release passes
+                                        straight through or joins it
+   ===================================  ==========================================
+
+At most one release takes effect in a cycle. A release that takes effect in
+cycle ``e`` leaves its slot ready in cycle ``e+1`` and frees it at the end
+of that cycle, so the slot can be reserved and leaves its port's quota from
+cycle ``e+2``. A core reset returns the model to its start state, which
+drops every held and due release and frees every slot.
+
+Two inputs are left out because they add no behaviour. An ignored release
+that does not pass straight through, or one given while no release is due,
+acts as a cycle without release. A read of a slot that is not ready gives
+no rows, and with a release of the same slot it too acts as a cycle without
+release.
+
+The constants that switch one part of the rule off are listed below. Each
+has an expected-error run (section 5.7).
+
+.. table:: Release switches
+
+   ================  =========================================================
+   constant          when false
+   ================  =========================================================
+   ``RELEASE_12``    a release that counts takes effect in its own cycle, as
+                     in release 1.1
+   ``DUE_WAITS``     a due release that cannot take effect in its first due
+                     cycle is dropped
+   ``DUE_DROPPED``   a held or due release stays after a release of its slot
+                     has taken effect
+   ================  =========================================================
 
 2. Sizes
 ========
@@ -122,7 +186,19 @@ The sizes of the slot model are listed below.
    words per frame           up to 64              4 (one row pair)
    boundary registers        2 per direction       1 per direction
    chunks handed per port    8                     2
+   reads in flight           5                     2 (1 with staging)
+   rows of a read            1 to 16               last row only
    ========================  ====================  ======================
+
+The design figure for reads in flight is that of the design specification,
+section 6.1. Two reads are the fewest with which a release is protected by
+reads of different ages. With staging and two reads the receive side ran
+past 6.8 million states without finishing. The runs with two reads
+therefore leave out the staging registers (words land in the cycle they
+arrive), and the runs with staging keep one read. Staging only delays words
+and, through the interlock, reads. ``slots_hold``, ``slots_settle`` and
+``slots_hold_settle`` also leave out frames that fail their check, which
+only delay a fill.
 
 With four banks, port ``p`` owns bank ``(f + 2p) mod 4`` and the reader the
 two banks between, as in the design. A staged entry drains within three
@@ -191,16 +267,49 @@ The properties of the slot model are listed below.
    staging                         no word is staged into an entry that has not
                                    drained, nor beside a staged word of its slot
    read order                      no read takes a bank while a word of its slot is
-                                   staged for that bank, unless the slot was released
-                                   during the read
-   same-cycle rules                a reservation never takes a slot released in the
-                                   same cycle, an allocation never takes a slot freed
-                                   in the same cycle, a row is never accepted without
-                                   a free send slot
+                                   staged for that bank, unless the slot was freed
+                                   after the read was accepted
+   protected reads                 no slot is reserved, and no word is written to it,
+                                   while a read of it is unfinished that a release
+                                   which counts protected
+   pending release                 a release that counts and has not taken effect is
+                                   held or due and keeps its slot ready; a release
+                                   held for reads has a marked read in the list
+   released once                   a release takes effect only for a ready slot
+                                   whose release did not take effect in the cycle
+                                   before
+   same-cycle rules                an allocation never takes a send slot freed in
+                                   the same cycle, a row is never accepted without a
+                                   free send slot
    progress                        every port can be given a receive slot, every
-                                   read finishes, the router can always be given a
-                                   free slot, and every queued chunk can be sent
+                                   read finishes, every release that counts takes
+                                   effect, the router can always be given a free
+                                   slot, and every queued chunk can be sent
    ==============================  ================================================
+
+The protected-read check reads the guard of each read, which is set when a
+release that counts is given while the read is in the list, whatever the
+release rule does with it. Every receive run must also reach the cases
+listed below, each a cover statement of the model. A case that is not
+reached fails the run.
+
+.. table:: Release cases reached
+
+   ==================================================  =========================
+   case                                                runs
+   ==================================================  =========================
+   release held                                        all
+   release joins a held one                            all
+   release joins one whose reads have ended            all
+   release joins the lowest due one                    all
+   release held by a read in its last row              all
+   due release waits                                   all
+   ignored release keeps a due release waiting         all
+   held release dropped by a release that passes       all
+   two releases due                                    all
+   read accepted after its slot's release took effect  all
+   read of an earlier fill protects a release          with backpressure
+   ==================================================  =========================
 
 4. Runs and results
 ===================
@@ -208,42 +317,57 @@ The properties of the slot model are listed below.
 The configurations run by ``run.sh`` are listed below with their results
 (four threads, generated with ``--pack-state off``). B sends no chunks except
 in ``link_both``. Every link run applies the restart rules of section 6,
-the guard of rule 6 included, unless its settings switch one off. The last
-seven runs switch one rule off and pass only when the checker reports the
-expected error, which shows that the rule removes the counterexample of its
-finding in section 5.
+the guard of rule 6 included, unless its settings switch one off. Every
+slot run except ``slots_send`` checks the receive window, and every one
+without progress has the core reset. The last ten runs switch one rule off
+and pass only when the checker reports the expected error, which shows that
+the rule removes the counterexample of its finding in section 5.
 
 .. table:: Runs
 
    ==================  ===============================================  ==========  ======  ===========
    run                 settings                                         states      time    result
    ==================  ===============================================  ==========  ======  ===========
-   link_restart        2 resets, no faults, run of 1                    35,487,461   181 s  pass
-   link_faults         3 faults, no resets                              29,312,220   178 s  pass
-   link_mixed          1 reset, 1 fault, run of 1                       28,306,811   152 s  pass
-   link_both           chunks both ways, no resets or faults             7,161,771    41 s  pass
-   link_settle_r       1 reset, progress                                 3,103,204    57 s  pass
-   link_settle_f       1 fault, progress                                 1,834,577    39 s  pass
-   link_renumber_each  2 resets, run of 1, every renumber request acts  35,495,901   188 s  pass
-   slots_receive       receive window, progress                            263,803    62 s  pass
+   link_restart        2 resets, no faults, run of 1                    35,487,461   194 s  pass
+   link_faults         3 faults, no resets                              29,312,220   179 s  pass
+   link_mixed          1 reset, 1 fault, run of 1                       28,306,811   158 s  pass
+   link_both           chunks both ways, no resets or faults             7,161,771    42 s  pass
+   link_settle_r       1 reset, progress                                 3,103,204    69 s  pass
+   link_settle_f       1 fault, progress                                 1,834,577    44 s  pass
+   link_renumber_each  2 resets, run of 1, every renumber request acts  35,495,901   197 s  pass
+   slots_receive       one read, staging, no backpressure, core reset    1,372,915   138 s  pass
+   slots_hold          two reads, no staging, core reset                   920,490   146 s  pass
+   slots_settle        one read, staging, no backpressure, progress        739,819   190 s  pass
+   slots_hold_settle   two reads, no staging or backpressure, progress     264,490    97 s  pass
    slots_send          send window, progress                                 1,249     0 s  pass
-   link_open_request   1 core reset, rule 1 off                                 --     1 s  finding 5.2
-   link_plain_request  2 resets, rule 2 off                                     --     1 s  finding 5.1
+   link_open_request   1 core reset, rule 1 off                                 --     0 s  finding 5.2
+   link_plain_request  2 resets, rule 2 off                                     --     3 s  finding 5.1
    link_drop_unsent    1 reset, rule 3 off                                      --     0 s  finding 5.3
    link_reset_clears   2 resets, rule 4 off                                     --     0 s  finding 5.4
-   link_clear_in_run   3 resets, run of 1, rule 5 off                           --    28 s  finding 5.4
-   link_no_guard       2 resets, rule 6 off                                     --     2 s  finding 5.6
+   link_clear_in_run   3 resets, run of 1, rule 5 off                           --    31 s  finding 5.4
+   link_no_guard       2 resets, rule 6 off                                     --    13 s  finding 5.6
    slots_no_lock       receive window without the interlock                     --     0 s  finding 5.5
+   slots_no_hold       two reads, no staging, release 1.1 rule                  --     0 s  finding 5.7
+   slots_due_once      two reads, no staging, due releases never wait           --     0 s  finding 5.7
+   slots_due_kept      two reads, no staging, due releases kept                 --     1 s  finding 5.7
    ==================  ===============================================  ==========  ======  ===========
 
-The whole set takes about 18 minutes on a shared machine. No run found an
-error with the rules of section 6 in place. The times of the failing runs
-vary from run to run, because the four threads race to the first error. For
-the same reason the checker reports one of two traces of finding 5.6, so
-``link_no_guard`` accepts either error.
+The whole set took 27 minutes 50 seconds, one run at a time with four threads each. No run found an
+error with the rules of section 6 and the release rule of release 1.2 in
+place. The times of the failing runs vary from run to run, because the four
+threads race to the first error. For the same reason the checker reports
+one of two traces of findings 5.1 and 5.6, so ``link_plain_request`` and
+``link_no_guard`` accept either error.
 
 ``link_clear_in_run`` needs a third reset, because a port keeps its own
 renumber into confirm only when both ends had a core reset (rule 2).
+
+The receive window was checked in one run before release 1.2, with 263,803
+states and progress in 62 s. With the list of reads, the hold, the three
+cycles to a due release and backpressure on the last row, the same
+configuration has 1,957,623 states and takes 223 s without progress. The
+receive window is therefore checked in the four runs of the table, and
+backpressure only in ``slots_hold``.
 
 The budgets of the passing runs are those of the first version of the
 model. Its state counts are compared below with the present ones. The
@@ -272,7 +396,8 @@ found against the first restart rules of the interface specification, and
 the rules that it has adopted since answer them. Finding 5.5 confirms a
 rule that the design already has. Finding 5.6 remains with the adopted
 rules and is removed only by the guard of rule 6, which the interface
-specification does not yet state.
+specification does not yet state. Finding 5.7 confirms the release rule of
+release 1.2.
 
 5.1 Renumber request lost in a hunt
 -----------------------------------
@@ -288,10 +413,12 @@ A core reset of A while B hunts can leave B with its old numbering.
    numbering) covers a frame that B never sent in its old numbering.
 
 The checker reports an acknowledge of a frame that was never sent. With
-frames sent, they are freed without being accepted and lost. Rule 2
-removes it, as A takes the plain request for its fields and stays in
-request until B has taken a renumber request (run ``link_plain_request``).
-Directed test: ``model_renumber_lost_in_hunt``.
+frames sent, they are freed without being accepted and lost. In some runs
+it first reports the invariant ``running ends agree on the numbering``,
+where A runs after a plain request in its new numbering while B keeps the
+old one. Rule 2 removes it, as A takes the plain request for its fields and
+stays in request until B has taken a renumber request (run
+``link_plain_request``). Directed test: ``model_renumber_lost_in_hunt``.
 
 5.2 Old frame taken after a core reset
 --------------------------------------
@@ -408,6 +535,39 @@ of rule 6. Run ``link_no_guard`` shows the traces with it switched off. The
 directed test ``model_old_restart_word`` describes the case. It has not been
 run, and the present RTL is expected to fail it.
 
+5.7 Release during a read
+-------------------------
+
+The release rule of release 1.2 (interface specification, section 5.1)
+shows no counterexample in the runs of section 4. Three expected-error runs
+show what its parts guard against. With the hold switched off
+(``RELEASE_12`` false, run ``slots_no_hold``) the checker finds the case
+that release 1.2 was made for.
+
+1. Slot 2 becomes ready. The matmul engine requests a read of slot 2 and
+   releases the slot in the same cycle.
+2. The release takes effect at once, and the slot is freed at the end of
+   the next cycle while the read waits for its last row.
+3. Slot 2 is reserved again before the read has delivered its last row.
+
+With due releases dropped when they cannot take effect at once
+(``DUE_WAITS`` false, run ``slots_due_once``), a release held by a read of
+its slot becomes due in a cycle in which a release of another slot passes
+straight through. The due release is lost, and its slot stays ready with a
+release that counted and never takes effect (invariant ``counted release
+kept until it takes effect``).
+
+With a held release kept after a release of its slot has taken effect
+(``DUE_DROPPED`` false, run ``slots_due_kept``), a release of a slot is held
+by a read of it. In the cycle after the read's last row a further release
+of the slot passes straight through and takes effect. The held release
+becomes due two cycles later and takes effect as well (error ``slot freed
+twice for one fill``).
+
+The directed tests ``model_release_during_read`` (the edge cases of the
+rule on one read) and ``model_due_release_order`` (two due releases, a drop
+and a join) describe the cases at the pins. Neither has been run.
+
 6. Restart rules
 ================
 
@@ -483,10 +643,18 @@ decide them as listed.
                                                 request word
    acknowledge beyond the sent frames           an error (a message no state expects), except as
                                                 in section 3
-   reservation quota                            counted at the start of the cycle, so a release
-                                                frees quota from the next cycle
+   reservation quota                            counted at the start of the cycle; a released
+                                                slot leaves it from the second cycle after its
+                                                release takes effect
    ready flag                                   raised on the verdict; reads wait on the
                                                 staged-word interlock
+   last row in the cycle of a release           the read still has its last row to come, so the
+                                                release is protected and does not pass straight
+                                                through
+   lowest due release joined by the port        no release takes effect in that cycle, not even
+                                                the next due one
+   read of an earlier fill still in the list    protects a release of the slot's next fill, as
+                                                the rule does not name the fill
    idle word identical to the one queued        not queued behind it, as the receiver cannot
                                                 tell the two from one later idle
    ===========================================  ==================================================
@@ -509,7 +677,10 @@ The link model bounds each run to the budgets of section 4, and has B send
 chunks only in ``link_both``, where no faults or resets occur. A run with
 chunks in both directions and a reset did not finish within five minutes.
 The slot model checks the two windows separately, uses one boundary
-register stage instead of two, models no backpressure on the row stream and
-no send-bank rotation, and lets the matmul request and release any ready
-slot at any cycle. Progress is proved only in ``link_settle_r``,
-``link_settle_f`` and both slot runs.
+register stage instead of two, models only the last row of each read and no
+send-bank rotation, and lets the matmul request any ready slot and release
+any slot at any cycle. Two reads in flight and backpressure on the last row
+are checked only without staging, and frames that fail their check only in
+``slots_receive``. Progress is proved only in ``link_settle_r``,
+``link_settle_f``, ``slots_settle``, ``slots_hold_settle`` and
+``slots_send``.

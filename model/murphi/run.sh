@@ -5,9 +5,9 @@
 #
 # Usage: run.sh [BUILD_DIR] [RUN...]
 # A run passes when its verifier finds no error, invariant or liveness
-# violation or deadlock inside the time limit. A run marked with an
-# expected error switches one rule off, and passes only when the verifier
-# reports that error.
+# violation or deadlock inside the time limit, and reaches every cover
+# statement. A run marked with an expected error switches one rule off, and
+# passes only when the verifier reports that error.
 
 set -euo pipefail
 
@@ -33,15 +33,21 @@ runs=(
   "link_settle_r       link   -  RESETS=1 FAULTS=0 PROGRESS=true"
   "link_settle_f       link   -  RESETS=0 FAULTS=1 PROGRESS=true"
   "link_renumber_each  link   -  RESETS=2 SYNC_RUN=1 RENUMBER_ONCE=false"
-  "slots_receive       slots  -  SEND=false"
-  "slots_send          slots  -  RECEIVE=false"
+  "slots_receive       slots  -  SEND=false READS=1 BACKPRESSURE=false"
+  "slots_hold          slots  -  SEND=false STAGING=false CHECK_FAILS=false"
+  "slots_settle        slots  -  SEND=false READS=1 CHECK_FAILS=false BACKPRESSURE=false CORE_RESET=false PROGRESS=true"
+  "slots_hold_settle   slots  -  SEND=false STAGING=false CHECK_FAILS=false BACKPRESSURE=false CORE_RESET=false PROGRESS=true"
+  "slots_send          slots  -  RECEIVE=false CORE_RESET=false PROGRESS=true"
   "link_open_request   link   header_finds_no_reserved_slot  RESETS=1 LANE_RESETS=false RESTART_WORDS_ONLY=false"
-  "link_plain_request  link   acknowledge_of_a_frame_that_was_never_sent  RESETS=2 HOLD_FOR_RENUMBER=false"
+  "link_plain_request  link   acknowledge_of_a_frame_that_was_never_sent|running_ends_agree_on_the_numbering  RESETS=2 HOLD_FOR_RENUMBER=false"
   "link_drop_unsent    link   renumber_dropped_a_chunk_that_was_never_sent  RESETS=1 DROP_SENT_ONLY=false"
   "link_reset_clears   link   acknowledge_of_a_frame_that_was_never_sent  RESETS=2 RESETS_KEEP_RENUMBER=false"
   "link_clear_in_run   link   renumber_dropped_chunks_although_the_peer_kept_its_state  RESETS=3 SYNC_RUN=1 CLEAR_RENUMBER_ON_EXIT=false"
   "link_no_guard       link   running_ends_agree_on_the_numbering|header_finds_no_reserved_slot  RESETS=2 REQUEST_GUARD=false"
   "slots_no_lock       slots  read_overtakes_a_staged_word_of_its_slot  SEND=false READ_INTERLOCK=false"
+  "slots_no_hold       slots  slot_reused_while_a_protected_read_of_it_is_unfinished  SEND=false STAGING=false RELEASE_12=false"
+  "slots_due_once      slots  counted_release_kept_until_it_takes_effect  SEND=false STAGING=false DUE_WAITS=false"
+  "slots_due_kept      slots  slot_freed_twice_for_one_fill  SEND=false STAGING=false DUE_DROPPED=false"
 )
 
 selected=("$@")
@@ -94,6 +100,7 @@ for entry in "${runs[@]}"; do
       passed=$((passed + 1))
     else
       sed -n '/error trace for the error/,$p' "$log" | head -400
+      grep 'not hit' "$log" || true
       echo "FAIL $name (exit $status: $found)"
       failed=$((failed + 1))
     fi

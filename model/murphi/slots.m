@@ -18,8 +18,32 @@ const
   RECEIVE        : true;
   SEND           : true;
 
+-- Words pass the staging registers on the bank rotation. Without them a
+-- word lands in the cycle it arrives, and reads never wait.
+  STAGING        : true;
+
+-- A frame can fail its check and be sent again
+  CHECK_FAILS    : true;
+
 -- Reads wait while a word of their slot is staged
   READ_INTERLOCK : true;
+
+-- Matmul reads accepted and not yet finished, and whether the matmul
+-- engine can hold the last row of a read
+  READS          : 2;
+  BACKPRESSURE   : true;
+
+-- Release rule. With RELEASE_12 false a release that counts takes effect in
+-- its own cycle, as in release 1.1. The other two switch off one part of
+-- the release 1.2 rule to show what it guards against.
+  RELEASE_12     : true;
+  DUE_WAITS      : true;   -- a due release waits for a free cycle
+  DUE_DROPPED    : true;   -- a release that passes drops one held for its slot
+
+-- A core reset can make every state reach every other, so the liveness
+-- properties are proved only without it.
+  CORE_RESET     : true;
+  PROGRESS       : false;
 
 -- -----------------------------------------------------------------------------
 -- Types
@@ -34,7 +58,8 @@ type
   tx_state_t : enum { S_FREE, S_FILLING, S_QUEUED, S_SENT };
   frame_t    : enum { F_IDLE, F_DATA, F_CHECK };
   event_t    : enum { E_NONE, E_WORD, E_DONE };
-  reader_t   : enum { RD_IDLE, RD_WAIT, RD_SECOND };
+  stage_t    : enum { RS_WAIT, RS_SECOND, RS_ROWS };
+  hold_t     : enum { H_NONE, H_HELD, H_AFTER1, H_AFTER2, H_DUE };
 
   rx_slot_t : record
     state : rx_state_t;
@@ -71,6 +96,21 @@ type
     slots : array [0..SLOTS-1] of slot_t;
   end;
 
+  -- A read of a ready slot, from its acceptance to its last row. The banks
+  -- are read in two halves, then the rows wait for the matmul engine.
+  read_t : record
+    slot     : slot_t;
+    stage    : stage_t;
+    released : boolean;   -- its slot was freed after the acceptance
+    marked   : boolean;   -- a held release waits for it
+    guarded  : boolean;   -- a release that counts was given while it ran
+  end;
+
+  read_list_t : record
+    count : 0..READS;
+    entry : array [0..READS-1] of read_t;
+  end;
+
 var
   -- receive window
   rx_slot   : array [slot_t] of rx_slot_t;
@@ -79,7 +119,10 @@ var
   event_reg : array [port_t] of event_reg_t;
   staged    : array [port_t] of array [bank_t] of staged_t;
   phase     : bank_t;
-  reader    : record state : reader_t; slot : slot_t; released : boolean; end;
+  reads     : read_list_t;
+  hold      : array [slot_t] of hold_t;
+  effect    : record valid : boolean; slot : slot_t; end;
+  owed      : array [slot_t] of boolean;   -- counted and not yet in effect
 
   -- send window
   tx_slot   : array [slot_t] of tx_slot_t;
@@ -177,33 +220,112 @@ end;
 
 -- The reader owns the banks between the ports' banks, so two cycles give it
 -- every bank of a row pair.
-procedure read_half(s : slot_t);
+procedure read_half(r : read_t);
 begin
   for b : bank_t do
-    if (b + BANKS - phase) % 2 = 1 & !reader.released & staged_anywhere(s, b) then
+    if (b + BANKS - phase) % 2 = 1 & !r.released & staged_anywhere(r.slot, b) then
       error "read overtakes a staged word of its slot";
     end;
   end;
+end;
+
+procedure push_read(var l : read_list_t; s : slot_t);
+begin
+  l.entry[l.count].slot     := s;
+  l.entry[l.count].stage    := RS_WAIT;
+  l.entry[l.count].released := false;
+  l.entry[l.count].marked   := false;
+  l.entry[l.count].guarded  := false;
+  l.count := l.count + 1;
+end;
+
+procedure pop_read(var l : read_list_t);
+begin
+  for i := 0 to READS - 1 do
+    if i + 1 < l.count then
+      l.entry[i] := l.entry[i + 1];
+    end;
+  end;
+  l.count := l.count - 1;
+  undefine l.entry[l.count];
+end;
+
+function reads_of(l : read_list_t; s : slot_t) : boolean;
+begin
+  return exists i : 0..READS-1 do i < l.count & l.entry[i].slot = s endexists;
+end;
+
+function marked_reads_of(l : read_list_t; s : slot_t) : boolean;
+begin
+  return exists i : 0..READS-1 do
+           i < l.count & l.entry[i].slot = s & l.entry[i].marked
+         endexists;
+end;
+
+function guarded_reads_of(l : read_list_t; s : slot_t) : boolean;
+begin
+  return exists i : 0..READS-1 do
+           i < l.count & l.entry[i].slot = s & l.entry[i].guarded
+         endexists;
 end;
 
 -- -----------------------------------------------------------------------------
 -- Start state
 -- -----------------------------------------------------------------------------
 
-startstate "empty windows"
+-- Cases of the release rule that every receive run must reach. The send
+-- window's run has no receive cycles, so its send cycles pass them.
+procedure release_cases(off : boolean; request, release : 0..SLOTS;
+                        counts, protected, passes, finished : boolean;
+                        due_found : boolean; due_slot : slot_t;
+                        taken, taken_due : boolean; taken_slot : slot_t);
+begin
+  cover "release held" off | counts & protected;
+  cover "release joins a held one" off | counts & protected & hold[release] = H_HELD;
+  cover "release joins one whose reads have ended"
+    off | counts & protected & (hold[release] = H_AFTER1 | hold[release] = H_AFTER2);
+  cover "release joins the lowest due one"
+    off | counts & protected & due_found & release = due_slot;
+  cover "release held by a read in its last row"
+    off | counts & protected & finished & reads.entry[0].slot = release;
+  cover "due release waits"
+    off | exists s : slot_t do hold[s] = H_DUE & !(taken & taken_slot = s) endexists;
+  cover "ignored release keeps a due release waiting"
+    off | due_found & passes & !counts;
+  cover "held release dropped by a release that passes"
+    off | taken & !taken_due & hold[taken_slot] != H_NONE;
+  cover "two releases due"
+    off
+    | exists s : slot_t do
+        exists u : slot_t do s < u & hold[s] = H_DUE & hold[u] = H_DUE endexists
+      endexists;
+  cover "read accepted after its slot's release took effect"
+    off | request != SLOTS & effect.valid & effect.slot = request;
+  cover "read of an earlier fill protects a release"
+    off | !BACKPRESSURE
+    | counts & protected
+      & exists i : 0..READS-1 do
+          i < reads.count & reads.entry[i].slot = release & reads.entry[i].released
+        endexists;
+end;
+
+procedure clear_engine();
 begin
   undefine rx_slot;
   undefine resv_reg;
   undefine partition;
   undefine event_reg;
   undefine staged;
-  undefine reader;
+  undefine reads;
+  undefine effect;
   undefine tx_slot;
   undefine send_queue;
   undefine handed;
   for s : slot_t do
     rx_slot[s].state := R_FREE;
     tx_slot[s].state := S_FREE;
+    hold[s]          := H_NONE;
+    owed[s]          := false;
   end;
   resv_reg.valid := false;
   for p : port_t do
@@ -217,7 +339,22 @@ begin
     handed[p].count     := 0;
   end;
   phase        := 0;
-  reader.state := RD_IDLE;
+  reads.count  := 0;
+  effect.valid := false;
+end;
+
+startstate "empty windows"
+begin
+  clear_engine();
+end;
+
+-- A core reset returns the whole engine to its start state. Every held and
+-- due release is dropped and every slot freed.
+rule "core reset"
+  CORE_RESET
+==>
+begin
+  clear_engine();
 end;
 
 -- -----------------------------------------------------------------------------
@@ -225,61 +362,174 @@ end;
 -- -----------------------------------------------------------------------------
 
 -- Per port, link: 0 nothing, 1 header or verdict, 2 frame fails its check.
--- Matmul: a read request and a release, SLOTS meaning none.
-ruleset link : 0..8; request : 0..SLOTS; release : 0..SLOTS do
+-- Matmul: a read request and a release, SLOTS meaning none, and whether the
+-- last row of the oldest read is taken. A release that is ignored acts only
+-- when it passes straight through and keeps a due release waiting, so no
+-- other is offered. A read of a slot that is not ready gives no rows, and
+-- with a release of that slot acts as a cycle without release.
+ruleset link : 0..8; request : 0..SLOTS; release : 0..SLOTS; take : 0..1 do
   rule "receive cycle"
     RECEIVE
+    & (take = 0 | BACKPRESSURE & reads.count > 0 & reads.entry[0].stage = RS_ROWS)
+    & (request = SLOTS | reads.count < READS & rx_slot[request].state = R_READY)
+    & (release = SLOTS
+       | rx_slot[release].state = R_READY & !(effect.valid & effect.slot = release)
+       | exists s : slot_t do hold[s] = H_DUE endexists
+         & !reads_of(reads, release) & request != release)
     & forall p : port_t do
-        (digit(link, 3, p) != 2 | partition[p].frame = F_CHECK)
+        (digit(link, 3, p) != 2 | CHECK_FAILS & partition[p].frame = F_CHECK)
         & (digit(link, 3, p) = 0 | partition[p].frame != F_DATA)
       endforall
-    & (request = SLOTS | reader.state = RD_IDLE)
-    & (release = SLOTS | rx_slot[release].state = R_READY)
   ==>
   var start      : array [slot_t] of rx_slot_t;
   var count      : array [port_t] of 0..SLOTS;
   var next_event : array [port_t] of event_reg_t;
-  var target     : slot_t;
+  var running    : read_list_t;
   var found      : boolean;
   var action     : 0..2;
   var b          : bank_t;
+  var reading    : boolean;
+  var finished   : boolean;
+  var counts     : boolean;
+  var protected  : boolean;
+  var passes     : boolean;
+  var due_found  : boolean;
+  var due_slot   : slot_t;
+  var taken      : boolean;
+  var taken_slot : slot_t;
+  var taken_due  : boolean;
+  var last_slot  : slot_t;
   begin
     start := rx_slot;
     for p : port_t do
       count[p] := held(rx_slot, p);
     end;
 
-    -- Matmul reads
-    switch reader.state
-    case RD_SECOND:
-      read_half(reader.slot);
-      reader.state := RD_IDLE;
-      undefine reader.slot;
-      reader.released := false;
-    case RD_WAIT, RD_IDLE:
-      if reader.state = RD_IDLE & request != SLOTS then
-        if start[request].state = R_READY then
-          reader.state    := RD_WAIT;
-          reader.slot     := request;
-          reader.released := false;
-        end;
-      end;
-      if reader.state = RD_WAIT then
-        target := reader.slot;
-        if !READ_INTERLOCK | !exists k : bank_t do staged_anywhere(target, k) endexists then
-          read_half(target);
-          reader.state := RD_SECOND;
+    -- Matmul read request. The oldest read with banks left reads them
+    -- while the reads ahead of it wait for their rows to be taken.
+    if request != SLOTS then
+      push_read(reads, request);
+    end;
+    finished := reads.count > 0 & reads.entry[0].stage = RS_ROWS
+                & (take = 1 | !BACKPRESSURE);
+    reading  := false;
+    for i := 0 to READS - 1 do
+      if !reading & i < reads.count & reads.entry[i].stage != RS_ROWS then
+        reading := true;
+        alias r : reads.entry[i] do
+          if r.stage = RS_SECOND then
+            read_half(r);
+            r.stage := RS_ROWS;
+          elsif !READ_INTERLOCK | !exists k : bank_t do staged_anywhere(r.slot, k) endexists then
+            read_half(r);
+            r.stage := RS_SECOND;
+          end;
         end;
       end;
     end;
 
-    -- Release, seen by the table from the next cycle
-    if release != SLOTS then
-      rx_slot[release].state := R_FREE;
-      undefine rx_slot[release].owner;
-      if reader.state != RD_IDLE & reader.slot = release then
-        reader.released := true;
+    -- Release of the matmul port. The reads in the list were accepted in
+    -- this cycle or earlier while their slot was ready, and have their last
+    -- row taken in it or later. Passing straight through does not depend on
+    -- whether the release counts.
+    counts    := release != SLOTS & start[release].state = R_READY
+                 & !(effect.valid & effect.slot = release);
+    protected := release != SLOTS & reads_of(reads, release);
+    passes    := release != SLOTS & !protected & request != release;
+
+    -- The release that takes effect, at most one a cycle. A release that
+    -- passes straight through keeps the lowest due release waiting even
+    -- when it is ignored itself.
+    due_found := false;
+    due_slot  := 0;
+    for s : slot_t do
+      if !due_found & hold[s] = H_DUE then
+        due_found := true;
+        due_slot  := s;
       end;
+    end;
+    taken      := false;
+    taken_due  := false;
+    taken_slot := 0;
+    if counts & (passes | !RELEASE_12) then
+      taken      := true;
+      taken_slot := release;
+    elsif !passes & due_found & !(counts & protected & release = due_slot) then
+      taken      := true;
+      taken_slot := due_slot;
+      taken_due  := true;
+    end;
+
+    release_cases(false, request, release, counts, protected, passes, finished,
+                  due_found, due_slot, taken, taken_due, taken_slot);
+
+    -- Held release, or one that joins a held or due release of its slot
+    if counts & protected then
+      for i := 0 to READS - 1 do
+        if i < reads.count & reads.entry[i].slot = release then
+          reads.entry[i].guarded := true;
+          reads.entry[i].marked  := RELEASE_12;
+        end;
+      end;
+      if RELEASE_12 then
+        hold[release] := H_HELD;
+      end;
+    end;
+    if counts & !(taken & taken_slot = release) then
+      owed[release] := true;
+    end;
+
+    -- A release from the port that takes effect drops a held or due
+    -- release of its slot
+    if taken then
+      if start[taken_slot].state != R_READY | effect.valid & effect.slot = taken_slot then
+        error "slot freed twice for one fill";
+      end;
+      if taken_due | DUE_DROPPED then
+        hold[taken_slot] := H_NONE;
+      end;
+      owed[taken_slot] := false;
+    end;
+
+    -- Due three cycles after the last row of the last marked read
+    for s : slot_t do
+      switch hold[s]
+      case H_AFTER1:
+        hold[s] := H_AFTER2;
+      case H_AFTER2:
+        hold[s] := H_DUE;
+      case H_DUE:
+        if !DUE_WAITS & !(taken & taken_slot = s) then
+          hold[s] := H_NONE;
+        end;
+      end;
+    end;
+
+    -- Last row of the oldest read
+    running := reads;
+    if finished then
+      last_slot := reads.entry[0].slot;
+      pop_read(reads);
+      if hold[last_slot] = H_HELD & !marked_reads_of(reads, last_slot) then
+        hold[last_slot] := H_AFTER1;
+      end;
+    end;
+
+    -- The slot whose release took effect in the last cycle is freed
+    if effect.valid then
+      rx_slot[effect.slot].state := R_FREE;
+      undefine rx_slot[effect.slot].owner;
+      for i := 0 to READS - 1 do
+        if i < reads.count & reads.entry[i].slot = effect.slot then
+          reads.entry[i].released := true;
+        end;
+      end;
+    end;
+    effect.valid := taken;
+    if taken then
+      effect.slot := taken_slot;
+    else
+      undefine effect.slot;
     end;
 
     -- Staging drains into the bank that each port owns this cycle
@@ -298,14 +548,19 @@ ruleset link : 0..8; request : 0..SLOTS; release : 0..SLOTS do
              | start[r.slot].owner != p then
             error "word for a slot that is not reserved to its port";
           end;
+          if guarded_reads_of(running, r.slot) then
+            error "slot reused while a protected read of it is unfinished";
+          end;
           if staged[p][r.word].valid then
             error "staging entry written before it drained";
           end;
           if staged_anywhere(r.slot, r.word) then
             error "word staged while an older word of its slot is staged";
           end;
-          staged[p][r.word].valid := true;
-          staged[p][r.word].slot  := r.slot;
+          if STAGING then
+            staged[p][r.word].valid := true;
+            staged[p][r.word].slot  := r.slot;
+          end;
           rx_slot[r.slot].state   := R_FILLING;
         case E_DONE:
           if start[r.slot].state != R_FILLING | start[r.slot].owner != p then
@@ -377,8 +632,8 @@ ruleset link : 0..8; request : 0..SLOTS; release : 0..SLOTS do
       if !found & start[s].state = R_FREE then
         for p : port_t do
           if !found & count[p] < QUOTA then
-            if release = s then
-              error "slot reserved in the cycle of its release";
+            if guarded_reads_of(running, s) then
+              error "slot reused while a protected read of it is unfinished";
             end;
             found := true;
             rx_slot[s].state := R_RESERVED;
@@ -397,7 +652,9 @@ ruleset link : 0..8; request : 0..SLOTS; release : 0..SLOTS do
 
     event_reg := next_event;
 
-    phase := (phase + 1) % BANKS;
+    if STAGING then
+      phase := (phase + 1) % BANKS;
+    end;
   end;
 end;
 
@@ -471,6 +728,11 @@ ruleset router : 0..3*PORTS; ack : 0..3 do
       end;
     end;
 
+    if !RECEIVE then
+      release_cases(true, SLOTS, SLOTS, false, false, false, false, false, 0,
+                    false, false, 0);
+    end;
+
     -- Each port takes its oldest queued chunk while it has a free entry
     for p : port_t do
       if queue0[p].count > 0 & handed[p].count < WINDOW then
@@ -502,6 +764,15 @@ invariant "receive slot in one state"
        | credit_places(s) = 0)
   endforall;
 
+-- A release that counts and has not taken effect is held or due, keeps its
+-- slot ready and counted against its port, and is held only by reads in
+-- the list.
+invariant "counted release kept until it takes effect"
+  !RECEIVE | forall s : slot_t do
+    (!owed[s] | hold[s] != H_NONE & rx_slot[s].state = R_READY)
+    & (hold[s] != H_HELD | marked_reads_of(reads, s))
+  endforall;
+
 invariant "reservation in flight is reserved"
   !RECEIVE | !resv_reg.valid
   | (rx_slot[resv_reg.slot].state = R_RESERVED
@@ -526,16 +797,19 @@ invariant "one open chunk per port"
   endforall;
 
 liveness "every port can be given a receive slot"
-  !RECEIVE | forall p : port_t do partition[p].count > 0 endforall;
+  !RECEIVE | !PROGRESS | forall p : port_t do partition[p].count > 0 endforall;
 
 liveness "reads finish"
-  !RECEIVE | reader.state = RD_IDLE;
+  !RECEIVE | !PROGRESS | reads.count = 0;
+
+liveness "every counted release takes effect"
+  !RECEIVE | !PROGRESS | forall s : slot_t do !owed[s] endforall;
 
 liveness "the router can send a row"
-  !SEND | exists s : slot_t do tx_slot[s].state = S_FREE endexists;
+  !SEND | !PROGRESS | exists s : slot_t do tx_slot[s].state = S_FREE endexists;
 
 liveness "every chunk can be sent"
-  !SEND
+  !SEND | !PROGRESS
   | forall p : port_t do
       send_queue[p].count = 0 & handed[p].count = 0
     endforall;
