@@ -27,8 +27,11 @@ foreach net [$block getNets] {
 # The nets of the new cells lose their wires and guides, the global route
 # gives them new guides and the detailed route wires them. Nets that the
 # router reports with violations are routed once more from scratch.
-proc route_new_nets {block label} {
-  eco_unroute [eco_nets_of [eco_new_insts $block]]
+proc route_new_nets {block label {insts {}}} {
+  if {[llength $insts] == 0} {
+    set insts [eco_new_insts $block]
+  }
+  eco_unroute [eco_nets_of $insts]
   global_route -start_incremental
   global_route -end_incremental
   set report $::env(REPORTS_DIR)/eco_${label}_drc.rpt
@@ -181,6 +184,55 @@ for {set round 1} {$round <= 3} {incr round} {
   if {!$missed} {
     break
   }
+}
+
+# ----------------------------------------------------------------------------
+# Hold of release 1.1's paths
+# ----------------------------------------------------------------------------
+
+# The new flops load 15 leaves of the core clock, whose latency rose by up
+# to 12 ps, so a few scan hops of release 1.1 beside them fall under the
+# ECO's hold target. Each such end with setup room gets one small buffer, as
+# the top's own hold ECO gives them, with every start cell locked, and only
+# the buffers' nets are routed again.
+set hold_ends {}
+foreach mode {func shift} {
+  set_mode $mode
+  foreach path [find_timing_paths -path_delay min -slack_max $::env(HOLD_ECO_TARGET) \
+                  -group_path_count 200 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin direction] eq "input" && [get_property $pin slack_max] > $::env(HOLD_ECO_SETUP_ROOM)} {
+      lappend hold_ends [get_full_name $pin]
+    }
+  }
+}
+set_mode func
+set hold_ends [lsort -unique $hold_ends]
+puts "eco_route: [llength $hold_ends] hold ends under $::env(HOLD_ECO_TARGET) ps with setup room"
+
+if {[llength $hold_ends] > 0} {
+  set dbu [$block getDbUnitsPerMicron]
+  set statuses [eco_lock $block]
+  foreach end $hold_ends {
+    set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $end]]]]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $::env(HOLD_ECO_BUFFER) -load_pins [get_pins $end] \
+      -buffer_name u_rel_hold.hold_fix -net_name u_rel_hold.hold_fix_net \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  detailed_placement
+  eco_unlock $block $statuses
+  set moved [eco_moved_cells $block]
+  if {[llength $moved] > 0} {
+    error "eco_route: [llength $moved] start cells moved by the hold fix, first [lindex $moved 0]"
+  }
+  set hold_buffers [lmap inst [eco_new_insts $block] {
+    if {![string match "u_rel_hold.hold_fix*" [$inst getName]]} continue
+    set inst
+  }]
+  route_new_nets $block hold $hold_buffers
+  load_extraction eco_hold
+  report_slack "hold fix"
 }
 
 # ----------------------------------------------------------------------------
