@@ -35,3 +35,21 @@ osuna_a2a,setup_slack_ns,0.035544
 osuna_a2a,synth_cells,50222
 osuna_a2a,timed_endpoints,104255
 osuna_a2a,wire_length_um,1.3358e+06
+osuna_a2a_eco1,bench_ready_latency_cycles,13.85
+osuna_a2a_eco1,bench_rx_gbps,495.9
+osuna_a2a_eco1,bench_tx_gbps,495.3
+osuna_a2a_eco1,bench_window_end_ns,5332
+osuna_a2a_eco1,bench_window_start_ns,1332
+osuna_a2a_eco1,cell_area_um2,14278.8
+osuna_a2a_eco1,core_area_um2,163456
+osuna_a2a_eco1,die_area_um2,166018
+osuna_a2a_eco1,excepted_endpoints,28
+osuna_a2a_eco1,exceptions,10
+osuna_a2a_eco1,hold_slack_ns,0.002751
+osuna_a2a_eco1,max_delays_ns,0.56
+osuna_a2a_eco1,period_ns,0.943
+osuna_a2a_eco1,power_mw,195.406
+osuna_a2a_eco1,setup_slack_ns,0.012821
+osuna_a2a_eco1,synth_cells,51240
+osuna_a2a_eco1,timed_endpoints,104691
+osuna_a2a_eco1,wire_length_um,1.34894e+06
