@@ -302,3 +302,46 @@ below.
    scan capture cycle                          not timed
    placed cells of the hierarchy               175,416 against about 108,000 in the requirements
    ==========================================  ==============================================
+
+10. Release 1.2
+===============
+
+Release 1.2 changes one rule of the matmul read port: a slot may be
+released while reads of it are still delivering rows, and the release
+waits for them (interface specification, section 5.1). A release that no
+read protects takes the same cycles as in release 1.1. The matmul engine
+can therefore release a slot as soon as it has requested its last read,
+and the slot returns to its port's quota three cycles after the read's last
+row. No port, pin, command or other rule changes.
+
+Release 1.2 is release 1.1's routed block with the release hold added by
+ECO, and it uses release 1.1's partition views and GDS as they are. The
+die, the pins and their order, the partitions' places, every cell of
+release 1.1 and the clock tree are unchanged, which the sign-off command's
+frozen check confirms against release 1.1's routed block. What changes for
+the chip is listed below.
+
+.. table:: Changes of release 1.2 for the chip
+
+   ===============================  ==================================================
+   item                             change
+   ===============================  ==================================================
+   cell and views                   the same cell ``osuna_a2a``, handed off in the
+                                    folder ``osuna_a2a_eco1`` beside release 1.1's
+   Liberty                          the arcs of ``mm_rel_valid``, ``mm_rel_slot``,
+                                    ``mm_req_valid``, ``mm_req_slot`` and ``mm_ready``,
+                                    which now also reach the release hold
+   scan chain 2                     5,619 flops in place of 5,510, with the 109 flops
+                                    of the release hold
+   cells                            1,459 added: 909 of the release hold, 549
+                                    buffers and inverters of its repair and one
+                                    hold buffer
+   ===============================  ==================================================
+
+The ECO is rebuilt by ``make eco-layout`` from release 1.1's routed block,
+and ``make handoff`` writes both releases' views. Release 1.2's block
+comes from run e1 (commit f969ca2), built on release 1.1's build
+folder. The sign-off command gave SIGNOFF OPEN for it, with its own goal of
+700 added cells missed at 1,459 and listed. Every own check, the shift
+test and the chain trace passed. It has not yet been rebuilt from a fresh
+clone or judged under the release bars.

@@ -667,3 +667,9 @@ the sign-off runs and the figures of the run table from runs p8 and t6 on
 are built from it. A later change to the RTL needs a reason from a
 sign-off report, a review or a failing test, and its commit names that
 reason.
+
+The RTL and testbench of release 1.1 are locked. Release 1.2 changes them
+by the patches in ``eco/``, which make applies to a copy under ``build/``,
+and its layout is an ECO on release 1.1's routed top (section 6.1). The
+patches add the release hold and its testbench cases, and they change
+nothing else of either level.

@@ -58,6 +58,8 @@ figure that the stage does not produce.
    t28     osuna_a2a  GDS, sign-off    +29.3        0            +6.5       105       0          14,098 (69,052 cells)
    p22     a2a_port   GDS, release     +3.4         0            +8.4       4         0          4,937 (26,591 cells)
    t29     osuna_a2a  GDS, release     +29.3        0            +6.5       105       0          14,098 (69,052 cells)
+   e1      osuna_a2a  ECO, GDS,        +7.4         0            +6.5       -         0          14,279 (70,511 cells)
+                      sign-off
    ======  =========  ===============  ===========  ===========  =========  ========  =========  ==========================
 
 Run p1 used the RTL of the working tree before commit 8902554, with the
@@ -111,9 +113,14 @@ The records are ``p1_crc_chain.rst``, ``p2_partition_placed.rst``,
 ``p7_port_buffers.rst``, ``p8_restart_guard_scan_ports.rst`` (runs p8 to
 p12 and t6 to t12), ``p13_south_edge.rst`` (runs p13 to p15 and t13 to
 t18), ``p16_clean_release.rst`` (runs p16, p17, t19 and t20),
-``p18_hold_buffers.rst`` (runs p18 to p22 and t21 to t29) and, for
+``p18_hold_buffers.rst`` (runs p18 to p22 and t21 to t29),
+``e1_release_hold.rst`` (run e1, the release 1.2 ECO on t29) and, for
 synthesis alone, ``s1_cell_counts.rst``.
 ``signoff.csv`` holds the main figures of the sign-off runs of p21 and
 t28, which the sign-off command compares with each later run. It was
 written by ``signoff run --record`` on those runs; ``record_figures.py``
 wrote the earlier figures of p15 and t18 from their reports.
+The rows of ``osuna_a2a_eco1`` hold the figures of run e1, written by
+``signoff run signoff/osuna_a2a_eco1.toml --record`` on that run. Run e1
+is the ECO of commit f969ca2 on t29's database, and its row gives the
+flow's final report, as the other rows do.

@@ -10,36 +10,59 @@ as soon as they are ready. The top `osuna_a2a` holds 16 SRAM banks, two
 crossbars, the chunker and the semaphore table, and places the hardened
 link-port partition `a2a_port` four times.
 
-![Floorplan of the top osuna_a2a](doc/images/osuna_a2a_floorplan.png)
+![Floorplan of the release 1.2 top osuna_a2a](doc/images/osuna_a2a_eco1_floorplan.png)
 
-The placed top of release 1.1 (run t29), without wires and power grid:
+The placed top of release 1.2 (run e1), without wires and power grid:
 the four partitions in a row on a strip of lane port buffers along the
 south edge, the crossbar band above them, the row of 16 SRAM banks in four
 groups, and the router, matmul and header logic towards the north edge,
-cells coloured by unit. Drawn by `make floorplan-picture-osuna_a2a`
+cells coloured by unit. The 1,459 cells that the release 1.2 ECO added
+(magenta) stand in the channel between send banks 1 and 5 and receive
+banks 1 and 5, beside the semaphore table, and every other cell is where
+release 1.1 placed it. Drawn by `make floorplan-picture-osuna_a2a_eco1`
 (`flow/layout_picture.py`); `make picture-osuna_a2a` draws the routed
-layout.
+layout of release 1.1.
 
 ## Status
 
-The RTL of both levels is frozen at commit 1a3cddd (design specification,
-section 12). Release 1.1 is commit 35d4db1. From a fresh clone with an
-empty `build/`, `make signoff SIGNOFF_JOBS=8` rebuilt both levels to GDS
-with four layout threads (runs p22 and t29), the same layouts as runs p21
-and t28. The clone was moved forward to 35d4db1 during the run by
-commits that change only `runs/signoff.csv`, the figures that the
-sign-off command's record check compares. The partition `a2a_port` gave
-**SIGNOFF PASS**. The top `osuna_a2a` passed every check but that one,
-whose power had been recorded with the partitions counted by their views
-alone. With the power recorded again from t29 (commit 35d4db1), the
-sign-off command gave **SIGNOFF PASS** for the top on the same build.
-Every own check passed: flat timing across the hierarchy in both modes at
-SS and FF, the Gray buses of every copy at both corners, clock insertion,
-skew and slew, SLVT share, utilization, the four-state check, the scan
-shift test through every chain (4 in the partition, 20 at the top) and the
-trace of every chain in the final netlists. `signoff run --release` then
-passed at both levels. The runs are recorded in
-`runs/p18_hold_buffers.rst`, and `signoff/pending` holds no row.
+Release 1.2 lets the matmul engine release a receive slot while reads of
+it are still delivering rows: the release waits for them, and a release
+with no such read behaves as in release 1.1, cycle for cycle (interface
+specification, section 5.1). The RTL and testbench of release 1.1 are
+locked, so the change is two patches in `eco/` (the release hold
+`a2a_rel_hold` and its testbench cases), and its layout is an ECO on the
+routed top of release 1.1 (`flow/eco1`, `make eco-layout`) with release
+1.1's partition as it is. Release 1.2 is that ECO's top, `osuna_a2a_eco1`
+in the build and the hand-off, with release 1.1's partition.
+
+On the build of release 1.1 (runs p22 and t29), `make eco-layout` gave
+the ECO's top of run e1 (commit f969ca2). The sign-off command on it,
+`signoff run signoff/osuna_a2a_eco1.toml`, passed 29 checks, among
+them slack, frozen (ports, pins, pin order, outline, placement and clock
+tree unchanged against release 1.1's routed top), equivalence with the
+resynthesized patched RTL, the RTL check, DRC and LVS, and gave
+**SIGNOFF OPEN**: the one miss is its own goal of at most 700 added cells,
+with 1,459 added (909 of the release hold and 550 buffers and
+inverters), which `signoff/pending` lists. Every own check passed on it
+(flat timing across the hierarchy in both modes at SS and FF, clock
+insertion, skew and slew, SLVT share, the Gray buses and the four-state
+check), as did the shift test through all 20 chains and the chain trace.
+The release 1.2 testbench fails on release 1.1's RTL and passes on release
+1.2's, and the model check of the slot pipeline passes with the new rule.
+Release 1.2 has not yet been rebuilt by one clean `make signoff` from a
+fresh clone, and its release bars have not been run. The run is recorded
+in `runs/e1_release_hold.rst`.
+
+Release 1.1 stays as it was built. Its RTL and testbench are the locked
+sources, and `make signoff` still rebuilds its partition and top exactly,
+then the ECO on that top. Release 1.1 is commit 35d4db1. From a fresh
+clone with an empty `build/`, `make signoff SIGNOFF_JOBS=8` rebuilt both
+levels to GDS with four layout threads (runs p22 and t29), the same
+layouts as runs p21 and t28, and the sign-off command gave **SIGNOFF
+PASS** for both, under the release bars too, with every own check, the
+scan shift test through every chain (4 in the partition, 20 at the top)
+and the trace of every chain passing. The runs are recorded in
+`runs/p18_hold_buffers.rst`.
 
 Release 1.1 keeps the RTL and testbench of release 1.0 and lays both
 levels out anew. The top places 69,052 cells in place of 94,587, of which
@@ -54,7 +77,12 @@ with eight threads, and layouts repeat exactly only at the thread count
 that built them, so `git checkout e3010c3` and `make signoff NUM_CORES=8`
 rebuild them.
 
-Some things are still open. DRC is sampled by the sign-off command (342 of
+Some things are still open. Release 1.2 awaits its clean rebuild and its
+release bars, and it misses its own goal of 700 added cells. Its setup
+slack at SS is +12.8 ps at sign-off, on the release pins' paths into
+the release hold, and a port that gives an unprotected release in every
+cycle keeps due releases waiting without bound, which the interface
+specification allows. DRC is sampled by the sign-off command (342 of
 the top's 1,708 and 36 of the partition's 91 windows). Mutants 25, 97 and
 100 of the partition and 107 of the top survive the testbench, each within
 the bars, and `runs/p16_clean_release.rst` gives what keeps each alive. The
@@ -64,6 +92,27 @@ hierarchy places 175,416 cells against the requirements' 108,000, which the
 synthesized cells already exceed. The targets of the specification against
 what has been measured are listed below, with the run and commit of each
 figure (runs are recorded in `runs/`).
+
+The figures of release 1.2 that differ from release 1.1's, and its own
+goals, are listed first. Every other figure of the block is release 1.1's,
+in the second table.
+
+| release 1.2 target | limit | measured | run, commit |
+|---|---|---|---|
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 1 miss in signoff/pending (added cells) | e1, f969ca2 |
+| frozen against release 1.1's routed top | no change but the ECO's cells | 0 changes of ports, pins, pin order, outline, placement and clock tree; 0 start cells moved or removed | e1, f969ca2 |
+| cells added (goal) | at most 700 | 1,459 | e1, f969ca2 |
+| start cells moved (goal) | 0 | 0 | e1, f969ca2 |
+| nets rerouted (goal) | at most 2,500 | 2,239 | e1, f969ca2 |
+| top setup / hold, both modes and corners (sign-off timer, partition views) | 0 ps or better | +12.8 / +2.8 ps | e1, f969ca2 |
+| flat timing across the hierarchy, functional: setup at SS / hold at FF | 0 ps or better | +18.5 / +4.7 ps | e1, f969ca2 (own check) |
+| flat timing across the hierarchy, shift: setup at SS / hold at FF | 0 ps or better | +2544.8 / +6.5 ps | e1, f969ca2 (own check) |
+| core_clk insertion from the top pin / skew across the hierarchy | 600 / 100 ps | 523.3 / 50.8 ps at SS | e1, f969ca2 (own check) |
+| top power in the workload | - | 195.4 mW | e1, f969ca2 |
+| top static IR drop | 2.2% | 1.79% | e1, f969ca2 |
+| bench throughput / ready latency, early releases in the workload | 490 Gb/s / 16 cycles | 495.3 and 495.9 Gb/s / 13.85 | e1, f969ca2 |
+| mutants caught, all / control | 85% / 70% | 100% / 95% (30 of 30, 19 of 20) | e1, f969ca2 |
+| release 1.2 testbench on release 1.1's RTL | fails | fails (directed, workload, tails) | `make eco-bench-release11`, 2bf2c7c |
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -107,12 +156,15 @@ named in `tools/README.rst`, which also says which tool runs each step.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutant checks of both levels, partition placement with its checks, equivalence of the placed partition, early sign-off of both levels, floorplan and scan checks |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks of the partition, the bench of release 1.1's top, the bench, coverage and mutants of release 1.2's changed logic, the release hold's own testbench, partition placement with its checks, equivalence of the placed partition, early sign-off of both levels, floorplan and scan checks |
 | `tests/run_bench.sh` | the fourteen testbench runs |
 | `make place-a2a_port`, `make place-osuna_a2a` | synthesis and layout through placement |
-| `make gds-a2a_port`, `make gds-osuna_a2a`, `make handoff` | layout to GDS, and the hand-off views with the scan chains |
+| `make gds-a2a_port`, `make gds-osuna_a2a`, `make handoff` | layout to GDS, and the hand-off views of the partition and of both releases' tops with the scan chains |
 | `make buffer-classes-LEVEL` | the hold buffers of a final layout by path class, scene and clock skew |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command on each level (`SIGNOFF_JOBS` jobs), the own checks of both levels, the scan shift tests and the trace of the chains |
+| `make eco-sources` | the RTL and testbench of release 1.2: release 1.1's locked sources with the patches in `eco/`, in `build/osuna_a2a_eco1/src` |
+| `make eco-layout` | the release 1.2 ECO on release 1.1's routed top (`flow/eco1`), to GDS, with its figures in `build/osuna_a2a_eco1/reports/eco_summary.txt` |
+| `make release-check`, `make eco-bench-release11` | the release hold against a cycle model of its rule, and the release 1.2 testbench on release 1.1's RTL, which must fail |
+| `make signoff` | every level from a clean checkout to GDS and the release 1.2 ECO, then the sign-off command on the partition and on both tops side by side (`SIGNOFF_JOBS` jobs each), the own checks of every level, the scan shift tests and the trace of the chains |
 | `make model` | the protocol models of the link and the slot pipeline (needs the Debian package `rumur`) |
 | `signoff/scripts/run_all.sh LEVEL` | the project's own checks of the targets that the sign-off command does not measure |
 
