@@ -466,19 +466,69 @@ bench-osuna_a2a_eco1: eco-sources
 model:
 	bash model/murphi/run.sh $(BUILD)/murphi
 
+# A sign-off run, or a level's own checks, is keyed by the content of every
+# file that it reads (flow/run_key.py): a configuration with its includes,
+# the design description and the files that either names, built layouts
+# and views among them, and the rows of the pending lists and of the run
+# record that name it. A run is done again only when that key changes, or
+# when its report is not of a whole run; a stamp holds the key, and says at
+# which commit the run was made.
+SIGNOFF_STAMPS := $(BUILD)/stamps
+OWN_KEY_FILES  := signoff/scripts/* constraints/* designs/*.json
+
+# $(call stamped,NAME,KEY,WHOLE,COMMAND): COMMAND unless the stamp NAME-KEY
+# stands and the test WHOLE passes
+stamped = key=$(2); stamp=$(SIGNOFF_STAMPS)/$(1)-$$key; \
+  if [ -e $$stamp ] && $(3); then \
+    echo "$(1): its inputs are those of the run at $$(cat $$stamp) (key $$key); that run stands"; \
+  else \
+    rm -f $(SIGNOFF_STAMPS)/$(1)-*; \
+    $(4) && { mkdir -p $(SIGNOFF_STAMPS); \
+      echo "commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown), $$(date -u +%Y-%m-%dT%H:%MZ)" > $$stamp; }; \
+  fi
+
+signoff_key = $$($(PYTHON) flow/run_key.py --toml signoff/$(1).toml --rows $(1) --text "$$($(SIGNOFF) --version)")
+own_key     = $$($(PYTHON) flow/run_key.py --text own-$(1) $(OWN_KEY_FILES) \
+  build/$(1)/final.def build/$(1)/synth/synth.v \
+  build/a2a_port/final.def build/a2a_port/synth/synth.v build/a2a_port/abstract/a2a_port.lef)
+
+# $(call signoff_run,LEVEL) and $(call own_checks,LEVEL)
+signoff_run = $(call stamped,signoff-$(1),$(call signoff_key,$(1)), \
+  $(PYTHON) flow/run_key.py --report $(BUILD)/signoff/$(1)/report.json, \
+  $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS))
+own_checks  = $(call stamped,own-$(1),$(call own_key,$(1)), \
+  grep -q PASS $(BUILD)/$(1)/own/summary.txt && ! grep -q FAIL $(BUILD)/$(1)/own/summary.txt, \
+  BUILD=$(BUILD) bash signoff/scripts/run_all.sh $(1))
+
+LEVEL_BUILT_a2a_port       := gds-a2a_port abstract-a2a_port
+LEVEL_BUILT_osuna_a2a      := gds-a2a_port abstract-a2a_port gds-osuna_a2a
+LEVEL_BUILT_osuna_a2a_eco1 := gds-a2a_port abstract-a2a_port gds-osuna_a2a gds-osuna_a2a_eco1 synth-osuna_a2a_eco1
+
+# One level: its layout, its sign-off run, its own checks, the shift test
+# through its chains and their trace. Every step runs, and the target fails
+# if any of them fails.
+.PHONY: signoff-a2a_port signoff-osuna_a2a signoff-osuna_a2a_eco1
+signoff-a2a_port signoff-osuna_a2a signoff-osuna_a2a_eco1: signoff-%:
+	$(MAKE) --no-print-directory $(LEVEL_BUILT_$*)
+	status=0; \
+	$(call signoff_run,$*) || status=1; \
+	$(call own_checks,$*) || status=1; \
+	$(MAKE) --no-print-directory scan-shift-$* scan-trace-$* || status=1; \
+	exit $$status
+
 # Every level to GDS and the ECO of release 1.2, then the full sign-off of
 # each, the partition first and the two tops side by side, the own checks
 # and the shift tests. Every step runs, and the target fails if any of them
 # fails.
 signoff: gds-a2a_port abstract-a2a_port gds-osuna_a2a gds-osuna_a2a_eco1 synth-osuna_a2a_eco1
 	status=0; \
-	$(SIGNOFF) run signoff/a2a_port.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/osuna_a2a.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_osuna_a2a.log 2>&1 & top=$$!; \
-	$(SIGNOFF) run signoff/osuna_a2a_eco1.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_osuna_a2a_eco1.log 2>&1 & eco=$$!; \
+	$(call signoff_run,a2a_port) || status=1; \
+	( $(call signoff_run,osuna_a2a) ) > $(BUILD)/signoff_osuna_a2a.log 2>&1 & top=$$!; \
+	( $(call signoff_run,osuna_a2a_eco1) ) > $(BUILD)/signoff_osuna_a2a_eco1.log 2>&1 & eco=$$!; \
 	wait $$top || status=1; cat $(BUILD)/signoff_osuna_a2a.log; \
 	wait $$eco || status=1; cat $(BUILD)/signoff_osuna_a2a_eco1.log; \
 	for level in a2a_port osuna_a2a osuna_a2a_eco1; do \
-	  BUILD=$(BUILD) bash signoff/scripts/run_all.sh $$level || status=1; \
+	  $(call own_checks,$$level) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-shift-a2a_port scan-shift-osuna_a2a scan-shift-osuna_a2a_eco1 || status=1; \
 	$(MAKE) --no-print-directory scan-trace-a2a_port scan-trace-osuna_a2a scan-trace-osuna_a2a_eco1 \
@@ -586,5 +636,6 @@ help:
 	@echo "release-check    release hold of the patched RTL against its rule"
 	@echo "release-check-test the release check on broken copies of the hold"
 	@echo "early            early sign-off of both levels"
-	@echo "signoff          both levels to GDS, then their full sign-off"
+	@echo "signoff          every level to GDS, then its full sign-off and own checks"
+	@echo "signoff-LEVEL    one level to GDS, its sign-off, own checks and chain tests"
 	@echo "ci               what continuous integration runs"
