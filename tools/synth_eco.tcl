@@ -42,7 +42,10 @@ set_keep_registers
 set_design_rules -same_polarity
 set_clock_gating -off
 set_port_buffer -none
-set_layout_estimate -no_port_buffers
+# The unit is placed among the top's cells, where its nets came out at 0.5
+# to 1.0 fF of wire for each sink at the first route of run e1, against
+# the estimate's 0.17; the ECO keeps the buffers that synthesis builds.
+set_layout_estimate -no_port_buffers -figures [list wire_per_sink $::env(UNIT_WIRE_PER_SINK) hand_over 0]
 set_thread_count $::env(SYNTH_THREADS)
 
 read_sdc $::env(SYNTH_SDC)
