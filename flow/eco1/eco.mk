@@ -5,13 +5,17 @@
 include $(ROOT)/tools/synth_eco.mk
 
 ECO_DIR   := flow/eco1
+
+# Slew limit in ps of the ECO's repair alone, or none for the library's
+ECO_REPAIR_SLEW ?= 90
 ECO_START := $(BUILD)/osuna_a2a
 ECO_UNIT  := $(ECO_BUILD)/unit
 
 # $(call eco_run,SCRIPT,LOG_STEM[,SETTINGS]) runs one script in the ECO's
 # folder with the top's layout settings
 eco_run = $(call orfs_at,osuna_a2a,$(ECO_BUILD)) run RUN_SCRIPT=$(ROOT)/$(ECO_DIR)/$(1) \
-    RUN_LOG_NAME_STEM=$(2) ECO_START_DIR=$(ECO_START) ECO_NETLIST=$(ECO_UNIT)/synth.v $(3) > /dev/null \
+    RUN_LOG_NAME_STEM=$(2) ECO_START_DIR=$(ECO_START) ECO_NETLIST=$(ECO_UNIT)/synth.v \
+    ECO_REPAIR_SLEW=$(ECO_REPAIR_SLEW) $(3) > /dev/null \
   || { tail -20 $(ECO_BUILD)/logs/$(2).log; exit 1; }
 
 # ----------------------------------------------------------------------------
@@ -24,11 +28,11 @@ ECO_ROUTE_FILES := $(ECO_DIR)/eco_route.tcl flow/modes.tcl flow/osuna_a2a/config
 ECO_FINAL_FILES := flow/report_layout.tcl
 ECO_FIGURE_FILES := $(ECO_DIR)/eco_figures.tcl $(ECO_DIR)/eco_summary.py
 
-ECO_UNIT_KEY     := $(call content_key,$(ECO_UNIT_FILES),$(ECO_RTL_KEY) $(DONT_USE) $(SYNTH_VT) $(SYNTH_EFFORT))
+ECO_UNIT_KEY     := $(call content_key,$(ECO_UNIT_FILES),$(ECO_RTL_KEY) $(DONT_USE) $(SYNTH_VT) $(SYNTH_EFFORT) $(UNIT_WIRE_PER_SINK))
 ECO_UNIT_STAMP   := $(ECO_BUILD)/stamps/unit-$(ECO_UNIT_KEY)
 ECO_EDIT_KEY     := $(call content_key,$(ECO_EDIT_FILES),$(ECO_UNIT_KEY) $(osuna_a2a_FINAL_KEY))
 ECO_EDIT_STAMP   := $(ECO_BUILD)/stamps/edit-$(ECO_EDIT_KEY)
-ECO_ROUTE_KEY    := $(call content_key,$(ECO_ROUTE_FILES),$(ECO_EDIT_KEY))
+ECO_ROUTE_KEY    := $(call content_key,$(ECO_ROUTE_FILES),$(ECO_EDIT_KEY) $(ECO_REPAIR_SLEW))
 ECO_ROUTE_STAMP  := $(ECO_BUILD)/stamps/route-$(ECO_ROUTE_KEY)
 ECO_FINAL_KEY    := $(call content_key,$(ECO_FINAL_FILES),$(ECO_ROUTE_KEY))
 ECO_FINAL_STAMP  := $(ECO_BUILD)/stamps/final-$(ECO_FINAL_KEY)

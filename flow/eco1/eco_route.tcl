@@ -111,10 +111,9 @@ report_slack "first route"
 
 # Repair may change the new cells and the nets that they are on, and
 # nothing else: every other cell and net of the top is held by dont_touch,
-# and every start cell is LOCKED, for the repair alone. A slew limit of
-# 90 ps, for the repair alone too, has the unit buffer its own fan-out:
-# without it, inverters of the unit drove up to 17 loads, and setup
-# repair left 127 ps that the limit took to under 1 ps.
+# and every start cell is LOCKED, for the repair alone. ECO_REPAIR_SLEW, when
+# set, is a slew limit in ps for the repair alone, below the library's: it
+# has repair buffer the unit's fan-out ahead of its setup repair.
 proc repair_round {block round} {
   set new_names [dict create]
   foreach inst [eco_new_insts $block] {
@@ -172,7 +171,12 @@ foreach inst [eco_new_insts $block] {
 
 set_dont_use $::env(DONT_USE_CELLS)
 set_mode func
-set_max_transition 90 [current_design]
+if {[info exists ::env(ECO_REPAIR_SLEW)] && $::env(ECO_REPAIR_SLEW) ne "none"} {
+  set_max_transition $::env(ECO_REPAIR_SLEW) [current_design]
+  puts "eco_route: repair slew limit $::env(ECO_REPAIR_SLEW) ps"
+} else {
+  puts "eco_route: repair under the library's slew limits"
+}
 for {set round 1} {$round <= 3} {incr round} {
   repair_round $block $round
   set missed 0
@@ -217,7 +221,7 @@ if {[llength $hold_ends] > 0} {
     set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $end]]]]
     lassign [$inst getLocation] x y
     insert_buffer -buffer_cell $::env(HOLD_ECO_BUFFER) -load_pins [get_pins $end] \
-      -buffer_name u_rel_hold.hold_fix -net_name u_rel_hold.hold_fix_net \
+      -buffer_name eco_hold_fix -net_name eco_hold_fix_net \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   }
   detailed_placement
@@ -227,7 +231,7 @@ if {[llength $hold_ends] > 0} {
     error "eco_route: [llength $moved] start cells moved by the hold fix, first [lindex $moved 0]"
   }
   set hold_buffers [lmap inst [eco_new_insts $block] {
-    if {![string match "u_rel_hold.hold_fix*" [$inst getName]]} continue
+    if {![string match "eco_hold_fix*" [$inst getName]]} continue
     set inst
   }]
   route_new_nets $block hold $hold_buffers
@@ -239,19 +243,25 @@ if {[llength $hold_ends] > 0} {
 # Record
 # ----------------------------------------------------------------------------
 
-# Repair buffers of the unit's nets take the unit's prefix, so that every
-# cell that the ECO added is named u_rel_hold.*
-foreach inst [eco_new_insts $block] {
-  if {![string match "u_rel_hold.*" [$inst getName]]} {
-    $inst rename "u_rel_hold.[$inst getName]"
-  }
-}
-
+# Every cell that the ECO added is named for what it is: the unit's own
+# cells u_rel_hold.*, the cells that repair put on the unit's nets
+# u_rel_hold_repair.* after the name that repair gave them (rebuffer for
+# setup, load_slew for slew and load, hold for hold), and the hold buffers on
+# release 1.1's paths eco_hold_fix*. The record keeps repair's own name.
 set cells [open $::env(OBJECTS_DIR)/eco_route_cells.txt w]
 foreach inst [eco_new_insts $block] {
   set name [$inst getName]
-  set before [expr {[dict exists $unit_masters $name] ? [dict get $unit_masters $name] : "-"}]
-  puts $cells [list $name $before [[$inst getMaster] getName] {*}[$inst getLocation]]
+  set origin $name
+  if {[dict exists $unit_masters $name]} {
+    set before [dict get $unit_masters $name]
+  } else {
+    set before "-"
+    if {![string match "eco_hold_fix*" $name]} {
+      set name "u_rel_hold_repair.$name"
+      $inst rename $name
+    }
+  }
+  puts $cells [list $name $before [[$inst getMaster] getName] {*}[$inst getLocation] $origin]
 }
 close $cells
 

@@ -21,6 +21,17 @@ CLASSES = [
 ]
 
 
+# The name that repair gives a cell, and the repair that it comes from
+REPAIR_REASONS = [
+    ("rebuffer", "setup (rebuffer)"),
+    ("split", "setup (split)"),
+    ("load_slew", "slew and load (load_slew)"),
+    ("max_cap", "capacitance (max_cap)"),
+    ("wire", "long wire (wire)"),
+    ("hold", "hold (hold)"),
+]
+
+
 # Lines of Tcl lists, whose braced words keep the database's escapes
 TCL_WORD = re.compile(r"\{([^}]*)\}|(\S+)")
 
@@ -74,18 +85,41 @@ def main():
     placed = {fields[0]: fields[1] for fields in records(os.path.join(objects, "eco_new_cells.txt"))}
     routed = list(records(os.path.join(objects, "eco_route_cells.txt")))
     synthesized = Counter(function(placed[name]) for name in placed)
-    repaired = Counter(function(after) for name, before, after, *rest in routed if name not in placed)
+    # Each routed cell: name, master before repair, master after, x, y and
+    # the name that repair gave it
+    repaired, fixes, reasons = Counter(), Counter(), Counter()
+    for fields in routed:
+        name, before, after = fields[0], fields[1], fields[2]
+        origin = fields[5] if len(fields) > 5 else name
+        if name in placed:
+            continue
+        if name.startswith("eco_hold_fix") or "hold_fix" in origin:
+            fixes[function(after)] += 1
+            continue
+        repaired[function(after)] += 1
+        base = origin.split(".")[-1]
+        reason = next((label for prefix, label in REPAIR_REASONS if base.startswith(prefix)), "other")
+        reasons[reason] += 1
     resized = sum(1 for name, before, after, *rest in routed if name in placed and before != after)
     removed = [fields[0] for fields in records(os.path.join(objects, "eco_removed_cells.txt"))]
 
     lines.append("Cells added, by function")
     lines.append("")
-    lines.append(f"{'function':<12} {'synthesized':>12} {'by repair':>10} {'total':>8}")
+    lines.append(f"{'function':<12} {'unit':>8} {'repair':>8} {'hold fix':>9} {'total':>8}")
     for kind in ("flops", "logic", "inverters", "buffers"):
-        lines.append(f"{kind:<12} {synthesized[kind]:>12} {repaired[kind]:>10} "
-                     f"{synthesized[kind] + repaired[kind]:>8}")
-    lines.append(f"{'all':<12} {sum(synthesized.values()):>12} {sum(repaired.values()):>10} "
-                 f"{sum(synthesized.values()) + sum(repaired.values()):>8}")
+        lines.append(f"{kind:<12} {synthesized[kind]:>8} {repaired[kind]:>8} {fixes[kind]:>9} "
+                     f"{synthesized[kind] + repaired[kind] + fixes[kind]:>8}")
+    lines.append(f"{'all':<12} {sum(synthesized.values()):>8} {sum(repaired.values()):>8} "
+                 f"{sum(fixes.values()):>9} "
+                 f"{sum(synthesized.values()) + sum(repaired.values()) + sum(fixes.values()):>8}")
+    lines.append("")
+    lines.append("unit: u_rel_hold.*, synthesized; repair: u_rel_hold_repair.*, on the unit's nets;")
+    lines.append("hold fix: eco_hold_fix*, on release 1.1's paths")
+    lines.append("")
+    lines.append("Repair cells by the repair that added them")
+    lines.append("")
+    for _, label in REPAIR_REASONS + [("", "other")]:
+        lines.append(f"{label:<32} {reasons[label]:>8}")
     lines.append("")
     lines.append(f"unit cells resized by repair     {resized:>8}")
 
