@@ -4,6 +4,10 @@
 
 UNIT_SYNTH_TOOL_FILES := tools/synth_eco.tcl tools/synth_eco.mk
 
+# Hooks of the router's steps in the ECO alone
+ECO_HOOKS      := $(TOOLS_DIR)/eco_hooks
+ECO_HOOK_FILES := $(wildcard $(ECO_HOOKS)/*.tcl)
+
 # Wire load in fF for each sink of a net of the unit, as measured in place
 UNIT_WIRE_PER_SINK ?= 0.7
 
