@@ -6,8 +6,10 @@ include $(ROOT)/tools/synth_eco.mk
 
 ECO_DIR   := flow/eco1
 
-# Slew limit in ps of the ECO's repair alone, or none for the library's
-ECO_REPAIR_SLEW ?= 90
+# Slew limit in ps of the ECO's repair alone, or none for the library's,
+# and the percent of area that the repair may spend on 1 % of period
+ECO_REPAIR_SLEW     ?= none
+ECO_AREA_PER_PERIOD ?= 20
 ECO_START := $(BUILD)/osuna_a2a
 ECO_UNIT  := $(ECO_BUILD)/unit
 
@@ -15,7 +17,8 @@ ECO_UNIT  := $(ECO_BUILD)/unit
 # folder with the top's layout settings
 eco_run = $(call orfs_at,osuna_a2a,$(ECO_BUILD)) run RUN_SCRIPT=$(ROOT)/$(ECO_DIR)/$(1) \
     RUN_LOG_NAME_STEM=$(2) ECO_START_DIR=$(ECO_START) ECO_NETLIST=$(ECO_UNIT)/synth.v \
-    ECO_REPAIR_SLEW=$(ECO_REPAIR_SLEW) $(3) > /dev/null \
+    ECO_REPAIR_SLEW=$(ECO_REPAIR_SLEW) ECO_AREA_PER_PERIOD=$(ECO_AREA_PER_PERIOD) ECO_HOOKS=$(ECO_HOOKS) \
+    $(3) > /dev/null \
   || { tail -20 $(ECO_BUILD)/logs/$(2).log; exit 1; }
 
 # ----------------------------------------------------------------------------
@@ -24,7 +27,7 @@ eco_run = $(call orfs_at,osuna_a2a,$(ECO_BUILD)) run RUN_SCRIPT=$(ROOT)/$(ECO_DI
 
 ECO_UNIT_FILES  := $(ECO_DIR)/rel_hold_eco.sv $(ECO_DIR)/rel_hold_eco.sdc $(UNIT_SYNTH_TOOL_FILES)
 ECO_EDIT_FILES  := $(addprefix $(ECO_DIR)/,eco_util.tcl eco_start.tcl eco_netlist.tcl eco_scan.tcl eco_place.tcl)
-ECO_ROUTE_FILES := $(ECO_DIR)/eco_route.tcl flow/modes.tcl flow/osuna_a2a/config.mk
+ECO_ROUTE_FILES := $(ECO_DIR)/eco_route.tcl flow/modes.tcl flow/osuna_a2a/config.mk $(ROUTER_HOOK_FILES) $(ECO_HOOK_FILES)
 ECO_FINAL_FILES := flow/report_layout.tcl
 ECO_FIGURE_FILES := $(ECO_DIR)/eco_figures.tcl $(ECO_DIR)/eco_summary.py
 
@@ -32,7 +35,7 @@ ECO_UNIT_KEY     := $(call content_key,$(ECO_UNIT_FILES),$(ECO_RTL_KEY) $(DONT_U
 ECO_UNIT_STAMP   := $(ECO_BUILD)/stamps/unit-$(ECO_UNIT_KEY)
 ECO_EDIT_KEY     := $(call content_key,$(ECO_EDIT_FILES),$(ECO_UNIT_KEY) $(osuna_a2a_FINAL_KEY))
 ECO_EDIT_STAMP   := $(ECO_BUILD)/stamps/edit-$(ECO_EDIT_KEY)
-ECO_ROUTE_KEY    := $(call content_key,$(ECO_ROUTE_FILES),$(ECO_EDIT_KEY) $(ECO_REPAIR_SLEW))
+ECO_ROUTE_KEY    := $(call content_key,$(ECO_ROUTE_FILES),$(ECO_EDIT_KEY) $(ECO_REPAIR_SLEW) $(ECO_AREA_PER_PERIOD))
 ECO_ROUTE_STAMP  := $(ECO_BUILD)/stamps/route-$(ECO_ROUTE_KEY)
 ECO_FINAL_KEY    := $(call content_key,$(ECO_FINAL_FILES),$(ECO_ROUTE_KEY))
 ECO_FINAL_STAMP  := $(ECO_BUILD)/stamps/final-$(ECO_FINAL_KEY)

@@ -163,6 +163,9 @@ proc repair_round {block round} {
 if {[info exists ::env(ROUTER_HOOKS)] && [file exists $::env(ROUTER_HOOKS)/repair.tcl]} {
   source $::env(ROUTER_HOOKS)/repair.tcl
 }
+if {[info exists ::env(ECO_HOOKS)] && [file exists $::env(ECO_HOOKS)/repair.tcl]} {
+  source $::env(ECO_HOOKS)/repair.tcl
+}
 
 set unit_masters [dict create]
 foreach inst [eco_new_insts $block] {
@@ -177,7 +180,9 @@ if {[info exists ::env(ECO_REPAIR_SLEW)] && $::env(ECO_REPAIR_SLEW) ne "none"} {
 } else {
   puts "eco_route: repair under the library's slew limits"
 }
-for {set round 1} {$round <= 3} {incr round} {
+# On extracted wires each round sizes a few cells at a time and gains less
+# than the one before, so rounds go on until timing is met, up to six
+for {set round 1} {$round <= 6} {incr round} {
   repair_round $block $round
   set missed 0
   foreach scene [lmap scene [sta::scenes] { $scene name }] {

@@ -39,8 +39,9 @@ def function_of_register(name):
     return None
 
 
-def main():
-    text = open(sys.argv[1]).read()
+def cell_functions(path):
+    """Function of every cell of the netlist, by its instance name."""
+    text = open(path).read()
     body = text[text.index(");") + 2:]
     drivers, loads, masters = {}, defaultdict(list), {}
     outputs = set()
@@ -87,22 +88,31 @@ def main():
                 found.add(CHANNEL)
             for load in loads.get(net, []):
                 if is_flop(load):
-                    label = function_of_register(load)
-                    found.add(label or "other registers")
+                    found.add(function_of_register(load) or "other registers")
                 else:
                     found |= functions_reached(load)
         reach[name] = found
         return found
 
-    counts = Counter()
-    for name, master in masters.items():
+    functions = {}
+    for name in masters:
+        key = name.replace("\\", "").strip()
         if is_flop(name):
-            counts[(function_of_register(name) or "other registers", "flops")] += 1
+            functions[key] = (function_of_register(name) or "other registers", "flops")
             continue
         served = sorted(functions_reached(name))
-        label = served[0] if len(served) == 1 else "shared: " + " + ".join(served) if served else "no load"
-        counts[(label, "logic")] += 1
+        if len(served) == 1:
+            label = served[0]
+        elif served:
+            label = "shared: " + " + ".join(served)
+        else:
+            label = "no load"
+        functions[key] = (label, "logic")
+    return functions
 
+
+def main():
+    counts = Counter(cell_functions(sys.argv[1]).values())
     labels = sorted({label for label, _ in counts}, key=lambda l: (l.startswith("shared"), l))
     print(f"{'function':<70} {'flops':>6} {'logic':>6}")
     for label in labels:
