@@ -1,6 +1,6 @@
 diff -ruN a/rtl/a2a_mm_reader.sv b/rtl/a2a_mm_reader.sv
---- a/rtl/a2a_mm_reader.sv
-+++ b/rtl/a2a_mm_reader.sv
+--- a/rtl/a2a_mm_reader.sv	2026-12-26 17:48:07.627775415 +0000
++++ b/rtl/a2a_mm_reader.sv	2026-12-26 17:48:07.634716245 +0000
 @@ -25,6 +25,11 @@
  
    input  logic [31:0]   slot_ready,
@@ -24,9 +24,9 @@ diff -ruN a/rtl/a2a_mm_reader.sv b/rtl/a2a_mm_reader.sv
    // ==========================================================================
    // Chunk descriptors
 diff -ruN a/rtl/a2a_rel_hold.sv b/rtl/a2a_rel_hold.sv
---- a/rtl/a2a_rel_hold.sv
-+++ b/rtl/a2a_rel_hold.sv
-@@ -0,0 +1,308 @@
+--- a/rtl/a2a_rel_hold.sv	1970-01-01 00:00:00.000000000 +0000
++++ b/rtl/a2a_rel_hold.sv	2026-12-26 17:54:14.789174208 +0000
+@@ -0,0 +1,347 @@
 +// ============================================================================
 +// a2a_rel_hold.sv : slot releases held until their reads finish
 +// ============================================================================
@@ -139,6 +139,7 @@ diff -ruN a/rtl/a2a_rel_hold.sv b/rtl/a2a_rel_hold.sv
 +  logic             stage_valid_next;
 +  logic [4:0]       stage_slot_next;
 +  logic             block;
++  logic             names_staged;
 +
 +  always_comb begin
 +    for (int e = 0; e < DEPTH; e++) begin
@@ -150,7 +151,7 @@ diff -ruN a/rtl/a2a_rel_hold.sv b/rtl/a2a_rel_hold.sv
 +  assign held  = (|read_hit)
 +              || (push && (acc_slot_q == rel_slot))
 +              || (req_valid && req_ready && (req_slot == rel_slot));
-+  assign block = rel_valid && held && (rel_slot == stage_slot_next);
++  assign block = rel_valid && held && names_staged;
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
@@ -173,20 +174,27 @@ diff -ruN a/rtl/a2a_rel_hold.sv b/rtl/a2a_rel_hold.sv
 +  // waits for the new reads as well. A slot is due only while it is ready,
 +  // so a held release that does not count takes back nothing.
 +  logic                  join_release;
++  logic [31:0]           ready_both;
 +  logic                  record;
 +  logic [DEPTH-1:0]      mark;
 +  logic [DEPTH-1:0]      hold_now;
 +  logic                  push_hold;
 +  logic [4:0]            head_slot;
-+  logic [DEPTH-1:0]      younger;
++  logic [DEPTH-1:0]      same_head;
++  logic                  older_held;
++  logic                  head_rel;
++  logic                  due_unmarked;
++  logic                  due_marked;
 +  logic                  due_new;
 +  logic                  due_new_q;
 +  logic [4:0]            due_new_slot_q;
 +  logic [31:0]           due_q;
 +  logic [31:0]           due_next;
 +
++  // One selection of the release register's slot serves both ready flags
 +  assign join_release = rel_valid_q && held_q;
-+  assign record       = join_release && acc_ready_q[rel_slot_q] && slot_ready[rel_slot_q];
++  assign ready_both   = acc_ready_q & slot_ready;
++  assign record       = join_release && ready_both[rel_slot_q];
 +
 +  always_comb begin
 +    for (int e = 0; e < DEPTH; e++) begin
@@ -198,16 +206,25 @@ diff -ruN a/rtl/a2a_rel_hold.sv b/rtl/a2a_rel_hold.sv
 +  assign push_hold = record && (acc_slot_q == rel_slot_q);
 +  assign head_slot = read_slot_q[head_q];
 +
++  // The head's last row was taken in the previous cycle. A younger read of
++  // the head's slot keeps its release waiting if a release already waits on
++  // it, or if the held release recorded in this cycle names the head's slot
++  // and so marks it. The terms of the list and the registers are formed
++  // first, and the record, which waits for the ready flags of the release
++  // register's slot, only chooses between them.
 +  always_comb begin
 +    for (int e = 0; e < DEPTH; e++) begin
-+      younger[e] = (head_q != PW'(e)) && read_valid_q[e] && hold_now[e]
-+                && (read_slot_q[e] == head_slot);
++      same_head[e] = (head_q != PW'(e)) && read_valid_q[e] && (read_slot_q[e] == head_slot);
 +    end
 +  end
 +
-+  // The head's last row was taken in the previous cycle
-+  assign due_new = pop && hold_now[head_q] && !(|younger)
-+                && !(push && push_hold && (acc_slot_q == head_slot));
++  assign older_held   = |(same_head & read_hold_q);
++  assign head_rel     = (head_slot == rel_slot_q);
++  assign due_unmarked = pop && read_hold_q[head_q] && !older_held;
++  assign due_marked   = pop && (read_hold_q[head_q] || (read_valid_q[head_q] && head_rel))
++                     && !older_held && !(head_rel && (|same_head))
++                     && !(push && (acc_slot_q == rel_slot_q) && (acc_slot_q == head_slot));
++  assign due_new      = record ? due_marked : due_unmarked;
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
@@ -230,6 +247,10 @@ diff -ruN a/rtl/a2a_rel_hold.sv b/rtl/a2a_rel_hold.sv
 +  // a lower one is due. A slot is not staged when the port's release of the
 +  // cycle before took it, or joined it, or when the port's release of this
 +  // cycle is held and names it.
++  logic [31:0] rel_onehot;
++  logic [31:0] stage_onehot;
++  logic [31:0] stage_below;
++  logic [31:0] chan_onehot;
 +  logic [31:0] due_open;
 +  logic [31:0] candidate;
 +  logic        candidate_valid;
@@ -237,11 +258,25 @@ diff -ruN a/rtl/a2a_rel_hold.sv b/rtl/a2a_rel_hold.sv
 +  logic        stage_keep;
 +  logic        take_candidate;
 +
-+  assign due_next = ((due_q | slot_bit(due_new_q, due_new_slot_q)) & ~slot_bit(join_release, rel_slot_q))
-+                  & ~slot_bit(chan_valid, chan_slot);
++  // Slot decodes of the release and staging registers, shared by the due
++  // mask and the search. A lower slot is due when any open due slot lies
++  // below the staged one, which spares the search its encoder.
++  assign rel_onehot   = 32'd1 << rel_slot_q;
++  assign stage_onehot = 32'd1 << stage_slot_q;
 +
-+  assign due_open        = due_q & ~slot_bit(stage_valid_q, stage_slot_q)
-+                        & ~slot_bit(join_release || pass_q, rel_slot_q);
++  always_comb begin
++    for (int s = 0; s < 32; s++) begin
++      stage_below[s] = 5'(s) < stage_slot_q;
++    end
++  end
++
++  assign chan_onehot  = pass_q ? rel_onehot : (stage_valid_q ? stage_onehot : 32'd0);
++
++  assign due_next = ((due_q | slot_bit(due_new_q, due_new_slot_q)) & ~(join_release ? rel_onehot : 32'd0))
++                  & ~chan_onehot;
++
++  assign due_open        = due_q & ~(stage_valid_q ? stage_onehot : 32'd0)
++                        & ~((join_release || pass_q) ? rel_onehot : 32'd0);
 +  assign candidate       = lowest(due_open);
 +  assign candidate_valid = |due_open;
 +  assign candidate_slot  = encode(candidate);
@@ -249,9 +284,13 @@ diff -ruN a/rtl/a2a_rel_hold.sv b/rtl/a2a_rel_hold.sv
 +  assign stage_keep = stage_valid_q && pass_q && (rel_slot_q != stage_slot_q)
 +                   && !(join_release && (rel_slot_q == stage_slot_q));
 +
-+  assign take_candidate   = candidate_valid && (!stage_keep || (candidate_slot < stage_slot_q));
++  assign take_candidate   = candidate_valid && (!stage_keep || (|(due_open & stage_below)));
 +  assign stage_slot_next  = take_candidate ? candidate_slot : stage_slot_q;
 +  assign stage_valid_next = take_candidate || stage_keep;
++
++  // The port's release pins come late, so they meet the two slots that
++  // may be staged apart, and the choice between them comes last
++  assign names_staged = take_candidate ? (rel_slot == candidate_slot) : (rel_slot == stage_slot_q);
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
@@ -336,8 +375,8 @@ diff -ruN a/rtl/a2a_rel_hold.sv b/rtl/a2a_rel_hold.sv
 +
 +endmodule
 diff -ruN a/rtl/a2a_sem_table.sv b/rtl/a2a_sem_table.sv
---- a/rtl/a2a_sem_table.sv
-+++ b/rtl/a2a_sem_table.sv
+--- a/rtl/a2a_sem_table.sv	2026-12-26 17:48:07.628343751 +0000
++++ b/rtl/a2a_sem_table.sv	2026-12-26 17:48:07.634782229 +0000
 @@ -51,6 +51,10 @@
    output logic [31:0]       slot_ready,
    input  logic              rel_valid,
@@ -376,8 +415,8 @@ diff -ruN a/rtl/a2a_sem_table.sv b/rtl/a2a_sem_table.sv
    always_comb begin
      for (int p = 0; p < 4; p++) begin
 diff -ruN a/rtl/osuna_a2a.sv b/rtl/osuna_a2a.sv
---- a/rtl/osuna_a2a.sv
-+++ b/rtl/osuna_a2a.sv
+--- a/rtl/osuna_a2a.sv	2026-12-26 17:48:07.628871180 +0000
++++ b/rtl/osuna_a2a.sv	2026-12-26 17:48:07.634115989 +0000
 @@ -328,6 +328,13 @@
    logic [4:0]        mm_hdr_rows;
    logic [47:0]       mm_hdr_experts;
