@@ -76,12 +76,18 @@ reason = "raw lane and transmit resets, wired to the reset synchronizers inside 
 
 # Release 1.2 adds the release hold to the routed top of release 1.1. Ports,
 # pins, outline, every start cell's place and the clock tree stay as they
-# were, and only the hold's own cells and flops are new.
+# were. The new cells are named for what they are: the hold's own gates and
+# flops (u_rel_hold.*), the buffers and inverters that repair put on its
+# nets (u_rel_hold_repair.*), and hold buffers on release 1.1's paths that
+# the hold's clock loads pushed under the ECO's hold target
+# (eco_hold_fix*). Of these only the hold's flops change a kept item, the
+# clock tree, so only they are excepted: an except pattern that matches no
+# change fails the check.
 [frozen]
 start  = "build/osuna_a2a/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_rel_hold.*"]
-reason = "the release hold of release 1.2 is added by ECO: its gates, scan flops and buffers are new, and its flops join the core clock tree"
+reason = "the release hold of release 1.2 is added by ECO, and its 109 scan flops join the core clock tree"
 
 # Targets of the ECO, from the patch: about 400 gates and 103 flops with
 # their buffers, no start cell moved, and the rerouted nets those cells and
