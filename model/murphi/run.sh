@@ -23,7 +23,8 @@ limit=300
 # ----------------------------------------------------------------------------
 
 # With several threads the verifier may report either of two traces of one
-# fault, so an expected error can list alternatives separated by |.
+# fault, so an expected error can list alternatives separated by |. A run
+# that needs more time than the common limit gives its own as limit=SECONDS.
 
 runs=(
   "link_restart        link   -  RESETS=2 FAULTS=0 SYNC_RUN=1"
@@ -48,6 +49,10 @@ runs=(
   "slots_no_hold       slots  slot_reused_while_a_protected_read_of_it_is_unfinished  SEND=false STAGING=false RELEASE_12=false"
   "slots_due_once      slots  counted_release_kept_until_it_takes_effect  SEND=false STAGING=false DUE_WAITS=false"
   "slots_due_kept      slots  slot_freed_twice_for_one_fill  SEND=false STAGING=false DUE_DROPPED=false"
+  "slots_hold_reads5     slots  -  SEND=false STAGING=false CHECK_FAILS=false READS=5 SLOTS=3 limit=2400"
+  "slots_no_hold_reads5  slots  slot_reused_while_a_protected_read_of_it_is_unfinished  SEND=false STAGING=false RELEASE_12=false READS=5 SLOTS=3"
+  "slots_due_once_reads5 slots  counted_release_kept_until_it_takes_effect  SEND=false STAGING=false DUE_WAITS=false READS=5 SLOTS=3"
+  "slots_due_kept_reads5 slots  slot_freed_twice_for_one_fill  SEND=false STAGING=false DUE_DROPPED=false READS=5 SLOTS=3"
 )
 
 selected=("$@")
@@ -67,9 +72,14 @@ for entry in "${runs[@]}"; do
   # Constants are set by rewriting their declaration lines
   source_file=$build/$name.m
   cp "$here/$model.m" "$source_file"
+  run_limit=$limit
   for setting in $overrides; do
     key=${setting%%=*}
     value=${setting#*=}
+    if [ "$key" = limit ]; then
+      run_limit=$value
+      continue
+    fi
     grep -q "^  $key *: " "$source_file" || { echo "FAIL $name (no constant $key)"; exit 1; }
     sed -i "s/^\(  $key *: *\)[^;]*;/\1$value;/" "$source_file"
   done
@@ -86,13 +96,13 @@ for entry in "${runs[@]}"; do
   log=$build/$name.log
   start=$(date +%s)
   status=0
-  timeout $limit "$build/$name" > "$log" 2>&1 || status=$?
+  timeout $run_limit "$build/$name" > "$log" 2>&1 || status=$?
   seconds=$(( $(date +%s) - start ))
   states=$(grep -Eo '[0-9]+ states, [0-9]+ rules fired' "$log" | tail -1 || true)
   found=$(sed -n '/error trace for the error/{n;n;p;q}' "$log" | sed 's/^[[:space:]]*//')
 
   if [ $status -eq 124 ]; then
-    echo "FAIL $name (over $limit s)"
+    echo "FAIL $name (over $run_limit s)"
     failed=$((failed + 1))
   elif [ "$expect" = "-" ]; then
     if [ $status -eq 0 ] && grep -q 'No error found' "$log"; then
