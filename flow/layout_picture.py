@@ -24,7 +24,7 @@ CLASSES = [
     (r"rebuffer|load_slew|remap|wire|split",                        "repair buffers",       "#aaaaaa"),
     (r"clkbuf|clockgate|sram_clock_buffer|u_core_clk_mux",          "clock tree and gates", "#f59ac8"),
     (r"lane_buffer|port_buffer|scan_out_buffer|input\d|output\d",   "port buffers",         "#000000"),
-    (r"eco_hold_fix",                                               "ECO hold buffers",     "#00e5ff"),
+    (r"eco_hold_fix",                                               "ECO hold buffers",     "#ffff00"),
     (r"[^.]*$|u_core_rst_sync\.",                                   "top-level logic",      "#d8cf8c"),
     (r"u_cmd_decoder\.",                                            "command decoder",      "#8c510a"),
     (r"u_snd_window\.",                                             "send window",          "#e31a1c"),
@@ -36,7 +36,7 @@ CLASSES = [
     (r"u_chunker\.pq_",                                             "router pair queue",    "#f06a10"),
     (r"u_chunker\.",                                                "chunker",              "#fdc48a"),
     (r"u_rel_hold\.",                                               "release hold",         "#ff00ff"),
-    (r"u_rel_hold_repair\.",                                        "release hold repair",  "#7a0177"),
+    (r"u_rel_hold_repair\.",                                        "release hold repair",  "#00ced1"),
 ]
 
 # Units of other levels take colours from here in order of size
