@@ -492,10 +492,13 @@ own_key     = $$($(PYTHON) flow/run_key.py --text own-$(1) $(OWN_KEY_FILES) \
   build/$(1)/final.def build/$(1)/synth/synth.v \
   build/a2a_port/final.def build/a2a_port/synth/synth.v build/a2a_port/abstract/a2a_port.lef)
 
-# $(call signoff_run,LEVEL) and $(call own_checks,LEVEL)
+# $(call signoff_run,LEVEL) and $(call own_checks,LEVEL). SIGNOFF_FLAGS=--release
+# judges a level under the release bars: a run that stands must then have
+# been a release run, and a release run that passes stands for a plain one.
+SIGNOFF_FLAGS ?=
 signoff_run = $(call stamped,signoff-$(1),$(call signoff_key,$(1)), \
-  $(PYTHON) flow/run_key.py --report $(BUILD)/signoff/$(1)/report.json, \
-  $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS))
+  $(PYTHON) flow/run_key.py --report $(BUILD)/signoff/$(1)/report.json $(filter --release,$(SIGNOFF_FLAGS)), \
+  $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 own_checks  = $(call stamped,own-$(1),$(call own_key,$(1)), \
   grep -q PASS $(BUILD)/$(1)/own/summary.txt && ! grep -q FAIL $(BUILD)/$(1)/own/summary.txt, \
   BUILD=$(BUILD) bash signoff/scripts/run_all.sh $(1))

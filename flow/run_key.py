@@ -16,7 +16,8 @@ the verdict. Further files and texts are given on the command line.
 
 With --report it exits 0 only if that report is of a whole run (no check
 left out) whose verdict is PASS or OPEN, so that a partial or failed run
-is never taken for a finished one.
+is never taken for a finished one; with --release as well, only if the run
+was judged under the release bars.
 """
 
 import argparse
@@ -121,11 +122,13 @@ def key(files, texts):
     return digest.hexdigest()[:16]
 
 
-def whole_run(report_path):
+def whole_run(report_path, release=False):
     try:
         with open(report_path) as handle:
             report = json.load(handle)
     except (OSError, ValueError):
+        return False
+    if release and not report.get("release"):
         return False
     return report.get("verdict") in ("PASS", "OPEN") and not report.get("not_run")
 
@@ -136,11 +139,12 @@ def main():
     parser.add_argument("--rows", help="name whose pending and record rows count")
     parser.add_argument("--text", action="append", default=[], help="a text that counts")
     parser.add_argument("--report", help="exit 0 only if this report is of a whole run")
+    parser.add_argument("--release", action="store_true", help="with --report: of a release run")
     parser.add_argument("files", nargs="*", help="further files or patterns")
     args = parser.parse_args()
 
     if args.report:
-        sys.exit(0 if whole_run(args.report) else 1)
+        sys.exit(0 if whole_run(args.report, args.release) else 1)
 
     files = set()
     if args.toml:
