@@ -472,7 +472,9 @@ model:
 # and views among them, and the rows of the pending lists and of the run
 # record that name it. A run is done again only when that key changes, or
 # when its report is not of a whole run; a stamp holds the key, and says at
-# which commit the run was made.
+# which commit the run was made. The stamp takes the key of the inputs as
+# the run left them, since a run with --record renews its rows of the run
+# record.
 SIGNOFF_STAMPS := $(BUILD)/stamps
 OWN_KEY_FILES  := signoff/scripts/* constraints/* designs/*.json
 
@@ -483,8 +485,9 @@ stamped = key=$(2); stamp=$(SIGNOFF_STAMPS)/$(1)-$$key; \
     echo "$(1): its inputs are those of the run at $$(cat $$stamp) (key $$key); that run stands"; \
   else \
     rm -f $(SIGNOFF_STAMPS)/$(1)-*; \
-    $(4) && { mkdir -p $(SIGNOFF_STAMPS); \
-      echo "commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown), $$(date -u +%Y-%m-%dT%H:%MZ)" > $$stamp; }; \
+    $(4) && { mkdir -p $(SIGNOFF_STAMPS); key=$(2); \
+      echo "commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown), $$(date -u +%Y-%m-%dT%H:%MZ)" \
+        > $(SIGNOFF_STAMPS)/$(1)-$$key; }; \
   fi
 
 signoff_key = $$($(PYTHON) flow/run_key.py --toml signoff/$(1).toml --rows $(1) --text "$$($(SIGNOFF) --version)")
