@@ -510,16 +510,17 @@ LEVEL_BUILT_a2a_port       := gds-a2a_port abstract-a2a_port
 LEVEL_BUILT_osuna_a2a      := gds-a2a_port abstract-a2a_port gds-osuna_a2a
 LEVEL_BUILT_osuna_a2a_eco1 := gds-a2a_port abstract-a2a_port gds-osuna_a2a gds-osuna_a2a_eco1 synth-osuna_a2a_eco1
 
-# One level: its layout, its sign-off run, its own checks, the shift test
-# through its chains and their trace. Every step runs, and the target fails
-# if any of them fails.
+# One level: its layout, then its sign-off run beside its own checks, the
+# shift test through its chains and their trace. Every step runs, and the
+# target fails if any of them fails.
 .PHONY: signoff-a2a_port signoff-osuna_a2a signoff-osuna_a2a_eco1
 signoff-a2a_port signoff-osuna_a2a signoff-osuna_a2a_eco1: signoff-%:
 	$(MAKE) --no-print-directory $(LEVEL_BUILT_$*)
 	status=0; \
-	$(call signoff_run,$*) || status=1; \
+	( $(call signoff_run,$*) ) > $(BUILD)/signoff_$*.log 2>&1 & run=$$!; \
 	$(call own_checks,$*) || status=1; \
 	$(MAKE) --no-print-directory scan-shift-$* scan-trace-$* || status=1; \
+	wait $$run || status=1; cat $(BUILD)/signoff_$*.log; \
 	exit $$status
 
 # Every level to GDS and the ECO of release 1.2, then the full sign-off of
