@@ -190,7 +190,8 @@ text were changed, and the cases below were run again on the changed RTL
 with no mismatch, in eight random runs of 100,000 cycles and twelve of
 60,000 with other traffic mixes.
 
-The findings are listed below.
+Run e1 was then reviewed, which gave findings 4 to 6. The findings are
+listed below.
 
 .. table:: Review of release 1.2
 
@@ -212,4 +213,14 @@ The findings are listed below.
        was found from the list in the cycle that fed the                    one cycle later. The due flag is registered, and the
        channel. Synthesis of the unit alone missed 943 ps by 44             lowest due slot is staged, so a held release takes effect
        ps before layout.                                                    in cycle l+3.
+   4   Every cell that run e1 added was named u_rel_hold.*, the   minor     Repair cells on the hold's nets are u_rel_hold_repair.*     ``make eco-layout`` summary (run e4)
+       hold buffer on a scan hop of release 1.1 too, so the                 and hold buffers on release 1.1's paths eco_hold_fix*.
+       hold's own cells could not be told from repair buffers               The ECO's summary counts the three apart, and the
+       or from fixes of release 1.1's paths.                                frozen configuration describes each name.
+   5   Due releases of slots 15 to 31 were reached only by        minor     A directed case takes slot 15 and every slot of ports 2     ``+test=directed``, case "due upper slots"
+       random runs of the release hold's own testbench.                     and 3 as due releases in slot order, each of 15 to 30
+                                                                            staged while a higher slot is due, and checks it.
+   6   The slot model held two reads in flight against five in    minor     The hold runs with five reads over three slots, which       ``slots_hold_reads5`` and its three
+       the design.                                                          finishes in 19 minutes; over four slots three reads took    rule-off runs (protocol models, section 4)
+                                                                            21 minutes and more would take hours.
    ==  =========================================================  ========  ==========================================================  ============================================

@@ -186,7 +186,8 @@ The sizes of the slot model are listed below.
    words per frame           up to 64              4 (one row pair)
    boundary registers        2 per direction       1 per direction
    chunks handed per port    8                     2
-   reads in flight           5                     2 (1 with staging)
+   reads in flight           5                     2 (1 with staging; 5
+                                                   over 3 slots)
    rows of a read            1 to 16               last row only
    ========================  ====================  ======================
 
@@ -199,6 +200,21 @@ arrive), and the runs with staging keep one read. Staging only delays words
 and, through the interlock, reads. ``slots_hold``, ``slots_settle`` and
 ``slots_hold_settle`` also leave out frames that fail their check, which
 only delay a fill.
+
+The design holds up to five reads in flight, and ``slots_hold_reads5``
+checks the release hold with five, over three slots a window. Over four
+slots, three reads took 6.9 million states and 21 minutes in a run outside
+the set, and the count
+grew about seven times for each read added, so four or five reads over
+four slots were not run. The hold of a slot depends on the other slots'
+reads only through their place in the list, so three slots with five
+reads give every order of five reads of one or two slots (such as s, t,
+s, t, s with two held releases), reads of an earlier fill beside marked
+reads of the new one, two due releases for the lowest-first choice and a
+slot that is not ready. They do not give four slots in use, both ports at
+full quota or more than three due releases to order. This is an argument
+from the model's structure, not a proof of symmetry, and progress is
+checked with two reads only.
 
 With four banks, port ``p`` owns bank ``(f + 2p) mod 4`` and the reader the
 two banks between, as in the design. A staged entry drains within three
@@ -319,40 +335,46 @@ The configurations run by ``run.sh`` are listed below with their results
 in ``link_both``. Every link run applies the restart rules of section 6,
 the guard of rule 6 included, unless its settings switch one off. Every
 slot run except ``slots_send`` checks the receive window, and every one
-without progress has the core reset. The last ten runs switch one rule off
-and pass only when the checker reports the expected error, which shows that
-the rule removes the counterexample of its finding in section 5.
+without progress has the core reset. The runs whose result is a finding
+switch one rule off and pass only when the checker reports the expected
+error, which shows that the rule removes the counterexample of its finding
+in section 5.
 
 .. table:: Runs
 
-   ==================  ===============================================  ==========  ======  ===========
-   run                 settings                                         states      time    result
-   ==================  ===============================================  ==========  ======  ===========
-   link_restart        2 resets, no faults, run of 1                    35,487,461   194 s  pass
-   link_faults         3 faults, no resets                              29,312,220   179 s  pass
-   link_mixed          1 reset, 1 fault, run of 1                       28,306,811   158 s  pass
-   link_both           chunks both ways, no resets or faults             7,161,771    42 s  pass
-   link_settle_r       1 reset, progress                                 3,103,204    69 s  pass
-   link_settle_f       1 fault, progress                                 1,834,577    44 s  pass
-   link_renumber_each  2 resets, run of 1, every renumber request acts  35,495,901   197 s  pass
-   slots_receive       one read, staging, no backpressure, core reset    1,372,915   138 s  pass
-   slots_hold          two reads, no staging, core reset                   920,490   146 s  pass
-   slots_settle        one read, staging, no backpressure, progress        739,819   190 s  pass
-   slots_hold_settle   two reads, no staging or backpressure, progress     264,490    97 s  pass
-   slots_send          send window, progress                                 1,249     0 s  pass
-   link_open_request   1 core reset, rule 1 off                                 --     0 s  finding 5.2
-   link_plain_request  2 resets, rule 2 off                                     --     3 s  finding 5.1
-   link_drop_unsent    1 reset, rule 3 off                                      --     0 s  finding 5.3
-   link_reset_clears   2 resets, rule 4 off                                     --     0 s  finding 5.4
-   link_clear_in_run   3 resets, run of 1, rule 5 off                           --    31 s  finding 5.4
-   link_no_guard       2 resets, rule 6 off                                     --    13 s  finding 5.6
-   slots_no_lock       receive window without the interlock                     --     0 s  finding 5.5
-   slots_no_hold       two reads, no staging, release 1.1 rule                  --     0 s  finding 5.7
-   slots_due_once      two reads, no staging, due releases never wait           --     0 s  finding 5.7
-   slots_due_kept      two reads, no staging, due releases kept                 --     1 s  finding 5.7
-   ==================  ===============================================  ==========  ======  ===========
+   =====================  ===============================================  ==========  ======  ===========
+   run                    settings                                         states      time    result
+   =====================  ===============================================  ==========  ======  ===========
+   link_restart           2 resets, no faults, run of 1                    35,487,461   209 s  pass
+   link_faults            3 faults, no resets                              29,312,220   204 s  pass
+   link_mixed             1 reset, 1 fault, run of 1                       28,306,811   184 s  pass
+   link_both              chunks both ways, no resets or faults             7,161,771    46 s  pass
+   link_settle_r          1 reset, progress                                 3,103,204    71 s  pass
+   link_settle_f          1 fault, progress                                 1,834,577    45 s  pass
+   link_renumber_each     2 resets, run of 1, every renumber request acts  35,495,901   213 s  pass
+   slots_receive          one read, staging, no backpressure, core reset    1,372,915   135 s  pass
+   slots_hold             two reads, no staging, core reset                   920,490   160 s  pass
+   slots_settle           one read, staging, no backpressure, progress        739,819   204 s  pass
+   slots_hold_settle      two reads, no staging or backpressure, progress     264,490   111 s  pass
+   slots_send             send window, progress                                 1,249     0 s  pass
+   link_open_request      1 core reset, rule 1 off                                 --     1 s  finding 5.2
+   link_plain_request     2 resets, rule 2 off                                     --     1 s  finding 5.1
+   link_drop_unsent       1 reset, rule 3 off                                      --     0 s  finding 5.3
+   link_reset_clears      2 resets, rule 4 off                                     --     0 s  finding 5.4
+   link_clear_in_run      3 resets, run of 1, rule 5 off                           --    57 s  finding 5.4
+   link_no_guard          2 resets, rule 6 off                                     --     7 s  finding 5.6
+   slots_no_lock          receive window without the interlock                     --     0 s  finding 5.5
+   slots_no_hold          two reads, no staging, release 1.1 rule                  --     0 s  finding 5.7
+   slots_due_once         two reads, no staging, due releases never wait           --     0 s  finding 5.7
+   slots_due_kept         two reads, no staging, due releases kept                 --     0 s  finding 5.7
+   slots_hold_reads5      five reads, three slots, no staging, core reset   7,809,513  1223 s  pass
+   slots_no_hold_reads5   as slots_no_hold, five reads, three slots                --     0 s  finding 5.7
+   slots_due_once_reads5  as slots_due_once, five reads, three slots               --     1 s  finding 5.7
+   slots_due_kept_reads5  as slots_due_kept, five reads, three slots               --     1 s  finding 5.7
+   =====================  ===============================================  ==========  ======  ===========
 
-The whole set took 27 minutes 50 seconds, one run at a time with four threads each. No run found an
+The whole set took 51 minutes 49 seconds (commit c3ec8ac), one run at a
+time with four threads each, beside other runs on the machine. No run found an
 error with the rules of section 6 and the release rule of release 1.2 in
 place. The times of the failing runs vary from run to run, because the four
 threads race to the first error. For the same reason the checker reports
@@ -679,8 +701,9 @@ chunks in both directions and a reset did not finish within five minutes.
 The slot model checks the two windows separately, uses one boundary
 register stage instead of two, models only the last row of each read and no
 send-bank rotation, and lets the matmul request any ready slot and release
-any slot at any cycle. Two reads in flight and backpressure on the last row
-are checked only without staging, and frames that fail their check only in
+any slot at any cycle. Two or more reads in flight and backpressure on the
+last row are checked only without staging, five reads only over three slots
+and without progress, and frames that fail their check only in
 ``slots_receive``. Progress is proved only in ``link_settle_r``,
 ``link_settle_f``, ``slots_settle``, ``slots_hold_settle`` and
 ``slots_send``.
