@@ -333,15 +333,22 @@ the chip is listed below.
                                     which now also reach the release hold
    scan chain 2                     5,619 flops in place of 5,510, with the 109 flops
                                     of the release hold
-   cells                            1,459 added: 909 of the release hold, 549
-                                    buffers and inverters of its repair and one
-                                    hold buffer
+   cells                            1,246 added: 973 of the release hold
+                                    (``u_rel_hold.*``) and 273 buffers and
+                                    inverters that repair put on its nets
+                                    (``u_rel_hold_repair.*``); hold buffers on
+                                    release 1.1's paths would be ``eco_hold_fix*``,
+                                    and release 1.2 has none
    ===============================  ==================================================
 
 The ECO is rebuilt by ``make eco-layout`` from release 1.1's routed block,
-and ``make handoff`` writes both releases' views. Release 1.2's block
-comes from run e1 (commit f969ca2), built on release 1.1's build
-folder. The sign-off command gave SIGNOFF OPEN for it, with its own goal of
-700 added cells missed at 1,459 and listed. Every own check, the shift
-test and the chain trace passed. It has not yet been rebuilt from a fresh
-clone or judged under the release bars.
+and ``make handoff`` writes both releases' views. Release 1.2's block is
+run e4 (commit 5473977), rebuilt from a fresh clone as run e5 with the
+same layout. Since run e1 it adds 1,246 cells in place of 1,459, the
+release hold's logic was rewritten with the same registers and next-state
+functions, and its repair cells and any hold buffers on release 1.1's
+paths carry names of their own. Ports, pins, the partitions' places, the
+scan chains and the function are as in run e1, and the setup slack at the
+top, on the release pins' paths, is +8.3 ps in place of +12.8 ps. The
+sign-off command's own goal of 700 added cells is still missed and listed.
+Its release run under the sign-off command's release bars had not finished when these notes were written.

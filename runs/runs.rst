@@ -60,6 +60,14 @@ figure that the stage does not produce.
    t29     osuna_a2a  GDS, release     +29.3        0            +6.5       105       0          14,098 (69,052 cells)
    e1      osuna_a2a  ECO, GDS,        +7.4         0            +6.5       -         0          14,279 (70,511 cells)
                       sign-off
+   e2      osuna_a2a  ECO, GDS         -29.0        -203.3       +6.3       -         0          14,225 (69,988 cells)
+   e3      osuna_a2a  ECO, GDS         -3.4         -3.4         +6.2       -         0          14,252 (70,264 cells)
+   e4      osuna_a2a  ECO, GDS,        +1.1         0            +6.0       -         0          14,255 (70,298 cells)
+                      sign-off
+   p23     a2a_port   GDS, release     +3.4         0            +8.4       4         0          4,937 (26,591 cells)
+   t30     osuna_a2a  GDS, release     +29.3        0            +6.5       105       0          14,098 (69,052 cells)
+   e5      osuna_a2a  ECO, GDS,        +1.1         0            +6.0       -         0          14,255 (70,298 cells)
+                      release
    ======  =========  ===============  ===========  ===========  =========  ========  =========  ==========================
 
 Run p1 used the RTL of the working tree before commit 8902554, with the
@@ -114,7 +122,8 @@ The records are ``p1_crc_chain.rst``, ``p2_partition_placed.rst``,
 p12 and t6 to t12), ``p13_south_edge.rst`` (runs p13 to p15 and t13 to
 t18), ``p16_clean_release.rst`` (runs p16, p17, t19 and t20),
 ``p18_hold_buffers.rst`` (runs p18 to p22 and t21 to t29),
-``e1_release_hold.rst`` (run e1, the release 1.2 ECO on t29) and, for
+``e1_release_hold.rst`` (run e1, the release 1.2 ECO on t29),
+``e2_added_cells.rst`` (runs e2 to e4, the cells that the ECO adds) and, for
 synthesis alone, ``s1_cell_counts.rst``.
 ``signoff.csv`` holds the main figures of the sign-off runs of p21 and
 t28, which the sign-off command compares with each later run. It was
@@ -124,3 +133,16 @@ The rows of ``osuna_a2a_eco1`` hold the figures of run e1, written by
 ``signoff run signoff/osuna_a2a_eco1.toml --record`` on that run. Run e1
 is the ECO of commit f969ca2 on t29's database, and its row gives the
 flow's final report, as the other rows do.
+
+Runs e2 to e4 are recorded in ``e2_added_cells.rst``. Each is the ECO on
+t29's database with one more change against the cells-added goal: the
+unit synthesized for its place and repair under the library's slew
+limits (e2), repair priced for period with up to six rounds (e3, commit
+29e2bd4; with three rounds it ended at -10.4 ps and 70,225 cells), and
+the release hold's logic rewritten so that its late signals enter last
+(e4, commit 5473977). Runs e2 and e3 miss setup. Run e4 is release 1.2,
+and its sign-off timing was +8.3 ps of setup and +2.8 ps of hold.
+Runs p23, t30 and e5 are p22, t29 and e4 built again from a fresh clone
+with an empty build folder and four layout threads (commits 050180e to
+417b5fd), with the same layouts, and taken through ``make signoff-LEVEL``
+and the sign-off command's release bars. The release runs of t30 and e5 had not finished when this table was written.

@@ -12,14 +12,15 @@ link-port partition `a2a_port` four times.
 
 ![Floorplan of the release 1.2 top osuna_a2a](doc/images/osuna_a2a_eco1_floorplan.png)
 
-The placed top of release 1.2 (run e1), without wires and power grid:
+The placed top of release 1.2 (run e5), without wires and power grid:
 the four partitions in a row on a strip of lane port buffers along the
 south edge, the crossbar band above them, the row of 16 SRAM banks in four
 groups, and the router, matmul and header logic towards the north edge,
-cells coloured by unit. The 1,459 cells that the release 1.2 ECO added
-(magenta) stand in the channel between send banks 1 and 5 and receive
-banks 1 and 5, beside the semaphore table, and every other cell is where
-release 1.1 placed it. Drawn by `make floorplan-picture-osuna_a2a_eco1`
+cells coloured by unit. The 973 cells of the release hold (magenta) and the
+273 buffers and inverters that repair put on its nets (turquoise) stand in
+the channel between send banks 1 and 5 and receive banks 1 and 5, beside
+the semaphore table, and every other cell is where release 1.1 placed it.
+Drawn by `make floorplan-picture-osuna_a2a_eco1`
 (`flow/layout_picture.py`); `make picture-osuna_a2a` draws the routed
 layout of release 1.1.
 
@@ -35,23 +36,39 @@ routed top of release 1.1 (`flow/eco1`, `make eco-layout`) with release
 1.1's partition as it is. Release 1.2 is that ECO's top, `osuna_a2a_eco1`
 in the build and the hand-off, with release 1.1's partition.
 
-On the build of release 1.1 (runs p22 and t29), `make eco-layout` gave
-the ECO's top of run e1 (commit f969ca2). The sign-off command on it,
-`signoff run signoff/osuna_a2a_eco1.toml`, passed 29 checks, among
-them slack, frozen (ports, pins, pin order, outline, placement and clock
-tree unchanged against release 1.1's routed top), equivalence with the
-resynthesized patched RTL, the RTL check, DRC and LVS, and gave
-**SIGNOFF OPEN**: the one miss is its own goal of at most 700 added cells,
-with 1,459 added (909 of the release hold and 550 buffers and
-inverters), which `signoff/pending` lists. Every own check passed on it
-(flat timing across the hierarchy in both modes at SS and FF, clock
-insertion, skew and slew, SLVT share, the Gray buses and the four-state
-check), as did the shift test through all 20 chains and the chain trace.
-The release 1.2 testbench fails on release 1.1's RTL and passes on release
-1.2's, and the model check of the slot pipeline passes with the new rule.
-Release 1.2 has not yet been rebuilt by one clean `make signoff` from a
-fresh clone, and its release bars have not been run. The run is recorded
-in `runs/e1_release_hold.rst`.
+From a fresh clone with an empty `build/`, the partition, release 1.1's
+top and the ECO were rebuilt with four layout threads (runs p23, t30 and
+e5, the same layouts as p22, t29 and e4), and `make signoff-LEVEL` ran the
+sign-off command, the own checks, the shift test and the chain trace of
+each level (commits 050180e to 417b5fd, which changed only the ECO and the
+build's keys). The partition gave **SIGNOFF PASS**, under the release bars
+too. Release 1.1's top, run again under the release bars, had not finished its DRC when this record was written. On release 1.2's top every own check passed (24 of 24: flat
+timing across the hierarchy in both modes at SS and FF, clock insertion,
+skew and slew, SLVT share, the Gray buses and the four-state check), as
+did the shift test through all 20 chains and the chain trace. Its plain
+sign-off run was ended by the machine's out-of-memory killer after 20 of
+its checks had passed, while three top-level sign-off runs and the own
+checks ran side by side, so the keyed `make signoff` of release 1.2 did
+not complete. `signoff run signoff/osuna_a2a_eco1.toml --release` on the
+same build (commit 417b5fd) then passed every check that it reached,
+among them lock, design, bench, coverage, frozen, equivalence with the
+resynthesized patched RTL, the RTL check, LVS, slack, power, IR drop and
+the gate-level simulation. Its DRC had not finished when this record was written. Release 1.2 cannot pass its release
+bars while its cells-added goal is pending.
+
+The ECO adds 1,246 cells against its own goal of 700: the release hold's
+973 (`u_rel_hold.*`) and 273 buffers and inverters that repair put on its
+nets (`u_rel_hold_repair.*`). Run e1 added 1,459. Runs e2 to e4 read where
+the cells came from and tried three changes: the hold synthesized for the
+wire of its place, repair priced for period without the ECO's own slew
+limit, and the hold's logic rewritten so that its late signals enter last
+(the same registers and next-state functions, proved equal). Only the
+last met timing, with the fewest cells of the runs that did. The hold
+alone synthesizes to more than 700 cells, since the rule needs a 32-slot
+due mask, a lowest-first search over it and a read list with its
+compares, so the goal stays in `signoff/pending` with what limits it. The
+runs are recorded in `runs/e2_added_cells.rst`, and run e1 in
+`runs/e1_release_hold.rst`.
 
 Release 1.1 stays as it was built. Its RTL and testbench are the locked
 sources, and `make signoff` still rebuilds its partition and top exactly,
@@ -77,18 +94,24 @@ with eight threads, and layouts repeat exactly only at the thread count
 that built them, so `git checkout e3010c3` and `make signoff NUM_CORES=8`
 rebuild them.
 
-Some things are still open. Release 1.2 awaits its clean rebuild and its
-release bars, and it misses its own goal of 700 added cells. Its setup
-slack at SS is +12.8 ps at sign-off, on the release pins' paths into
-the release hold, and a port that gives an unprotected release in every
-cycle keeps due releases waiting without bound, which the interface
-specification allows. DRC is sampled by the sign-off command (342 of
-the top's 1,708 and 36 of the partition's 91 windows). Mutants 25, 97 and
-100 of the partition and 107 of the top survive the testbench, each within
-the bars, and `runs/p16_clean_release.rst` gives what keeps each alive. The
-testbench's send-slot watch does not see a freed slot that becomes usable
-one cycle late, and the capture cycle of scan is not timed. The whole
-hierarchy places 175,416 cells against the requirements' 108,000, which the
+Some things are still open. Release 1.2 misses its own goal of 700 added
+cells (1,246), its release run had not finished, and `runs/signoff.csv` still holds run e1's
+figures for it, since the run that was to renew them was the one that the
+out-of-memory killer ended. Its setup slack at SS is +8.3 ps at
+sign-off, on the release pins' paths into the release hold, and a port that
+gives an unprotected release in every cycle keeps due releases waiting
+without bound, which the interface specification allows. The slot model
+checks five reads in flight only over three slots a window. DRC is sampled
+by the sign-off command (342 of the top's 1,708 and 36 of the partition's
+91 windows). Mutants 25, 97 and 100 of the partition and 107 of the top
+survive the testbench, each within the bars, and `runs/p16_clean_release.rst`
+gives what keeps each alive. In the draw of release 1.2's changed logic
+that CI runs, mutants 10, 15 and 18 and the control mutants 91, 102 and
+104 survive, within the bars; 91, 102 and 104 lie in release 1.1's logic of
+the top and the table and have not been read through. The testbench's
+send-slot watch does not see a freed slot that becomes usable one cycle
+late, and the capture cycle of scan is not timed. The whole hierarchy
+places 175,416 cells against the requirements' 108,000, which the
 synthesized cells already exceed. The targets of the specification against
 what has been measured are listed below, with the run and commit of each
 figure (runs are recorded in `runs/`).
@@ -99,20 +122,21 @@ in the second table.
 
 | release 1.2 target | limit | measured | run, commit |
 |---|---|---|---|
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 1 miss in signoff/pending (added cells) | e1, f969ca2 |
-| frozen against release 1.1's routed top | no change but the ECO's cells | 0 changes of ports, pins, pin order, outline, placement and clock tree; 0 start cells moved or removed | e1, f969ca2 |
-| cells added (goal) | at most 700 | 1,459 | e1, f969ca2 |
-| start cells moved (goal) | 0 | 0 | e1, f969ca2 |
-| nets rerouted (goal) | at most 2,500 | 2,239 | e1, f969ca2 |
-| top setup / hold, both modes and corners (sign-off timer, partition views) | 0 ps or better | +12.8 / +2.8 ps | e1, f969ca2 |
-| flat timing across the hierarchy, functional: setup at SS / hold at FF | 0 ps or better | +18.5 / +4.7 ps | e1, f969ca2 (own check) |
-| flat timing across the hierarchy, shift: setup at SS / hold at FF | 0 ps or better | +2544.8 / +6.5 ps | e1, f969ca2 (own check) |
-| core_clk insertion from the top pin / skew across the hierarchy | 600 / 100 ps | 523.3 / 50.8 ps at SS | e1, f969ca2 (own check) |
-| top power in the workload | - | 195.4 mW | e1, f969ca2 |
-| top static IR drop | 2.2% | 1.79% | e1, f969ca2 |
-| bench throughput / ready latency, early releases in the workload | 490 Gb/s / 16 cycles | 495.3 and 495.9 Gb/s / 13.85 | e1, f969ca2 |
-| mutants caught, all / control | 85% / 70% | 100% / 95% (30 of 30, 19 of 20) | e1, f969ca2 |
-| release 1.2 testbench on release 1.1's RTL | fails | fails (directed, workload, tails) | `make eco-bench-release11`, 2bf2c7c |
+| top sign-off | SIGNOFF PASS | not finished: every check reached passed, DRC running; the cells-added goal is pending | e5, 417b5fd |
+| frozen against release 1.1's routed top | no change but the ECO's cells | 0 changes of ports, pins, pin order, outline, placement and clock tree; 0 start cells moved or removed | e5, 417b5fd |
+| cells added (goal) | at most 700 | 1,246 (973 of the release hold, 273 of its repair) | e4, 5473977 |
+| start cells moved (goal) | 0 | 0 | e4, 5473977 |
+| nets rerouted (goal) | at most 2,500 | 2,013 | e4, 5473977 |
+| top setup / hold, both modes and corners (sign-off timer, partition views) | 0 ps or better | +8.3 / +2.8 ps | e4, 5473977 (`--only slack`); passed again in e5 |
+| flat timing across the hierarchy, functional: setup at SS / hold at FF | 0 ps or better | +19.1 / +4.9 ps | e5, 417b5fd (own check) |
+| flat timing across the hierarchy, shift: setup at SS / hold at FF | 0 ps or better | +2544.8 / +7.2 ps | e5, 417b5fd (own check) |
+| core_clk insertion from the top pin / skew across the hierarchy | 600 / 100 ps | 522.0 / 49.5 ps at SS | e5, 417b5fd (own check) |
+| SLVT share of the hierarchy | at most 28% | 5.25% | e5, 417b5fd (own check) |
+| top static IR drop | 2.2% | 1.79% | e5, 417b5fd |
+| bench throughput / ready latency, early releases in the workload | 490 Gb/s / 16 cycles | 495.3 and 495.9 Gb/s / 13.85 | e5, 417b5fd |
+| mutants of the changed logic (CI draw), all / control | 85% / 70% | 90% / 85% (27 of 30, 17 of 20) | `make bench-osuna_a2a_eco1`, 7fdf9f4 |
+| release 1.2 testbench on release 1.1's RTL | fails | fails (directed, workload, tails) | `make eco-bench-release11`, 7fdf9f4 |
+| slot model, release 1.2 rule | no error | 26 of 26 runs as expected, five reads over three slots among them | `make model`, c3ec8ac |
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -164,7 +188,8 @@ named in `tools/README.rst`, which also says which tool runs each step.
 | `make eco-sources` | the RTL and testbench of release 1.2: release 1.1's locked sources with the patches in `eco/`, in `build/osuna_a2a_eco1/src` |
 | `make eco-layout` | the release 1.2 ECO on release 1.1's routed top (`flow/eco1`), to GDS, with its figures in `build/osuna_a2a_eco1/reports/eco_summary.txt` |
 | `make release-check`, `make eco-bench-release11` | the release hold against a cycle model of its rule, and the release 1.2 testbench on release 1.1's RTL, which must fail |
-| `make signoff` | every level from a clean checkout to GDS and the release 1.2 ECO, then the sign-off command on the partition and on both tops side by side (`SIGNOFF_JOBS` jobs each), the own checks of every level, the scan shift tests and the trace of the chains |
+| `make signoff` | every level from a clean checkout to GDS and the release 1.2 ECO, then the sign-off command on the partition and on both tops side by side (`SIGNOFF_JOBS` jobs each), the own checks of every level, the scan shift tests and the trace of the chains; a sign-off run or own check runs again only when the content of what it reads changes (`flow/run_key.py`), and `SIGNOFF_FLAGS=--release` judges under the release bars |
+| `make signoff-LEVEL` | the same for one level, its sign-off run beside its own checks; the partition's run must stand before a top's, whose levels and power checks read it |
 | `make model` | the protocol models of the link and the slot pipeline (needs the Debian package `rumur`) |
 | `signoff/scripts/run_all.sh LEVEL` | the project's own checks of the targets that the sign-off command does not measure |
 
