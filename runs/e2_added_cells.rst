@@ -238,7 +238,7 @@ are listed below.
    partition, sign-off           SIGNOFF PASS, 28 checks                         050180e
    partition, release bars       SIGNOFF PASS, 28 checks                         19dc97d
    partition, own checks         12 of 12, shift test of 4 chains, chain trace   050180e
-   release 1.1 top, release      not finished when this record was written       417b5fd
+   release 1.1 top, release      SIGNOFF PASS, 30 checks, +35.5 / +4.6 ps        417b5fd
    release 1.1 top, own checks   24 of 24, shift test of 20 chains, chain trace  417b5fd
    release 1.2 top, sign-off     20 checks passed, then ended by the             417b5fd
                                  out-of-memory killer
@@ -250,7 +250,10 @@ The first sign-off run of release 1.1's top in the clone failed its
 levels and record checks: the partition's release run, started beside it,
 had emptied the partition's report, so the top found no run that had
 judged the partition's GDS and counted no power for the partitions (135
-mW against 195.1). It was run again once the partition's report stood.
+mW against 195.1). It was run again under the release bars once the partition's report
+stood, and passed with release 1.1's figures. ``make handoff`` then wrote
+the views of all three levels from the clean build, and its 34 checks
+passed.
 The plain sign-off run of release 1.2's top was ended by the machine's
 out-of-memory killer, with three top-level sign-off runs and the own
 checks side by side, after lock, design, size, structure, placement,

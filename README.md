@@ -42,7 +42,7 @@ e5, the same layouts as p22, t29 and e4), and `make signoff-LEVEL` ran the
 sign-off command, the own checks, the shift test and the chain trace of
 each level (commits 050180e to 417b5fd, which changed only the ECO and the
 build's keys). The partition gave **SIGNOFF PASS**, under the release bars
-too. Release 1.1's top, run again under the release bars, had not finished its DRC when this record was written. On release 1.2's top every own check passed (24 of 24: flat
+too. Release 1.1's top gave **SIGNOFF PASS** under the release bars, with its figures unchanged (+35.5 / +4.6 ps, 195.1 mW), and its own checks (24 of 24), shift test through 20 chains and chain trace passed. On release 1.2's top every own check passed (24 of 24: flat
 timing across the hierarchy in both modes at SS and FF, clock insertion,
 skew and slew, SLVT share, the Gray buses and the four-state check), as
 did the shift test through all 20 chains and the chain trace. Its plain
