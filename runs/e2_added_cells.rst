@@ -260,6 +260,26 @@ checks side by side, after lock, design, size, structure, placement,
 frozen, equivalence, LVS, grid, electrical, parasitics, slack, corners,
 bench, crossings, power, RTL, coverage, macros and IR drop had passed.
 
+The main lines of the release runs of runs p23 and t30 follow
+(``signoff run signoff/LEVEL.toml --release``).
+
+.. code-block:: text
+
+   a2a_port (p23)
+   PASS  slack        33 of 33 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS a2a_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   osuna_a2a (t30)
+   PASS  slack        39 of 39 items passed
+   PASS  power        16 of 16 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS osuna_a2a: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 7. Not checked
 ==============
 
