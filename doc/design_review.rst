@@ -204,7 +204,7 @@ listed below.
        R2 of slot 0 is given to protect B. The RTL dropped R2,              takes effect in that cycle.
        the slot was reserved again, and rows 4 to 15 of B came
        from the next frame.
-   2   The table of requests that meet (interface               minor     Both rows give the release 1.2 outcome.                     ``+test=directed``, release cases
+   2   The table of requests that meet (interface                 minor     Both rows give the release 1.2 outcome.                     ``+test=directed``, release cases
        specification, section 8) still gave release 1.1's
        outcome for a release during a read and for a release
        and a reservation of one slot.

@@ -121,16 +121,15 @@ mode; nets rerouted as the flow counts them, start nets and new nets).
 
 .. table:: Attempts at the cells-added goal
 
-   =======  ====  ======  ========  =====  ========  =======  =====  ======
-   run      unit  repair  hold fix  total  SS setup  FF hold  shift  nets
-                                                              FF hold
-   =======  ====  ======  ========  =====  ========  =======  =====  ======
-   e1       909   549     1         1,459  +7.4      +6.5     +2.6   2,180
-   e2       921   15      0         936    -29.0     +6.3     +2.8   1,540
-   e3 (3)   921   252     0         1,173  -10.4     +6.3     +3.6   1,766
-   e3 (6)   921   290     1         1,212  -3.4      +6.2     +2.1   1,891
-   e4       973   273     0         1,246  +1.1      +6.0     +2.7   1,950
-   =======  ====  ======  ========  =====  ========  =======  =====  ======
+   =======  ====  ======  ========  =====  ========  =======  =============  =====
+   run      unit  repair  hold fix  total  SS setup  FF hold  shift FF hold  nets
+   =======  ====  ======  ========  =====  ========  =======  =============  =====
+   e1       909   549     1         1,459  +7.4      +6.5     +2.6           2,180
+   e2       921   15      0         936    -29.0     +6.3     +2.8           1,540
+   e3 (3)   921   252     0         1,173  -10.4     +6.3     +3.6           1,766
+   e3 (6)   921   290     1         1,212  -3.4      +6.2     +2.1           1,891
+   e4       973   273     0         1,246  +1.1      +6.0     +2.7           1,950
+   =======  ====  ======  ========  =====  ========  =======  =============  =====
 
 Runs e2 and e3 miss setup and cannot be released. Run e4 meets it with the
 fewest cells of the runs that do, and is release 1.2. Its repair cells are
@@ -242,7 +241,8 @@ are listed below.
    release 1.1 top, own checks   24 of 24, shift test of 20 chains, chain trace  417b5fd
    release 1.2 top, sign-off     20 checks passed, then ended by the             417b5fd
                                  out-of-memory killer
-   release 1.2 top, release      not finished when this record was written       417b5fd
+   release 1.2 top, release      26 checks passed; DRC (120 of 342 windows)      417b5fd
+                                 and mutants still running at commit
    release 1.2 top, own checks   24 of 24, shift test of 20 chains, chain trace  417b5fd
    ============================  ==============================================  ===========
 

@@ -53,7 +53,7 @@ not complete. `signoff run signoff/osuna_a2a_eco1.toml --release` on the
 same build (commit 417b5fd) then passed every check that it reached,
 among them lock, design, bench, coverage, frozen, equivalence with the
 resynthesized patched RTL, the RTL check, LVS, slack, power, IR drop and
-the gate-level simulation. Its DRC had not finished when this record was written. Release 1.2 cannot pass its release
+the gate-level simulation: 26 checks, all but DRC, the mutants and the final levels, goals and record checks. It was still in its DRC (120 of the 342 sampled windows) and its mutant proofs when these results were committed, so its verdict is not given here. Release 1.2 cannot pass its release
 bars while its cells-added goal is pending.
 
 The ECO adds 1,246 cells against its own goal of 700: the release hold's
@@ -95,7 +95,7 @@ that built them, so `git checkout e3010c3` and `make signoff NUM_CORES=8`
 rebuild them.
 
 Some things are still open. Release 1.2 misses its own goal of 700 added
-cells (1,246), its release run had not finished, and `runs/signoff.csv` still holds run e1's
+cells (1,246), its release run had not finished when these results were committed, and `runs/signoff.csv` still holds run e1's
 figures for it, since the run that was to renew them was the one that the
 out-of-memory killer ended. Its setup slack at SS is +8.3 ps at
 sign-off, on the release pins' paths into the release hold, and a port that
@@ -122,7 +122,7 @@ in the second table.
 
 | release 1.2 target | limit | measured | run, commit |
 |---|---|---|---|
-| top sign-off | SIGNOFF PASS | not finished: every check reached passed, DRC running; the cells-added goal is pending | e5, 417b5fd |
+| top sign-off | SIGNOFF PASS | not finished under the release bars: 26 checks passed, DRC and mutants still running; the cells-added goal is pending | e5, 417b5fd |
 | frozen against release 1.1's routed top | no change but the ECO's cells | 0 changes of ports, pins, pin order, outline, placement and clock tree; 0 start cells moved or removed | e5, 417b5fd |
 | cells added (goal) | at most 700 | 1,246 (973 of the release hold, 273 of its repair) | e4, 5473977 |
 | start cells moved (goal) | 0 | 0 | e4, 5473977 |
