@@ -351,4 +351,4 @@ paths carry names of their own. Ports, pins, the partitions' places, the
 scan chains and the function are as in run e1, and the setup slack at the
 top, on the release pins' paths, is +8.3 ps in place of +12.8 ps. The
 sign-off command's own goal of 700 added cells is still missed and listed.
-Its release run under the sign-off command's release bars had passed every check that it had finished, all but DRC and the mutants, when these notes were committed.
+Its release run under the sign-off command's release bars passed 30 checks and failed only that goal, which the release bars do not allow to stay open.

@@ -241,8 +241,8 @@ are listed below.
    release 1.1 top, own checks   24 of 24, shift test of 20 chains, chain trace  417b5fd
    release 1.2 top, sign-off     20 checks passed, then ended by the             417b5fd
                                  out-of-memory killer
-   release 1.2 top, release      26 checks passed; DRC (120 of 342 windows)      417b5fd
-                                 and mutants still running at commit
+   release 1.2 top, release      SIGNOFF FAIL, 30 checks passed, goals failed    417b5fd
+                                 (cells added 1,246, at most 700)
    release 1.2 top, own checks   24 of 24, shift test of 20 chains, chain trace  417b5fd
    ============================  ==============================================  ===========
 
@@ -280,6 +280,27 @@ The main lines of the release runs of runs p23 and t30 follow
    PASS  record       20 of 20 items passed
    SIGNOFF PASS osuna_a2a: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
+The release run of run e5 (``signoff run signoff/osuna_a2a_eco1.toml
+--release``, 104 minutes) ended as follows.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed (30 of 30, 19 of 20 control)
+   PASS  drc          3 of 3 items passed (342 of the die's 1708 windows)
+   PASS  levels       1 of 1 items passed
+   FAIL  goals        6 of 7 items passed
+           fail cells_added: 1246 (at most 700) [open: ...]
+   PASS  record       20 of 20 items passed
+   SIGNOFF FAIL osuna_a2a_eco1 (not signed off): 30 passed; failed: goals
+
+Its record check passed against run e1's rows (setup +8.3 ps against
++12.8, power 195.4 mW, 50,542 synthesized cells), and its one control
+survivor, 108, lies in the partition's transmit lane.
+
 7. Not checked
 ==============
 
@@ -288,8 +309,7 @@ The sign-off run that was to renew release 1.2's rows of
 earlier recording was stopped after it had counted the partitions' power
 while the partition's report was being rewritten, so the rows still hold
 run e1's figures. Release 1.2's keyed ``make signoff`` therefore did not
-complete, and ``make signoff`` will run its sign-off again. The mutants of
-the full draw were not reached on run e5 before the session ended. In the
+complete, and ``make signoff`` will run its sign-off again. In the
 draw of the changed logic that CI runs, control mutants 91 and 102
 (``port_done_valid`` held at 1 in the top's frame fields) and 104 (a
 send-fetch queue condition of the table) survive; they lie in release

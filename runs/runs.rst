@@ -145,4 +145,4 @@ and its sign-off timing was +8.3 ps of setup and +2.8 ps of hold.
 Runs p23, t30 and e5 are p22, t29 and e4 built again from a fresh clone
 with an empty build folder and four layout threads (commits 050180e to
 417b5fd), with the same layouts, and taken through ``make signoff-LEVEL``
-and the sign-off command's release bars. The partition and the top gave SIGNOFF PASS under the release bars (p23, t30). The release run of e5 had passed 26 checks and was still in its DRC (120 of 342 windows) and mutant proofs when this table was committed.
+and the sign-off command's release bars. The partition and the top gave SIGNOFF PASS under the release bars (p23, t30). The release run of e5 gave SIGNOFF FAIL with 30 checks passed, the one failure being the pending cells-added goal.

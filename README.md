@@ -53,7 +53,7 @@ not complete. `signoff run signoff/osuna_a2a_eco1.toml --release` on the
 same build (commit 417b5fd) then passed every check that it reached,
 among them lock, design, bench, coverage, frozen, equivalence with the
 resynthesized patched RTL, the RTL check, LVS, slack, power, IR drop and
-the gate-level simulation: 26 checks, all but DRC, the mutants and the final levels, goals and record checks. It was still in its DRC (120 of the 342 sampled windows) and its mutant proofs when these results were committed, so its verdict is not given here. Release 1.2 cannot pass its release
+the gate-level simulation, DRC on the 342 sampled windows, the mutants (30 of 30, 19 of 20 control) and the record. It gave **SIGNOFF FAIL** with 30 checks passed: under the release bars nothing may be open, and the one failure is the pending goal of 700 added cells (1,246). Release 1.2 cannot pass its release
 bars while its cells-added goal is pending.
 
 The ECO adds 1,246 cells against its own goal of 700: the release hold's
@@ -95,7 +95,7 @@ that built them, so `git checkout e3010c3` and `make signoff NUM_CORES=8`
 rebuild them.
 
 Some things are still open. Release 1.2 misses its own goal of 700 added
-cells (1,246), its release run had not finished when these results were committed, and `runs/signoff.csv` still holds run e1's
+cells (1,246), so its release run fails, and `runs/signoff.csv` still holds run e1's
 figures for it, since the run that was to renew them was the one that the
 out-of-memory killer ended. Its setup slack at SS is +8.3 ps at
 sign-off, on the release pins' paths into the release hold, and a port that
@@ -105,7 +105,8 @@ checks five reads in flight only over three slots a window. DRC is sampled
 by the sign-off command (342 of the top's 1,708 and 36 of the partition's
 91 windows). Mutants 25, 97 and 100 of the partition and 107 of the top
 survive the testbench, each within the bars, and `runs/p16_clean_release.rst`
-gives what keeps each alive. In the draw of release 1.2's changed logic
+gives what keeps each alive; in release 1.2's full draw the one control
+survivor is 108, in the partition's transmit lane, not read through. In the draw of release 1.2's changed logic
 that CI runs, mutants 10, 15 and 18 and the control mutants 91, 102 and
 104 survive, within the bars; 91, 102 and 104 lie in release 1.1's logic of
 the top and the table and have not been read through. The testbench's
@@ -122,7 +123,7 @@ in the second table.
 
 | release 1.2 target | limit | measured | run, commit |
 |---|---|---|---|
-| top sign-off | SIGNOFF PASS | not finished under the release bars: 26 checks passed, DRC and mutants still running; the cells-added goal is pending | e5, 417b5fd |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL under the release bars: 30 checks passed, the pending cells-added goal failed | e5, 417b5fd |
 | frozen against release 1.1's routed top | no change but the ECO's cells | 0 changes of ports, pins, pin order, outline, placement and clock tree; 0 start cells moved or removed | e5, 417b5fd |
 | cells added (goal) | at most 700 | 1,246 (973 of the release hold, 273 of its repair) | e4, 5473977 |
 | start cells moved (goal) | 0 | 0 | e4, 5473977 |
@@ -133,6 +134,8 @@ in the second table.
 | core_clk insertion from the top pin / skew across the hierarchy | 600 / 100 ps | 522.0 / 49.5 ps at SS | e5, 417b5fd (own check) |
 | SLVT share of the hierarchy | at most 28% | 5.25% | e5, 417b5fd (own check) |
 | top static IR drop | 2.2% | 1.79% | e5, 417b5fd |
+| top power in the workload | - | 195.4 mW | e5, 417b5fd |
+| mutants caught (full draw), all / control | 85% / 70% | 100% / 95% (30 of 30, 19 of 20; survivor 108 in the partition's transmit lane) | e5, 417b5fd |
 | bench throughput / ready latency, early releases in the workload | 490 Gb/s / 16 cycles | 495.3 and 495.9 Gb/s / 13.85 | e5, 417b5fd |
 | mutants of the changed logic (CI draw), all / control | 85% / 70% | 90% / 85% (27 of 30, 17 of 20) | `make bench-osuna_a2a_eco1`, 7fdf9f4 |
 | release 1.2 testbench on release 1.1's RTL | fails | fails (directed, workload, tails) | `make eco-bench-release11`, 7fdf9f4 |
