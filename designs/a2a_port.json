@@ -41,6 +41,7 @@
       "rtl/a2a_chunker.sv",
       "rtl/a2a_hdr_table.sv",
       "rtl/a2a_sem_table.sv",
+      "rtl/a2a_rel_hold.sv",
       "rtl/osuna_a2a.sv",
       "tb/tb_pkg.sv",
       "tb/tb_scoreboard.sv",

@@ -25,6 +25,11 @@ module a2a_mm_reader (
 
   input  logic [31:0]   slot_ready,
 
+  // Acceptance registers, for the release hold
+  output logic          acc_fresh,
+  output logic [4:0]    acc_slot,
+  output logic [31:0]   acc_ready,
+
   output logic [4:0]    hdr_slot,
   input  logic [4:0]    hdr_rows,
   input  logic [47:0]   hdr_experts,
@@ -122,6 +127,9 @@ module a2a_mm_reader (
   end
 
   assign hdr_slot = req_slot;
+  assign acc_fresh = req_fresh_q;
+  assign acc_slot  = req_slot;
+  assign acc_ready = slot_ready_q;
 
   // ==========================================================================
   // Chunk descriptors

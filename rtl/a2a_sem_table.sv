@@ -51,6 +51,10 @@ module a2a_sem_table (
   output logic [31:0]       slot_ready,
   input  logic              rel_valid,
   input  logic [4:0]        rel_slot,
+  output logic              rel_valid_reg,
+  output logic [4:0]        rel_slot_reg,
+  input  logic              rel_chan_valid,
+  input  logic [4:0]        rel_chan_slot,
   input  logic [4:0]        hdr_read_slot,
   output logic [4:0]        hdr_read_rows,
   output logic [47:0]       hdr_read_experts,
@@ -411,9 +415,11 @@ module a2a_sem_table (
     end
   end
 
-  // The release is registered at the port and takes effect one cycle
-  // later. A release of a slot that was not ready in its own cycle is
-  // dropped, which is why a slot that turned ready in between is masked.
+  // The release is registered at the port. The release hold returns it on
+  // the channel one cycle later unless it is held, and otherwise a held
+  // release that has become due. A release of a slot that was not ready in
+  // its own cycle is dropped, which is why a slot that turned ready in
+  // between is masked.
   logic              rel_valid_q;
   logic [4:0]        rel_slot_q;
   logic [31:0]       ready_new_q;
@@ -434,7 +440,9 @@ module a2a_sem_table (
     rel_slot_q <= rel_slot;
   end
 
-  assign release_mask = slot_bit(rel_valid_q, rel_slot_q) & rcv_ready_q & ~ready_new_q;
+  assign rel_valid_reg = rel_valid_q;
+  assign rel_slot_reg  = rel_slot_q;
+  assign release_mask  = slot_bit(rel_chan_valid, rel_chan_slot) & rcv_ready_q & ~ready_new_q;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin

@@ -328,6 +328,13 @@ module osuna_a2a (
   logic [4:0]        mm_hdr_rows;
   logic [47:0]       mm_hdr_experts;
   logic [1:0]        mm_hdr_port;
+  logic              rel_valid_reg;
+  logic [4:0]        rel_slot_reg;
+  logic              rel_chan_valid;
+  logic [4:0]        rel_chan_slot;
+  logic              acc_fresh;
+  logic [4:0]        acc_slot;
+  logic [31:0]       acc_ready;
 
   a2a_sem_table u_sem_table (
     .clk              (clk),
@@ -364,6 +371,10 @@ module osuna_a2a (
     .slot_ready       (slot_ready),
     .rel_valid        (mm_rel_valid),
     .rel_slot         (mm_rel_slot),
+    .rel_valid_reg    (rel_valid_reg),
+    .rel_slot_reg     (rel_slot_reg),
+    .rel_chan_valid   (rel_chan_valid),
+    .rel_chan_slot    (rel_chan_slot),
     .hdr_read_slot    (mm_hdr_slot),
     .hdr_read_rows    (mm_hdr_rows),
     .hdr_read_experts (mm_hdr_experts),
@@ -371,6 +382,28 @@ module osuna_a2a (
   );
 
   assign mm_slot_ready = slot_ready;
+
+  // Releases wait for the reads of their slots
+  a2a_rel_hold u_rel_hold (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .rel_valid   (mm_rel_valid),
+    .rel_slot    (mm_rel_slot),
+    .req_valid   (mm_req_valid),
+    .req_ready   (mm_req_ready),
+    .req_slot    (mm_req_slot),
+    .slot_ready  (slot_ready),
+    .mm_valid    (mm_valid),
+    .mm_ready    (mm_ready),
+    .mm_last     (mm_last),
+    .rel_valid_q (rel_valid_reg),
+    .rel_slot_q  (rel_slot_reg),
+    .acc_fresh_q (acc_fresh),
+    .acc_slot_q  (acc_slot),
+    .acc_ready_q (acc_ready),
+    .chan_valid  (rel_chan_valid),
+    .chan_slot   (rel_chan_slot)
+  );
 
   // ==========================================================================
   // Send window
@@ -459,6 +492,9 @@ module osuna_a2a (
     .mm_port       (mm_port),
     .mm_addr       (mm_addr),
     .slot_ready    (slot_ready),
+    .acc_fresh     (acc_fresh),
+    .acc_slot      (acc_slot),
+    .acc_ready     (acc_ready),
     .hdr_slot      (mm_hdr_slot),
     .hdr_rows      (mm_hdr_rows),
     .hdr_experts   (mm_hdr_experts),

@@ -755,6 +755,7 @@ module osuna_a2a_tb;
       peer[0].nack_allowed = 1'b1;
       peer[0].corrupt_crc  = crc_faults;
     end
+    matmul.early_percent = 50;
     power_on(1'b0);
 
     traffic_on(ROUND_ROBIN);
@@ -808,7 +809,18 @@ module osuna_a2a_tb;
       bench_error($sformatf("throughput below 490 Gb/s: tx %0.1f rx %0.1f", tx_gbps, rx_gbps));
     end
     check_latency_conditions();
+    check_early_releases();
   endtask
+
+  // Releases given while their reads still ran must have been held
+  function automatic void check_early_releases();
+    bench_note($sformatf("%0d releases given early, %0d held, %0d due cycles waited", matmul.early_given,
+                         matmul.releases_held, matmul.due_waits));
+    if (matmul.early_given == 0 || matmul.releases_held == 0) begin
+      bench_error($sformatf("%0d releases given early, %0d of them held", matmul.early_given,
+                            matmul.releases_held));
+    end
+  endfunction
 
   // The latency figure stands only if every port was measured at both lane
   // rates and at the full skew, each chunk from its one transmission
@@ -976,6 +988,7 @@ module osuna_a2a_tb;
     end
     all_peers(1'b1, 1, 16);
     matmul.ready_percent = 90;
+    matmul.early_percent = 30;
     power_on(1'b0);
 
     command(4'd2, 60'd4);
@@ -996,6 +1009,7 @@ module osuna_a2a_tb;
     end
     drain(6000.0);
     report_phases();
+    check_early_releases();
   endtask
 
   // Rows are offered in every cycle, so every port has chunks queued and its
@@ -1816,6 +1830,7 @@ module osuna_a2a_tb;
     wait_ns(1500.0);
     drain(4000.0);
     compare_matmul();
+    release_cases();
   endtask
 
   task automatic compare_frames();
@@ -1908,6 +1923,1297 @@ module osuna_a2a_tb;
   endtask
 
   // ==========================================================================
+  // Release cases
+  // ==========================================================================
+
+  // Place of a release relative to its read
+  localparam int AT_ACCEPT     = 0;
+  localparam int AFTER_ACCEPT  = 1;
+  localparam int AT_FIRST_ROW  = 2;
+  localparam int AT_MIDDLE_ROW = 3;
+  localparam int AT_LAST_ROW   = 4;
+  localparam int AFTER_LAST    = 5;
+
+  // A slot freed while its rows are held back is reserved again and takes
+  // a new frame within about 100 cycles, so 400 cycles let that frame
+  // overwrite the rows still owed.
+  localparam int REFILL_HOLD   = 400;
+  localparam int ROW_HOLD      = 150;
+  localparam int CASE_CYCLES   = 4000;
+  localparam longint REFILL_CYCLES = 1000;
+  localparam int BLOCKERS      = 5;
+
+  // A held release takes effect three cycles after its last protecting row
+  localparam longint HELD_DELAY = 3;
+
+  string  case_name = "";
+  int     blockers [$];
+
+  // Credit limit that each peer last took from the engine. It moves only
+  // when a slot is reserved to the port.
+  logic [7:0] credit_mark  [PORTS];
+  bit         credit_watch [PORTS];
+  longint     credit_moved [PORTS];
+
+  function automatic logic [7:0] peer_credit(int port);
+    case (port)
+      0: return u_peer0.engine_credit;
+      1: return u_peer1.engine_credit;
+      2: return u_peer2.engine_credit;
+      default: return u_peer3.engine_credit;
+    endcase
+  endfunction
+
+  always @(posedge core_clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (credit_watch[p] && credit_moved[p] < 0 && peer_credit(p) !== credit_mark[p]) begin
+        credit_moved[p] = core_cycle;
+      end
+    end
+  end
+
+  function automatic void mark_credit(int port);
+    credit_mark[port]  = peer_credit(port);
+    credit_moved[port] = -1;
+    credit_watch[port] = 1'b1;
+  endfunction
+
+  // A reservation of the slot shows at the peer no earlier than it is made
+  function automatic void check_credit(int port, int slot, longint effect);
+    if (credit_moved[port] >= 0 && credit_moved[port] < effect + 2) begin
+      bench_error($sformatf("%s: port %0d credit limit moved in cycle %0d, slot %0d reserved before cycle %0d",
+                            case_name, port, credit_moved[port], slot, effect + 2));
+    end
+    credit_watch[port] = 1'b0;
+  endfunction
+
+  // ==========================================================================
+  // Port steps
+  // ==========================================================================
+
+  // Returns in the second half of the next cycle, with that cycle's values
+  // settled. What is set then drives the cycle after it.
+  task automatic next_cycle();
+    @(negedge core_clk);
+    wait_ns(0.05);
+  endtask
+
+  function automatic bit request_taken(int slot);
+    return mm_req_valid && mm_req_ready === 1'b1 && int'(mm_req_slot) == slot;
+  endfunction
+
+  function automatic bit row_taken(int slot);
+    return mm_valid === 1'b1 && mm_ready && int'(mm_slot) == slot;
+  endfunction
+
+  function automatic bit row_waiting(int slot);
+    return mm_valid === 1'b1 && !mm_ready && int'(mm_slot) == slot;
+  endfunction
+
+  function automatic bit release_given(int slot);
+    return mm_rel_valid && int'(mm_rel_slot) == slot;
+  endfunction
+
+  // Every port holds slots 8p to 8p+7, since each port stays at its quota
+  // and a freed slot goes back to the port that held it
+  function automatic int next_ready(int port);
+    foreach (u_matmul.ready_queue[i]) begin
+      if (u_matmul.ready_queue[i] / 8 == port) begin
+        return u_matmul.ready_queue[i];
+      end
+    end
+    return -1;
+  endfunction
+
+  // No reservation of the port is pending once all of its slots are ready
+  task automatic port_full(int port);
+    int cycles;
+    cycles = 0;
+    while (mm_slot_ready[8*port +: 8] !== 8'hFF && cycles < CASE_CYCLES) begin
+      next_cycle();
+      cycles++;
+    end
+    if (mm_slot_ready[8*port +: 8] !== 8'hFF) begin
+      bench_error($sformatf("%s: slots of port %0d not all ready (%b)", case_name, port,
+                            mm_slot_ready[8*port +: 8]));
+    end
+  endtask
+
+  task automatic accept_read(int slot, output longint accepted);
+    accepted = -1;
+    matmul.script_request = slot;
+    for (int cycles = 0; cycles < 200; cycles++) begin
+      next_cycle();
+      if (request_taken(slot)) begin
+        accepted = core_cycle;
+        return;
+      end
+    end
+    bench_error($sformatf("%s: read of slot %0d not accepted", case_name, slot));
+  endtask
+
+  task automatic read_whole(int slot);
+    longint accepted;
+    accept_read(slot, accepted);
+    matmul.script_ready = 1'b1;
+    for (int cycles = 0; cycles < 200; cycles++) begin
+      next_cycle();
+      if (row_taken(slot) && mm_last === 1'b1) begin
+        matmul.script_ready = 1'b0;
+        return;
+      end
+    end
+    matmul.script_ready = 1'b0;
+    bench_error($sformatf("%s: read of slot %0d gave no last row", case_name, slot));
+  endtask
+
+  task automatic wait_until(longint cycle);
+    while (core_cycle < cycle) begin
+      next_cycle();
+    end
+  endtask
+
+  // The flag is still 1 in cycle effect+1 and 0 in cycle effect+2
+  function automatic void expect_fall(int slot, longint effect);
+    if (u_matmul.fall_at[slot] != effect + 2) begin
+      bench_error($sformatf("%s: slot %0d ready flag fell in cycle %0d, not %0d (release taking effect in cycle %0d)",
+                            case_name, slot, u_matmul.fall_at[slot], effect + 2, effect));
+    end
+  endfunction
+
+  function automatic void expect_given(int slot, longint given, longint wanted, string where);
+    if (given != wanted) begin
+      bench_error($sformatf("%s: release of slot %0d given in cycle %0d, not %s (cycle %0d)", case_name,
+                            slot, given, where, wanted));
+    end
+  endfunction
+
+  // The freed slot takes a new frame of its port, which then stays ready
+  task automatic expect_refill(int slot, int watch, output longint refill);
+    longint start;
+    start  = core_cycle;
+    refill = -1;
+    while (mm_slot_ready[slot] !== 1'b1 && core_cycle - start < REFILL_CYCLES) begin
+      next_cycle();
+    end
+    if (mm_slot_ready[slot] !== 1'b1) begin
+      bench_error($sformatf("%s: slot %0d not filled again within %0d cycles of its release", case_name,
+                            slot, REFILL_CYCLES));
+      return;
+    end
+    refill = core_cycle;
+    repeat (watch) begin
+      next_cycle();
+      if (mm_slot_ready[slot] !== 1'b1) begin
+        bench_error($sformatf("%s: slot %0d filled again in cycle %0d but not ready in cycle %0d",
+                              case_name, slot, refill, core_cycle));
+        return;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // One read, one release
+  // ==========================================================================
+
+  // The rows wait hold cycles after the acceptance and, after a release
+  // given at a row, after cycles more. With again set, a second release of
+  // the slot follows at the middle row, or in the two cycles after the
+  // first one when that one comes after the last row.
+  task automatic release_case(string name, int port, int where, int hold, int after, bit again);
+    int     slot;
+    int     ignored;
+    int     joined;
+    longint accepted;
+    longint given;
+    longint last_row;
+    longint effect;
+    longint wanted;
+    longint refill;
+    bit     streaming;
+    bit     target;
+    int     wait_left;
+
+    case_name = name;
+    port_full(port);
+    slot = next_ready(port);
+    if (slot < 0) begin
+      bench_error($sformatf("%s: no ready slot of port %0d", name, port));
+      return;
+    end
+    mark_credit(port);
+    joined  = matmul.releases_joined;
+    ignored = matmul.releases_ignored;
+    given   = -1;
+    matmul.script_ready = 1'b0;
+
+    // A release with the request is given in the cycle of its acceptance,
+    // since the idle port takes a request at once
+    if (where == AT_ACCEPT) begin
+      matmul.script_release = slot;
+      accept_read(slot, accepted);
+      given = release_given(slot) ? accepted : -1;
+    end else begin
+      accept_read(slot, accepted);
+      if (where == AFTER_ACCEPT) begin
+        matmul.script_release = slot;
+      end
+    end
+
+    wait_left = hold;
+    streaming = where <= AFTER_ACCEPT;
+    last_row  = -1;
+    for (int cycles = 0; last_row < 0 && cycles < CASE_CYCLES; cycles++) begin
+      next_cycle();
+      if (release_given(slot) && given < 0) begin
+        given = core_cycle;
+      end
+      if (row_taken(slot) && mm_last === 1'b1) begin
+        last_row = core_cycle;
+        break;
+      end
+      if (again && where != AFTER_LAST && row_taken(slot) && mm_row == 4'(mm_rows / 2)) begin
+        matmul.script_release = slot;
+      end
+      matmul.script_ready = 1'b0;
+      if (wait_left > 0) begin
+        wait_left--;
+      end else if (streaming) begin
+        matmul.script_ready = 1'b1;
+      end else if (row_waiting(slot)) begin
+        matmul.script_ready = 1'b1;
+        target = (where == AT_FIRST_ROW && mm_first === 1'b1)
+              || (where == AT_MIDDLE_ROW && mm_row == 4'(mm_rows / 2))
+              || (where == AT_LAST_ROW && mm_last === 1'b1);
+        if (target) begin
+          matmul.script_release = slot;
+          wait_left = after;
+          streaming = 1'b1;
+        end
+      end
+    end
+    matmul.script_ready = 1'b0;
+    if (last_row < 0) begin
+      bench_error($sformatf("%s: no last row of slot %0d", name, slot));
+      return;
+    end
+
+    if (where == AFTER_LAST) begin
+      matmul.script_release = slot;
+      next_cycle();
+      given = release_given(slot) ? core_cycle : -1;
+      if (again) begin
+        matmul.script_release = slot;
+        next_cycle();
+        matmul.script_release = slot;
+        next_cycle();
+      end
+    end
+    wait_until(last_row + HELD_DELAY + 3);
+
+    // Interface specification, section 5.1: a held release takes effect in
+    // cycle l+3, and one given in the cycle after the last row in l+1
+    wanted = (where == AFTER_LAST) ? last_row + 1 : last_row + HELD_DELAY;
+    effect = u_matmul.effect_at[slot];
+    case (where)
+      AT_ACCEPT:     expect_given(slot, given, accepted, "at the acceptance");
+      AFTER_ACCEPT:  expect_given(slot, given, accepted + 1, "the cycle after the acceptance");
+      AT_FIRST_ROW:  expect_given(slot, given, u_matmul.first_row_at[slot], "at the first row");
+      AT_MIDDLE_ROW: begin
+        if (given <= u_matmul.first_row_at[slot] || given >= last_row) begin
+          bench_error($sformatf("%s: release of slot %0d given in cycle %0d, not between its first row %0d and last row %0d",
+                                name, slot, given, u_matmul.first_row_at[slot], last_row));
+        end
+      end
+      AT_LAST_ROW:   expect_given(slot, given, last_row, "at the last row");
+      default:       expect_given(slot, given, last_row + 1, "the cycle after the last row");
+    endcase
+    if (effect != wanted) begin
+      bench_error($sformatf("%s: release of slot %0d predicted to take effect in cycle %0d, not %0d",
+                            name, slot, effect, wanted));
+    end
+    if (u_matmul.release_held[slot] != (where != AFTER_LAST)) begin
+      bench_error($sformatf("%s: release of slot %0d %s", name, slot,
+                            (where == AFTER_LAST) ? "held" : "not held"));
+    end
+    if (again && where != AFTER_LAST && matmul.releases_joined != joined + 1) begin
+      bench_error($sformatf("%s: second release of slot %0d did not join the first", name, slot));
+    end
+    if (again && where == AFTER_LAST && matmul.releases_ignored != ignored + 2) begin
+      bench_error($sformatf("%s: %0d of the two late releases of slot %0d ignored", name,
+                            matmul.releases_ignored - ignored, slot));
+    end
+    expect_fall(slot, wanted);
+    expect_refill(slot, again ? 64 : 0, refill);
+    check_credit(port, slot, wanted);
+    bench_note($sformatf("%s: slot %0d read accepted in cycle %0d, release in cycle %0d, last row in cycle %0d, flag low from cycle %0d, credit moved in cycle %0d, ready again in cycle %0d",
+                         name, slot, accepted, given, last_row, u_matmul.fall_at[slot],
+                         credit_moved[port], refill));
+  endtask
+
+  // ==========================================================================
+  // Two releases at once
+  // ==========================================================================
+
+  // Two slots, each released in the cycle after its read is accepted, and
+  // both held until their own last rows
+  task automatic release_two_slots(int port);
+    int     first;
+    int     second;
+    longint accepted [2];
+    longint last_row [2];
+    case_name = "two slots";
+    port_full(port);
+    mark_credit(port);
+    matmul.script_ready = 1'b0;
+    first = next_ready(port);
+    accept_read(first, accepted[0]);
+    matmul.script_release = first;
+    second = next_ready(port);
+    accept_read(second, accepted[1]);
+    matmul.script_release = second;
+    last_row = '{-1, -1};
+    for (int cycles = 0; last_row[1] < 0 && cycles < CASE_CYCLES; cycles++) begin
+      next_cycle();
+      if (row_taken(first) && mm_last === 1'b1) begin
+        last_row[0] = core_cycle;
+      end
+      if (row_taken(second) && mm_last === 1'b1) begin
+        last_row[1] = core_cycle;
+      end
+      matmul.script_ready = cycles >= ROW_HOLD;
+    end
+    matmul.script_ready = 1'b0;
+    wait_until(last_row[1] + HELD_DELAY + 3);
+    if (accepted[1] + 1 >= last_row[0]) begin
+      bench_error($sformatf("%s: slot %0d released in cycle %0d, after the last row of slot %0d in cycle %0d",
+                            case_name, second, accepted[1] + 1, first, last_row[0]));
+    end
+    expect_fall(first, last_row[0] + HELD_DELAY);
+    expect_fall(second, last_row[1] + HELD_DELAY);
+    check_credit(port, first, last_row[0] + HELD_DELAY);
+    bench_note($sformatf("%s: slots %0d and %0d accepted in cycles %0d and %0d, last rows %0d and %0d, flags low from %0d and %0d",
+                         case_name, first, second, accepted[0], accepted[1], last_row[0], last_row[1],
+                         u_matmul.fall_at[first], u_matmul.fall_at[second]));
+  endtask
+
+  // One slot read twice. The second read is accepted after the first
+  // release, so only the second release, which joins the first, keeps the
+  // slot until its last row.
+  task automatic release_reread(int port);
+    int     slot;
+    int     joined;
+    int     reads;
+    longint accepted [2];
+    longint last_row [2];
+    longint refill;
+    case_name = "read twice";
+    port_full(port);
+    mark_credit(port);
+    matmul.script_ready = 1'b0;
+    joined = matmul.releases_joined;
+    slot   = next_ready(port);
+    accept_read(slot, accepted[0]);
+    matmul.script_release = slot;
+    next_cycle();
+    next_cycle();
+    accept_read(slot, accepted[1]);
+    matmul.script_release = slot;
+    last_row = '{-1, -1};
+    reads    = 0;
+    for (int cycles = 0; reads < 2 && cycles < CASE_CYCLES; cycles++) begin
+      next_cycle();
+      if (row_taken(slot) && mm_last === 1'b1) begin
+        last_row[reads] = core_cycle;
+        reads++;
+      end
+      matmul.script_ready = cycles >= ROW_HOLD;
+    end
+    matmul.script_ready = 1'b0;
+    wait_until(last_row[1] + HELD_DELAY + 3);
+    if (accepted[1] <= accepted[0] + 1 || accepted[1] >= last_row[0]) begin
+      bench_error($sformatf("%s: second read of slot %0d accepted in cycle %0d, first release %0d, first last row %0d",
+                            case_name, slot, accepted[1], accepted[0] + 1, last_row[0]));
+    end
+    if (matmul.releases_joined != joined + 1) begin
+      bench_error($sformatf("%s: second release of slot %0d did not join the first", case_name, slot));
+    end
+    expect_fall(slot, last_row[1] + HELD_DELAY);
+    expect_refill(slot, 0, refill);
+    check_credit(port, slot, last_row[1] + HELD_DELAY);
+    bench_note($sformatf("%s: slot %0d reads accepted in cycles %0d and %0d, last rows %0d and %0d, flag low from %0d, ready again in cycle %0d",
+                         case_name, slot, accepted[0], accepted[1], last_row[0], last_row[1],
+                         u_matmul.fall_at[slot], refill));
+  endtask
+
+  // ==========================================================================
+  // A slot that is not ready
+  // ==========================================================================
+
+  // A read and a release of a reserved slot that holds no frame. The read
+  // gives no rows, and the frame that lands later stays ready.
+  task automatic release_not_ready(int port);
+    int     slot;
+    int     ignored;
+    longint accepted;
+    longint refill;
+    case_name = "not ready";
+    slot = -1;
+    for (int s = 8 * port + 7; s >= 8 * port; s--) begin
+      if (mm_slot_ready[s] === 1'b0) begin
+        slot = s;
+      end
+    end
+    if (slot < 0) begin
+      bench_error($sformatf("%s: every slot of port %0d ready", case_name, port));
+      return;
+    end
+    ignored = matmul.releases_ignored;
+    matmul.script_ready   = 1'b1;
+    matmul.script_release = slot;
+    accept_read(slot, accepted);
+    if (!release_given(slot)) begin
+      bench_error($sformatf("%s: release of slot %0d not given with its read", case_name, slot));
+    end
+    next_cycle();
+    if (matmul.releases_ignored != ignored + 1 || u_matmul.release_at[slot] == accepted) begin
+      bench_error($sformatf("%s: release of slot %0d in cycle %0d not ignored", case_name, slot, accepted));
+    end
+    peer[port].rows_low    = 4;
+    peer[port].rows_high   = 4;
+    peer[port].send_enable = 1'b1;
+    expect_refill(slot, 200, refill);
+    peer[port].send_enable = 1'b0;
+    bench_note($sformatf("%s: slot %0d read and released in cycle %0d, ready from cycle %0d", case_name,
+                         slot, accepted, refill));
+  endtask
+
+  // ==========================================================================
+  // Due releases that meet
+  // ==========================================================================
+
+  localparam int PHASE_HOLD   = 0;
+  localparam int PHASE_STEP   = 1;
+  localparam int PHASE_PAUSE  = 2;
+  localparam int PHASE_STREAM = 3;
+
+  // Read slots of port 0 whose releases are still owed
+  task automatic read_blockers();
+    int slot;
+    port_full(0);
+    while (blockers.size() < BLOCKERS) begin
+      slot = next_ready(0);
+      if (slot < 0) begin
+        bench_error($sformatf("%s: no ready slot of port 0 to read", case_name));
+        return;
+      end
+      read_whole(slot);
+      blockers.push_back(slot);
+    end
+  endtask
+
+  // A slot of a port whose peer sends nothing, so it holds no frame
+  function automatic int idle_slot(int port = 3);
+    for (int s = 8 * port; s < 8 * port + 8; s++) begin
+      if (mm_slot_ready[s] === 1'b0) begin
+        return s;
+      end
+    end
+    bench_error($sformatf("%s: every slot of port %0d ready", case_name, port));
+    return 8 * port;
+  endfunction
+
+  // Rows of the first read one at a time until its last row waits and
+  // every read is accepted, then a pause that brings the rows of the later
+  // reads up behind it, then every row at once
+  function automatic void drive_rows(int slot, bit all_accepted, inout int phase, inout int wait_left);
+    matmul.script_ready = 1'b0;
+    case (phase)
+      PHASE_HOLD: begin
+        wait_left--;
+        if (wait_left <= 0) begin
+          phase = PHASE_STEP;
+        end
+      end
+      PHASE_STEP: begin
+        if (row_waiting(slot) && mm_last === 1'b1) begin
+          if (all_accepted) begin
+            phase     = PHASE_PAUSE;
+            wait_left = 30;
+          end
+        end else begin
+          matmul.script_ready = row_waiting(slot);
+        end
+      end
+      PHASE_PAUSE: begin
+        wait_left--;
+        if (wait_left <= 0) begin
+          phase = PHASE_STREAM;
+          matmul.script_ready = 1'b1;
+        end
+      end
+      default: begin
+        matmul.script_ready = 1'b1;
+      end
+    endcase
+  endfunction
+
+  // Slots of ports 1, 2 and 0 are read in that order, each released in the
+  // cycle after its acceptance, so they are due in that order. Releases
+  // that pass straight through take every cycle from the first of them to
+  // the last, so all three are then due together and go lowest slot first.
+  // Every other one of those releases names a slot that is not ready and
+  // is ignored, and the others release read slots of port 0.
+  task automatic release_meet();
+    int     slots [3];
+    int     idle;
+    int     phase;
+    int     wait_left;
+    int     blocker_slot [$];
+    longint blocker_cycle [$];
+    longint accepted [3];
+    longint last_row [3];
+    longint next;
+    bit     counting;
+    case_name = "due releases meet";
+    read_blockers();
+    idle = idle_slot();
+    port_full(1);
+    mark_credit(1);
+    matmul.script_ready = 1'b0;
+    slots[0] = next_ready(1);
+    slots[1] = next_ready(2);
+    slots[2] = next_ready(0);
+    if (slots[1] < 0 || slots[2] < 0) begin
+      bench_error($sformatf("%s: no ready slot of port 2 or port 0", case_name));
+      return;
+    end
+    accept_read(slots[0], accepted[0]);
+    matmul.script_release = slots[0];
+    accept_read(slots[1], accepted[1]);
+    matmul.script_release = slots[1];
+    matmul.script_request = slots[2];
+    accepted[2] = -1;
+
+    phase     = PHASE_HOLD;
+    wait_left = ROW_HOLD;
+    last_row  = '{-1, -1, -1};
+    counting  = 1'b0;
+    for (int cycles = 0; cycles < CASE_CYCLES; cycles++) begin
+      next_cycle();
+      if (accepted[2] < 0 && request_taken(slots[2])) begin
+        accepted[2] = core_cycle;
+        matmul.script_release = slots[2];
+      end
+      for (int i = 0; i < 3; i++) begin
+        if (row_taken(slots[i]) && mm_last === 1'b1) begin
+          last_row[i] = core_cycle;
+        end
+      end
+      if (last_row[2] >= 0 && core_cycle >= last_row[2] + HELD_DELAY + 6) begin
+        break;
+      end
+      drive_rows(slots[0], accepted[2] >= 0, phase, wait_left);
+
+      next = core_cycle + 1;
+      if (last_row[0] >= 0 && next >= last_row[0] + HELD_DELAY
+          && (last_row[2] < 0 || next <= last_row[2] + HELD_DELAY)) begin
+        if (counting && blockers.size() > 0) begin
+          matmul.script_release = blockers.pop_front();
+          blocker_slot.push_back(matmul.script_release);
+          blocker_cycle.push_back(next);
+        end else begin
+          matmul.script_release = idle;
+        end
+        counting = !counting;
+      end
+    end
+    matmul.script_ready = 1'b0;
+    if (last_row[2] < 0) begin
+      bench_error($sformatf("%s: reads of slots %0d, %0d and %0d did not end", case_name, slots[0],
+                            slots[1], slots[2]));
+      return;
+    end
+    if (accepted[2] < 0 || accepted[2] >= last_row[0] || blocker_slot.size() == 0) begin
+      bench_error($sformatf("%s: slot %0d accepted in cycle %0d, %0d releases that count between",
+                            case_name, slots[2], accepted[2], blocker_slot.size()));
+    end
+
+    // Lowest slot first once all three are due
+    foreach (blocker_slot[i]) begin
+      expect_fall(blocker_slot[i], blocker_cycle[i]);
+    end
+    expect_fall(slots[2], last_row[2] + HELD_DELAY + 1);
+    expect_fall(slots[0], last_row[2] + HELD_DELAY + 2);
+    expect_fall(slots[1], last_row[2] + HELD_DELAY + 3);
+    check_credit(1, slots[0], last_row[2] + HELD_DELAY + 2);
+    bench_note($sformatf("%s: slots %0d, %0d and %0d last rows %0d, %0d and %0d, flags low from %0d, %0d and %0d",
+                         case_name, slots[0], slots[1], slots[2], last_row[0], last_row[1], last_row[2],
+                         u_matmul.fall_at[slots[0]], u_matmul.fall_at[slots[1]],
+                         u_matmul.fall_at[slots[2]]));
+  endtask
+
+  // Slot high of port 1 is read, then slot low of port 0, then slot high
+  // again, and the first two are released in the cycles after their
+  // acceptance. An ignored release that passes straight through keeps slot
+  // high waiting in the cycle in which it is due, and a release of slot
+  // high in the next cycle joins it while it is the lowest due slot. Nothing
+  // takes effect in either cycle, slot low takes effect when it is due, and
+  // slot high waits for the second read.
+  task automatic release_rejoin();
+    int          high;
+    int          low;
+    int          idle;
+    int          joined;
+    int          phase;
+    int          wait_left;
+    longint      accepted [3];
+    longint      last_row [3];
+    longint      given;
+    longint      next;
+    logic [31:0] ready_before;
+    case_name = "due held again";
+    idle = idle_slot();
+    port_full(0);
+    port_full(1);
+    mark_credit(1);
+    joined = matmul.releases_joined;
+    matmul.script_ready = 1'b0;
+    high = next_ready(1);
+    low  = next_ready(0);
+    accept_read(high, accepted[0]);
+    matmul.script_release = high;
+    accept_read(low, accepted[1]);
+    matmul.script_release = low;
+    matmul.script_request = high;
+    accepted[2] = -1;
+
+    phase        = PHASE_HOLD;
+    wait_left    = ROW_HOLD;
+    last_row     = '{-1, -1, -1};
+    given        = -1;
+    ready_before = mm_slot_ready;
+    for (int cycles = 0; cycles < CASE_CYCLES; cycles++) begin
+      next_cycle();
+      if (accepted[2] < 0 && request_taken(high)) begin
+        accepted[2] = core_cycle;
+      end
+      if (release_given(high) && last_row[0] >= 0) begin
+        given = core_cycle;
+      end
+      if (row_taken(high) && mm_last === 1'b1) begin
+        last_row[(last_row[0] < 0) ? 0 : 2] = core_cycle;
+      end
+      if (row_taken(low) && mm_last === 1'b1) begin
+        last_row[1] = core_cycle;
+      end
+      if (last_row[0] >= 0 && (core_cycle == last_row[0] + HELD_DELAY + 2
+                               || core_cycle == last_row[0] + HELD_DELAY + 3)
+          && (ready_before & ~mm_slot_ready) !== 32'h0) begin
+        bench_error($sformatf("%s: flags %h fell in cycle %0d, a release took effect in cycle %0d",
+                              case_name, ready_before & ~mm_slot_ready, core_cycle, core_cycle - 2));
+      end
+      ready_before = mm_slot_ready;
+      if (last_row[2] >= 0 && core_cycle >= last_row[2] + HELD_DELAY + 5) begin
+        break;
+      end
+      drive_rows(high, accepted[2] >= 0, phase, wait_left);
+
+      next = core_cycle + 1;
+      if (last_row[0] >= 0 && next == last_row[0] + HELD_DELAY) begin
+        matmul.script_release = idle;
+      end else if (last_row[0] >= 0 && next == last_row[0] + HELD_DELAY + 1) begin
+        matmul.script_release = high;
+      end
+    end
+    matmul.script_ready = 1'b0;
+    if (last_row[1] < 0 || last_row[2] < 0) begin
+      bench_error($sformatf("%s: reads of slots %0d and %0d did not end", case_name, high, low));
+      return;
+    end
+    if (last_row[1] < last_row[0] + 2 || accepted[2] < 0 || accepted[2] >= last_row[0]) begin
+      bench_error($sformatf("%s: last rows %0d and %0d, second read of slot %0d accepted in cycle %0d",
+                            case_name, last_row[0], last_row[1], high, accepted[2]));
+    end
+    expect_given(high, given, last_row[0] + HELD_DELAY + 1, "the cycle after slot high is due");
+    if (matmul.releases_joined != joined + 1) begin
+      bench_error($sformatf("%s: release of slot %0d did not join its due release", case_name, high));
+    end
+    expect_fall(low, last_row[1] + HELD_DELAY);
+    expect_fall(high, last_row[2] + HELD_DELAY);
+    check_credit(1, high, last_row[2] + HELD_DELAY);
+    bench_note($sformatf("%s: slot %0d last rows %0d and %0d, slot %0d last row %0d, flags low from %0d and %0d",
+                         case_name, high, last_row[0], last_row[2], low, last_row[1],
+                         u_matmul.fall_at[high], u_matmul.fall_at[low]));
+  endtask
+
+  // ==========================================================================
+  // A read accepted with the last row of another
+  // ==========================================================================
+
+  // Read B of the slot is accepted in the cycle in which the last row of
+  // read A is taken, and the release is given in that cycle as well. Both
+  // reads protect it, so it waits for the last row of B. The rows of B wait
+  // 20 cycles, which puts its last row well after cycle l+3 of A.
+  task automatic release_read_at_last(int port);
+    int     slot;
+    longint accepted [2];
+    longint last_row [2];
+    longint given;
+    longint refill;
+    case_name = "read at last row";
+    port_full(port);
+    mark_credit(port);
+    matmul.script_ready = 1'b0;
+    slot = next_ready(port);
+    accept_read(slot, accepted[0]);
+    accepted[1] = -1;
+    last_row    = '{-1, -1};
+    given       = -1;
+    for (int cycles = 0; last_row[1] < 0 && cycles < CASE_CYCLES; cycles++) begin
+      next_cycle();
+      if (accepted[1] < 0 && request_taken(slot)) begin
+        accepted[1] = core_cycle;
+      end
+      if (given < 0 && release_given(slot)) begin
+        given = core_cycle;
+      end
+      if (row_taken(slot) && mm_last === 1'b1) begin
+        last_row[(last_row[0] < 0) ? 0 : 1] = core_cycle;
+      end
+      matmul.script_ready = 1'b0;
+      if (last_row[0] < 0 && row_waiting(slot)) begin
+        matmul.script_ready = 1'b1;
+        if (mm_last === 1'b1) begin
+          matmul.script_request = slot;
+          matmul.script_release = slot;
+        end
+      end else if (last_row[0] >= 0 && core_cycle >= last_row[0] + 20) begin
+        matmul.script_ready = 1'b1;
+      end
+    end
+    matmul.script_ready = 1'b0;
+    if (last_row[1] < 0) begin
+      bench_error($sformatf("%s: reads of slot %0d did not end", case_name, slot));
+      return;
+    end
+    wait_until(last_row[1] + HELD_DELAY + 3);
+
+    if (accepted[1] != last_row[0]) begin
+      bench_error($sformatf("%s: second read of slot %0d accepted in cycle %0d, not with the last row of the first in cycle %0d",
+                            case_name, slot, accepted[1], last_row[0]));
+    end
+    expect_given(slot, given, last_row[0], "at the last row of the first read");
+    if (!u_matmul.release_held[slot]) begin
+      bench_error($sformatf("%s: release of slot %0d not held", case_name, slot));
+    end
+    expect_fall(slot, last_row[1] + HELD_DELAY);
+    expect_refill(slot, 0, refill);
+    check_credit(port, slot, last_row[1] + HELD_DELAY);
+    bench_note($sformatf("%s: slot %0d reads accepted in cycles %0d and %0d, release in cycle %0d, last rows %0d and %0d, flag low from %0d",
+                         case_name, slot, accepted[0], accepted[1], given, last_row[0], last_row[1],
+                         u_matmul.fall_at[slot]));
+  endtask
+
+  // ==========================================================================
+  // Due releases in slot order
+  // ==========================================================================
+
+  // The reader holds four reads while only the rows ahead of the first last
+  // row are taken
+  localparam int ORDER_READS = 4;
+
+  // Reads of the oldest ready slots of the given ports, each released in the
+  // cycle after its acceptance. Ignored releases of an idle slot hold the
+  // channel from the first due release to the last, after which one release
+  // takes effect in each cycle, lowest slot first.
+  task automatic release_order(int ports [ORDER_READS]);
+    int     idle;
+    int     requested;
+    int     ended;
+    int     slots [ORDER_READS];
+    int     sorted [$];
+    longint accepted [ORDER_READS];
+    longint last_row [ORDER_READS];
+    longint first_last;
+    longint final_last;
+    longint all_accepted;
+    longint next;
+    case_name = "due in slot order";
+    idle = idle_slot();
+    foreach (ports[i]) begin
+      port_full(ports[i]);
+      accepted[i] = -1;
+      last_row[i] = -1;
+    end
+
+    matmul.script_ready   = 1'b0;
+    slots[0]              = next_ready(ports[0]);
+    matmul.script_request = slots[0];
+    requested    = 1;
+    ended        = 0;
+    first_last   = -1;
+    final_last   = -1;
+    all_accepted = -1;
+    for (int cycles = 0; cycles < CASE_CYCLES; cycles++) begin
+      next_cycle();
+      for (int i = 0; i < requested; i++) begin
+        if (accepted[i] < 0 && request_taken(slots[i])) begin
+          accepted[i] = core_cycle;
+          matmul.script_release = slots[i];
+          if (requested < ORDER_READS) begin
+            slots[requested]      = next_ready(ports[requested]);
+            matmul.script_request = slots[requested];
+            requested++;
+          end else begin
+            all_accepted = core_cycle;
+          end
+        end
+        if (last_row[i] < 0 && row_taken(slots[i]) && mm_last === 1'b1) begin
+          last_row[i] = core_cycle;
+          ended++;
+          if (ended == 1) begin
+            first_last = core_cycle;
+          end
+          if (ended == ORDER_READS) begin
+            final_last = core_cycle;
+          end
+        end
+      end
+      if (final_last >= 0 && core_cycle >= final_last + HELD_DELAY + longint'(ORDER_READS) + 3) begin
+        break;
+      end
+
+      // Rows one at a time up to the first last row, then all at once. Rows
+      // flow after 300 cycles even if a request is still waiting, so that
+      // the case ends with an error rather than a stalled reader.
+      if (all_accepted < 0 && cycles < 300) begin
+        matmul.script_ready = mm_valid === 1'b1 && !mm_ready && mm_last !== 1'b1;
+      end else begin
+        matmul.script_ready = all_accepted < 0 || core_cycle >= all_accepted + 10;
+      end
+
+      next = core_cycle + 1;
+      if (first_last >= 0 && next >= first_last + HELD_DELAY
+          && (final_last < 0 || next <= final_last + HELD_DELAY)) begin
+        matmul.script_release = idle;
+      end
+    end
+    matmul.script_ready = 1'b0;
+    if (final_last < 0) begin
+      bench_error($sformatf("%s: %0d reads requested, %0d ended", case_name, requested, ended));
+      return;
+    end
+    if (all_accepted < 0 || first_last <= all_accepted || first_last >= final_last) begin
+      bench_error($sformatf("%s: last rows from cycle %0d to %0d, every read accepted in cycle %0d",
+                            case_name, first_last, final_last, all_accepted));
+    end
+    foreach (slots[i]) begin
+      sorted.push_back(slots[i]);
+    end
+    sorted.sort();
+    foreach (sorted[i]) begin
+      expect_fall(sorted[i], final_last + HELD_DELAY + 1 + longint'(i));
+    end
+    bench_note($sformatf("%s: slots %0d, %0d, %0d and %0d read, last rows %0d to %0d, flags low from cycle %0d in the order %0d, %0d, %0d and %0d",
+                         case_name, slots[0], slots[1], slots[2], slots[3], first_last, final_last,
+                         final_last + HELD_DELAY + 3, sorted[0], sorted[1], sorted[2], sorted[3]));
+  endtask
+
+  // ==========================================================================
+  // Core reset with a release held
+  // ==========================================================================
+
+  // Slot due of port 0 is read and released, and ignored releases that pass
+  // straight through keep it due. Slot held of port 1 is read behind it and
+  // released, and its rows wait. The core reset drops both releases, every
+  // slot is then free, and the new chunks that land in both slots stay
+  // ready while other reads end.
+  task automatic release_reset();
+    int          due;
+    int          held;
+    int          idle;
+    longint      accepted [2];
+    longint      last_row;
+    logic [31:0] watched;
+    case_name = "core reset";
+    idle = idle_slot();
+    port_full(0);
+    port_full(1);
+    matmul.script_ready = 1'b0;
+    due  = next_ready(0);
+    held = next_ready(1);
+    accept_read(due, accepted[0]);
+    matmul.script_release = due;
+    accept_read(held, accepted[1]);
+    matmul.script_release = held;
+    last_row = -1;
+    for (int cycles = 0; cycles < CASE_CYCLES; cycles++) begin
+      next_cycle();
+      if (row_taken(due) && mm_last === 1'b1) begin
+        last_row = core_cycle;
+      end
+      if (last_row >= 0 && core_cycle >= last_row + HELD_DELAY + 40) begin
+        break;
+      end
+      matmul.script_ready = last_row < 0 && row_waiting(due);
+      if (last_row >= 0 && core_cycle + 1 >= last_row + HELD_DELAY) begin
+        matmul.script_release = idle;
+      end
+    end
+    if (last_row < 0 || u_matmul.due_from[due] < 0 || u_matmul.hold_last[held] < 0
+        || mm_slot_ready[due] !== 1'b1 || mm_slot_ready[held] !== 1'b1) begin
+      bench_error($sformatf("%s: slot %0d not due or slot %0d not held before the reset", case_name,
+                            due, held));
+    end
+
+    reset_pulse(0, 0, 40.0);
+    repeat (16) begin
+      next_cycle();
+      if (mm_slot_ready !== 32'h0) begin
+        bench_error($sformatf("%s: mm_slot_ready %h after the reset", case_name, mm_slot_ready));
+        break;
+      end
+    end
+    wait_link(4'hF, LINK_BOUND_NS);
+    settle_peers();
+    port_full(0);
+    port_full(1);
+
+    // A release kept through the reset would free a slot once a read ends
+    watched = (32'h1 << due) | (32'h1 << held);
+    repeat (2) begin
+      read_whole(next_ready(0));
+    end
+    repeat (100) begin
+      next_cycle();
+      if ((mm_slot_ready & watched) !== watched) begin
+        bench_error($sformatf("%s: slots %0d and %0d ready after the reset, flags %b %b in cycle %0d",
+                              case_name, due, held, mm_slot_ready[due], mm_slot_ready[held],
+                              core_cycle));
+        break;
+      end
+    end
+    bench_note($sformatf("%s: slot %0d due from cycle %0d and slot %0d held from cycle %0d at the reset",
+                         case_name, due, last_row + HELD_DELAY, held, accepted[1] + 1));
+  endtask
+
+  // ==========================================================================
+  // Due releases of the upper slots
+  // ==========================================================================
+
+  localparam int UPPER_FIRST  = 15;
+  localparam int UPPER_ROUNDS = 6;
+
+  bit upper_in_order [SLOTS];
+  bit upper_below    [SLOTS];
+
+  function automatic string slot_list(int slots [$]);
+    string text;
+    text = "";
+    foreach (slots[i]) begin
+      text = {text, (i == 0) ? "" : ", ", $sformatf("%0d", slots[i])};
+    end
+    return text;
+  endfunction
+
+  // Chunks of a port must be read in order, so the oldest ready chunks of
+  // the port are read and released until the wanted slots lead its queue.
+  // Each slot so released takes the port's next chunk behind the others.
+  task automatic line_up(int port, int wanted [$]);
+    int queued [$];
+    int turns;
+    bit lined;
+    turns = 0;
+    for (int cycles = 0; cycles < CASE_CYCLES; cycles++) begin
+      queued = u_matmul.ready_queue.find(slot) with (slot / 8 == port);
+      if (queued.size() >= wanted.size()) begin
+        lined = 1'b1;
+        foreach (wanted[i]) begin
+          lined = lined && queued[i] == wanted[i];
+        end
+        if (lined) begin
+          return;
+        end
+        if (turns == 16) begin
+          break;
+        end
+        read_whole(queued[0]);
+        matmul.script_release = queued[0];
+        turns++;
+      end
+      next_cycle();
+    end
+    bench_error($sformatf("%s: slots %s do not lead the ready chunks of port %0d", case_name,
+                          slot_list(wanted), port));
+  endtask
+
+  // The given slots are read in the given order, each released in the cycle
+  // after its acceptance, and ignored releases of slot idle hold the channel
+  // as in release_order. A slot counts as taken in slot order once its flag
+  // falls in its place after the last due release, and as staged below
+  // another when the model also had a higher slot due in its effect cycle.
+  task automatic release_upper_round(int slots [ORDER_READS], int idle, output bit passed);
+    int     requested;
+    int     ended;
+    int     sorted [$];
+    int     rank;
+    longint accepted [ORDER_READS];
+    longint last_row [ORDER_READS];
+    longint taken_at [ORDER_READS];
+    bit     higher   [ORDER_READS];
+    longint first_last;
+    longint final_last;
+    longint all_accepted;
+    longint effect;
+    longint next;
+    int     wanted [$];
+    passed = 1'b0;
+    for (int port = 1; port < PORTS; port++) begin
+      wanted = slots.find(slot) with (slot / 8 == port);
+      if (wanted.size() > 0) begin
+        line_up(port, wanted);
+      end
+    end
+    next_cycle();
+
+    foreach (slots[i]) begin
+      accepted[i] = -1;
+      last_row[i] = -1;
+      taken_at[i] = -1;
+      higher[i]   = 1'b0;
+    end
+
+    matmul.script_ready   = 1'b0;
+    matmul.script_request = slots[0];
+    requested    = 1;
+    ended        = 0;
+    first_last   = -1;
+    final_last   = -1;
+    all_accepted = -1;
+    for (int cycles = 0; cycles < CASE_CYCLES; cycles++) begin
+      next_cycle();
+      for (int i = 0; i < requested; i++) begin
+        if (accepted[i] < 0 && request_taken(slots[i])) begin
+          accepted[i] = core_cycle;
+          matmul.script_release = slots[i];
+          if (requested < ORDER_READS) begin
+            matmul.script_request = slots[requested];
+            requested++;
+          end else begin
+            all_accepted = core_cycle;
+          end
+        end
+        if (last_row[i] < 0 && row_taken(slots[i]) && mm_last === 1'b1) begin
+          last_row[i] = core_cycle;
+          ended++;
+          if (ended == 1) begin
+            first_last = core_cycle;
+          end
+          if (ended == ORDER_READS) begin
+            final_last = core_cycle;
+          end
+        end
+      end
+
+      // Slots still due beside each one as the model takes it
+      foreach (slots[i]) begin
+        effect = u_matmul.effect_at[slots[i]];
+        if (taken_at[i] < 0 && first_last >= 0 && effect > first_last) begin
+          taken_at[i] = effect;
+          for (int s = slots[i] + 1; s < SLOTS; s++) begin
+            if (u_matmul.due_from[s] >= 0 && u_matmul.due_from[s] <= effect) begin
+              higher[i] = 1'b1;
+            end
+          end
+        end
+      end
+      if (final_last >= 0 && core_cycle >= final_last + HELD_DELAY + longint'(ORDER_READS) + 3) begin
+        break;
+      end
+
+      if (all_accepted < 0 && cycles < 300) begin
+        matmul.script_ready = mm_valid === 1'b1 && !mm_ready && mm_last !== 1'b1;
+      end else begin
+        matmul.script_ready = all_accepted < 0 || core_cycle >= all_accepted + 10;
+      end
+
+      next = core_cycle + 1;
+      if (first_last >= 0 && next >= first_last + HELD_DELAY
+          && (final_last < 0 || next <= final_last + HELD_DELAY)) begin
+        matmul.script_release = idle;
+      end
+    end
+    matmul.script_ready = 1'b0;
+    if (final_last < 0) begin
+      bench_error($sformatf("%s: %0d reads requested, %0d ended", case_name, requested, ended));
+      return;
+    end
+    if (all_accepted < 0 || first_last <= all_accepted || first_last >= final_last) begin
+      bench_error($sformatf("%s: last rows from cycle %0d to %0d, every read accepted in cycle %0d",
+                            case_name, first_last, final_last, all_accepted));
+    end
+    foreach (slots[i]) begin
+      sorted.push_back(slots[i]);
+    end
+    sorted.sort();
+    foreach (sorted[i]) begin
+      expect_fall(sorted[i], final_last + HELD_DELAY + 1 + longint'(i));
+    end
+
+    passed = 1'b1;
+    foreach (slots[i]) begin
+      rank = 0;
+      foreach (slots[j]) begin
+        rank += int'(slots[j] < slots[i]);
+      end
+      if (taken_at[i] == final_last + HELD_DELAY + 1 + longint'(rank) && u_matmul.release_held[slots[i]]
+          && u_matmul.fall_at[slots[i]] == taken_at[i] + 2) begin
+        upper_in_order[slots[i]] = 1'b1;
+        upper_below[slots[i]]    = upper_below[slots[i]] || higher[i];
+      end else begin
+        passed = 1'b0;
+      end
+    end
+    bench_note($sformatf("%s: slots %0d, %0d, %0d and %0d read, last rows %0d to %0d, flags low from cycle %0d in the order %0d, %0d, %0d and %0d",
+                         case_name, slots[0], slots[1], slots[2], slots[3], first_last, final_last,
+                         final_last + HELD_DELAY + 3, sorted[0], sorted[1], sorted[2], sorted[3]));
+  endtask
+
+  // Ports 1 to 3 send 4-row chunks and peer 0 stays off, so a slot of port
+  // 0 left empty by the drain serves as the idle slot. Each slot from 15 to
+  // 30 shares a round with a higher slot at least once, and slot 31 is taken
+  // in the fourth round. The first round whose slots miss their places ends
+  // the case, so that the errors of a wrong order stay below the run's
+  // error limit and the missed slots are still reported.
+  task automatic release_upper();
+    int slots [UPPER_ROUNDS][ORDER_READS];
+    int idle;
+    int missed_order [$];
+    int missed_below [$];
+    bit passed;
+    case_name = "due upper slots";
+    slots = '{'{16, 17, 15, 18}, '{20, 21, 22, 23}, '{24, 25, 26, 27},
+              '{28, 29, 30, 31}, '{24, 18, 19, 25}, '{27, 23, 28, 29}};
+    for (int s = 0; s < SLOTS; s++) begin
+      upper_in_order[s] = 1'b0;
+      upper_below[s]    = 1'b0;
+    end
+    matmul.scripted     = 1'b1;
+    peer[0].send_enable = 1'b0;
+    for (int p = 1; p < PORTS; p++) begin
+      peer[p].rows_low    = 4;
+      peer[p].rows_high   = 4;
+      peer[p].send_enable = 1'b1;
+    end
+    idle = idle_slot(0);
+
+    foreach (slots[r]) begin
+      release_upper_round(slots[r], idle, passed);
+      if (!passed) begin
+        break;
+      end
+    end
+
+    for (int s = UPPER_FIRST; s < SLOTS; s++) begin
+      if (!upper_in_order[s]) begin
+        missed_order.push_back(s);
+      end
+      if (s < SLOTS - 1 && !upper_below[s]) begin
+        missed_below.push_back(s);
+      end
+    end
+    if (missed_order.size() > 0) begin
+      bench_error($sformatf("%s: slots %s not taken as due releases in slot order", case_name,
+                            slot_list(missed_order)));
+    end
+    if (missed_below.size() > 0) begin
+      bench_error($sformatf("%s: slots %s not staged while a higher slot was due", case_name,
+                            slot_list(missed_below)));
+    end
+    if (missed_order.size() == 0 && missed_below.size() == 0) begin
+      bench_note($sformatf("%s: slots %0d to %0d taken as due releases in slot order, slots %0d to %0d each staged while a higher slot was due",
+                           case_name, UPPER_FIRST, SLOTS - 1, UPPER_FIRST, SLOTS - 2));
+    end
+    release_drain();
+  endtask
+
+  // ==========================================================================
+  // All release cases
+  // ==========================================================================
+
+  // Port 1 sends 16-row chunks and port 0 2-row chunks
+  task automatic release_cases();
+    bench_note("release cases");
+    matmul.scripted      = 1'b1;
+    matmul.ordered_check = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      peer[p].loopback    = 1'b0;
+      peer[p].keep_frames = 1'b0;
+    end
+    peer[0].rows_low    = 2;
+    peer[0].rows_high   = 2;
+    peer[1].rows_low    = 16;
+    peer[1].rows_high   = 16;
+    peer[0].send_enable = 1'b1;
+    peer[1].send_enable = 1'b1;
+
+    release_case("refill", 1, AFTER_ACCEPT, REFILL_HOLD, 0, 1'b0);
+    release_case("at acceptance", 1, AT_ACCEPT, ROW_HOLD, 0, 1'b0);
+    release_case("first row", 1, AT_FIRST_ROW, ROW_HOLD, ROW_HOLD, 1'b0);
+    release_case("middle row", 1, AT_MIDDLE_ROW, ROW_HOLD, ROW_HOLD, 1'b0);
+    release_case("last row", 1, AT_LAST_ROW, ROW_HOLD, 0, 1'b0);
+    release_case("after last row", 1, AFTER_LAST, ROW_HOLD, 0, 1'b1);
+    release_case("released twice", 1, AFTER_ACCEPT, ROW_HOLD, 0, 1'b1);
+    release_two_slots(1);
+    release_reread(1);
+    release_not_ready(2);
+    release_read_at_last(1);
+    release_read_at_last(0);
+
+    // Every slot of port 0 and slots 8 to 14 of port 1 are staged at least
+    // once while a higher slot is due, whatever the order of the ready slots
+    release_order('{1, 1, 1, 1});
+    release_order('{1, 1, 1, 1});
+    release_order('{1, 0, 1, 1});
+    release_order('{1, 0, 1, 1});
+    release_order('{1, 0, 1, 0});
+    release_order('{1, 0, 1, 1});
+    release_order('{1, 0, 1, 0});
+    release_order('{1, 0, 1, 1});
+    release_meet();
+    release_rejoin();
+    release_drain();
+
+    peer[0].send_enable = 1'b1;
+    peer[1].send_enable = 1'b1;
+    matmul.scripted     = 1'b1;
+    release_reset();
+    release_drain();
+    release_upper();
+    bench_note($sformatf("release cases: %0d releases took effect, %0d held, %0d joined, %0d ignored, %0d cycles of due releases waiting",
+                         matmul.releases_effective, matmul.releases_held, matmul.releases_joined,
+                         matmul.releases_ignored, matmul.due_waits));
+  endtask
+
+  // The model reads and releases every chunk still held
+  task automatic release_drain();
+    matmul.scripted = 1'b0;
+    u_matmul.resume();
+    blockers.delete();
+    drain(4000.0);
+  endtask
+
+  task automatic run_release();
+    for (int p = 0; p < PORTS; p++) begin
+      set_port_lanes(p, (p % 2 == 0) ? FAST_PERIOD : SLOW_PERIOD, SKEW_SCALE * (1.7));
+    end
+    all_peers(1'b0, 16, 16);
+    power_on(1'b0);
+    release_cases();
+  endtask
+
+  // ==========================================================================
   // Rotation phases
   // ==========================================================================
 
@@ -1995,6 +3301,9 @@ module osuna_a2a_tb;
     $display("RESULT rows %0d commands %0d, matmul chunks %0d rows %0d, ready latency %0.2f cycles",
              router.rows_accepted, router.commands_accepted, matmul.chunks_read, matmul.rows_read,
              matmul.max_latency_cycles);
+    $display("RESULT releases: %0d took effect, %0d held, %0d joined, %0d ignored, %0d given early, %0d cycles of due releases waiting",
+             matmul.releases_effective, matmul.releases_held, matmul.releases_joined,
+             matmul.releases_ignored, matmul.early_given, matmul.due_waits);
     report_latency();
     if (matmul.latency_samples == 0 && test_name != "directed") begin
       bench_error("no receive chunk reached the matmul port");
@@ -2056,6 +3365,7 @@ module osuna_a2a_tb;
       "reset_min":    run_reset_min();
       "reset_sweep":  run_reset_sweep();
       "directed":     run_directed();
+      "release":      run_release();
       "restart":      run_restart();
       default:        bench_error({"unknown run ", test_name});
     endcase

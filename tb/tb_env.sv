@@ -137,6 +137,24 @@ package tb_env_pkg;
     bit  ordered_check              = 1'b0;
     int  bogus_reads                = 0;
     int  bogus_releases             = 0;
+
+    // Share of last reads whose release is given while the read still runs
+    int  early_percent              = 0;
+    int  early_given                = 0;
+
+    // Directed release cases drive the port themselves
+    bit  scripted                   = 1'b0;
+    bit  script_ready               = 1'b0;
+    int  script_request             = -1;
+    int  script_release             = -1;
+
+    // Releases as the interface rule of release 1.2 judges them
+    int  releases_effective         = 0;
+    int  releases_held              = 0;
+    int  releases_joined            = 0;
+    int  releases_ignored           = 0;
+    int  due_waits                  = 0;
+
     int  chunks_read                = 0;
     int  rows_read                  = 0;
     real max_latency_cycles         = 0.0;

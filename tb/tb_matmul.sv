@@ -28,7 +28,8 @@ module tb_matmul (
   import tb_scoreboard_pkg::*;
   import tb_env_pkg::*;
 
-  localparam int RELEASE_SETTLE = 4;
+  // A held release is due in cycle l+3, l being its last protecting row
+  localparam longint DUE_DELAY = 3;
 
   typedef struct {
     int     slot;
@@ -38,10 +39,16 @@ module tb_matmul (
 
   typedef struct {
     int     slot;
+    int     serial;
+  } read_t;
+
+  typedef struct {
+    int     slot;
     longint due;
   } release_t;
 
   tb_random   random;
+  tb_random   early_random;
 
   // Receive window as seen at the port, one entry per slot
   bit         slot_ready    [SLOTS];
@@ -49,12 +56,35 @@ module tb_matmul (
   int         slot_port     [SLOTS];
   tb_chunk    slot_chunk    [SLOTS];
   int         slot_reads    [SLOTS];
-  longint     slot_released [SLOTS];
 
   int         ready_queue   [$];
   request_t   requests      [$];
   release_t   releases      [$];
   int         held          [$];
+
+  // Early releases: 1 given at row early_row, 2 given or queued
+  int         early_state   [SLOTS];
+  int         early_row     [SLOTS];
+  int         early_queue   [$];
+
+  // Slots that a directed case read and may still have to release
+  int         finished      [$];
+
+  // Release rule of the interface specification, release 1.2. A held
+  // release waits for the read numbered hold_last, the last one that
+  // protects it, since reads end in order.
+  read_t      reads         [$];
+  int         read_serial   = 0;
+  int         hold_last     [SLOTS];
+  longint     due_from      [SLOTS];
+  longint     effect_at     [SLOTS];
+  longint     release_at    [SLOTS];
+  bit         release_held  [SLOTS];
+  bit         released      [SLOTS];
+  bit         flag_before   [SLOTS];
+  longint     rise_at       [SLOTS];
+  longint     fall_at       [SLOTS];
+  longint     first_row_at  [SLOTS];
 
   tb_chunk    chunk;
   int         row_index     = 0;
@@ -89,12 +119,42 @@ module tb_matmul (
       port_chunks[p] = 0;
     end
     for (int s = 0; s < SLOTS; s++) begin
-      slot_ready[s]    = 1'b0;
-      slot_rise[s]     = 0.0;
-      slot_port[s]     = -1;
-      slot_chunk[s]    = null;
-      slot_reads[s]    = 0;
-      slot_released[s] = -1;
+      slot_ready[s]  = 1'b0;
+      slot_rise[s]   = 0.0;
+      slot_port[s]   = -1;
+      slot_chunk[s]  = null;
+      slot_reads[s]  = 0;
+      early_state[s] = 0;
+      early_row[s]   = -1;
+    end
+    early_queue.delete();
+    finished.delete();
+    script_clear();
+    rule_clear();
+  endfunction
+
+  function automatic void script_clear();
+    if (matmul != null) begin
+      matmul.script_ready   = 1'b0;
+      matmul.script_request = -1;
+      matmul.script_release = -1;
+    end
+  endfunction
+
+  // A core reset drops every held and due release and frees every slot
+  function automatic void rule_clear();
+    reads.delete();
+    for (int s = 0; s < SLOTS; s++) begin
+      hold_last[s]    = -1;
+      due_from[s]     = -1;
+      effect_at[s]    = -8;
+      release_at[s]   = -8;
+      release_held[s] = 1'b0;
+      released[s]     = 1'b0;
+      flag_before[s]  = 1'b0;
+      rise_at[s]      = -1;
+      fall_at[s]      = -1;
+      first_row_at[s] = -1;
     end
   endfunction
 
@@ -321,6 +381,17 @@ module tb_matmul (
                             mm_addr, address));
     end
 
+    if (row_index == 0) begin
+      first_row_at[head.slot] = core_cycle;
+    end
+
+    // A release due at this row goes out in the next cycle
+    if (early_state[head.slot] == 1 && row_index == early_row[head.slot]
+        && row_index < chunk.rows - 1) begin
+      early_queue.push_back(head.slot);
+      early_state[head.slot] = 2;
+    end
+
     matmul.rows_read++;
     row_index++;
     if (row_index < chunk.rows) begin
@@ -342,7 +413,17 @@ module tb_matmul (
       bench_error($sformatf("slot %0d read again gave another chunk", head.slot));
     end
     slot_reads[head.slot]++;
-    if (slot_reads[head.slot] == 1 && random.chance(matmul.reread_percent)) begin
+    if (matmul.scripted) begin
+      if (!(head.slot inside {finished})) begin
+        finished.push_back(head.slot);
+      end
+    end else if (early_state[head.slot] != 0) begin
+      // The row picked for the release was the last one
+      if (early_state[head.slot] == 1) begin
+        schedule_release(head.slot);
+      end
+      early_state[head.slot] = 0;
+    end else if (slot_reads[head.slot] == 1 && random.chance(matmul.reread_percent)) begin
       ready_queue.push_back(head.slot);
     end else begin
       schedule_release(head.slot);
@@ -354,30 +435,150 @@ module tb_matmul (
   // Ready flags
   // ==========================================================================
 
+  // The fall of a flag is judged by the release rule below
   function automatic void watch_ready();
     for (int s = 0; s < SLOTS; s++) begin
       if (mm_slot_ready[s] === 1'b1 && !slot_ready[s]) begin
-        if (slot_released[s] >= 0 && core_cycle - slot_released[s] <= 1) begin
-          bench_error($sformatf("slot %0d ready again right after its release", s));
-        end
-        slot_ready[s]    = 1'b1;
-        slot_rise[s]     = last_edge_ns;
-        slot_port[s]     = -1;
-        slot_chunk[s]    = null;
-        slot_reads[s]    = 0;
-        slot_released[s] = -1;
+        slot_ready[s]  = 1'b1;
+        slot_rise[s]   = last_edge_ns;
+        slot_port[s]   = -1;
+        slot_chunk[s]  = null;
+        slot_reads[s]  = 0;
+        early_state[s] = 0;
         ready_queue.push_back(s);
       end else if (mm_slot_ready[s] !== 1'b1 && slot_ready[s]) begin
-        if (slot_released[s] < 0) begin
-          bench_error($sformatf("slot %0d ready flag fell without a release", s));
-        end
         slot_ready[s] = 1'b0;
         slot_port[s]  = -1;
-      end else if (slot_ready[s] && slot_released[s] >= 0
-                   && core_cycle - slot_released[s] > longint'(RELEASE_SETTLE)) begin
-        bench_error($sformatf("slot %0d still ready %0d cycles after its release", s,
-                              RELEASE_SETTLE));
-        slot_released[s] = -1;
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Release rule
+  // ==========================================================================
+
+  function automatic string release_state(int slot);
+    if (hold_last[slot] >= 0) begin
+      return $sformatf(", while its release of cycle %0d is held", release_at[slot]);
+    end
+    if (due_from[slot] >= 0) begin
+      return $sformatf(", while its release is held until cycle %0d", due_from[slot]);
+    end
+    return "";
+  endfunction
+
+  // Called once a cycle with the values of that cycle. A release that takes
+  // effect in cycle e leaves the flag 1 in cycle e+1 and 0 from cycle e+2.
+  function automatic void release_rule(bit accepted);
+    longint cycle;
+    bit     ready_now;
+    int     slot;
+    int     lowest;
+    int     taking;
+    bit     counts;
+    bit     through;
+    read_t  done;
+    cycle = core_cycle;
+
+    for (int s = 0; s < SLOTS; s++) begin
+      ready_now = mm_slot_ready[s] === 1'b1;
+      if (effect_at[s] == cycle - 1 && !ready_now) begin
+        bench_error($sformatf("slot %0d ready flag 0 in cycle %0d, the cycle after its release took effect",
+                              s, cycle));
+      end else if (effect_at[s] == cycle - 2 && ready_now) begin
+        bench_error($sformatf("slot %0d ready flag still 1 in cycle %0d, its release took effect in cycle %0d",
+                              s, cycle, effect_at[s]));
+      end else if (flag_before[s] && !ready_now && effect_at[s] != cycle - 2) begin
+        bench_error($sformatf("slot %0d ready flag fell in cycle %0d, but no release took effect in cycle %0d%s",
+                              s, cycle, cycle - 2, release_state(s)));
+      end
+      if (ready_now && !flag_before[s]) begin
+        rise_at[s]  = cycle;
+        released[s] = 1'b0;
+      end else if (!ready_now && flag_before[s]) begin
+        fall_at[s] = cycle;
+      end
+      flag_before[s] = ready_now;
+    end
+
+    // A release passes straight through when no earlier read of its slot
+    // still owes its last row and no read of its slot is accepted with it.
+    // Such a release keeps the due ones waiting even when it is ignored.
+    slot    = int'(mm_rel_slot);
+    counts  = 1'b0;
+    through = 1'b0;
+    if (mm_rel_valid) begin
+      counts  = mm_slot_ready[slot] === 1'b1 && effect_at[slot] != cycle - 1;
+      through = !(accepted && int'(mm_req_slot) == slot);
+      foreach (reads[i]) begin
+        through = through && reads[i].slot != slot;
+      end
+    end
+
+    // Reads of ready slots, which give their rows in order
+    if (accepted && mm_slot_ready[mm_req_slot] === 1'b1) begin
+      reads.push_back('{int'(mm_req_slot), read_serial});
+      read_serial++;
+    end
+
+    // Otherwise the lowest due slot takes effect, unless the port's release
+    // is a protected one of that slot, which joins it
+    lowest = -1;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (due_from[s] >= 0 && due_from[s] <= cycle) begin
+        lowest = s;
+      end
+    end
+    taking = -1;
+    if (mm_rel_valid && through) begin
+      taking = counts ? slot : -1;
+    end else if (lowest >= 0 && !(mm_rel_valid && counts && slot == lowest)) begin
+      taking = lowest;
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      if (s != taking && due_from[s] >= 0 && due_from[s] <= cycle) begin
+        matmul.due_waits++;
+      end
+    end
+    if (taking >= 0) begin
+      effect_at[taking] = cycle;
+      due_from[taking]  = -1;
+      hold_last[taking] = -1;
+      matmul.releases_effective++;
+    end
+
+    if (mm_rel_valid) begin
+      if (!counts) begin
+        matmul.releases_ignored++;
+      end else begin
+        release_at[slot]   = cycle;
+        release_held[slot] = !through;
+        released[slot]     = 1'b1;
+      end
+      if (counts && !through) begin
+        if (hold_last[slot] >= 0 || due_from[slot] >= 0) begin
+          matmul.releases_joined++;
+        end else begin
+          matmul.releases_held++;
+        end
+        due_from[slot] = -1;
+        foreach (reads[i]) begin
+          if (reads[i].slot == slot && reads[i].serial > hold_last[slot]) begin
+            hold_last[slot] = reads[i].serial;
+          end
+        end
+      end
+    end
+
+    // A held release is due three cycles after the last row of the last
+    // read that protects it
+    if (mm_valid === 1'b1 && mm_ready && mm_last === 1'b1 && reads.size() > 0) begin
+      done = reads.pop_front();
+      for (int s = 0; s < SLOTS; s++) begin
+        if (hold_last[s] == done.serial) begin
+          hold_last[s] = -1;
+          due_from[s]  = cycle + DUE_DELAY;
+        end
       end
     end
   endfunction
@@ -422,13 +623,67 @@ module tb_matmul (
       held.delete(index);
       release_order++;
     end
+    if (early_queue.size() > 0) begin
+      mm_rel_valid <= 1'b1;
+      mm_rel_slot  <= 5'(early_queue.pop_front());
+      matmul.early_given++;
+      return;
+    end
     if (releases.size() > 0 && releases[0].due <= core_cycle) begin
       release_t entry;
       entry = releases.pop_front();
-      slot_released[entry.slot] = core_cycle;
       mm_rel_valid <= 1'b1;
       mm_rel_slot  <= 5'(entry.slot);
     end
+  endfunction
+
+  // The last read of a ready slot may have its release given in the next
+  // cycle, or in the cycle after one of its rows, while its rows still
+  // come. The slot is then never requested again.
+  function automatic void plan_early(int slot);
+    if (matmul.early_percent == 0 || early_state[slot] != 0 || (slot inside {ready_queue})
+        || !early_random.chance(matmul.early_percent)) begin
+      return;
+    end
+    if (early_random.chance(50)) begin
+      early_queue.push_back(slot);
+      early_state[slot] = 2;
+    end else begin
+      early_row[slot]   = early_random.range(0, MAX_ROWS - 2);
+      early_state[slot] = 1;
+    end
+  endfunction
+
+  // Directed cases set the values of the next cycle between two edges
+  function automatic void drive_script(bit accepted);
+    mm_ready     <= matmul.script_ready;
+    mm_rel_valid <= 1'b0;
+    if (matmul.script_release >= 0) begin
+      mm_rel_valid <= 1'b1;
+      mm_rel_slot  <= 5'(matmul.script_release);
+      matmul.script_release = -1;
+    end
+    if (mm_req_valid && !accepted) begin
+      return;
+    end
+    mm_req_valid <= 1'b0;
+    if (matmul.script_request >= 0) begin
+      mm_req_valid <= 1'b1;
+      mm_req_slot  <= 5'(matmul.script_request);
+      ready_queue = ready_queue.find(slot) with (slot != matmul.script_request);
+      matmul.script_request = -1;
+    end
+  endfunction
+
+  // Back to the model: slots that a directed case read and did not release
+  // are released as usual
+  function automatic void resume();
+    foreach (finished[i]) begin
+      if (slot_ready[finished[i]] && !released[finished[i]]) begin
+        schedule_release(finished[i]);
+      end
+    end
+    finished.delete();
   endfunction
 
   function automatic void drive_request(bit accepted);
@@ -464,7 +719,8 @@ module tb_matmul (
     bit       accepted;
     request_t entry;
     if (random == null) begin
-      random = new(64'(run_seed) * 64'd1000 + 64'd7);
+      random       = new(64'(run_seed) * 64'd1000 + 64'd7);
+      early_random = new(64'(run_seed) * 64'd1000 + 64'd13);
     end
     if (matmul != null) begin
       if (core_in_reset) begin
@@ -487,11 +743,19 @@ module tb_matmul (
           entry.ready = slot_ready[mm_req_slot];
           entry.cycle = core_cycle;
           requests.push_back(entry);
+          if (!matmul.scripted && entry.ready && mm_slot_ready[mm_req_slot] === 1'b1) begin
+            plan_early(entry.slot);
+          end
         end
         watch_ready();
-        drive_release();
-        drive_request(accepted);
-        mm_ready <= random.chance(matmul.ready_percent);
+        release_rule(accepted);
+        if (matmul.scripted) begin
+          drive_script(accepted);
+        end else begin
+          drive_release();
+          drive_request(accepted);
+          mm_ready <= random.chance(matmul.ready_percent);
+        end
       end
     end
     last_edge_ns = now_ns();
