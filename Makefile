@@ -256,8 +256,8 @@ $(eval $(call layout_rules,osuna_a2a,$(a2a_port_VIEW_KEY),$(a2a_port_VIEW_STAMP)
 
 # The chains of the final netlist against the reports written with them,
 # and the check's own test: it must fail on a swapped pair of flops.
-.PHONY: scan-trace-a2a_port scan-trace-osuna_a2a scan-trace-osuna_a2a_eco1 scan-trace-test
-scan-trace-a2a_port scan-trace-osuna_a2a scan-trace-osuna_a2a_eco1: scan-trace-%: final-%
+.PHONY: scan-trace-a2a_port scan-trace-osuna_a2a scan-trace-test
+scan-trace-a2a_port scan-trace-osuna_a2a: scan-trace-%: final-%
 	$(PYTHON) flow/scan_trace.py $(BUILD)/$*/final.v --order $(BUILD)/$*/reports/scan_order.txt \
 	  --summary $(BUILD)/$*/reports/scan_chains.txt
 
@@ -278,103 +278,19 @@ buffer-classes-a2a_port buffer-classes-osuna_a2a: buffer-classes-%: final-%
 	$(PYTHON) flow/buffer_classes.py --reports $(BUILD)/$*/reports --out $(BUILD)/$*/reports/buffer_classes.txt
 
 # ----------------------------------------------------------------------------
-# Release 1.2 sources
+# Release hold check
 # ----------------------------------------------------------------------------
 
-# Release 1.2 is a functional change on the routed top of release 1.1. The
-# RTL and testbench of release 1.1 stay as they are, and the change is a set
-# of patches applied to a copy of them.
-ECO_NAME     := osuna_a2a_eco1
-ECO_BUILD    := $(BUILD)/$(ECO_NAME)
-ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
-ECO_SRC_KEY  := $(call content_key,$(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv) $(ECO_PATCHES),eco-src)
-
-# Synthesis and layout follow the RTL alone, so that a testbench change
-# leaves them built
-ECO_RTL_KEY  := $(call content_key,$(wildcard rtl/*.sv rtl/macros/*.sv) eco/rtl.patch,eco-rtl)
-ECO_SRC_STAMP := $(ECO_BUILD)/stamps/src-$(ECO_SRC_KEY)
-
-.PHONY: eco-sources
-eco-sources: $(ECO_SRC_STAMP)
-
-$(ECO_SRC_STAMP):
-	rm -rf $(ECO_BUILD)/src
-	mkdir -p $(ECO_BUILD)/src
-	cp -r rtl tb $(ECO_BUILD)/src/
-	for patch in $(ECO_PATCHES); do \
-	  patch -p1 -s -d $(ECO_BUILD)/src < $$patch || exit 1; \
-	done
-	mkdir -p $(@D) && rm -f $(@D)/src-* && touch $@
-
-include flow/eco1/eco.mk
-
-# LEF and timing views of the ECO's top, one corner a session, as for a level
-ECO_VIEW_KEY   := $(call content_key,$(VIEW_FILES),$(ECO_FINAL_KEY))
-ECO_VIEW_STAMP := $(ECO_BUILD)/stamps/abstract-$(ECO_VIEW_KEY)
-
-.PHONY: abstract-osuna_a2a_eco1
-abstract-osuna_a2a_eco1: $(ECO_VIEW_STAMP)
-
-$(ECO_VIEW_STAMP): | $(ECO_FINAL_STAMP)
-	rm -rf $(ECO_BUILD)/abstract
-	mkdir -p $(ECO_BUILD)/abstract
-	for corner in $(osuna_a2a_VIEWS); do \
-	  $(call orfs_at,osuna_a2a,$(ECO_BUILD)) run RUN_SCRIPT=$(ROOT)/flow/write_abstract.tcl \
-	    RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner ABSTRACT_CORNER=$$corner \
-	    ABSTRACT_DIR=$(ECO_BUILD)/abstract > /dev/null \
-	    || { tail -20 $(ECO_BUILD)/logs/abstract_$$corner.log; exit 1; }; \
-	done
-	rm -f $(@D)/abstract-* && touch $@
-
-# Placement of the ECO's top, the release hold's cells in their own colour
-.PHONY: floorplan-picture-osuna_a2a_eco1
-floorplan-picture-osuna_a2a_eco1: final-osuna_a2a_eco1
-	$(PYTHON) $(ROOT)/flow/layout_picture.py --def $(ECO_BUILD)/final.def \
-	  --png $(ECO_BUILD)/reports/floorplan.png $(CELL_LEFS) $(osuna_a2a_MACRO_LEFS) \
-	  $(BUILD)/a2a_port/abstract/a2a_port.lef
-
-# The release 1.2 testbench on release 1.1's RTL must fail: the directed
-# run's release cases and the workload's early releases find the slot freed
-# under a read. The runs' verdicts land in $(ECO_BUILD)/bench_release11.
-ECO_CHECK11 := $(ECO_BUILD)/bench_release11
-
-.PHONY: eco-bench-release11
-eco-bench-release11: eco-sources
-	rm -rf $(ECO_CHECK11) && mkdir -p $(ECO_CHECK11)
-	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
-	  d["files"] = [f for f in json.load(open(sys.argv[2]))["files"]]; \
-	  json.dump(d, open(sys.argv[3], "w"), indent=2)' \
-	  designs/osuna_a2a_eco1.json designs/osuna_a2a.json $(ECO_CHECK11)/design.json
-	sed 's|^design  = .*|design  = "$(ECO_CHECK11)/design.json"|' signoff/osuna_a2a_eco1.toml > $(ECO_CHECK11)/release11.toml
-	! $(SIGNOFF) run $(ECO_CHECK11)/release11.toml --only design,bench -j $(MUTANT_CORES) --out $(ECO_CHECK11)/signoff \
-	  | tee $(ECO_CHECK11)/signoff.log
-	grep -q 'fail run/test=directed' $(ECO_CHECK11)/signoff.log
-	@echo "The release 1.2 testbench fails on release 1.1's RTL"
-
-# The release hold with the semaphore table and the matmul reader of the
-# patched RTL, against a cycle model of its rule. The check must also fail
-# on two broken copies of the hold.
+# The release hold with the semaphore table and the matmul reader, against a
+# cycle model of its rule. The check must also fail on two broken copies of
+# the hold.
 .PHONY: release-check release-check-test
-release-check: eco-sources
-	$(call release_check,$(ECO_BUILD)/release_check,$(ECO_BUILD)/src/rtl)
+release-check:
+	$(call release_check,$(BUILD)/release_check,$(ROOT)/rtl)
 
-release-check-test: eco-sources
-	$(call release_check_broken,$(ECO_BUILD)/release_check_test/early_due,$(ECO_BUILD)/src/rtl,tests/release/early_due.sed)
-	$(call release_check_broken,$(ECO_BUILD)/release_check_test/same_cycle_read,$(ECO_BUILD)/src/rtl,tests/release/same_cycle_read.sed)
-
-# The patched top is synthesized whole, as release 1.1's was, for the
-# equivalence check of the ECO's netlist
-osuna_a2a_eco1_SOURCES   := $(call design_files,osuna_a2a_eco1)
-ECO_SYNTH_KEY   := $(call content_key,$(SYNTH_TOOL_FILES) $(osuna_a2a_SDC),$(ECO_RTL_KEY) $(DONT_USE) $(SYNTH_VT) $(SYNTH_EFFORT))
-ECO_SYNTH_STAMP := $(ECO_BUILD)/stamps/synth-$(ECO_SYNTH_KEY)
-
-.PHONY: synth-osuna_a2a_eco1
-synth-osuna_a2a_eco1: $(ECO_SYNTH_STAMP)
-
-$(ECO_SYNTH_STAMP): | $(ECO_SRC_STAMP)
-	rm -rf $(ECO_BUILD)/synth
-	$(call synthesize,osuna_a2a,$(ECO_BUILD)/synth,$(osuna_a2a_eco1_SOURCES),$(ROOT)/$(osuna_a2a_SDC),,a2a_port,$(FAKERAM_LIB),$(FAKERAM_LEF))
-	mkdir -p $(@D) && rm -f $(@D)/synth-* && touch $@
+release-check-test:
+	$(call release_check_broken,$(BUILD)/release_check_test/early_due,$(ROOT)/rtl,tests/release/early_due.sed)
+	$(call release_check_broken,$(BUILD)/release_check_test/same_cycle_read,$(ROOT)/rtl,tests/release/same_cycle_read.sed)
 
 # ----------------------------------------------------------------------------
 # Hand-off
@@ -382,12 +298,12 @@ $(ECO_SYNTH_STAMP): | $(ECO_SRC_STAMP)
 
 # The SDC of each mode is written from the final layout with every value
 # resolved, then read back into a fresh timer session. The runs may be named
-# for the README: HANDOFF_RUNS='a2a_port=p14 osuna_a2a=t14 osuna_a2a_eco1=e1'.
+# for the README: HANDOFF_RUNS='a2a_port=p24 osuna_a2a=t31'.
 HANDOFF      := $(BUILD)/handoff
 HANDOFF_RUNS ?=
 
 .PHONY: handoff
-handoff: gds-a2a_port abstract-a2a_port gds-osuna_a2a abstract-osuna_a2a gds-osuna_a2a_eco1 abstract-osuna_a2a_eco1
+handoff: gds-a2a_port abstract-a2a_port gds-osuna_a2a abstract-osuna_a2a
 	PLATFORM_DIR=$(PLATFORM_DIR) bash flow/handoff.sh $(BUILD) $(HANDOFF) $(HANDOFF_RUNS)
 
 # ----------------------------------------------------------------------------
@@ -404,7 +320,7 @@ equivalence-a2a_port: $(a2a_port_PLACE_STAMP)
 # Scan shift
 # ----------------------------------------------------------------------------
 
-.PHONY: scan-shift-a2a_port scan-shift-osuna_a2a scan-shift-osuna_a2a_eco1 scan-shift-test
+.PHONY: scan-shift-a2a_port scan-shift-osuna_a2a scan-shift-test
 # The chains are reordered once the clock tree is built, so the test of a
 # layout runs on its final netlists. CI, which builds no tree, tests the
 # placed partition.
@@ -413,9 +329,6 @@ scan-shift-a2a_port: final-a2a_port
 
 scan-shift-osuna_a2a: final-osuna_a2a
 	$(call scan_shift,$(BUILD)/osuna_a2a/scan_shift,$(BUILD)/osuna_a2a/reports/scan_chains.txt,$(BUILD)/osuna_a2a/final.v $(BUILD)/a2a_port/final.v,$(ROOT)/rtl/macros/fakeram_256x128.sv,--partition-report $(BUILD)/a2a_port/reports/scan_chains.txt)
-
-scan-shift-osuna_a2a_eco1: final-osuna_a2a_eco1
-	$(call scan_shift,$(ECO_BUILD)/scan_shift,$(ECO_BUILD)/reports/scan_chains.txt,$(ECO_BUILD)/final.v $(BUILD)/a2a_port/final.v,$(ROOT)/rtl/macros/fakeram_256x128.sv,--partition-report $(BUILD)/a2a_port/reports/scan_chains.txt)
 
 .PHONY: scan-shift-placed-a2a_port
 scan-shift-placed-a2a_port: place-a2a_port
@@ -434,7 +347,7 @@ scan-shift-test: place-a2a_port
 # else the synthesized netlist.
 early_input = $(if $(wildcard $($(1)_PLACE_STAMP)),$(BUILD)/$(1)/placed.def,$(BUILD)/$(1)/synth/synth.v)
 
-.PHONY: early early-a2a_port early-osuna_a2a bench-a2a_port bench-osuna_a2a bench-osuna_a2a_eco1 signoff
+.PHONY: early early-a2a_port early-osuna_a2a bench-a2a_port bench-osuna_a2a signoff
 early: early-a2a_port early-osuna_a2a
 
 early-a2a_port: place-a2a_port
@@ -446,17 +359,14 @@ early-osuna_a2a: synth-osuna_a2a
 	$(SIGNOFF) run signoff/osuna_a2a.toml --early $(call early_input,osuna_a2a)
 
 # The testbench passes, so its mutants run with it, and coverage since the
-# RTL freeze. Release 1.1's top is locked and unchanged, so its mutants and
-# coverage are left to the full sign-off, and those of the logic that
-# release 1.2 changes run on the ECO's RTL.
+# RTL freeze. CI draws the top's mutants in the units that changed since
+# release 1.1 and in the top itself (signoff/osuna_a2a_ci.toml); the full
+# sign-off draws them everywhere.
 bench-a2a_port: bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(MUTANT_CORES)
 
 bench-osuna_a2a:
-	$(SIGNOFF) run signoff/osuna_a2a.toml --only lock,design,bench -j $(MUTANT_CORES)
-
-bench-osuna_a2a_eco1: eco-sources
-	$(SIGNOFF) run signoff/osuna_a2a_eco1_ci.toml --only lock,design,bench,coverage,mutants -j $(MUTANT_CORES)
+	$(SIGNOFF) run signoff/osuna_a2a_ci.toml --only lock,design,bench,coverage,mutants -j $(MUTANT_CORES)
 
 # ----------------------------------------------------------------------------
 # Protocol models
@@ -508,13 +418,12 @@ own_checks  = $(call stamped,own-$(1),$(call own_key,$(1)), \
 
 LEVEL_BUILT_a2a_port       := gds-a2a_port abstract-a2a_port
 LEVEL_BUILT_osuna_a2a      := gds-a2a_port abstract-a2a_port gds-osuna_a2a
-LEVEL_BUILT_osuna_a2a_eco1 := gds-a2a_port abstract-a2a_port gds-osuna_a2a gds-osuna_a2a_eco1 synth-osuna_a2a_eco1
 
 # One level: its layout, then its sign-off run beside its own checks, the
 # shift test through its chains and their trace. Every step runs, and the
 # target fails if any of them fails.
-.PHONY: signoff-a2a_port signoff-osuna_a2a signoff-osuna_a2a_eco1
-signoff-a2a_port signoff-osuna_a2a signoff-osuna_a2a_eco1: signoff-%:
+.PHONY: signoff-a2a_port signoff-osuna_a2a
+signoff-a2a_port signoff-osuna_a2a: signoff-%:
 	$(MAKE) --no-print-directory $(LEVEL_BUILT_$*)
 	status=0; \
 	( $(call signoff_run,$*) ) > $(BUILD)/signoff_$*.log 2>&1 & run=$$!; \
@@ -523,23 +432,20 @@ signoff-a2a_port signoff-osuna_a2a signoff-osuna_a2a_eco1: signoff-%:
 	wait $$run || status=1; cat $(BUILD)/signoff_$*.log; \
 	exit $$status
 
-# Every level to GDS and the ECO of release 1.2, then the full sign-off of
-# each, the partition first and the two tops side by side, the own checks
-# and the shift tests. Every step runs, and the target fails if any of them
-# fails.
-signoff: gds-a2a_port abstract-a2a_port gds-osuna_a2a gds-osuna_a2a_eco1 synth-osuna_a2a_eco1
+# Both levels to GDS, then the full sign-off of each, the partition first
+# since the top's levels and power checks read its report, with the own
+# checks, the shift tests and the chain traces beside the top's run. Every
+# step runs, and the target fails if any of them fails.
+signoff: gds-a2a_port abstract-a2a_port gds-osuna_a2a
 	status=0; \
 	$(call signoff_run,a2a_port) || status=1; \
 	( $(call signoff_run,osuna_a2a) ) > $(BUILD)/signoff_osuna_a2a.log 2>&1 & top=$$!; \
-	( $(call signoff_run,osuna_a2a_eco1) ) > $(BUILD)/signoff_osuna_a2a_eco1.log 2>&1 & eco=$$!; \
-	wait $$top || status=1; cat $(BUILD)/signoff_osuna_a2a.log; \
-	wait $$eco || status=1; cat $(BUILD)/signoff_osuna_a2a_eco1.log; \
-	for level in a2a_port osuna_a2a osuna_a2a_eco1; do \
+	for level in a2a_port osuna_a2a; do \
 	  $(call own_checks,$$level) || status=1; \
 	done; \
-	$(MAKE) --no-print-directory scan-shift-a2a_port scan-shift-osuna_a2a scan-shift-osuna_a2a_eco1 || status=1; \
-	$(MAKE) --no-print-directory scan-trace-a2a_port scan-trace-osuna_a2a scan-trace-osuna_a2a_eco1 \
-	  scan-trace-test || status=1; \
+	$(MAKE) --no-print-directory scan-shift-a2a_port scan-shift-osuna_a2a || status=1; \
+	$(MAKE) --no-print-directory scan-trace-a2a_port scan-trace-osuna_a2a scan-trace-test || status=1; \
+	wait $$top || status=1; cat $(BUILD)/signoff_osuna_a2a.log; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -590,7 +496,7 @@ check-floorplan-test: place-a2a_port
 
 # Steps after place-a2a_port need its layout, so they are counted as failed
 # without a run when it fails.
-CI_STEPS := bench-a2a_port bench-osuna_a2a bench-osuna_a2a_eco1 release-check release-check-test \
+CI_STEPS := bench-a2a_port bench-osuna_a2a release-check release-check-test \
             place-a2a_port equivalence-a2a_port \
             scan-shift-placed-a2a_port scan-shift-test \
             early check-floorplan-a2a_port check-floorplan-test check-floorplan-plan
@@ -640,7 +546,7 @@ help:
 	@echo "scan-shift-LEVEL shift test of the final netlist's chains"
 	@echo "buffer-classes-LEVEL hold buffers of the final layout by path class"
 	@echo "scan-trace-LEVEL the final netlist's chains against the chain reports"
-	@echo "release-check    release hold of the patched RTL against its rule"
+	@echo "release-check    release hold against a cycle model of its rule"
 	@echo "release-check-test the release check on broken copies of the hold"
 	@echo "early            early sign-off of both levels"
 	@echo "signoff          every level to GDS, then its full sign-off and own checks"
