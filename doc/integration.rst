@@ -238,6 +238,9 @@ head and tail), both traced from the final netlist. Each flop shifts
 through its inverting output, so a bit leaves ``scan_out`` inverted once
 for each flop of its chain.
 
+After shift mode every reset must be applied, as at power-up, before
+functional operation.
+
 8. Views
 ========
 
@@ -310,8 +313,9 @@ Release 1.2 changes one rule of the matmul read port: a slot may be
 released while reads of it are still delivering rows, and the release
 waits for them (interface specification, section 5.1). A release that no
 read protects takes the same cycles as in release 1.1. The matmul engine
-can therefore release a slot as soon as it has requested its last read,
-and the slot returns to its port's quota three cycles after the read's last
+can therefore release a slot as soon as it has requested its last read.
+The slot then stops counting against its port's quota two cycles after the
+release takes effect, at the earliest five cycles after the read's last
 row. No port, pin, command or other rule changes.
 
 Release 1.2 is release 1.1's routed block with the release hold added by

@@ -85,9 +85,11 @@ The router port is listed below. Each transfer is one 512-bit token row.
    rt_last          in     1      last row of the dispatch: closes every chunk
    ===============  =====  =====  ==============================================
 
-``rt_ready`` is 0 while the core is in reset, while no send slot is free,
-and while the chunker's row pipeline is full. A row to a destination with
-an open chunk can therefore still wait for a free slot.
+``rt_ready`` is 0 while the core is in reset, while the chunker's row
+pipeline of three rows is full, and from the cycle after the last free send
+slot is allocated until the cycle after one is freed. A row's slot is
+allocated when the row leaves that pipeline, so up to two rows taken after
+the one that claims the last free slot wait there for a slot.
 
 2.4 Command channel
 -------------------
@@ -154,6 +156,10 @@ The status outputs are listed below. They change only on ``core_clk``.
                                       tolerated skew; cleared by core reset
    ===================  =====  =====  ==========================================
 
+``sts_link_up`` follows the port's restart state (section 6.6). The port's
+transmit lanes show a change of that state up to 16 core cycles after the
+flag, or after the frame in flight.
+
 3. Commands
 ===========
 
@@ -192,8 +198,10 @@ The values after core reset are listed below.
 A command is applied in the order of acceptance relative to router rows: a
 row accepted in the same cycle as the command, or earlier, is handled under
 the old setting and is closed by a CLOSE. Rows per chunk applies to chunks
-opened after the command. The window base applies to rows presented after
-the command. The replay timeout applies from the next timer start.
+opened after the command. The window base applies to the rows of reads
+accepted after the command. A read accepted in the same cycle or earlier
+can give its remaining rows with either base, the old one first. The replay
+timeout applies from the next timer start.
 
 4. Send behaviour
 =================
@@ -345,7 +353,8 @@ Headers and control words share the layout below.
    95:94       2      negative-acknowledge count
    93          1      renumber (request only), otherwise 0
    92:88       5      row count, 1 to 16 (header), otherwise 0
-   87:48       40     per-expert row counts, 5 bits each (header), otherwise 0
+   87:48       40     per-expert row counts, expert e in bits
+                      48+5e+4:48+5e (header), otherwise 0
    47:16       32     0
    15:0        16     check: CRC-16 of bits 127:16
    ==========  =====  ====================================================
@@ -428,7 +437,7 @@ port and not yet accepted, so every credit stands for a slot.
 
 An acknowledge ``a`` frees every unacknowledged frame up to ``a`` and their
 send slots. Each change of the peer's negative-acknowledge count rewinds
-the sender once: it finishes the word in flight and resends from the oldest
+the sender once: it finishes the frame in flight and resends from the oldest
 unacknowledged frame, in order. Frames that were already handed to the
 transmit path before the rewind may still be sent, and the receiver drops
 them by their numbers.
@@ -447,10 +456,11 @@ at least once in every 1024 transmit cycles.
 
 The two lanes of a port may arrive with a skew of some words. The receiver
 aligns them on a marker. The skew that it tolerates depends on the elastic
-buffer depth ``EB_DEPTH`` of the partition, as listed below. A larger skew,
-or an elastic buffer overflow, sets ``sts_lane_error`` for the lane and
-sends the receiver back to alignment and hunting. Throughput does not
-depend on the skew.
+buffer depth ``EB_DEPTH`` of the partition, as listed below. Skew counts
+the whole words dropped to align the lanes. A larger skew sets
+``sts_lane_error`` of the later lane, and an elastic buffer overflow that of
+the lane that overflowed. Either sends the receiver back to alignment and
+hunting. Throughput does not depend on the skew.
 
 .. table:: Tolerated lane-to-lane skew
 
@@ -536,12 +546,16 @@ listed below.
    core_rst_n     Clears every state of the engine. Both windows are empty, every
                   slot is free, the configuration returns to its reset values,
                   and every port restarts its link with renumber. rt_ready,
-                  cmd_ready and mm_req_ready are 0 and mm_valid is 0 until the
-                  reset ends.
-   rx_rst_n_<l>   Clears lane l's input and elastic buffer. Both lanes of the
-                  port realign and the receiver hunts. A frame being received
-                  is discarded, and the port restarts its link without
-                  renumber.
+                  cmd_ready and mm_req_ready are 0, and mm_valid is 0, from
+                  the third core_clk edge after core_rst_n falls until the
+                  reset ends. A router row, command or matmul request
+                  accepted at one of the first three edges is lost with the
+                  reset.
+   rx_rst_n_<l>   Clears lane l's input and elastic buffer. The other lane's
+                  words are dropped until the reset ends, and the reset sets
+                  no lane error. Both lanes of the port then realign and the
+                  receiver hunts. A frame being received is discarded, and
+                  the port restarts its link without renumber.
    tx_rst_n_<p>   Clears port p's transmit output and transmit FIFO. A frame
                   being sent is cut, and the port restarts its link without
                   renumber.
@@ -550,7 +564,8 @@ listed below.
 Every reset must be held low for at least 32 ns, with all clocks running.
 That covers the two-stage synchronizer and the two further stages of each
 domain, the registered core reset into the partitions, and the clearing of
-every pipeline and handshake that the reset reaches.
+every pipeline and handshake that the reset reaches. After shift mode every
+reset must be applied, as at power-up, before functional operation.
 
 8. Requests that meet
 =====================
@@ -614,7 +629,8 @@ core-side ports are listed below.
    snd_first             in     1      first word of the slot
    snd_last              in     1      last word of the slot
    snd_rows              in     5      row count (with snd_first)
-   snd_counts            in     40     per-expert counts (with snd_first)
+   snd_counts            in     40     per-expert counts, expert e in bits
+                                       5e+4:5e (with snd_first)
    snd_experts           in     48     row expert indices (with snd_first)
    snd_credit            out    1      pulse: one word of send buffer freed; the
                                        top starts with 16 after reset
@@ -629,16 +645,19 @@ core-side ports are listed below.
    rcv_done_valid        out    1      pulse: a frame is accepted
    rcv_done_slot         out    5      its slot
    rcv_done_rows         out    5      its row count
-   rcv_done_counts       out    40     its per-expert counts
+   rcv_done_counts       out    40     its per-expert counts, expert e in
+                                       bits 5e+4:5e
    rcv_done_experts      out    48     its row expert indices
    sts_link_up           out    1      the link runs and the receiver is in sync
    sts_lane_error        out    2      sticky lane errors, as at the top
    ====================  =====  =====  =============================================
 
 The top streams a fetched slot in word order, one word per cycle at most,
-and sends a word only while it holds a word credit. The partition keeps at
-most two fetches outstanding. A frame's words on ``rcv_`` are given in word
-order, at most one per cycle, and ``rcv_done_valid`` follows the frame's
-last data word by at least one cycle. ``rcv_valid`` words of a frame that is
-later discarded are written into the slot and overwritten by its
-retransmission.
+and sends a word only while it holds a word credit. Once a slot's first
+word is sent, the top sends each later word in the cycle after the one
+before it, or at most 13 cycles after the ``snd_credit`` pulse that returns
+the credit it uses. The partition keeps at most two fetches outstanding.
+A frame's words on ``rcv_`` are given in word order, at most one per cycle,
+and ``rcv_done_valid`` follows the frame's last data word by at least one
+cycle. ``rcv_valid`` words of a frame that is later discarded are written
+into the slot and overwritten by its retransmission.

@@ -122,7 +122,10 @@ while the link restarts, so that a peer whose lanes realign finds one soon. A
 marker that falls due during a frame waits for its end, which keeps markers at
 most 896 + 66 = 962 cycles apart, within the 1024 that the link protocol
 allows. Without frames, markers are thus 897 cycles apart between idle words
-and 65 cycles apart between restart words.
+and 65 cycles apart between restart words. After a reset of its transmit
+side or core the port sends markers until the first filler fields arrive.
+The first of these markers is due at once, and the next falls due 64 cycles
+after it.
 
 3.3 Link control
 ----------------
