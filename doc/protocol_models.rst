@@ -652,7 +652,6 @@ decide them as listed.
    point                                        decision in the models
    ===========================================  ==================================================
    words of a hunting run                       ignored, their fields are not taken
-   frame in progress at a rewind                cut; the receiver counts the next words into it
    header received in request                   counted as a frame that is never accepted
    timed replay during a frame                  the frame is finished before the filler words
    slot freed while its frame is being sent     the frame is finished; it no longer names a chunk
@@ -680,6 +679,13 @@ decide them as listed.
    idle word identical to the one queued        not queued behind it, as the receiver cannot
                                                 tell the two from one later idle
    ===========================================  ==================================================
+
+The models cut a frame in progress at a rewind, and the receiver counts
+the next words into it. The design finishes the frame in flight instead
+(interface specification, section 6.4): only a reset of the transmit side
+or core cuts a frame, and no frame data follows the cut until the link has
+restarted. The models therefore do not check the order of words that the
+design sends at a rewind.
 
 8. Limits
 =========
