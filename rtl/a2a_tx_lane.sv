@@ -56,16 +56,19 @@ module a2a_tx_lane
     .q   (toggle_sync)
   );
 
-  // Toggle edge
+  // The seen toggle follows the synchronizer through a transmit reset,
+  // because the core toggle keeps running then. Clearing it instead would
+  // take a false change at the release and load fields the core may be
+  // reloading.
+  always_ff @(posedge clk) begin
+    toggle_seen_q <= toggle_sync;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      toggle_seen_q  <= 1'b0;
       fields_valid_q <= 1'b0;
-    end else begin
-      toggle_seen_q <= toggle_sync;
-      if (toggle_sync != toggle_seen_q) begin
-        fields_valid_q <= 1'b1;
-      end
+    end else if (toggle_sync != toggle_seen_q) begin
+      fields_valid_q <= 1'b1;
     end
   end
 
