@@ -202,6 +202,8 @@ module a2a_port #(
   logic [EB_DEPTH*64-1:0] entries_1;
   logic                   word_valid;
   logic [127:0]           word;
+  logic                   word_split;
+  logic                   realign;
   logic                   aligned;
   logic [1:0]             lane_error;
 
@@ -235,8 +237,10 @@ module a2a_port #(
     .wr_gray_1  (wr_gray_1),
     .entries_0  (entries_0),
     .entries_1  (entries_1),
+    .realign    (realign),
     .word_valid (word_valid),
     .word       (word),
+    .word_split (word_split),
     .aligned    (aligned),
     .lane_error (lane_error)
   );
@@ -269,6 +273,7 @@ module a2a_port #(
     .aligned          (aligned),
     .word_valid       (word_valid),
     .word             (word),
+    .word_split       (word_split),
     .resv_valid       (rcv_resv_valid_q),
     .resv_slot        (rcv_resv_slot_q),
     .renumber         (renumber),
@@ -289,6 +294,7 @@ module a2a_port #(
     .pkt_nack         (pkt_nack),
     .pkt_renumber     (pkt_renumber),
     .in_sync          (in_sync),
+    .realign          (realign),
     .rx_ack           (rx_ack),
     .rx_nack          (rx_nack),
     .rx_credit        (rx_credit)

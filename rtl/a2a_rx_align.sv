@@ -12,8 +12,10 @@ module a2a_rx_align #(
   input  logic [4:0]             wr_gray_1,
   input  logic [EB_DEPTH*64-1:0] entries_0,
   input  logic [EB_DEPTH*64-1:0] entries_1,
+  input  logic                   realign,
   output logic                   word_valid,
   output logic [127:0]           word,
+  output logic                   word_split,
   output logic                   aligned,
   output logic [1:0]             lane_error
 );
@@ -254,12 +256,14 @@ module a2a_rx_align #(
       end
       LOCKED: begin
         if (head_valid_q == 2'b11) begin
-          if (head_marker_q[0] != head_marker_q[1]) begin
-            lost = 1'b1;
-          end else begin
-            consume = 2'b11;
-          end
+          consume = 2'b11;
         end
+
+        // A marker on one lane only is lost alignment outside a frame and data
+        // inside one. The parser tracks frames and reports the first case two
+        // cycles after the word.
+        lost = realign;
+
         if (far_q != 2'b00 || (ahead_q != 2'b00 && int'(persist_q) == SKEW_PERSIST)) begin
           skew_error = 1'b1;
           skew_lane  = {ahead_q[0], ahead_q[1]};
@@ -317,6 +321,7 @@ module a2a_rx_align #(
   assign aligned    = state_q == LOCKED;
   assign word_valid = aligned && consume == 2'b11 && !(|overflow_lane);
   assign word       = {head_q[1], head_q[0]};
+  assign word_split = head_marker_q[0] != head_marker_q[1];
 
   // ==========================================================================
   // Checks
@@ -368,8 +373,6 @@ module a2a_rx_align #(
     if (seen_reset_q && (rst_n === 1'b1)) begin
       assert (!skew_error || skew_lane == 2'b01 || skew_lane == 2'b10)
         else $error("skew error without a single lagging lane");
-      assert (!word_valid || head_marker_q[0] == head_marker_q[1])
-        else $error("link word passed with a marker on one lane");
     end
   end
 

@@ -8,6 +8,7 @@ module a2a_rx_parser (
   input  logic         aligned,
   input  logic         word_valid,
   input  logic [127:0] word,
+  input  logic         word_split,
   input  logic         resv_valid,
   input  logic [4:0]   resv_slot,
   input  logic         renumber,
@@ -28,6 +29,7 @@ module a2a_rx_parser (
   output logic [1:0]   pkt_nack,
   output logic         pkt_renumber,
   output logic         in_sync,
+  output logic         realign,
   output logic [7:0]   rx_ack,
   output logic [1:0]   rx_nack,
   output logic [7:0]   rx_credit
@@ -58,6 +60,7 @@ module a2a_rx_parser (
   logic         dec_lost_q;
   logic [127:0] dec_word_q;
   logic         dec_marker_q;
+  logic         dec_split_q;
   logic         dec_control_q;
   logic         dec_header_q;
   logic         dec_request_q;
@@ -76,6 +79,7 @@ module a2a_rx_parser (
   always_ff @(posedge clk) begin
     dec_word_q    <= word;
     dec_marker_q  <= word == {MARKER, MARKER};
+    dec_split_q   <= word_split;
     dec_control_q <= word_control && word_check_ok;
     dec_header_q  <= word_type == TYPE_HEADER && word_check_ok && word_rows_ok;
     dec_request_q <= word_type == TYPE_REQUEST;
@@ -298,6 +302,16 @@ module a2a_rx_parser (
   end
 
   assign in_sync = sync_q;
+
+  // A marker on one lane only is lost alignment between frames and while
+  // hunting. Inside a frame it is data and is counted like any other word.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      realign <= 1'b0;
+    end else begin
+      realign <= dec_valid_q && dec_split_q && !frame_q;
+    end
+  end
 
   // ==========================================================================
   // Stage 3: frame check
