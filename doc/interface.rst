@@ -399,7 +399,8 @@ In sync, between frames, a marker is skipped, a valid control word is
 taken, and a valid header starts a frame. Any other word sends the receiver
 back to hunting. Once a header is taken, the receiver counts the frame's
 data words and its check word from the header's row count, whatever they
-hold. Markers never occur inside a frame.
+hold. Markers are sent only between frames, but a data word can hold the
+marker value on either lane or on both.
 
 A frame whose sequence number is the expected one (the last accepted plus
 1) is written into a reserved slot as it arrives. At its check word it is

@@ -98,7 +98,9 @@ above ``EB_DEPTH`` is an overflow.
 Alignment holds a lane whose oldest word is a marker and drops words from the
 other lane until it too shows a marker. The number of words dropped is the
 skew, which is checked against the tolerance of the depth. Once aligned, both
-lanes are read together, and a marker on one lane only is lost alignment.
+lanes are read together. A word with a marker on one lane only is lost
+alignment between frames and while the parser hunts, and is data inside a
+frame.
 
 The parser hunts and syncs as the interface specification states, checks each
 header's CRC-16, tracks each frame from its row count, and computes the
