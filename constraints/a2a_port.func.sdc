@@ -173,6 +173,15 @@ set filler_fields [get_cells {u_link_ctrl.fill_type* u_link_ctrl.fill_ack* u_lin
 set_max_delay 560.0 -ignore_clock_latency -from $filler_fields -to [get_clocks tx_clk]
 set_false_path -hold                      -from $filler_fields -to [get_clocks tx_clk]
 
+# Header toggle into its synchronizer
+set_max_delay 560.0 -ignore_clock_latency -from [get_cells u_tx_lane.header_toggle*] -to [get_cells u_link_ctrl.u_header_toggle_sync.meta_q*]
+set_false_path -hold                      -from [get_cells u_tx_lane.header_toggle*] -to [get_cells u_link_ctrl.u_header_toggle_sync.meta_q*]
+
+# Sequence number of the last header sent, held for at least ten transmit
+# cycles after each toggle and taken only on a toggle change
+set_max_delay 560.0 -ignore_clock_latency -from [get_cells u_tx_lane.header_seq*] -to [get_clocks core_clk]
+set_false_path -hold                      -from [get_cells u_tx_lane.header_seq*] -to [get_clocks core_clk]
+
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------

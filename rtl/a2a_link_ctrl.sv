@@ -26,6 +26,8 @@ module a2a_link_ctrl
   output logic        frame_drop,
   input  logic        frame_take,
   input  logic        tx_quiet,
+  input  logic        header_toggle,
+  input  logic [7:0]  header_seq,
 
   input  logic        pkt_valid,
   input  logic [1:0]  pkt_type,
@@ -284,12 +286,65 @@ module a2a_link_ctrl
   end
 
   // --------------------------------------------------------------------------
+  // Headers sent
+  // --------------------------------------------------------------------------
+
+  // A fetched frame can still be dropped by the builder or the transmit
+  // side, so it counts as sent only when the transmit side reports its
+  // header. The report lags by about four cycles, much less than a peer's
+  // request takes to arrive, so a header that is reported late reached a
+  // peer that was already in request.
+  logic       header_toggle_sync;
+  logic       header_toggle_seen_q;
+  logic       header_left_q;
+  logic [7:0] header_left_seq_q;
+  logic       old_numbers_q;
+
+  a2a_sync #(
+    .WIDTH (1)
+  ) u_header_toggle_sync (
+    .clk (clk),
+    .d   (header_toggle),
+    .q   (header_toggle_sync)
+  );
+
+  // The toggle is cleared by the transmit reset, which must not read as a
+  // header sent
+  always_ff @(posedge clk) begin
+    header_toggle_seen_q <= header_toggle_sync;
+    if (!rst_n || !tx_rst_n) begin
+      header_left_q <= 1'b0;
+    end else begin
+      header_left_q <= (header_toggle_sync != header_toggle_seen_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_toggle_sync != header_toggle_seen_q) begin
+      header_left_seq_q <= header_seq;
+    end
+  end
+
+  // Headers reported after a renumber carry the old numbers. The transmit
+  // side drops every old word while the link restarts, so none is reported
+  // once frames are fetched again.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      old_numbers_q <= 1'b0;
+    end else if (take_renumber) begin
+      old_numbers_q <= 1'b1;
+    end else if (state_q == LINK_RUN && guard_done) begin
+      old_numbers_q <= 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Unacknowledged frames
   // --------------------------------------------------------------------------
 
   // Entry head_q + k holds the slot of sequence number head_seq_q + k.
-  // Numbers below sent_end_q have gone out at least once, and send_index_q is
-  // the next entry to fetch.
+  // Numbers below sent_end_q have had their header sent at least once, and
+  // send_index_q is the next entry to fetch.
   logic [4:0] slot_q [8];
   logic [2:0] head_q;
   logic [3:0] count_q;
@@ -373,8 +428,8 @@ module a2a_link_ctrl
         if (drop_count_q != '0 && free) begin
           drop_count_q <= drop_count_q - 4'd1;
         end
-        if (fetch && send_seq_q == sent_end_q) begin
-          sent_end_q <= sent_end_q + 8'd1;
+        if (header_left_q && !old_numbers_q && seq_le(sent_end_q, header_left_seq_q)) begin
+          sent_end_q <= header_left_seq_q + 8'd1;
         end
         if (rewind) begin
           send_index_q <= '0;
@@ -537,8 +592,9 @@ module a2a_link_ctrl
         else $error("chunk handed over without a free entry");
       assert (send_index_q <= count_q && drop_count_q <= count_q && 8'(sent_end_q - head_seq_q) <= 8'(count_q))
         else $error("send pointers beyond the unacknowledged frames");
-      assert (8'(send_seq_q - head_seq_q) <= 8'(sent_end_q - head_seq_q))
-        else $error("frame fetched before the ones ahead of it");
+      assert (!header_left_q || old_numbers_q || !seq_le(sent_end_q, header_left_seq_q)
+              || 8'(header_left_seq_q - head_seq_q) < 8'(count_q))
+        else $error("header %0d sent outside the unacknowledged frames", header_left_seq_q);
       assert (send_seq_q == head_seq_q + 8'(send_index_q))
         else $error("send sequence out of step with the queue");
       assert (!fetch || seq_le(send_seq_q, peer_credit_q))

@@ -308,6 +308,8 @@ module a2a_port #(
   logic        frame_drop;
   logic        frame_take;
   logic        tx_quiet;
+  logic        header_toggle;
+  logic [7:0]  header_seq;
   logic        fill_toggle;
   logic [7:0]  fill_type;
   logic [7:0]  fill_ack;
@@ -336,6 +338,8 @@ module a2a_port #(
     .frame_drop    (frame_drop),
     .frame_take    (frame_take),
     .tx_quiet      (tx_quiet),
+    .header_toggle (header_toggle),
+    .header_seq    (header_seq),
     .pkt_valid     (pkt_valid),
     .pkt_type      (pkt_type),
     .pkt_ack       (pkt_ack),
@@ -423,6 +427,8 @@ module a2a_port #(
     .fill_nack     (fill_nack),
     .fill_renumber (fill_renumber),
     .fill_check    (fill_check),
+    .header_toggle (header_toggle),
+    .header_seq    (header_seq),
     .tx_data_0     (tx_data_0),
     .tx_data_1     (tx_data_1)
   );

@@ -21,6 +21,9 @@ module a2a_tx_lane
   input  logic         fill_renumber,
   input  logic [15:0]  fill_check,
 
+  output logic         header_toggle,
+  output logic [7:0]   header_seq,
+
   output logic [63:0]  tx_data_0,
   output logic [63:0]  tx_data_1
 );
@@ -172,6 +175,30 @@ module a2a_tx_lane
   end
 
   assign fifo_in_frame = in_frame_q;
+
+  // --------------------------------------------------------------------------
+  // Headers sent
+  // --------------------------------------------------------------------------
+
+  // The number is held until the next header, at least ten cycles later,
+  // and the core takes it on a toggle change.
+  logic header_sent;
+
+  assign header_sent = fifo_read && head_first && !in_frame_q && run;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_toggle <= 1'b0;
+    end else if (header_sent) begin
+      header_toggle <= !header_toggle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_sent) begin
+      header_seq <= fifo_data[119:112];
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Assertions

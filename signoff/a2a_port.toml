@@ -119,6 +119,17 @@ from   = ["u_link_ctrl.fill_type", "u_link_ctrl.fill_ack", "u_link_ctrl.fill_cre
 reason = "filler-word fields, held for eight core cycles after each toggle and taken on a toggle change"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_tx_lane.header_toggle"]
+to     = ["u_link_ctrl.u_header_toggle_sync.meta_q"]
+reason = "header toggle, one change per header sent to the lanes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tx_lane.header_seq"]
+reason = "sequence number of the last header sent, held for at least ten transmit cycles after each toggle and taken on a toggle change"
+
+[[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["rx_rst_n_0", "rx_rst_n_1", "tx_rst_n", "core_rst_q"]
