@@ -35,7 +35,8 @@ does not belong to the header, or is corrupted, fails the frame.
 
 The restart follows section 6.6 of the interface specification and the link
 controller. The sender counts the frames of its queue that it has sent at
-least once, which is the fetched count of the RTL. Every restart state
+least once, which in the RTL are those whose header the transmit side has
+reported as sent. Every restart state
 other than run rewinds the sender, and a port that takes a renumber request
 sets its peer-renumber flag until it runs again.
 

@@ -135,6 +135,23 @@ credit allows it, frees slots as acknowledges arrive, and rewinds on a new
 negative-acknowledge count or at the replay timeout. Before a timed replay it
 holds frames back until at least 67 filler words have been sent.
 
+A frame counts as sent once its header has left for the lanes. The transmit
+side reports the sequence number of every header that it sends, and the
+controller raises its end of the numbers sent to follow these reports. A
+frame that is fetched and then dropped unsent never counts, whether the
+frame builder drops it after a rewind, a timeout or a renumber, or the
+transmit side discards it while the link restarts. A peer's renumber
+request drops only the frames below that end, and the replay timer runs only
+while one of them is unacknowledged.
+
+A report reaches the controller about four core cycles after its header
+left. A header sent that shortly before a renumber request is taken is
+therefore counted as unsent, and its frame is kept and sent again with the
+new numbers. The peer had already reset when that header reached it, since
+its request takes much longer to arrive, so the chunk is still delivered
+once. Reports that arrive after a renumber carry the old numbers and are
+ignored until the link runs again and its run guard has passed.
+
 4. Top structure
 ================
 
@@ -361,6 +378,8 @@ path.
    transmit FIFO words                 core_clk  tx_clk    qualified by the pointer
    transmit FIFO read pointer (Gray)   tx_clk    core_clk  synchronizer
    filler-word fields                  core_clk  tx_clk    qualified by a toggle
+   header toggle                       tx_clk    core_clk  synchronizer
+   last header sequence number         tx_clk    core_clk  qualified by the toggle
    resets                              each      others    reset synchronizer
    ==================================  ========  ========  ==========================
 
