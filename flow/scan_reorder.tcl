@@ -104,43 +104,49 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set head_net [[[lindex $flops 0] findITerm SI] getNet]
   set tail_net $net
 
-  # The loads of the tail net that lead to the scan output port
+  # The path from the tail to the scan output port is cut below the last
+  # net on it that also feeds other loads, so that repair buffers which the
+  # tail shares with functional loads keep those loads on the tail's own
+  # net. The shared part must not invert.
   set out_port [$block findBTerm "scan_out\[$chain\]"]
-  set exit_loads {}
-  foreach iterm [$tail_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
+  set net [$out_port getNet]
+  set cut ""
+  while {$net ne $tail_net} {
+    set driver [lindex [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
+    if {$driver eq ""} {
+      error "scan_reorder: chain $chain, scan_out\[$chain\] is not driven from its tail"
     }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {![string match BUF* $master] && ![string match INV* $master]} {
-      continue
+    set cell [$driver getInst]
+    if {![regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
+      error "scan_reorder: chain $chain reaches scan_out\[$chain\] through [$cell getName]"
     }
-    set queue [list $inst]
-    set seen 0
-    while {[llength $queue] > 0 && $seen < 16} {
-      set queue [lassign $queue cell]
-      incr seen
-      set out [[lindex [lmap pin [$cell getITerms] { if {![$pin isOutputSignal]} continue; set pin }] 0] getNet]
-      if {$out eq "NULL"} {
-        continue
-      }
-      if {[lsearch -exact [$out getBTerms] $out_port] >= 0} {
-        lappend exit_loads $iterm
-        break
-      }
-      foreach pin [$out getITerms] {
-        set next [$pin getInst]
-        if {![$pin isOutputSignal] && [regexp {^(BUF|INV)} [[$next getMaster] getName]]} {
-          lappend queue $next
-        }
-      }
+    set cut [$cell findITerm A]
+    set upstream [$cut getNet]
+    set loads [llength [lmap iterm [$upstream getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]]
+    if {$loads > 1 || [llength [$upstream getBTerms]] > 0} {
+      break
     }
+    set net $upstream
   }
-  if {[llength $exit_loads] != 1} {
-    error "scan_reorder: chain $chain reaches scan_out\[$chain\] through [llength $exit_loads] cells"
+  if {$cut eq ""} {
+    error "scan_reorder: chain $chain, its tail drives scan_out\[$chain\] without a cell"
   }
-  set exit_load [lindex $exit_loads 0]
+  set inversions 0
+  set net [$cut getNet]
+  while {$net ne $tail_net} {
+    set driver [lindex [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+      error "scan_reorder: chain $chain, the path to scan_out\[$chain\] does not start at its tail"
+    }
+    if {[string match INV* [[[$driver getInst] getMaster] getName]]} {
+      incr inversions
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$inversions % 2} {
+    error "scan_reorder: chain $chain, the buffers that its tail shares with the scan output invert"
+  }
+  set exit_load $cut
   set out_buffer [$exit_load getInst]
 
   # Leaves
