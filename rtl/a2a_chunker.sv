@@ -48,11 +48,23 @@ module a2a_chunker (
   // pending rows and pair queue, and keeps the header fields. Slice group g
   // holds bits 128g+127:128g of every row, which go to send banks g and
   // g+4, and has its own copy of each apply control.
+  //
+  // The pair queue holds three pairs, because rows sent to the four
+  // destinations in turn complete four pairs in four cycles while the send
+  // window takes one pair every two cycles.
   localparam int GROUPS  = 4;
   localparam int ENTRIES = 3;
+  localparam int PAIRS   = 3;
+
+  localparam int PAIR_BITS  = $clog2(PAIRS);
+  localparam int COUNT_BITS = $clog2(PAIRS + 2);
 
   function automatic logic [1:0] entry_after(input logic [1:0] entry);
     return (entry == 2'(ENTRIES - 1)) ? 2'd0 : entry + 2'd1;
+  endfunction
+
+  function automatic logic [PAIR_BITS-1:0] pair_after(input logic [PAIR_BITS-1:0] entry);
+    return (entry == PAIR_BITS'(PAIRS - 1)) ? '0 : entry + 1'b1;
   endfunction
 
   // ==========================================================================
@@ -119,15 +131,17 @@ module a2a_chunker (
 
   // Pairs counted from the decision to the send window's take. A pair is
   // written into its queue entry one cycle after the decision, and the
-  // window takes a pair in the cycle after it first sees it. A third pair
-  // may therefore be decided while the window holds one, because its entry
-  // is freed at the latest on the edge that writes it.
-  logic [1:0]          pq_count_q;
-  logic                pq_write_q;
-  logic                pq_pop;
-  logic                queue_room;
+  // window takes a pair in the cycle after it first sees it. One pair more
+  // than the queue holds may therefore be decided while the window holds
+  // one, because its entry is freed at the latest on the edge that writes
+  // it.
+  logic [COUNT_BITS-1:0]   pq_count_q;
+  logic [PAIR_BITS-1:0]    pq_write_q;
+  logic                    pq_pop;
+  logic                    queue_room;
 
-  assign queue_room = !pq_count_q[1] || ((pq_count_q == 2'd2) && pw_valid);
+  assign queue_room = (pq_count_q < COUNT_BITS'(PAIRS))
+                   || ((pq_count_q == COUNT_BITS'(PAIRS)) && pw_valid);
 
   // ==========================================================================
   // Step
@@ -384,7 +398,7 @@ module a2a_chunker (
   // Apply controls
   // ==========================================================================
 
-  logic [GROUPS-1:0][1:0]  apply_pair_we_q;
+  logic [GROUPS-1:0][PAIRS-1:0] apply_pair_we_q;
   logic [GROUPS-1:0][3:0]  apply_pend_we_q;
   logic [GROUPS-1:0][1:0]  apply_pend_sel_q;
   logic [GROUPS-1:0][1:0]  apply_row_sel_q;
@@ -392,7 +406,7 @@ module a2a_chunker (
   logic [GROUPS-1:0]       apply_even_head_q;
   logic [GROUPS-1:0]       apply_odd_head_q;
 
-  logic [1:0]              pair_we_next;
+  logic [PAIRS-1:0]        pair_we_next;
   logic [3:0]              pend_we_next;
 
   always_comb begin
@@ -432,7 +446,7 @@ module a2a_chunker (
   logic                apply_push_q;
   logic                apply_row_q;
   logic                apply_end_q;
-  logic                apply_entry_q;
+  logic [PAIR_BITS-1:0] apply_entry_q;
   logic [1:0]          apply_port_q;
   logic [4:0]          apply_slot_q;
   logic [2:0]          apply_pair_q;
@@ -467,7 +481,7 @@ module a2a_chunker (
   // ==========================================================================
 
   logic [3:0][GROUPS-1:0][127:0]   pend_data_q;
-  logic [1:0][7:0][127:0]          pq_data_q;
+  logic [PAIRS-1:0][7:0][127:0]    pq_data_q;
   logic [GROUPS-1:0][127:0]        head_slice;
   logic [GROUPS-1:0][127:0]        pend_slice;
   logic [GROUPS-1:0][127:0]        even_slice;
@@ -491,7 +505,7 @@ module a2a_chunker (
           pend_data_q[d][g] <= head_slice[g];
         end
       end
-      for (int e = 0; e < 2; e++) begin
+      for (int e = 0; e < PAIRS; e++) begin
         if (apply_pair_we_q[g][e]) begin
           pq_data_q[e][g]     <= even_slice[g];
           pq_data_q[e][g + 4] <= odd_slice[g];
@@ -504,54 +518,62 @@ module a2a_chunker (
   // Pair queue
   // ==========================================================================
 
-  // The pair data sits in two entries used in turn, and the pair fields in
-  // a two-entry queue whose entry 0 drives the send window. A close that
-  // leaves no pending row still needs a pair flagged as the close, so it
-  // writes a zero pair just past the chunk's rows. The frame never reads it,
-  // and the slot keeps room for it because such a chunk has fewer rows than
-  // its limit.
-  logic [1:0]          pq_valid_q;
-  logic [1:0][4:0]     pq_slot_q;
-  logic [1:0][2:0]     pq_pair_q;
-  logic [1:0]          pq_close_q;
-  logic [1:0][1:0]     pq_port_q;
-  logic                pq_read_q;
-  logic [GROUPS-1:0]   pq_read_copy_q;
-  logic [1:0]          pq_keep;
-  logic                pq_slot1;
+  // The pair data sits in three entries used in turn, and the pair fields
+  // in a three-entry queue whose entry 0 drives the send window. A close
+  // that leaves no pending row still needs a pair flagged as the close, so
+  // it writes a zero pair just past the chunk's rows. The frame never reads
+  // it, and the slot keeps room for it because such a chunk has fewer rows
+  // than its limit.
+  logic [PAIRS-1:0]                   pq_valid_q;
+  logic [PAIRS-1:0][4:0]              pq_slot_q;
+  logic [PAIRS-1:0][2:0]              pq_pair_q;
+  logic [PAIRS-1:0]                   pq_close_q;
+  logic [PAIRS-1:0][1:0]              pq_port_q;
+  logic [PAIR_BITS-1:0]               pq_read_q;
+  logic [PAIR_BITS-1:0]               pq_read_next;
+  logic [GROUPS-1:0][PAIR_BITS-1:0]   pq_read_copy_q;
+  logic [PAIRS-1:0]                   pq_keep;
+  logic [PAIRS-1:0]                   pq_load;
 
-  assign pq_pop   = pq_valid_q[0] & pw_ready;
-  assign pq_keep  = pq_pop ? {1'b0, pq_valid_q[1]} : pq_valid_q;
-  assign pq_slot1 = pq_keep[0];
+  assign pq_pop       = pq_valid_q[0] & pw_ready;
+  assign pq_keep      = pq_pop ? (pq_valid_q >> 1) : pq_valid_q;
+  assign pq_read_next = pq_pop ? pair_after(pq_read_q) : pq_read_q;
+
+  // Fields land in the first entry left free
+  assign pq_load = {PAIRS{apply_push_q}} & ~pq_keep & {pq_keep[PAIRS-2:0], 1'b1};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pq_count_q     <= 2'd0;
-      pq_write_q     <= 1'b0;
+      pq_count_q     <= '0;
+      pq_write_q     <= '0;
       pq_valid_q     <= '0;
-      pq_read_q      <= 1'b0;
+      pq_read_q      <= '0;
       pq_read_copy_q <= '0;
     end else begin
-      pq_count_q     <= pq_count_q + 2'(push) - 2'(pq_pop);
-      pq_write_q     <= pq_write_q ^ push;
-      pq_valid_q     <= pq_keep | {apply_push_q & pq_slot1, apply_push_q & !pq_slot1};
-      pq_read_q      <= pq_read_q ^ pq_pop;
-      pq_read_copy_q <= {GROUPS{pq_read_q ^ pq_pop}};
+      pq_count_q     <= pq_count_q + COUNT_BITS'(push) - COUNT_BITS'(pq_pop);
+      pq_write_q     <= push ? pair_after(pq_write_q) : pq_write_q;
+      pq_valid_q     <= pq_keep | pq_load;
+      pq_read_q      <= pq_read_next;
+      pq_read_copy_q <= {GROUPS{pq_read_next}};
     end
   end
 
   always_ff @(posedge clk) begin
     if (pq_pop) begin
-      pq_slot_q[0]  <= pq_slot_q[1];
-      pq_pair_q[0]  <= pq_pair_q[1];
-      pq_close_q[0] <= pq_close_q[1];
-      pq_port_q[0]  <= pq_port_q[1];
+      for (int i = 0; i < PAIRS - 1; i++) begin
+        pq_slot_q[i]  <= pq_slot_q[i + 1];
+        pq_pair_q[i]  <= pq_pair_q[i + 1];
+        pq_close_q[i] <= pq_close_q[i + 1];
+        pq_port_q[i]  <= pq_port_q[i + 1];
+      end
     end
-    if (apply_push_q) begin
-      pq_slot_q[pq_slot1]  <= apply_slot_q;
-      pq_pair_q[pq_slot1]  <= apply_pair_q;
-      pq_close_q[pq_slot1] <= apply_end_q;
-      pq_port_q[pq_slot1]  <= apply_port_q;
+    for (int i = 0; i < PAIRS; i++) begin
+      if (pq_load[i]) begin
+        pq_slot_q[i]  <= apply_slot_q;
+        pq_pair_q[i]  <= apply_pair_q;
+        pq_close_q[i] <= apply_end_q;
+        pq_port_q[i]  <= apply_port_q;
+      end
     end
   end
 
@@ -701,10 +723,14 @@ module a2a_chunker (
         !push || queue_room);
 
       a_queue_count: assert (
-        2'(pq_valid_q[0]) + 2'(pq_valid_q[1]) + 2'(apply_push_q) == pq_count_q);
+        COUNT_BITS'($countones(pq_valid_q)) + COUNT_BITS'(apply_push_q) == pq_count_q);
 
       a_queue_free: assert (
-        !apply_push_q || ((apply_entry_q == pq_read_q) ? (!pq_valid_q[0] || pq_pop) : !pq_valid_q[1]));
+        !apply_push_q || !pq_valid_q[PAIRS - 1] || pq_pop);
+
+      a_queue_entry: assert (
+        !apply_push_q ||
+        (apply_entry_q == PAIR_BITS'((32'(pq_read_q) + $countones(pq_valid_q)) % PAIRS)));
 
       a_queue_head: assert (
         pq_read_copy_q == {GROUPS{pq_read_q}});
