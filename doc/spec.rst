@@ -164,8 +164,8 @@ The units of ``osuna_a2a`` are listed below.
 The requirements estimate the top's own logic at about 20,000 cells. Its
 synthesis gives 50,222 cells, 22,042 of them registers, and the top is
 planned at that size. The estimate is below the registers alone, because
-the wide state takes 11,936 of them: the staging registers (4 ports x
-8 entries of 137 bits), the pair queue (two pairs of 1,024 bits), the
+the wide state takes 12,960 of them: the staging registers (4 ports x
+8 entries of 137 bits), the pair queue (three pairs of 1,024 bits), the
 chunker's pending row for each destination (4 x 512 bits) and the two
 header tables (32 x 53 and 32 x 55 bits). The synthesized top stays under
 the sign-off bar of 60,000 cells, which is 1.5 times its setting of
@@ -276,8 +276,19 @@ eight cycles apart. A matmul pair read waits while any of its banks holds a
 staged word of the same slot.
 
 The chunker keeps one pending row per destination and completes pairs into a
-queue of two pairs in front of the send window. A chunk that closes on an odd
+queue of three pairs in front of the send window. A chunk that closes on an odd
 row writes its last pair with a zero row.
+
+The queue size follows from the pending rows. A destination holds at most one
+pending row, so any run of rows completes at most two pairs more than one for
+every two rows, which is the rate at which the window takes them. Rows sent to
+the four destinations in turn reach that bound, with four pairs completed in
+four consecutive cycles. A pair is counted from the cycle that completes it
+until the window takes it, and one pair more than the queue holds may be
+completed while the window writes the head pair. With three pairs the chunker
+takes a row in every cycle while send slots are free, whatever the order of
+destinations. Close requests and ``rt_last`` add pairs without rows and can
+still fill the row pipeline for a few cycles.
 
 6. Semaphore table
 ==================
