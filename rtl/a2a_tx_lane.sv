@@ -203,4 +203,27 @@ module a2a_tx_lane
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Filler-field load check
+  // --------------------------------------------------------------------------
+
+  // The shadow has no reset, so it follows the synchronized toggle through a
+  // transmit reset as well. The fields may be loaded only on an edge that
+  // shows a toggle change against it (design specification, section 7).
+  logic toggle_shadow_q;
+  logic fields_load;
+
+  assign fields_load = toggle_sync != toggle_seen_q;
+
+  always_ff @(posedge clk) begin
+    toggle_shadow_q <= toggle_sync;
+  end
+
+  always_ff @(posedge clk) begin
+    if (seen_reset_q && (rst_n === 1'b1)) begin
+      assert (!fields_load || toggle_sync != toggle_shadow_q)
+        else $error("filler fields loaded without a toggle change (toggle %b)", toggle_sync);
+    end
+  end
+
 endmodule
