@@ -1095,6 +1095,7 @@ module osuna_a2a_tb;
     drift_port0();
     drain(6000.0);
     check_marker_periods();
+    marker_in_data();
   endtask
 
   // Lane 1 of port 0 runs 600 ppm slower than lane 0 while the link is
@@ -1683,6 +1684,201 @@ module osuna_a2a_tb;
     end else begin
       bench_note($sformatf("port %0d: %0d restart and %0d run marker periods", port,
                            restart_periods, run_periods));
+    end
+  endtask
+
+  // ==========================================================================
+  // Alignment marker in frame data
+  // ==========================================================================
+
+  localparam real MARKER_LIMIT_NS = 2500.0;
+
+  // Lanes of a data word holding the marker value
+  localparam int MARKER_LOWER = 1;
+  localparam int MARKER_UPPER = 2;
+  localparam int MARKER_BOTH  = 3;
+
+  function automatic string marker_text(int port, int lanes, int data_word);
+    case (lanes)
+      MARKER_LOWER: return $sformatf("marker on lane %0d alone of data word %0d", 2 * port,
+                                     data_word);
+      MARKER_UPPER: return $sformatf("marker on lane %0d alone of data word %0d", 2 * port + 1,
+                                     data_word);
+      default:      return $sformatf("marker on both lanes of data word %0d", data_word);
+    endcase
+  endfunction
+
+  // Data word w of a frame is bits 128(w % 4) and up of row w / 4
+  function automatic void place_marker(ref logic [511:0] rows [2], input int data_word,
+                                       input int lanes);
+    if (lanes != MARKER_UPPER) begin
+      rows[data_word / 4][128 * (data_word % 4) +: 64] = MARKER_LANE;
+    end
+    if (lanes != MARKER_LOWER) begin
+      rows[data_word / 4][128 * (data_word % 4) + 64 +: 64] = MARKER_LANE;
+    end
+  endfunction
+
+  // Two-row chunk in the peer's row format, tagged ahead of its offer
+  function automatic tb_chunk peer_chunk(int port, int tag, int data_word, int lanes);
+    tb_chunk      chunk;
+    logic [511:0] rows [2];
+    chunk = new(port);
+    for (int r = 0; r < 2; r++) begin
+      rows[r]       = random.row();
+      rows[r][31:0] = {10'h2A5, 2'(port), 4'(r), 16'(tag)};
+    end
+    if (data_word >= 0) begin
+      place_marker(rows, data_word, lanes);
+    end
+    for (int r = 0; r < 2; r++) begin
+      chunk.add_row(rows[r], 3'(random.range(0, 7)));
+    end
+    return chunk;
+  endfunction
+
+  function automatic void queue_chunk(int port, tb_chunk chunk);
+    case (port)
+      0: u_peer0.waiting.push_back(chunk);
+      1: u_peer1.waiting.push_back(chunk);
+      2: u_peer2.waiting.push_back(chunk);
+      default: u_peer3.waiting.push_back(chunk);
+    endcase
+  endfunction
+
+  function automatic int queued_chunks(int port);
+    case (port)
+      0: return u_peer0.waiting.size();
+      1: return u_peer1.waiting.size();
+      2: return u_peer2.waiting.size();
+      default: return u_peer3.waiting.size();
+    endcase
+  endfunction
+
+  // Router rows to every port, the marker value on one lane of one data word
+  // of each chunk. Each chunk must reach its peer.
+  task automatic marker_rows_out();
+    trace_item_t  item;
+    int           experts [$];
+    int           data_word [PORTS] = '{7, 2, 2, 4};
+    int           lanes [PORTS]     = '{MARKER_UPPER, MARKER_UPPER, MARKER_LOWER, MARKER_LOWER};
+    int           sent [PORTS];
+    logic [511:0] rows [2];
+    bit           done;
+    real          start;
+
+    for (int p = 0; p < PORTS; p++) begin
+      sent[p] = board.sent_total[p];
+      void'(chunker.experts_of_port(p, experts));
+      rows[0] = random.row();
+      rows[1] = random.row();
+      place_marker(rows, data_word[p], lanes[p]);
+      for (int r = 0; r < 2; r++) begin
+        item.is_command = 1'b0;
+        item.command    = '0;
+        item.expert     = 5'(experts[r]);
+        item.last       = p == PORTS - 1 && r == 1;
+        item.data       = rows[r];
+        router.trace.push_back(item);
+      end
+      bench_note($sformatf("port %0d: router chunk with the %s", p,
+                           marker_text(p, lanes[p], data_word[p])));
+    end
+
+    start = now_ns();
+    done  = 1'b0;
+    while (!done && now_ns() - start < MARKER_LIMIT_NS) begin
+      @(posedge core_clk);
+      done = router.trace.size() == 0;
+      for (int p = 0; p < PORTS; p++) begin
+        done = done && board.sent_total[p] > sent[p];
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (board.sent_total[p] == sent[p]) begin
+        bench_error($sformatf("port %0d router chunk (%s) never landed at the peer in %0.0f ns",
+                              p, marker_text(p, lanes[p], data_word[p]), MARKER_LIMIT_NS));
+      end
+    end
+    if (done) begin
+      bench_note($sformatf("router chunks landed at every peer in %0.1f ns", now_ns() - start));
+    end
+  endtask
+
+  // A marker chunk and a plain one behind it, each to land from its first
+  // sending with no replay, negative acknowledge or link drop
+  task automatic marker_chunks_in(int port, int data_word, int lanes);
+    tb_chunk chunks [2];
+    int      tag;
+    int      replays;
+    int      nacks;
+    bit      dropped;
+    real     start;
+    string   what;
+
+    tag       = board.offered[port].size() + queued_chunks(port);
+    chunks[0] = peer_chunk(port, tag, data_word, lanes);
+    chunks[1] = peer_chunk(port, tag + 1, -1, 0);
+    replays   = peer[port].timer_replays;
+    nacks     = peer[port].engine_nack_changes;
+    what      = marker_text(port, lanes, data_word);
+    bench_note($sformatf("port %0d: peer chunk tag %0d with the %s, tag %0d behind it", port, tag,
+                         what, tag + 1));
+    queue_chunk(port, chunks[0]);
+    queue_chunk(port, chunks[1]);
+
+    start   = now_ns();
+    dropped = 1'b0;
+    while (!(chunks[0].delivered && chunks[1].delivered) && now_ns() - start < MARKER_LIMIT_NS) begin
+      @(posedge core_clk);
+      dropped = dropped || sts_link_up[port] !== 1'b1;
+    end
+
+    for (int c = 0; c < 2; c++) begin
+      if (!chunks[c].delivered) begin
+        bench_error($sformatf("port %0d chunk tag %0d (%s) never landed in %0.0f ns, %0d sendings",
+                              port, tag + c, (c == 0) ? what : "behind the marker chunk",
+                              MARKER_LIMIT_NS, chunks[c].sendings));
+      end else if (chunks[c].sendings != 1) begin
+        bench_error($sformatf("port %0d chunk tag %0d (%s) landed after %0d sendings", port,
+                              tag + c, (c == 0) ? what : "behind the marker chunk",
+                              chunks[c].sendings));
+      end
+    end
+    if (peer[port].timer_replays != replays || peer[port].engine_nack_changes != nacks) begin
+      bench_error($sformatf("port %0d: %0d timed replays and %0d negative acknowledges", port,
+                            peer[port].timer_replays - replays,
+                            peer[port].engine_nack_changes - nacks));
+    end
+    if (dropped) begin
+      bench_error($sformatf("port %0d link dropped with the %s", port, what));
+    end
+    if (chunks[0].delivered && chunks[1].delivered) begin
+      bench_note($sformatf("port %0d: both chunks landed in %0.1f ns", port, now_ns() - start));
+    end
+  endtask
+
+  // The links are idle at the skew of run_skew. Router rows go out first, so
+  // that a link lost to a chunk coming in cannot hold them back.
+  task automatic marker_in_data();
+    bench_note("marker value in frame data");
+    marker_rows_out();
+
+    // Loopback keeps the peers from making chunks of their own, and no
+    // engine frame is due to return while these are out
+    for (int p = 0; p < PORTS; p++) begin
+      peer[p].loopback    = 1'b1;
+      peer[p].send_enable = 1'b1;
+    end
+    fork
+      marker_chunks_in(0, 7, MARKER_UPPER);
+      marker_chunks_in(1, 2, MARKER_UPPER);
+      marker_chunks_in(2, 2, MARKER_LOWER);
+      marker_chunks_in(3, 2, MARKER_BOTH);
+    join
+    for (int p = 0; p < PORTS; p++) begin
+      peer[p].loopback    = 1'b0;
+      peer[p].send_enable = 1'b0;
     end
   endtask
 

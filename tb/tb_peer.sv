@@ -367,6 +367,7 @@ module tb_peer #(
     end
 
     frame            = chunk;
+    frame.sendings++;
     frame_active     = 1'b1;
     frame_word       = 0;
     frame_bad_crc    = 1'b0;
@@ -1115,8 +1116,10 @@ module tb_peer #(
         bench_error($sformatf("port %0d sent no marker for %0d cycles", PORT, MARKER_SPACING));
       end
     end
-    if (!relaxed() && ((word[63:0] === MARKER_LANE) != (word[127:64] === MARKER_LANE))) begin
-      bench_error($sformatf("port %0d sent a marker on one lane only", PORT));
+    // Data and check words of a frame are any value, the marker value too
+    if (!relaxed() && parse_state != PARSE_FRAME
+        && ((word[63:0] === MARKER_LANE) != (word[127:64] === MARKER_LANE))) begin
+      bench_error($sformatf("port %0d sent a marker on one lane only between frames", PORT));
     end
 
     // After a reset the transmit side sends nothing but markers until its

@@ -181,6 +181,7 @@ package tb_pkg;
     logic [2:0]   expert [MAX_ROWS];
     bit           maybe_lost = 1'b0;
     bit           delivered  = 1'b0;
+    int           sendings   = 0;
     real          check_lane0 [$];
     real          check_lane1 [$];
     real          check_period [$];
