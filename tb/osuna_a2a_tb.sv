@@ -1232,8 +1232,27 @@ module osuna_a2a_tb;
       lane_reset(2, p, 40.0);
       wait_ns(150.0);
     end
+    bench_note("transmit resets across the filler toggle period");
+    fork
+      toggle_resets(0);
+      toggle_resets(1);
+      toggle_resets(2);
+      toggle_resets(3);
+    join
     drain(6000.0);
     scan_clocks();
+  endtask
+
+  // The core flips the filler toggle every eight cycles from its reset on.
+  // Each port takes two releases half a toggle period apart, at a phase of
+  // its own, so that one of the two finds the toggle at 1.
+  task automatic toggle_resets(int port);
+    for (int k = 0; k < 2; k++) begin
+      do begin
+        @(posedge core_clk);
+      end while (core_cycle % 16 != longint'(2 * port + 8 * k));
+      lane_reset(2, port, 40.0);
+    end
   endtask
 
   task automatic run_reset_min();
