@@ -1910,7 +1910,8 @@ module osuna_a2a_tb;
   // scan_clk, so that the models' edge checks still hold. Each lane then
   // holds an idle word, which both lanes of a port must take in step, and
   // the lane and transmit resets must have no effect. scan_en stays 0,
-  // because the netlists shift their scan flops with it.
+  // because the netlists shift their scan flops with it. Every reset is
+  // applied once the clocks run again.
   //
   // The clock pins are driven through the generators and never forced. The
   // simulator reads a forced variable through a shadow copy, which starts
@@ -1928,11 +1929,21 @@ module osuna_a2a_tb;
     endcase
   endfunction
 
-  // The late lane of a port shows words from before the last marker for as
-  // many words as the skew
+  function automatic int peer_same_words(int port);
+    case (port)
+      0: return u_peer0.same_words;
+      1: return u_peer1.same_words;
+      2: return u_peer2.same_words;
+      default: return u_peer3.same_words;
+    endcase
+  endfunction
+
+  // The late lane of a port shows older words for as many words as the
+  // skew, so the last words sent must be one idle word repeated, with no
+  // marker among them
   function automatic bit lanes_hold_idle();
     for (int p = 0; p < PORTS; p++) begin
-      if (peer_since_marker(p) < int'(SKEW_WORDS) + 3) begin
+      if (peer_since_marker(p) < int'(SKEW_WORDS) + 3 || peer_same_words(p) < int'(SKEW_WORDS) + 3) begin
         return 1'b0;
       end
     end
@@ -1975,10 +1986,21 @@ module osuna_a2a_tb;
     repeat (4) @(posedge core_clk);
     tx_clk_held   = 1'b0;
     rx_clk_held   = 1'b0;
-    wait_ns(300.0);
-    if (sts_link_up !== 4'hF || sts_lane_error !== 8'h0) begin
-      bench_error($sformatf("after test mode: sts_link_up %b sts_lane_error %b", sts_link_up,
-                            sts_lane_error));
+
+    // Every reset is applied after shift mode, as at power-up (interface
+    // specification, section 7). A port's lanes can restart a word apart,
+    // so their alignment is not kept across the stopped clocks.
+    core_reset_begin();
+    rx_rst_n = '0;
+    tx_rst_n = '0;
+    wait_ns(40.0);
+    rx_rst_n = '1;
+    tx_rst_n = '1;
+    core_reset_end();
+    wait_link(4'hF, LINK_BOUND_NS);
+    settle_peers();
+    if (sts_lane_error !== 8'h0) begin
+      bench_error($sformatf("after test mode and the resets: sts_lane_error %b", sts_lane_error));
     end
   endtask
 

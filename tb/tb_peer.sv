@@ -112,6 +112,8 @@ module tb_peer #(
   int          emitted_run         = 0;
   int          gap_left            = 0;
   int          since_marker        = 0;
+  logic [127:0] last_word          = '0;
+  int          same_words          = 0;
   int          replay_timer        = 0;
   bit          replay_due          = 1'b0;
 
@@ -696,8 +698,10 @@ module tb_peer #(
         note_fields(word);
       end
       if (!skip) begin
-        link_word = is_link_word(word);
-        header    = tag >= 0 && !check && link_word && word[127:120] == WORD_HEADER;
+        same_words = (word == last_word) ? same_words + 1 : 0;
+        last_word  = word;
+        link_word  = is_link_word(word);
+        header     = tag >= 0 && !check && link_word && word[127:120] == WORD_HEADER;
         lane_queue[0].push_back('{word[63:0], tag, header, check, word_frees});
         lane_queue[1].push_back('{word[127:64], tag, header, check, word_frees});
 
