@@ -20,6 +20,7 @@ UNITS = [
     ("matmul reader", "a2a_mm_reader", ["u_mm_reader."]),
     ("header tables", "a2a_hdr_table", ["u_sem_table.u_snd_hdr.", "u_sem_table.u_rcv_hdr."]),
     ("semaphore table", "a2a_sem_table", ["u_sem_table."]),
+    ("release hold", "a2a_rel_hold", ["u_rel_hold."]),
     ("crossbars", "bank and port word selects", []),
     ("chunker", "a2a_chunker", ["u_chunker."]),
     ("port streams", "a2a_snd_stream", ["u_snd_window.g_stream["]),
