@@ -43,6 +43,10 @@ package tb_env_pkg;
     bit     restart_request       = 1'b0;
     bit     restart_renumber      = 1'b0;
 
+    // At our renumber the engine may drop only the frames whose headers had
+    // reached its lane pins, instead of any of its eight unacknowledged ones
+    bit     renumber_sent_only    = 1'b0;
+
     // Headers carry the acknowledge and credit of HEADER_LAG words earlier
     bit     stale_headers         = 1'b0;
 
@@ -79,6 +83,12 @@ package tb_env_pkg;
     int     old_words_sent        = 0;
     int     requests_held         = 0;
 
+    // Last own renumber: our last accepted frame, the engine's highest header
+    // at the pins, and the frames between them that the engine may drop
+    logic [7:0] renumber_accepted = 8'hFF;
+    logic [7:0] renumber_header   = 8'hFF;
+    int     renumber_frames       = -1;
+
     // Words in the measurement window
     longint receive_words         = 0;
     longint transmit_words        = 0;
@@ -106,6 +116,7 @@ package tb_env_pkg;
 
   localparam int ROUND_ROBIN = 0;
   localparam int RANDOM      = 1;
+  localparam int IN_ORDER    = 2;
 
   class tb_router_control;
     bit          enable            = 1'b0;
@@ -114,6 +125,8 @@ package tb_env_pkg;
     int          valid_percent     = 100;
     int          last_percent      = 0;
     logic [3:0]  port_mask         = 4'hF;
+    int          expert_order [$];
+    int          order_index       = 0;
     bit          hold_offer        = 1'b0;
     int          rows_accepted     = 0;
     int          commands_accepted = 0;

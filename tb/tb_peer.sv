@@ -159,6 +159,12 @@ module tb_peer #(
   int           accepted_rows  [256];
   bit           accepted_known [256];
 
+  // Highest engine header at the pins, seen whatever the receiver's state.
+  // After our own renumber it is watched until the engine's first restart
+  // word.
+  logic [7:0]   pins_header         = 8'hFF;
+  bit           pins_watch          = 1'b0;
+
   // Engine words on their way, and the one being taken
   receive_entry_t receive_queue [$];
   real          word_sent_ns        = 0.0;
@@ -485,6 +491,8 @@ module tb_peer #(
     field_history.delete();
     control.relax(3000.0);
     if (control.restart_renumber) begin
+      control.renumber_accepted = last_accepted;
+      pins_watch                = 1'b1;
       renumber_state();
       nack_count    = 2'd0;
       renumber_owed = 1'b1;
@@ -840,7 +848,11 @@ module tb_peer #(
   function automatic void enter_run();
     if (renumber_owed) begin
       renumber_owed = 1'b0;
-      board.peer_renumbered(PORT);
+      if (control.renumber_sent_only) begin
+        board.peer_renumbered(PORT, control.renumber_frames);
+      end else begin
+        board.peer_renumbered(PORT);
+      end
     end
     set_state(LINK_RUN);
     rewind_due      = 1'b1;
@@ -1192,6 +1204,35 @@ module tb_peer #(
     endcase
   endfunction
 
+  // Frames the engine has sent at least once, counted on its lane words.
+  // At our renumber it may drop those after our last accepted frame.
+  function automatic void watch_pins(logic [127:0] word);
+    link_fields_t fields;
+    if (!is_link_word(word)) begin
+      return;
+    end
+    fields = fields_of(word);
+    if (fields.kind == WORD_HEADER) begin
+      if (fields.rows >= 5'd1 && fields.rows <= 5'(MAX_ROWS)
+          && seq_distance(pins_header, fields.seq) > 0) begin
+        pins_header = fields.seq;
+      end
+      return;
+    end
+    if (fields.kind != WORD_IDLE && pins_watch) begin
+      pins_watch              = 1'b0;
+      control.renumber_header = pins_header;
+      control.renumber_frames = seq_distance(control.renumber_accepted, pins_header);
+      if (control.renumber_frames < 0) begin
+        control.renumber_frames = 0;
+      end
+      pins_header = 8'hFF;
+    end
+    if (fields.kind == WORD_REQUEST && fields.renumber) begin
+      pins_header = 8'hFF;
+    end
+  endfunction
+
   // After its core reset the engine stays in request, sending renumber
   // requests with nothing accepted, until our answer to one of them can have
   // reached it. Any other word sent before that was sent on an old word.
@@ -1236,6 +1277,7 @@ module tb_peer #(
         word_sent_ns      = entry.sent_ns;
         restart_words_due = restart_words_due || entry.restart_due;
         check_request_hold(entry.data, entry.sent_ns);
+        watch_pins(entry.data);
         receive_step(entry.data);
       end
     end

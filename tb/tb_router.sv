@@ -37,6 +37,11 @@ module tb_router (
     int list [$];
     int port;
     int expert;
+    if (router.pattern == IN_ORDER && router.expert_order.size() > 0) begin
+      expert             = router.expert_order[router.order_index % router.expert_order.size()];
+      router.order_index = router.order_index + 1;
+      return 5'(expert);
+    end
     if (router.pattern == ROUND_ROBIN) begin
       for (int i = 0; i < PORTS; i++) begin
         port      = next_port;

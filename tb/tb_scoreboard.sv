@@ -13,6 +13,7 @@ package tb_scoreboard_pkg;
     int      expected_total [PORTS] = '{0, 0, 0, 0};
     int      sent_total     [PORTS] = '{0, 0, 0, 0};
     int      lost_total     [PORTS] = '{0, 0, 0, 0};
+    int      missing_total  [PORTS] = '{0, 0, 0, 0};
 
     // Send slots, held from a chunk's first row until the acknowledge of its
     // frame has had time to reach the engine
@@ -29,6 +30,7 @@ package tb_scoreboard_pkg;
     // ========================================================================
 
     function void expect_chunk(tb_chunk chunk);
+      chunk.tag = expected_total[chunk.port];
       expected[chunk.port].push_back(chunk);
       expected_total[chunk.port]++;
     endfunction
@@ -49,6 +51,9 @@ package tb_scoreboard_pkg;
                               received.describe()));
         return;
       end
+      if (!expected[port][0].same_as(received) && skip_to(port, received)) begin
+        return;
+      end
       if (!expected[port][0].same_as(received)) begin
         bench_error($sformatf("port %0d chunk mismatch: expected %s, received %s", port,
                               expected[port][0].describe(), received.describe()));
@@ -59,6 +64,44 @@ package tb_scoreboard_pkg;
       expected[port][0].delivered = 1'b1;
       void'(expected[port].pop_front());
       sent_total[port]++;
+    endfunction
+
+    // A frame that matches a later chunk shows that the chunks ahead of it
+    // were never delivered. Each is reported, and the check goes on from the
+    // match instead of failing every frame after it.
+    function bit skip_to(int port, tb_chunk received);
+      int      found;
+      int      next;
+      tb_chunk chunk;
+      found = -1;
+      for (int i = 1; i < expected[port].size() && found < 0; i++) begin
+        if (expected[port][i].same_as(received)) begin
+          found = i;
+        end
+      end
+      if (found < 0) begin
+        return 0;
+      end
+      next = expected[port][found].tag;
+      repeat (found) begin
+        chunk = expected[port].pop_front();
+        if (chunk.maybe_lost) begin
+          lost_total[port]++;
+        end else begin
+          missing_total[port]++;
+          bench_error($sformatf("port %0d lost chunk %0d (%0d rows from router row %0d) %s %0d",
+                                port, chunk.tag, chunk.rows, router_row(chunk),
+                                "and sent the later chunk", next));
+        end
+      end
+      expected[port][0].delivered = 1'b1;
+      void'(expected[port].pop_front());
+      sent_total[port]++;
+      return 1;
+    endfunction
+
+    function int router_row(tb_chunk chunk);
+      return int'(chunk.data[0][23:0]);
     endfunction
 
     // Chunks still owed in both directions, for a later look
@@ -124,9 +167,10 @@ package tb_scoreboard_pkg;
     endfunction
 
     // The peer restarted with renumber: the engine drops its unacknowledged
-    // frames, which are at most the eight oldest chunks still owed.
-    function void peer_renumbered(int port);
-      for (int i = 0; i < expected[port].size() && i < MAX_UNACKED; i++) begin
+    // frames that it had sent, which are at most the eight oldest chunks
+    // still owed.
+    function void peer_renumbered(int port, int sent = MAX_UNACKED);
+      for (int i = 0; i < expected[port].size() && i < sent && i < MAX_UNACKED; i++) begin
         expected[port][i].maybe_lost = 1;
       end
     endfunction
