@@ -1983,6 +1983,198 @@ module osuna_a2a_tb;
   endtask
 
   // ==========================================================================
+  // Renumber with chunks not yet sent
+  // ==========================================================================
+
+  // Peer 0 restarts with renumber at these times after a header from port 0.
+  // A frame takes 66 words, so the six cover its length.
+  localparam real RENUMBER_OFFSETS [6] = '{0.0, 11.0, 22.0, 33.0, 44.0, 55.0};
+
+  task automatic run_renumber_unsent();
+    for (int p = 0; p < PORTS; p++) begin
+      set_port_lanes(p, (p % 2 == 0) ? FAST_PERIOD : SLOW_PERIOD, SKEW_SCALE * ((p % 2 == 0) ? 1.4 : -2.1));
+    end
+    all_peers(1'b1, 16, 16);
+    peer[0].renumber_sent_only = 1'b1;
+    power_on(1'b0);
+
+    // Every row to port 0, so its send slots fill and frames go back to back
+    router.port_mask = 4'b0001;
+    traffic_on(ROUND_ROBIN);
+    wait_ns(1000.0);
+
+    foreach (RENUMBER_OFFSETS[i]) begin
+      renumber_unsent(RENUMBER_OFFSETS[i]);
+    end
+    router.port_mask = 4'hF;
+    drain(4000.0);
+    bench_note($sformatf("port 0: %0d chunks lost as allowed, %0d lost that were never sent",
+                         board.lost_total[0], board.missing_total[0]));
+  endtask
+
+  task automatic renumber_unsent(real offset_ns);
+    tb_chunk owed [$];
+    string   lost;
+    real     start;
+    wait_engine_header(0);
+    wait_ns(offset_ns);
+    foreach (board.expected[0][i]) begin
+      owed.push_back(board.expected[0][i]);
+    end
+    if (owed.size() < MAX_UNACKED) begin
+      bench_error($sformatf("renumber %0.0f ns after a header: only %0d chunks queued for port 0",
+                            offset_ns, owed.size()));
+      return;
+    end
+    peer[0].renumber_frames = -1;
+    peer_restart(4'b0001, 1'b1);
+
+    start = now_ns();
+    while (peer[0].renumber_frames < 0 || sts_link_up[0] !== 1'b1) begin
+      if (now_ns() - start > LINK_BOUND_NS) begin
+        bench_error($sformatf("port 0 not back %0.0f ns after the renumber", LINK_BOUND_NS));
+        return;
+      end
+      @(posedge core_clk);
+    end
+    bench_note($sformatf("renumber %0.0f ns after a header: peer accepted frame %0d, %s %0d, %0d %s",
+                         offset_ns, peer[0].renumber_accepted,
+                         "port 0 headers at the pins up to frame", peer[0].renumber_header,
+                         peer[0].renumber_frames, "may be lost"));
+
+    // Every chunk owed is either delivered, dropped after it was sent, or
+    // passed over by a later chunk
+    start = now_ns();
+    while (renumber_pending(owed) > 0 && now_ns() - start < LINK_BOUND_NS) begin
+      wait_ns(20.0);
+    end
+    lost = "";
+    foreach (owed[i]) begin
+      if (!owed[i].delivered && !owed[i].maybe_lost) begin
+        lost = {lost, $sformatf(" %0d", owed[i].tag)};
+      end
+    end
+    bench_note($sformatf("renumber %0.0f ns after a header: chunks %0d to %0d owed, %0d delivered",
+                         offset_ns, owed[0].tag, owed[owed.size() - 1].tag, delivered_of(owed)));
+    if (lost != "") begin
+      bench_error($sformatf("renumber %0.0f ns after a header: port 0 never sent chunks%s",
+                            offset_ns, lost));
+    end
+  endtask
+
+  function automatic int renumber_pending(tb_chunk owed [$]);
+    int pending;
+    pending = 0;
+    foreach (owed[i]) begin
+      if (!owed[i].delivered && !owed[i].maybe_lost
+          && board.expected[0].size() > 0 && owed[i].tag >= board.expected[0][0].tag) begin
+        pending++;
+      end
+    end
+    return pending;
+  endfunction
+
+  function automatic int delivered_of(tb_chunk owed [$]);
+    int delivered;
+    delivered = 0;
+    foreach (owed[i]) begin
+      delivered += int'(owed[i].delivered);
+    end
+    return delivered;
+  endfunction
+
+  // ==========================================================================
+  // Send throughput by order of destinations
+  // ==========================================================================
+
+  // The rotation is measured over 16,000 cycles, the other orders over
+  // 4,000 cycles each. Each window starts after the queues have taken up
+  // the new order.
+  localparam int  ROTATION_CYCLES = 16000;
+  localparam int  ORDER_CYCLES    = 4000;
+  localparam real ORDER_SETTLE_NS = 500.0;
+  localparam real SEND_TARGET     = 490.0;
+
+  bit     ready_watch    = 1'b0;
+  longint watch_rows     = 0;
+  longint ready_low_free = 0;
+  longint ready_low_full = 0;
+
+  always @(posedge core_clk) begin
+    if (ready_watch && board != null) begin
+      board.slots_settle(now_ns());
+      if (rt_valid && rt_ready === 1'b1) begin
+        watch_rows++;
+      end else if (rt_valid && board.slots_held < SLOTS) begin
+        ready_low_free++;
+      end else if (rt_valid) begin
+        ready_low_full++;
+      end
+    end
+  end
+
+  task automatic run_rotation();
+    real gbps;
+    for (int p = 0; p < PORTS; p++) begin
+      set_port_lanes(p, (p % 2 == 0) ? FAST_PERIOD : SLOW_PERIOD, (p < 2) ? SKEW_WORDS : -SKEW_WORDS);
+    end
+    all_peers(1'b1, 16, 16);
+    power_on(1'b0);
+
+    // Experts 0, 8, 16 and 24 go to ports 0 to 3 under the reset map
+    router.expert_order = '{0, 8, 16, 24};
+    traffic_on(IN_ORDER);
+    measure_send("ports 0 1 2 3 in turn", "rotation_tx_gbps", ROTATION_CYCLES, gbps);
+    if (ready_low_free > 0) begin
+      bench_error($sformatf("rt_ready low in %0d of %0d cycles with a send slot free (ports 0 1 2 3 in turn)",
+                            ready_low_free, ROTATION_CYCLES));
+    end
+
+    router.expert_order = '{0, 0, 8, 8, 16, 16, 24, 24};
+    measure_send("ports 0 0 1 1 2 2 3 3 in turn", "pairs_tx_gbps", ORDER_CYCLES, gbps);
+
+    router.pattern = RANDOM;
+    measure_send("random experts", "random_tx_gbps", ORDER_CYCLES, gbps);
+    drain(4000.0);
+  endtask
+
+  task automatic measure_send(string order, string figure, int cycles, output real gbps);
+    real    window_ns;
+    longint words;
+    router.order_index = 0;
+    window_ns          = real'(cycles) * core_period_ns;
+    window_start_ns    = now_ns() + ORDER_SETTLE_NS;
+    window_end_ns      = window_start_ns + window_ns;
+    for (int p = 0; p < PORTS; p++) begin
+      peer[p].transmit_words = 0;
+    end
+    wait_ns(ORDER_SETTLE_NS);
+
+    watch_rows     = 0;
+    ready_low_free = 0;
+    ready_low_full = 0;
+    ready_watch    = 1'b1;
+    wait_ns(window_end_ns - now_ns());
+    ready_watch    = 1'b0;
+
+    // Frames still on the lanes carry words of the window
+    wait_ns(200.0);
+    words = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      words += peer[p].transmit_words;
+    end
+    gbps = real'(words) * 128.0 / window_ns;
+    $display("FIGURE %s %0.1f", figure, gbps);
+    $display("RESULT send %0.1f Gb/s, rows to %s: %0.3f rows a cycle, rt_ready low in %0d cycles %s, %0d %s",
+             gbps, order, real'(watch_rows) / real'(cycles), ready_low_free, "with a send slot free",
+             ready_low_full, "with every slot held");
+    if (gbps < SEND_TARGET) begin
+      bench_error($sformatf("send %0.1f Gb/s with rows to %s, below %0.0f Gb/s", gbps, order,
+                            SEND_TARGET));
+    end
+  endtask
+
+  // ==========================================================================
   // Directed case from the reference model
   // ==========================================================================
 
@@ -3569,20 +3761,22 @@ module osuna_a2a_tb;
     bench_note($sformatf("run %s, seed %0d, core_clk %0.4f ns", test_name, seed, core_period_ns));
 
     case (test_name)
-      "workload":     run_workload();
-      "crc":          run_crc();
-      "double":       run_double();
-      "credit":       run_credit();
-      "tails":        run_tails();
-      "skew":         run_skew();
-      "config":       run_config();
-      "resets":       run_resets();
-      "reset_min":    run_reset_min();
-      "reset_sweep":  run_reset_sweep();
-      "directed":     run_directed();
-      "release":      run_release();
-      "restart":      run_restart();
-      default:        bench_error({"unknown run ", test_name});
+      "workload":        run_workload();
+      "crc":             run_crc();
+      "double":          run_double();
+      "credit":          run_credit();
+      "tails":           run_tails();
+      "skew":            run_skew();
+      "config":          run_config();
+      "resets":          run_resets();
+      "reset_min":       run_reset_min();
+      "reset_sweep":     run_reset_sweep();
+      "directed":        run_directed();
+      "release":         run_release();
+      "restart":         run_restart();
+      "renumber_unsent": run_renumber_unsent();
+      "rotation":        run_rotation();
+      default:           bench_error({"unknown run ", test_name});
     endcase
     finish_run();
   end
