@@ -810,6 +810,7 @@ module osuna_a2a_tb;
     end
     check_latency_conditions();
     check_early_releases();
+    send_orders();
   endtask
 
   // Releases given while their reads still ran must have been held
@@ -1403,6 +1404,7 @@ module osuna_a2a_tb;
     peer_restart(4'b1111, 1'b1);
     core_reset(40.0);
     wait_ns(400.0);
+    restart_unsent();
 
     // Then the same link on a round trip of about 300 ns
     restart_late();
@@ -1990,15 +1992,15 @@ module osuna_a2a_tb;
   // A frame takes 66 words, so the six cover its length.
   localparam real RENUMBER_OFFSETS [6] = '{0.0, 11.0, 22.0, 33.0, 44.0, 55.0};
 
-  task automatic run_renumber_unsent();
-    for (int p = 0; p < PORTS; p++) begin
-      set_port_lanes(p, (p % 2 == 0) ? FAST_PERIOD : SLOW_PERIOD, SKEW_SCALE * ((p % 2 == 0) ? 1.4 : -2.1));
-    end
-    all_peers(1'b1, 16, 16);
+  // Every row goes to port 0, so its send slots fill and its frames go back
+  // to back with more chunks fetched behind them
+  task automatic restart_unsent();
+    int lost;
+    int missing;
+    bench_note("renumber with frames fetched and not yet sent");
     peer[0].renumber_sent_only = 1'b1;
-    power_on(1'b0);
-
-    // Every row to port 0, so its send slots fill and frames go back to back
+    lost    = board.lost_total[0];
+    missing = board.missing_total[0];
     router.port_mask = 4'b0001;
     traffic_on(ROUND_ROBIN);
     wait_ns(1000.0);
@@ -2006,10 +2008,10 @@ module osuna_a2a_tb;
     foreach (RENUMBER_OFFSETS[i]) begin
       renumber_unsent(RENUMBER_OFFSETS[i]);
     end
-    router.port_mask = 4'hF;
-    drain(4000.0);
     bench_note($sformatf("port 0: %0d chunks lost as allowed, %0d lost that were never sent",
-                         board.lost_total[0], board.missing_total[0]));
+                         board.lost_total[0] - lost, board.missing_total[0] - missing));
+    router.port_mask = 4'hF;
+    traffic_on(RANDOM);
   endtask
 
   task automatic renumber_unsent(real offset_ns);
@@ -2113,13 +2115,12 @@ module osuna_a2a_tb;
     end
   end
 
-  task automatic run_rotation();
+  // Follows the workload on its lanes and peers. The window figures of the
+  // workload are printed before this starts, because each window here
+  // restarts the word counts.
+  task automatic send_orders();
     real gbps;
-    for (int p = 0; p < PORTS; p++) begin
-      set_port_lanes(p, (p % 2 == 0) ? FAST_PERIOD : SLOW_PERIOD, (p < 2) ? SKEW_WORDS : -SKEW_WORDS);
-    end
-    all_peers(1'b1, 16, 16);
-    power_on(1'b0);
+    bench_note("send throughput by order of destinations");
 
     // Experts 0, 8, 16 and 24 go to ports 0 to 3 under the reset map
     router.expert_order = '{0, 8, 16, 24};
@@ -3761,22 +3762,20 @@ module osuna_a2a_tb;
     bench_note($sformatf("run %s, seed %0d, core_clk %0.4f ns", test_name, seed, core_period_ns));
 
     case (test_name)
-      "workload":        run_workload();
-      "crc":             run_crc();
-      "double":          run_double();
-      "credit":          run_credit();
-      "tails":           run_tails();
-      "skew":            run_skew();
-      "config":          run_config();
-      "resets":          run_resets();
-      "reset_min":       run_reset_min();
-      "reset_sweep":     run_reset_sweep();
-      "directed":        run_directed();
-      "release":         run_release();
-      "restart":         run_restart();
-      "renumber_unsent": run_renumber_unsent();
-      "rotation":        run_rotation();
-      default:           bench_error({"unknown run ", test_name});
+      "workload":     run_workload();
+      "crc":          run_crc();
+      "double":       run_double();
+      "credit":       run_credit();
+      "tails":        run_tails();
+      "skew":         run_skew();
+      "config":       run_config();
+      "resets":       run_resets();
+      "reset_min":    run_reset_min();
+      "reset_sweep":  run_reset_sweep();
+      "directed":     run_directed();
+      "release":      run_release();
+      "restart":      run_restart();
+      default:        bench_error({"unknown run ", test_name});
     endcase
     finish_run();
   end
