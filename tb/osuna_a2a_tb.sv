@@ -1378,8 +1378,9 @@ module osuna_a2a_tb;
   task automatic run_restart();
     for (int p = 0; p < PORTS; p++) begin
       set_port_lanes(p, (p % 2 == 0) ? FAST_PERIOD : SLOW_PERIOD, SKEW_SCALE * ((p % 2 == 0) ? -3.2 : 4.4));
-      peer[p].marker_interval = 150;
-      peer[p].nack_allowed    = 1'b1;
+      peer[p].marker_interval    = 150;
+      peer[p].nack_allowed       = 1'b1;
+      peer[p].renumber_sent_only = 1'b1;
     end
     all_peers(1'b1, 4, 16);
     power_on(1'b0);
@@ -1998,7 +1999,6 @@ module osuna_a2a_tb;
     int lost;
     int missing;
     bench_note("renumber with frames fetched and not yet sent");
-    peer[0].renumber_sent_only = 1'b1;
     lost    = board.lost_total[0];
     missing = board.missing_total[0];
     router.port_mask = 4'b0001;

@@ -492,6 +492,7 @@ module tb_peer #(
     control.relax(3000.0);
     if (control.restart_renumber) begin
       control.renumber_accepted = last_accepted;
+      control.renumber_frames   = -1;
       pins_watch                = 1'b1;
       renumber_state();
       nack_count    = 2'd0;
@@ -844,7 +845,7 @@ module tb_peer #(
   endfunction
 
   // The engine has taken our renumber request by now, and dropped at most
-  // its eight unacknowledged frames.
+  // its eight unacknowledged frames, or only those it had sent.
   function automatic void enter_run();
     if (renumber_owed) begin
       renumber_owed = 1'b0;
