@@ -1777,13 +1777,11 @@ module osuna_a2a_tb;
     endcase
   endfunction
 
-  // Router rows to every port, the marker value on one lane of one data word
-  // of each chunk. Each chunk must reach its peer.
-  task automatic marker_rows_out();
+  // Router rows to every port, the marker value in one data word of each
+  // chunk. Each chunk must reach its peer.
+  task automatic marker_rows_out(int data_word [PORTS], int lanes [PORTS]);
     trace_item_t  item;
     int           experts [$];
-    int           data_word [PORTS] = '{7, 2, 2, 4};
-    int           lanes [PORTS]     = '{MARKER_UPPER, MARKER_UPPER, MARKER_LOWER, MARKER_LOWER};
     int           sent [PORTS];
     logic [511:0] rows [2];
     bit           done;
@@ -1884,7 +1882,8 @@ module osuna_a2a_tb;
   // that a link lost to a chunk coming in cannot hold them back.
   task automatic marker_in_data();
     bench_note("marker value in frame data");
-    marker_rows_out();
+    marker_rows_out('{7, 2, 2, 4}, '{MARKER_UPPER, MARKER_UPPER, MARKER_LOWER, MARKER_LOWER});
+    marker_rows_out('{0, 5, 3, 7}, '{MARKER_BOTH, MARKER_BOTH, MARKER_BOTH, MARKER_BOTH});
 
     // Loopback keeps the peers from making chunks of their own, and no
     // engine frame is due to return while these are out

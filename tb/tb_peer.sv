@@ -1119,8 +1119,11 @@ module tb_peer #(
     marker    = is_marker(word);
     filler    = marker || (link_word && word[127:120] != WORD_HEADER);
 
-    // Marker rules of the engine
-    if (marker) begin
+    // Marker rules of the engine. Inside a frame the marker value is data,
+    // so it neither counts as a marker nor fails the run. While relaxed it
+    // still counts, because a reset can cut a frame and the markers sent
+    // after the reset then fall into the words still counted for it.
+    if (marker && (parse_state != PARSE_FRAME || relaxed())) begin
       engine_since_marker = 0;
       engine_marker_seen  = 1'b1;
     end else begin
@@ -1189,9 +1192,6 @@ module tb_peer #(
       end
       default: begin
         if (receive_index < receive_words) begin
-          if (marker && !relaxed()) begin
-            bench_error($sformatf("port %0d sent a marker inside frame %0d", PORT, receive_seq));
-          end
           receive_data[receive_index]  = word;
           receive_times[receive_index] = now_ns();
           rewind_other_words += int'(rewind_taken());
