@@ -810,6 +810,7 @@ module osuna_a2a_tb;
     end
     check_latency_conditions();
     check_early_releases();
+    send_orders();
   endtask
 
   // Releases given while their reads still ran must have been held
@@ -1377,8 +1378,9 @@ module osuna_a2a_tb;
   task automatic run_restart();
     for (int p = 0; p < PORTS; p++) begin
       set_port_lanes(p, (p % 2 == 0) ? FAST_PERIOD : SLOW_PERIOD, SKEW_SCALE * ((p % 2 == 0) ? -3.2 : 4.4));
-      peer[p].marker_interval = 150;
-      peer[p].nack_allowed    = 1'b1;
+      peer[p].marker_interval    = 150;
+      peer[p].nack_allowed       = 1'b1;
+      peer[p].renumber_sent_only = 1'b1;
     end
     all_peers(1'b1, 4, 16);
     power_on(1'b0);
@@ -1403,6 +1405,7 @@ module osuna_a2a_tb;
     peer_restart(4'b1111, 1'b1);
     core_reset(40.0);
     wait_ns(400.0);
+    restart_unsent();
 
     // Then the same link on a round trip of about 300 ns
     restart_late();
@@ -1774,13 +1777,11 @@ module osuna_a2a_tb;
     endcase
   endfunction
 
-  // Router rows to every port, the marker value on one lane of one data word
-  // of each chunk. Each chunk must reach its peer.
-  task automatic marker_rows_out();
+  // Router rows to every port, the marker value in one data word of each
+  // chunk. Each chunk must reach its peer.
+  task automatic marker_rows_out(int data_word [PORTS], int lanes [PORTS]);
     trace_item_t  item;
     int           experts [$];
-    int           data_word [PORTS] = '{7, 2, 2, 4};
-    int           lanes [PORTS]     = '{MARKER_UPPER, MARKER_UPPER, MARKER_LOWER, MARKER_LOWER};
     int           sent [PORTS];
     logic [511:0] rows [2];
     bit           done;
@@ -1881,7 +1882,8 @@ module osuna_a2a_tb;
   // that a link lost to a chunk coming in cannot hold them back.
   task automatic marker_in_data();
     bench_note("marker value in frame data");
-    marker_rows_out();
+    marker_rows_out('{7, 2, 2, 4}, '{MARKER_UPPER, MARKER_UPPER, MARKER_LOWER, MARKER_LOWER});
+    marker_rows_out('{0, 5, 3, 7}, '{MARKER_BOTH, MARKER_BOTH, MARKER_BOTH, MARKER_BOTH});
 
     // Loopback keeps the peers from making chunks of their own, and no
     // engine frame is due to return while these are out
@@ -2001,6 +2003,196 @@ module osuna_a2a_tb;
     settle_peers();
     if (sts_lane_error !== 8'h0) begin
       bench_error($sformatf("after test mode and the resets: sts_lane_error %b", sts_lane_error));
+    end
+  endtask
+
+  // ==========================================================================
+  // Renumber with chunks not yet sent
+  // ==========================================================================
+
+  // Peer 0 restarts with renumber at these times after a header from port 0.
+  // A frame takes 66 words, so the six cover its length.
+  localparam real RENUMBER_OFFSETS [6] = '{0.0, 11.0, 22.0, 33.0, 44.0, 55.0};
+
+  // Every row goes to port 0, so its send slots fill and its frames go back
+  // to back with more chunks fetched behind them
+  task automatic restart_unsent();
+    int lost;
+    int missing;
+    bench_note("renumber with frames fetched and not yet sent");
+    lost    = board.lost_total[0];
+    missing = board.missing_total[0];
+    router.port_mask = 4'b0001;
+    traffic_on(ROUND_ROBIN);
+    wait_ns(1000.0);
+
+    foreach (RENUMBER_OFFSETS[i]) begin
+      renumber_unsent(RENUMBER_OFFSETS[i]);
+    end
+    bench_note($sformatf("port 0: %0d chunks lost as allowed, %0d lost that were never sent",
+                         board.lost_total[0] - lost, board.missing_total[0] - missing));
+    router.port_mask = 4'hF;
+    traffic_on(RANDOM);
+  endtask
+
+  task automatic renumber_unsent(real offset_ns);
+    tb_chunk owed [$];
+    string   lost;
+    real     start;
+    wait_engine_header(0);
+    wait_ns(offset_ns);
+    foreach (board.expected[0][i]) begin
+      owed.push_back(board.expected[0][i]);
+    end
+    if (owed.size() < MAX_UNACKED) begin
+      bench_error($sformatf("renumber %0.0f ns after a header: only %0d chunks queued for port 0",
+                            offset_ns, owed.size()));
+      return;
+    end
+    peer[0].renumber_frames = -1;
+    peer_restart(4'b0001, 1'b1);
+
+    start = now_ns();
+    while (peer[0].renumber_frames < 0 || sts_link_up[0] !== 1'b1) begin
+      if (now_ns() - start > LINK_BOUND_NS) begin
+        bench_error($sformatf("port 0 not back %0.0f ns after the renumber", LINK_BOUND_NS));
+        return;
+      end
+      @(posedge core_clk);
+    end
+    bench_note($sformatf("renumber %0.0f ns after a header: peer accepted frame %0d, %s %0d, %0d %s",
+                         offset_ns, peer[0].renumber_accepted,
+                         "port 0 headers at the pins up to frame", peer[0].renumber_header,
+                         peer[0].renumber_frames, "may be lost"));
+
+    // Every chunk owed is either delivered, dropped after it was sent, or
+    // passed over by a later chunk
+    start = now_ns();
+    while (renumber_pending(owed) > 0 && now_ns() - start < LINK_BOUND_NS) begin
+      wait_ns(20.0);
+    end
+    lost = "";
+    foreach (owed[i]) begin
+      if (!owed[i].delivered && !owed[i].maybe_lost) begin
+        lost = {lost, $sformatf(" %0d", owed[i].tag)};
+      end
+    end
+    bench_note($sformatf("renumber %0.0f ns after a header: chunks %0d to %0d owed, %0d delivered",
+                         offset_ns, owed[0].tag, owed[owed.size() - 1].tag, delivered_of(owed)));
+    if (lost != "") begin
+      bench_error($sformatf("renumber %0.0f ns after a header: port 0 never sent chunks%s",
+                            offset_ns, lost));
+    end
+  endtask
+
+  function automatic int renumber_pending(tb_chunk owed [$]);
+    int pending;
+    pending = 0;
+    foreach (owed[i]) begin
+      if (!owed[i].delivered && !owed[i].maybe_lost
+          && board.expected[0].size() > 0 && owed[i].tag >= board.expected[0][0].tag) begin
+        pending++;
+      end
+    end
+    return pending;
+  endfunction
+
+  function automatic int delivered_of(tb_chunk owed [$]);
+    int delivered;
+    delivered = 0;
+    foreach (owed[i]) begin
+      delivered += int'(owed[i].delivered);
+    end
+    return delivered;
+  endfunction
+
+  // ==========================================================================
+  // Send throughput by order of destinations
+  // ==========================================================================
+
+  // The rotation is measured over 16,000 cycles, the other orders over
+  // 4,000 cycles each. Each window starts after the queues have taken up
+  // the new order.
+  localparam int  ROTATION_CYCLES = 16000;
+  localparam int  ORDER_CYCLES    = 4000;
+  localparam real ORDER_SETTLE_NS = 500.0;
+  localparam real SEND_TARGET     = 490.0;
+
+  bit     ready_watch    = 1'b0;
+  longint watch_rows     = 0;
+  longint ready_low_free = 0;
+  longint ready_low_full = 0;
+
+  always @(posedge core_clk) begin
+    if (ready_watch && board != null) begin
+      board.slots_settle(now_ns());
+      if (rt_valid && rt_ready === 1'b1) begin
+        watch_rows++;
+      end else if (rt_valid && board.slots_held < SLOTS) begin
+        ready_low_free++;
+      end else if (rt_valid) begin
+        ready_low_full++;
+      end
+    end
+  end
+
+  // Follows the workload on its lanes and peers. The window figures of the
+  // workload are printed before this starts, because each window here
+  // restarts the word counts.
+  task automatic send_orders();
+    real gbps;
+    bench_note("send throughput by order of destinations");
+
+    // Experts 0, 8, 16 and 24 go to ports 0 to 3 under the reset map
+    router.expert_order = '{0, 8, 16, 24};
+    traffic_on(IN_ORDER);
+    measure_send("ports 0 1 2 3 in turn", "rotation_tx_gbps", ROTATION_CYCLES, gbps);
+    if (ready_low_free > 0) begin
+      bench_error($sformatf("rt_ready low in %0d of %0d cycles with a send slot free (ports 0 1 2 3 in turn)",
+                            ready_low_free, ROTATION_CYCLES));
+    end
+
+    router.expert_order = '{0, 0, 8, 8, 16, 16, 24, 24};
+    measure_send("ports 0 0 1 1 2 2 3 3 in turn", "pairs_tx_gbps", ORDER_CYCLES, gbps);
+
+    router.pattern = RANDOM;
+    measure_send("random experts", "random_tx_gbps", ORDER_CYCLES, gbps);
+    drain(4000.0);
+  endtask
+
+  task automatic measure_send(string order, string figure, int cycles, output real gbps);
+    real    window_ns;
+    longint words;
+    router.order_index = 0;
+    window_ns          = real'(cycles) * core_period_ns;
+    window_start_ns    = now_ns() + ORDER_SETTLE_NS;
+    window_end_ns      = window_start_ns + window_ns;
+    for (int p = 0; p < PORTS; p++) begin
+      peer[p].transmit_words = 0;
+    end
+    wait_ns(ORDER_SETTLE_NS);
+
+    watch_rows     = 0;
+    ready_low_free = 0;
+    ready_low_full = 0;
+    ready_watch    = 1'b1;
+    wait_ns(window_end_ns - now_ns());
+    ready_watch    = 1'b0;
+
+    // Frames still on the lanes carry words of the window
+    wait_ns(200.0);
+    words = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      words += peer[p].transmit_words;
+    end
+    gbps = real'(words) * 128.0 / window_ns;
+    $display("FIGURE %s %0.1f", figure, gbps);
+    $display("RESULT send %0.1f Gb/s, rows to %s: %0.3f rows a cycle, rt_ready low in %0d cycles %s, %0d %s",
+             gbps, order, real'(watch_rows) / real'(cycles), ready_low_free, "with a send slot free",
+             ready_low_full, "with every slot held");
+    if (gbps < SEND_TARGET) begin
+      bench_error($sformatf("send %0.1f Gb/s with rows to %s, below %0.0f Gb/s", gbps, order,
+                            SEND_TARGET));
     end
   endtask
 
