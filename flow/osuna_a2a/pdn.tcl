@@ -16,7 +16,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 10.800 -offset 0.300
+# The rows that end at an SRAM's pin edge are fed from one side only, and
+# hold the banks' clock and input buffers. At 10.8 um an end stood up to
+# 10.6 um from its last M5 strap, and a clock buffer there read 2.46% of
+# static drop (run t32), so M5 stands at 5.4 um as in the partitions.
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.800 -offset 0.513
 # At 43.2 um on M8 and M9 and 21.6 um on M7 the static drop reached 3.4%
 # (run t6), over the top's 2.2%, spread across the SRAM row.
