@@ -182,7 +182,7 @@ block are listed below.
    layer   pitch       width        joins
    ======  ==========  ===========  ======================================
    M1, M2  each row    0.018 um     cell rails
-   M5      10.8 um     0.120 um     M2 rails, SRAM M4 supply stripes
+   M5      5.4 um      0.120 um     M2 rails, SRAM M4 supply stripes
    M6      10.8 um     0.288 um     M5
    M7      10.8 um     0.544 um     M6, the partitions' M6 supply pins
    M8      21.6 um     1.600 um     M7
@@ -221,11 +221,11 @@ mode.
    ===========  ==========================  ================  ====================================
    chain        functional clock            flops             ports
    ===========  ==========================  ================  ====================================
-   0 to 3       ``core_clk`` (block)        5,510 each        west edge
-   4 + 4p       ``core_clk`` (partition p)  6,508             south edge, west of partition p
+   0 to 3       ``core_clk`` (block)        5,799 each        west edge
+   4 + 4p       ``core_clk`` (partition p)  6,523             south edge, west of partition p
    5 + 4p       ``rx_clk_<2p>``             587               south edge, west of partition p
    6 + 4p       ``rx_clk_<2p+1>``           587               south edge, west of partition p
-   7 + 4p       ``tx_clk_<p>``              213               south edge, west of partition p
+   7 + 4p       ``tx_clk_<p>``              222               south edge, west of partition p
    ===========  ==========================  ================  ====================================
 
 Every partition copy has the same chains. Every chain shifts on
@@ -273,8 +273,8 @@ layouts, without crosstalk.
 
 The arcs of ``rx_clk_0``, ``rx_clk_1`` and ``tx_clk`` in the partition's
 views count from the mean arrival of that clock at the partition's
-registers, as its budgets do (149.2, 147.8 and 173.4 ps after the pin at
-SS in run p22). The block's views are written from its layout with those
+registers, as its budgets do (154.2, 149.7 and 162.3 ps after the pin at
+SS in run p25). The block's views are written from its layout with those
 partition views, so their lane and transmit arcs count from the same
 reference. At both levels the insertion from the pin is given by the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock

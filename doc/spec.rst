@@ -184,7 +184,7 @@ The units of ``osuna_a2a`` are listed below.
 ----------------
 
 The requirements estimate the top's own logic at about 20,000 cells. Its
-synthesis gives 50,222 cells, 22,042 of them registers, and the top is
+synthesis gives 53,412 cells, 23,198 of them registers, and the top is
 planned at that size. The estimate is below the registers alone, because
 the wide state takes 12,960 of them: the staging registers (4 ports x
 8 entries of 137 bits), the pair queue (three pairs of 1,024 bits), the
@@ -194,38 +194,39 @@ the sign-off bar of 60,000 cells, which is 1.5 times its setting of
 40,000.
 
 The cells of each unit are listed below, as ``flow/cell_counts.py`` counts
-them in the synthesized netlist of run t18 (commit 7d23882), which
-is the same unit for unit as that of commit 60e6a06. A clock gate counts
-with the registers that it clocks, and other logic with the unit whose
-registers it feeds. The crossbars are the four port word selects behind
-the send banks' read registers and the bank inputs that more than one unit
-drives.
+them in the synthesized netlist of run t32 (commit 3091b17). A clock gate
+counts with the registers that it clocks, and other logic with the unit
+whose registers it feeds. The crossbars are the four port word selects
+behind the send banks' read registers and the bank inputs that more than
+one unit drives.
 
 .. table:: Top cells by unit, synthesized
 
    ==================  ===============================  =========  ========
    unit                RTL                              registers  cells
    ==================  ===============================  =========  ========
-   staging             a2a_rcv_stage                        4,384     5,793
-   pair queue          a2a_chunker (pq_*)                   2,080     5,624
-   matmul reader       a2a_mm_reader                        2,596     9,017
-   header tables       a2a_hdr_table                        3,456     4,554
-   semaphore table     a2a_sem_table                          685     4,304
-   crossbars           port word selects, bank inputs           0     5,537
-   chunker             a2a_chunker (other)                  4,049     6,706
-   port streams        a2a_snd_stream                       1,476     3,932
-   window read side    a2a_snd_window, a2a_rcv_window       2,078     2,563
-   command decoder     a2a_cmd_decoder                        251       702
-   integration         osuna_a2a                              987     1,490
-   total                                                   22,042    50,222
+   staging             a2a_rcv_stage                        4,384     5,789
+   pair queue          a2a_chunker (pq_*)                   3,123     8,440
+   matmul reader       a2a_mm_reader                        2,596     9,101
+   header tables       a2a_hdr_table                        3,456     4,339
+   semaphore table     a2a_sem_table                          685     4,461
+   release hold        a2a_rel_hold                           109     1,006
+   crossbars           port word selects, bank inputs           0     5,018
+   chunker             a2a_chunker (other)                  4,053     6,255
+   port streams        a2a_snd_stream                       1,476     4,036
+   window read side    a2a_snd_window, a2a_rcv_window       2,078     2,591
+   command decoder     a2a_cmd_decoder                        251       660
+   integration         osuna_a2a                              987     1,716
+   total                                                   23,198    53,412
    ==================  ===============================  =========  ========
 
 The requirements give the whole hierarchy as about 108,000 placed cells,
 from 22,000 a partition and 20,000 for the top. The placed cells of
-release 1.0 (runs p17 and t20, commit e3010c3) and release 1.1 (runs p22
-and t29) are compared with that figure below. They are counted by the
-same script in the final layouts, without taps and fillers (decaps among
-them), and the partition counts four times.
+release 1.0 (runs p17 and t20, commit e3010c3), release 1.1 (runs p22
+and t29, commit 35d4db1) and release 1.3 (runs p25 and t33) are compared
+with that figure below. They are counted by the same script in the final
+layouts, without taps and fillers (decaps among them), and the partition
+counts four times.
 
 .. table:: Placed cells of the hierarchy
 
@@ -238,18 +239,21 @@ them), and the partition counts four times.
    a2a_port      4       p22         22,727       26,591       106,364
    osuna_a2a     1       t29         50,222       69,052        69,052
    release 1.1                                                 175,416
+   a2a_port      4       p25         22,900       26,618       106,472
+   osuna_a2a     1       t33         53,412       71,723        71,723
+   release 1.3                                                 178,195
    requirement                                                 108,000
    ============  ======  =====  ===========  ===========  ============
 
-The hierarchy comes to 1.6 times the requirement, which the synthesized
-cells already exceed. Of the top's 69,052 placed cells, 4,509 are hold
-buffers, 9,895 repair cells and ties, 2,998 clock tree cells and 1,673
-port buffers. In release 1.0 the top held 28,301 hold buffers. Most stood on
-scan links between flops on different clock leaves, on SRAM data inputs
-of banks clocked after their writers, and on ends that met hold without
-them, which the router's hold repair had padded beyond the flow's margin.
-Now the chains are ordered leaf by leaf after the tree, the banks are
-clocked ahead of their writers, and hold is repaired only where the
+The hierarchy comes to 1.65 times the requirement, which the synthesized
+cells already exceed. Of the top's 71,723 placed cells, 3,893 are hold
+buffers, 9,986 repair cells and ties, 3,063 clock tree cells and 1,651
+port buffers. In release 1.0 the top held 28,301 hold buffers. Most stood
+on scan links between flops on different clock leaves, on SRAM data
+inputs of banks clocked after their writers, and on ends that met hold
+without them, which the router's hold repair had padded beyond the flow's
+margin. Now the chains are ordered leaf by leaf after the tree, the banks
+are clocked ahead of their writers, and hold is repaired only where the
 routed layout misses the margin.
 
 The hold margins that the layout keeps are derived below. The 8 ps of
@@ -657,9 +661,11 @@ the 45 um that about 1,100 horizontal crossbar wires need. The router pair
 queue, the matmul reader and the header tables sit between the SRAM row and
 the north edge, with slice ``j`` of ``rt_data`` and ``mm_data`` above
 group ``j``. The command channel and the configuration registers sit at the
-west edge. Signals route on M2 to M7. The grid has M5, M6 and M7 straps at
-10.8 um and an M8 and M9 mesh at 21.6 um that joins each partition's M6
-pins through M7 and M8.
+west edge. Signals route on M2 to M7. The grid has M5 straps at 5.4 um,
+M6 and M7 straps at 10.8 um and an M8 and M9 mesh at 21.6 um that joins
+each partition's M6 pins through M7 and M8. The rows that end at an SRAM's
+pin edge are fed from one side only and hold the banks' clock and input
+buffers, so M5 stands as close as in the partitions.
 
 Each SRAM bank's clock pin is taken off the tree builder's macro tree and
 fed by a buffer of its own from the register tree, three buffer levels
