@@ -72,6 +72,12 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_KEEP_OVERFLOW      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN      = 5
+
+# Setup margin kept from the repair against the tree on. Sign-off read a
+# 600 ps scan link between units 12 ps worse than the flow did (run t33,
+# -6.0 ps against +6.7 ps), so long wires get the margin that the
+# partition keeps.
+export SETUP_SLACK_MARGIN     = 15
 export PRE_DETAIL_PLACE_TCL   = $(LEVEL_DIR)/lane_buffers.tcl
 export PORT_BUFFER_CELL       = BUFx4_ASAP7_75t_L
 export LANE_BUFFER_CELL       = BUFx2_ASAP7_75t_R
