@@ -284,75 +284,62 @@ in the arcs of both levels.
 9. Sign-off state
 =================
 
-Release 1.1 is commit 35d4db1. The block and its partitions come from
-runs p22 (partition) and t29 (block), built by ``make signoff`` from a
-fresh clone with an empty build folder and four layout threads. Both
-levels give ``SIGNOFF PASS`` under the release bars, and every own check,
-the scan shift test and the scan trace of every chain pass. Against
-release 1.0 (commit e3010c3, runs p17 and t20), the RTL is unchanged and
-the layouts are new: the partition's outline is 128.304 x 64.260 um, and
-the block places 69,052 cells in place of 94,587. The README lists the
-measured figures against the targets. The items still open are listed
-below.
+Release 1.3 is the block and partition of runs p26 and t36, built by
+``make signoff`` from a fresh clone with an empty build folder and four
+layout threads, with the same layouts as runs p25 and t35. Against
+release 1.1 (commit 35d4db1, runs p22 and t29), both levels are laid out
+anew from the RTL. The README lists the measured figures against the
+targets and the sign-off verdict of each level. The items still open are
+listed below.
 
 .. table:: Open items
 
    ==========================================  ==============================================
    item                                        state
    ==========================================  ==============================================
+   placed cells of the block                   72,634 against the goal of 70,000 of release
+                                               1.1, listed in the pending list
    DRC                                         run on the windows that the sign-off command samples
-   mutant survivors                            partition 25, 97, 100 and top 107, within the bars
    scan capture cycle                          not timed
-   placed cells of the hierarchy               175,416 against about 108,000 in the requirements
+   placed cells of the hierarchy               179,106 against about 108,000 in the requirements
    ==========================================  ==============================================
 
-10. Release 1.2
-===============
+10. Changes since release 1.1
+=============================
 
-Release 1.2 changes one rule of the matmul read port: a slot may be
+Release 1.2 changed one rule of the matmul read port: a slot may be
 released while reads of it are still delivering rows, and the release
 waits for them (interface specification, section 5.1). A release that no
 read protects takes the same cycles as in release 1.1. The matmul engine
 can therefore release a slot as soon as it has requested its last read.
 The slot then stops counting against its port's quota two cycles after the
 release takes effect, at the earliest five cycles after the read's last
-row. No port, pin, command or other rule changes.
+row.
 
-Release 1.2 is release 1.1's routed block with the release hold added by
-ECO, and it uses release 1.1's partition views and GDS as they are. The
-die, the pins and their order, the partitions' places, every cell of
-release 1.1 and the clock tree are unchanged, which the sign-off command's
-frozen check confirms against release 1.1's routed block. What changes for
-the chip is listed below.
+Release 1.3 keeps that rule and mends four faults of the link ports and
+the router side. No port, pin, command or other rule changes. What changes
+for the chip is listed below.
 
-.. table:: Changes of release 1.2 for the chip
+.. table:: Changes of release 1.3 for the chip
 
    ===============================  ==================================================
    item                             change
    ===============================  ==================================================
-   cell and views                   the same cell ``osuna_a2a``, handed off in the
-                                    folder ``osuna_a2a_eco1`` beside release 1.1's
-   Liberty                          the arcs of ``mm_rel_valid``, ``mm_rel_slot``,
-                                    ``mm_req_valid``, ``mm_req_slot`` and ``mm_ready``,
-                                    which now also reach the release hold
-   scan chain 2                     5,619 flops in place of 5,510, with the 109 flops
-                                    of the release hold
-   cells                            1,246 added: 973 of the release hold
-                                    (``u_rel_hold.*``) and 273 buffers and
-                                    inverters that repair put on its nets
-                                    (``u_rel_hold_repair.*``); hold buffers on
-                                    release 1.1's paths would be ``eco_hold_fix*``,
-                                    and release 1.2 has none
+   link receive                     frame data with the marker value on one lane is
+                                    accepted as data (interface specification,
+                                    section 6.3)
+   renumber request                 chunks fetched but never sent are kept and sent
+                                    (section 6.6)
+   router side                      rows to the four ports in turn are taken at one
+                                    a cycle while send slots are free
+   layout                           both levels laid out anew: new GDS, LEF,
+                                    Liberty, netlists and SPEF of the block and the
+                                    partition; the die, the pins and their order
+                                    and the partitions' places are unchanged
+   scan chains                      5,799 flops in each of the block's chains 0 to 3,
+                                    and 6,523, 587, 587 and 222 in each partition
+   power grid                       the block's M5 straps at 5.4 um
    ===============================  ==================================================
 
-The ECO is rebuilt by ``make eco-layout`` from release 1.1's routed block,
-and ``make handoff`` writes both releases' views. Release 1.2's block is
-run e4 (commit 5473977), rebuilt from a fresh clone as run e5 with the
-same layout. Since run e1 it adds 1,246 cells in place of 1,459, the
-release hold's logic was rewritten with the same registers and next-state
-functions, and its repair cells and any hold buffers on release 1.1's
-paths carry names of their own. Ports, pins, the partitions' places, the
-scan chains and the function are as in run e1, and the setup slack at the
-top, on the release pins' paths, is +8.3 ps in place of +12.8 ps. The
-sign-off command's own goal of 700 added cells is still missed and listed.
-Its release run under the sign-off command's release bars passed 30 checks and failed only that goal, which the release bars do not allow to stay open.
+Release 1.2 was an ECO on release 1.1's routed block. Its scripts and
+patches stay in the tree and run at commit 5a74623, outside the build.
