@@ -6,16 +6,16 @@
 set -uo pipefail
 
 usage() {
-  echo "usage: $0 BUILD OUT [a2a_port=RUN] [osuna_a2a=RUN] [osuna_a2a_eco1=RUN]"
+  echo "usage: $0 BUILD OUT [a2a_port=RUN] [osuna_a2a=RUN]"
   exit 2
 }
 [ $# -ge 2 ] || usage
 build=$(realpath "$1")
 final_out=$(realpath -m "$2")
 shift 2
-declare -A runs=([a2a_port]=- [osuna_a2a]=- [osuna_a2a_eco1]=-)
+declare -A runs=([a2a_port]=- [osuna_a2a]=-)
 for pair in "$@"; do
-  [[ $pair =~ ^(a2a_port|osuna_a2a|osuna_a2a_eco1)=([A-Za-z0-9._-]+)$ ]] || usage
+  [[ $pair =~ ^(a2a_port|osuna_a2a)=([A-Za-z0-9._-]+)$ ]] || usage
   runs[${BASH_REMATCH[1]}]=${BASH_REMATCH[2]}
 done
 
@@ -27,10 +27,8 @@ threads=${HANDOFF_THREADS:-2}
 python=${PYTHON:-python3}
 sessions=${HANDOFF_SESSIONS:-2}
 
-# Release 1.2's top is the cell osuna_a2a too, laid out by ECO in a build
-# folder and hand-off folder of its own
-levels=(a2a_port osuna_a2a osuna_a2a_eco1)
-declare -A design=([a2a_port]=a2a_port [osuna_a2a]=osuna_a2a [osuna_a2a_eco1]=osuna_a2a)
+levels=(a2a_port osuna_a2a)
+declare -A design=([a2a_port]=a2a_port [osuna_a2a]=osuna_a2a)
 modes=(func shift)
 partition_views=$build/a2a_port/abstract
 sram_lib=$platform/lib/NLDM/fakeram_256x128.lib
@@ -129,7 +127,7 @@ for level in "${levels[@]}"; do
   head -n "$(wc -l < "$work/$level.func.expected")" "$dir/flow.sdc" | cmp -s - "$work/$level.func.expected" \
     || fail "constraints: $constraints/$cell.func.sdc is not the SDC that the $level layout was made with"
 done
-pass "layouts ${layouts[a2a_port]}, ${layouts[osuna_a2a]} and ${layouts[osuna_a2a_eco1]}"
+pass "layouts ${layouts[a2a_port]} and ${layouts[osuna_a2a]}"
 pass "functional SDC of every level the one that its layout read"
 
 # The top read the partition's views from its floorplan on, and merged the
@@ -350,13 +348,9 @@ Osuna-A2A hand-off views
 
 Osuna-A2A is delivered as the hard block osuna_a2a, which contains four
 copies of the link-port partition a2a_port and 16 SRAM banks
-(fakeram_256x128). Two releases of the top are here. Folder osuna_a2a holds
-release 1.1, and folder osuna_a2a_eco1 holds release 1.2, which is release
-1.1's layout with the release hold added by ECO. Both hold the cell
-osuna_a2a with the same ports, pins and outline, and both place the one
-partition a2a_port. The views of a2a_port come from $(run_text a2a_port),
-those of release 1.1 from $(run_text osuna_a2a) and those of release 1.2
-from $(run_text osuna_a2a_eco1). This folder was written by make handoff.
+(fakeram_256x128). The views of a2a_port come from $(run_text a2a_port),
+and those of osuna_a2a from $(run_text osuna_a2a). This folder was written
+by make handoff.
 MANIFEST gives the level, view, corner and mode of each file, and SHA256SUMS
 the checksum of every file but itself.
 
@@ -366,8 +360,8 @@ the checksum of every file but itself.
 Each level folder contains the GDS, the abstract LEF, one Liberty timing
 model a corner, the final netlist, the extracted parasitics of each corner
 and the SDC of each mode (func, shift). The Liberty corners are
-${lib_corners[a2a_port]// /, } for a2a_port and ${lib_corners[osuna_a2a]// /, } for each top, where slow
-is the kit's SS corner, typical TT and fast FF. Each top's GDS contains the
+${lib_corners[a2a_port]// /, } for a2a_port and ${lib_corners[osuna_a2a]// /, } for osuna_a2a, where slow
+is the kit's SS corner, typical TT and fast FF. The top's GDS contains the
 partitions. The partition's LEF and Liberty are byte for byte the views
 that the top was laid out with, which its sign-off also reads.
 
