@@ -223,7 +223,7 @@ one unit drives.
 The requirements give the whole hierarchy as about 108,000 placed cells,
 from 22,000 a partition and 20,000 for the top. The placed cells of
 release 1.0 (runs p17 and t20, commit e3010c3), release 1.1 (runs p22
-and t29, commit 35d4db1) and release 1.3 (runs p25 and t33) are compared
+and t29, commit 35d4db1) and release 1.3 (runs p25 and t35) are compared
 with that figure below. They are counted by the same script in the final
 layouts, without taps and fillers (decaps among them), and the partition
 counts four times.
@@ -240,14 +240,14 @@ counts four times.
    osuna_a2a     1       t29         50,222       69,052        69,052
    release 1.1                                                 175,416
    a2a_port      4       p25         22,900       26,618       106,472
-   osuna_a2a     1       t33         53,412       71,723        71,723
-   release 1.3                                                 178,195
+   osuna_a2a     1       t35         53,412       72,634        72,634
+   release 1.3                                                 179,106
    requirement                                                 108,000
    ============  ======  =====  ===========  ===========  ============
 
-The hierarchy comes to 1.65 times the requirement, which the synthesized
-cells already exceed. Of the top's 71,723 placed cells, 3,893 are hold
-buffers, 9,986 repair cells and ties, 3,063 clock tree cells and 1,651
+The hierarchy comes to 1.66 times the requirement, which the synthesized
+cells already exceed. Of the top's 72,634 placed cells, 4,742 are hold
+buffers, 9,978 repair cells and ties, 3,060 clock tree cells and 1,646
 port buffers. In release 1.0 the top held 28,301 hold buffers. Most stood
 on scan links between flops on different clock leaves, on SRAM data
 inputs of banks clocked after their writers, and on ends that met hold
@@ -278,6 +278,12 @@ the level's margin, and only at the ends that miss it.
    SRAM banks             10% derate  in place of 5% on the banks' own arcs, whose view is typical
                                       only; their read data keeps 54 ps of hold
    =====================  ==========  ==============================================================
+
+Setup is repaired to a margin from the clock tree on: 10 ps in the
+partition, whose inputs have a window of about 35 ps on the core side,
+and 15 ps at the top, where sign-off's timer read a 600 ps scan link
+between units at -6.0 ps while the router's worst path stood at +6.7 ps
+(run t33). After routing, each level repairs to 3 ps on the extracted wires.
 
 5. Windows and crossbars
 ========================

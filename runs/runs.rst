@@ -74,6 +74,8 @@ figure that the stage does not produce.
    p25     a2a_port   GDS              +3.7         0            +6.6       1         0          4,940 (26,618 cells)
    t33     osuna_a2a  GDS              +6.7         0            +5.4       75        0          14,695 (71,723 cells)
    t35     osuna_a2a  GDS              +35.4        0            +5.2       120       0          14,738 (72,634 cells)
+   p26     a2a_port   GDS, sign-off    +3.7         0            +6.6       1         0          4,940 (26,618 cells)
+   t36     osuna_a2a  GDS, sign-off    +35.4        0            +5.2       120       0          14,738 (72,634 cells)
    ======  =========  ===============  ===========  ===========  =========  ========  =========  ==========================
 
 Run p1 used the RTL of the working tree before commit 8902554, with the
@@ -129,25 +131,31 @@ p12 and t6 to t12), ``p13_south_edge.rst`` (runs p13 to p15 and t13 to
 t18), ``p16_clean_release.rst`` (runs p16, p17, t19 and t20),
 ``p18_hold_buffers.rst`` (runs p18 to p22 and t21 to t29),
 ``e1_release_hold.rst`` (run e1, the release 1.2 ECO on t29),
-``e2_added_cells.rst`` (runs e2 to e4, the cells that the ECO adds) and, for
+``e2_added_cells.rst`` (runs e2 to e4, the cells that the ECO adds),
+``t31_port_faults.rst`` (runs t31 to t36 and p24 to p26) and, for
 synthesis alone, ``s1_cell_counts.rst``.
-``signoff.csv`` holds the main figures of the sign-off runs of p21 and
-t28, which the sign-off command compares with each later run. It was
-written by ``signoff run --record`` on those runs; ``record_figures.py``
-wrote the earlier figures of p15 and t18 from their reports.
-Runs t31 to t33 and p24 and p25 are recorded in ``t31_port_faults.rst``.
+``signoff.csv`` holds the main figures that the sign-off command compares
+with each later run. It is written by ``signoff run --record``;
+``record_figures.py`` wrote the earlier figures of p15 and t18 from their
+reports.
 Run t31 is release 1.2's RTL, the release hold in the sources, laid out
 whole on p22's partition (commit f84a17d); its sign-off equivalence
 failed on a net that the scan reorder moved, which commit 4a9134f mends.
 Runs p24 and t32 carry the four port mends (p24 commit 4a9134f with the
 partition's mends, t32 commit 3091b17 with the chunker's), and run p25
-is the partition of commit 3091b17, whose netlist and layout are p24's.
+is the partition of commit 3091b17, whose final report repeats p24's.
 Run t33 is t32 with the top's M5 straps at 5.4 um (commit 602f406), after
 t32 read 2.46% of static drop. Run t34 built t33's inputs again in a
 fresh clone (commit ff1ec5d) and has no row: its sign-off was stopped
 when t33's sign-off missed setup by 6.0 ps on a scan link, and its layout
 was replaced before it was compared with t33's. Run t35 keeps
 15 ps of setup margin at the top from the clock tree on (commit c08fe49).
+Runs p26 and t36 are p25 and t35 built again by ``make signoff`` from a
+fresh clone with an empty build folder and four layout threads (commits
+ff1ec5d and 4acb786), with the same DEFs, and taken through the sign-off
+command with ``--record``: SIGNOFF PASS for the partition and SIGNOFF
+OPEN for the top, on its placed-cells goal. ``signoff.csv`` now holds
+their figures for both levels.
 The rows of ``osuna_a2a_eco1`` hold the figures of run e1, written by
 ``signoff run signoff/osuna_a2a_eco1.toml --record`` on that run. Run e1
 is the ECO of commit f969ca2 on t29's database, and its row gives the

@@ -1,40 +1,46 @@
 name,figure,value
+a2a_port,bench_pairs_tx_gbps,495.9
+a2a_port,bench_random_tx_gbps,496
 a2a_port,bench_ready_latency_cycles,13.85
+a2a_port,bench_rotation_tx_gbps,496
 a2a_port,bench_rx_gbps,495.9
-a2a_port,bench_tx_gbps,495.3
+a2a_port,bench_tx_gbps,495.7
 a2a_port,bench_window_end_ns,5332
 a2a_port,bench_window_start_ns,1332
-a2a_port,cell_area_um2,4936.72
+a2a_port,cell_area_um2,4939.82
 a2a_port,core_area_um2,8038.01
 a2a_port,die_area_um2,8244.82
-a2a_port,excepted_endpoints,702
-a2a_port,exceptions,28
-a2a_port,hold_slack_ns,0.007614
+a2a_port,excepted_endpoints,738
+a2a_port,exceptions,32
+a2a_port,hold_slack_ns,0.006506
 a2a_port,max_delays_ns,0.56
 a2a_port,period_ns,0.943
-a2a_port,power_mw,15.0349
-a2a_port,setup_slack_ns,0.003408
-a2a_port,synth_cells,22727
-a2a_port,timed_endpoints,33274
-a2a_port,wire_length_um,144447
+a2a_port,power_mw,14.972
+a2a_port,setup_slack_ns,0.006438
+a2a_port,synth_cells,22900
+a2a_port,timed_endpoints,33374
+a2a_port,wire_length_um,145860
+osuna_a2a,bench_pairs_tx_gbps,495.9
+osuna_a2a,bench_random_tx_gbps,496
 osuna_a2a,bench_ready_latency_cycles,13.85
+osuna_a2a,bench_rotation_tx_gbps,496
 osuna_a2a,bench_rx_gbps,495.9
-osuna_a2a,bench_tx_gbps,495.3
+osuna_a2a,bench_tx_gbps,495.7
 osuna_a2a,bench_window_end_ns,5332
 osuna_a2a,bench_window_start_ns,1332
-osuna_a2a,cell_area_um2,14097.7
+osuna_a2a,cell_area_um2,14737.8
 osuna_a2a,core_area_um2,163456
 osuna_a2a,die_area_um2,166018
 osuna_a2a,excepted_endpoints,28
 osuna_a2a,exceptions,10
-osuna_a2a,hold_slack_ns,0.004613
+osuna_a2a,hold_slack_ns,0.003694
 osuna_a2a,max_delays_ns,0.56
 osuna_a2a,period_ns,0.943
-osuna_a2a,power_mw,195.115
-osuna_a2a,setup_slack_ns,0.035544
-osuna_a2a,synth_cells,50222
-osuna_a2a,timed_endpoints,104255
-osuna_a2a,wire_length_um,1.3358e+06
+osuna_a2a,power_mw,189.267
+osuna_a2a,setup_slack_ns,0.033448
+osuna_a2a,synth_cells,53412
+osuna_a2a,timed_endpoints,109235
+osuna_a2a,wire_length_um,1.3439e+06
 osuna_a2a_eco1,bench_ready_latency_cycles,13.85
 osuna_a2a_eco1,bench_rx_gbps,495.9
 osuna_a2a_eco1,bench_tx_gbps,495.3
