@@ -463,6 +463,11 @@ the whole words dropped to align the lanes. A larger skew sets
 the lane that overflowed. Either sends the receiver back to alignment and
 hunting. Throughput does not depend on the skew.
 
+While the receiver aligns, a data word that holds the marker value on a
+lane can be taken for a marker. The lanes then realign at a later marker,
+and the words dropped count as skew, so ``sts_lane_error`` can be set with
+the lanes in tolerance.
+
 .. table:: Tolerated lane-to-lane skew
 
    ===========  ==================
@@ -508,11 +513,13 @@ confirm words, and run on its old numbers.
 
 When a port takes a request's fields, it frees every unacknowledged frame up
 to the request's acknowledge. If the request has renumber set, the peer has
-lost its state: the port drops every unacknowledged frame that it has sent
-at least once and frees their slots, and both of its directions restart from
-sequence number 0 (the next frame sent is 0, and the next expected is 0).
-Chunks that it holds but has never sent are kept and numbered from 0. Otherwise the port resends
-from the frame after the request's acknowledge, with the same numbers.
+lost its state: the port drops every unacknowledged frame whose header it
+sent before that request reached its lanes, and may drop one sent later,
+and frees their slots, and both of its directions restart from sequence
+number 0 (the next frame sent is 0, and the next expected is 0). The chunks
+that it keeps are numbered from 0, whether it has sent them or not. The
+peer, being in request, wrote none of them. Otherwise the port resends from
+the frame after the request's acknowledge, with the same numbers.
 
 After a core reset a port stays in request for 512 core cycles (483 ns
 at the 943 ps period), whatever it receives, and takes fields from restart

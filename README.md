@@ -72,13 +72,7 @@ its own leaves; it is listed in `signoff/pending` too, and a stronger
 driver on the nets that feed SRAM clock buffers is the intended mend. The
 mutants that survive the testbench (partition 1, 25, 30, 96 and 99, and
 top 3, in the aligner's lost-alignment logic) are within the bars and
-have not been read through. While the receiver seeks the marker after a restart, frame data with the marker
-value on one lane can still pass for a skewed marker; a testbench copy
-that sent such words on both lanes three words apart in every chunk gave
-false locks and lane errors, and the project's runs send no such data.
-After a renumber, a header sent in the four core cycles before the
-request is taken counts as unsent, so its chunk is kept and sent again as
-frame 0, which the peer then takes once. The protocol models do not model
+have not been read through. The protocol models do not model
 markers, and they cut a frame at a rewind where the design finishes it,
 so neither fault 1 nor the design's order at a rewind is checked there.
 DRC is sampled by the sign-off command (36 of the partition's 91 windows
