@@ -22,7 +22,7 @@ CLASSES = [
     # pattern                                                       label                   colour
     (r"hold",                                                       "hold buffers",         "#dadada"),
     (r"rebuffer|load_slew|remap|wire|split",                        "repair buffers",       "#aaaaaa"),
-    (r"clkbuf|clockgate|sram_clock_buffer|u_core_clk_mux",          "clock tree and gates", "#f59ac8"),
+    (r"clkbuf|clockgate|sram_clock_|u_core_clk_mux",          "clock tree and gates", "#f59ac8"),
     (r"lane_buffer|port_buffer|scan_out_buffer|input\d|output\d",   "port buffers",         "#000000"),
     (r"eco_hold_fix",                                               "ECO hold buffers",     "#ffff00"),
     (r"[^.]*$|u_core_rst_sync\.",                                   "top-level logic",      "#d8cf8c"),

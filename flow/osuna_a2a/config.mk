@@ -114,8 +114,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # that met hold after routing.
 export CTS_REPAIR_ARGS        = -setup
 export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/cts_pre.tcl
+# Each SRAM clock pin gets a path of its own from the tree, SRAM_CLOCK_LEVELS
+# buffers above its nearest leaf, with a repeater every SRAM_CLOCK_SPAN um.
 export POST_CTS_TCL           = $(LEVEL_DIR)/sram_clocks.tcl
 export SRAM_CLOCK_LEVELS      = 3
+export SRAM_CLOCK_SPAN        = 75
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -68,6 +68,44 @@ if {[llength $leaves] == 0} {
 # fed beside the leaves it captured 29 ps after them, for which 2,025 of
 # its data pins took 6,984 hold buffers (run t20). Its read data had 165 ps
 # of hold to spare.
+#
+# The tap is not loaded directly: hung on the tap net, whose driver also
+# serves its own branch, the buffers of two banks stood 110 and 148 um from
+# that driver and reached 74 and 78 ps of slew at SS (run t36). Each bank
+# therefore gets a driver of its own, a twin of the tap's driver on the
+# same input net beside it, and repeaters on the way to the bank where it
+# lies more than SRAM_CLOCK_SPAN um off.
+proc micron {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# A point inside a macro moves to the macro's nearer side edge
+proc outside_macros {x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      set gap [expr {2 * $dbu}]
+      if {$x - [$box xMin] < [$box xMax] - $x} {
+        set x [expr {[$box xMin] - $gap}]
+      } else {
+        set x [expr {[$box xMax] + $gap}]
+      }
+    }
+  }
+  return [list $x $y]
+}
+
+proc place_at {inst x y} {
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+set span [expr {$::env(SRAM_CLOCK_SPAN) * $dbu}]
 set index 0
 foreach entry $::sram_clock_pins {
   set name [lindex $entry 0]
@@ -94,17 +132,47 @@ foreach entry $::sram_clock_pins {
     }
     set tap [[[$driver getInst] findITerm A] getNet]
   }
+  set tap_driver [output_driver $tap]
+  if {$tap_driver eq "" || ![string match BUF* [[[$tap_driver getInst] getMaster] getName]]} {
+    error "sram_clocks: the tap [$tap getName] of $name has no buffer to twin"
+  }
+  set tap_buffer [$tap_driver getInst]
+  set feed [[$tap_buffer findITerm A] getNet]
+  lassign [$tap_buffer getLocation] dx dy
+
+  # The bank's own driver beside the tap's driver
+  set driver [odb::dbInst_create $block [$tap_buffer getMaster] sram_clock_driver_$index]
+  set net [odb::dbNet_create $block sram_clock_tap_$index]
+  $net setSigType CLOCK
+  [$driver findITerm A] connect $feed
+  [$driver findITerm Y] connect $net
+  place_at $driver $dx $dy
+
+  # Repeaters at equal steps on the straight line to the bank
+  set length [expr {abs($x - $dx) + abs($y - $dy)}]
+  set steps [expr {int(ceil($length / double($span)))}]
+  for {set step 1} {$step < $steps} {incr step} {
+    set fraction [expr {$step / double($steps)}]
+    lassign [outside_macros [expr {$dx + $fraction * ($x - $dx)}] [expr {$dy + $fraction * ($y - $dy)}]] rx ry
+    set repeater [odb::dbInst_create $block [$leaf_buffer getMaster] sram_clock_repeater_${index}_$step]
+    set next [odb::dbNet_create $block sram_clock_tap_${index}_$step]
+    $next setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $next
+    place_at $repeater $rx $ry
+    set net $next
+  }
 
   set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] sram_clock_buffer_$index]
-  set net [odb::dbNet_create $block sram_clock_net_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $tap
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts [format "sram_clocks: %s from %s, %d levels above %s, %.1f um away" $name [$tap getName] \
-    $level [$leaf_buffer getName] [expr {$distance / double($dbu)}]]
+  set pin_net [odb::dbNet_create $block sram_clock_net_$index]
+  $pin_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $pin_net
+  $pin connect $pin_net
+  place_at $buffer $x $y
+  puts [format "sram_clocks: %s from %s (%s), %d levels above %s, %.1f um away; own driver %.1f um off, %d repeaters" \
+    $name [$feed getName] [$tap_buffer getName] $level [$leaf_buffer getName] [micron $distance] \
+    [micron $length] [expr {$steps > 0 ? $steps - 1 : 0}]]
   incr index
 }
 global_connect
