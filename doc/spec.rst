@@ -223,7 +223,7 @@ one unit drives.
 The requirements give the whole hierarchy as about 108,000 placed cells,
 from 22,000 a partition and 20,000 for the top. The placed cells of
 release 1.0 (runs p17 and t20, commit e3010c3), release 1.1 (runs p22
-and t29, commit 35d4db1) and release 1.3 (runs p25 and t35) are compared
+and t29, commit 35d4db1) and release 1.3 (runs p25 and t37) are compared
 with that figure below. They are counted by the same script in the final
 layouts, without taps and fillers (decaps among them), and the partition
 counts four times.
@@ -240,14 +240,14 @@ counts four times.
    osuna_a2a     1       t29         50,222       69,052        69,052
    release 1.1                                                 175,416
    a2a_port      4       p25         22,900       26,618       106,472
-   osuna_a2a     1       t35         53,412       72,634        72,634
-   release 1.3                                                 179,106
+   osuna_a2a     1       t37         53,412       72,167        72,167
+   release 1.3                                                 178,639
    requirement                                                 108,000
    ============  ======  =====  ===========  ===========  ============
 
-The hierarchy comes to 1.66 times the requirement, which the synthesized
-cells already exceed. Of the top's 72,634 placed cells, 4,742 are hold
-buffers, 9,978 repair cells and ties, 3,060 clock tree cells and 1,646
+The hierarchy comes to 1.65 times the requirement, which the synthesized
+cells already exceed. Of the top's 72,167 placed cells, 4,580 are hold
+buffers, 9,562 repair cells and ties, 3,097 clock tree cells and 1,646
 port buffers. In release 1.0 the top held 28,301 hold buffers. Most stood
 on scan links between flops on different clock leaves, on SRAM data
 inputs of banks clocked after their writers, and on ends that met hold
@@ -276,7 +276,7 @@ the level's margin, and only at the ends that miss it.
                                       (5.7 ps); the rest is kept for the routing of an ECO
    hold ECO               3 ps        one BUFx2 on an end left under 3 ps where setup has room
    SRAM banks             10% derate  in place of 5% on the banks' own arcs, whose view is typical
-                                      only; their read data keeps 54 ps of hold
+                                      only; their read data keeps 58 ps of hold
    =====================  ==========  ==============================================================
 
 Setup is repaired to a margin from the clock tree on: 10 ps in the
@@ -674,12 +674,17 @@ pin edge are fed from one side only and hold the banks' clock and input
 buffers, so M5 stands as close as in the partitions.
 
 Each SRAM bank's clock pin is taken off the tree builder's macro tree and
-fed by a buffer of its own from the register tree, three buffer levels
-above the nearest leaf. A bank then captures 15 to 18 ps ahead of the
-registers that write it, which its 50 ps of hold needs, and its read data
-keeps 54 ps of hold at SS and 103 ps at FF (run t28). The scan chains of
-both levels are ordered once the tree is built, leaf by leaf, so that most
-shifts stay on one leaf.
+fed from the register tree, three buffer levels above the nearest leaf, on
+a path of its own: a twin of that level's buffer beside it on the same
+input net, a repeater every 75 um or less on the way, and a buffer at the
+bank's clock pin. No tree net that feeds registers carries a bank's clock
+load, and the inputs of the path's buffers stay under 40 ps of slew at SS.
+At SS the banks' clock pins see the edge 388 to 436 ps after the core clock
+pin, ahead of the registers on core_clk (483 ps on average), which a bank's
+50 ps of hold needs; the banks' inputs keep 77 ps of hold at SS and 8 ps at
+FF, and their read data 58 ps at SS and 110 ps at FF (run t37). The scan
+chains of both levels are ordered once the tree is built, leaf by leaf, so
+that most shifts stay on one leaf.
 
 11.3 Clock slew
 ---------------

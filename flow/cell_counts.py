@@ -385,7 +385,7 @@ def count_units(modules, top, directions):
 # Buffers are told apart by the names that their steps give them. The scan
 # output buffers carry no source tag, so names are read before the tag.
 def placed_origin(name, inserted):
-    if re.match(r"(clkbuf|clkload)", name):
+    if re.match(r"(clkbuf|clkload|sram_clock_)", name):
         return "clock tree"
     if name.startswith("hold"):
         return "hold buffers"
