@@ -76,6 +76,9 @@ figure that the stage does not produce.
    t35     osuna_a2a  GDS              +35.4        0            +5.2       120       0          14,738 (72,634 cells)
    p26     a2a_port   GDS, sign-off    +3.7         0            +6.6       1         0          4,940 (26,618 cells)
    t36     osuna_a2a  GDS, sign-off    +35.4        0            +5.2       120       0          14,738 (72,634 cells)
+   t37     osuna_a2a  GDS              +44.2        0            +6.0       88        0          14,721 (72,167 cells)
+   p27     a2a_port   GDS, sign-off    +3.7         0            +6.6       1         0          4,940 (26,618 cells)
+   t38     osuna_a2a  GDS, sign-off    +44.2        0            +6.0       88        0          14,721 (72,167 cells)
    ======  =========  ===============  ===========  ===========  =========  ========  =========  ==========================
 
 Run p1 used the RTL of the working tree before commit 8902554, with the
@@ -132,7 +135,8 @@ t18), ``p16_clean_release.rst`` (runs p16, p17, t19 and t20),
 ``p18_hold_buffers.rst`` (runs p18 to p22 and t21 to t29),
 ``e1_release_hold.rst`` (run e1, the release 1.2 ECO on t29),
 ``e2_added_cells.rst`` (runs e2 to e4, the cells that the ECO adds),
-``t31_port_faults.rst`` (runs t31 to t36 and p24 to p26) and, for
+``t31_port_faults.rst`` (runs t31 to t36 and p24 to p26),
+``t37_sram_clocks.rst`` (runs t37, t38 and p27) and, for
 synthesis alone, ``s1_cell_counts.rst``.
 ``signoff.csv`` holds the main figures that the sign-off command compares
 with each later run. It is written by ``signoff run --record``;
@@ -154,8 +158,13 @@ Runs p26 and t36 are p25 and t35 built again by ``make signoff`` from a
 fresh clone with an empty build folder and four layout threads (commits
 ff1ec5d and 4acb786), with the same DEFs, and taken through the sign-off
 command with ``--record``: SIGNOFF PASS for the partition and SIGNOFF
-OPEN for the top, on its placed-cells goal. ``signoff.csv`` now holds
-their figures for both levels.
+OPEN for the top, on its placed-cells goal. The top's own clock-slew
+check failed on t35. Run t37 is the top with each SRAM bank's clock on a
+path of its own (commit 809d80d), on p25's partition. Runs p27 and t38
+are p25 and t37 built again by ``make signoff`` from a fresh clone with
+an empty build folder and four layout threads (commit 3cfa53f), with the
+same DEFs, and taken through the sign-off command with ``--record``.
+``signoff.csv`` now holds their figures for both levels.
 The rows of ``osuna_a2a_eco1`` hold the figures of run e1, written by
 ``signoff run signoff/osuna_a2a_eco1.toml --record`` on that run. Run e1
 is the ECO of commit f969ca2 on t29's database, and its row gives the

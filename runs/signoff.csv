@@ -28,19 +28,19 @@ osuna_a2a,bench_rx_gbps,495.9
 osuna_a2a,bench_tx_gbps,495.7
 osuna_a2a,bench_window_end_ns,5332
 osuna_a2a,bench_window_start_ns,1332
-osuna_a2a,cell_area_um2,14737.8
+osuna_a2a,cell_area_um2,14720.7
 osuna_a2a,core_area_um2,163456
 osuna_a2a,die_area_um2,166018
 osuna_a2a,excepted_endpoints,28
 osuna_a2a,exceptions,10
-osuna_a2a,hold_slack_ns,0.003694
+osuna_a2a,hold_slack_ns,0.004942
 osuna_a2a,max_delays_ns,0.56
 osuna_a2a,period_ns,0.943
-osuna_a2a,power_mw,189.267
-osuna_a2a,setup_slack_ns,0.033448
+osuna_a2a,power_mw,189.398
+osuna_a2a,setup_slack_ns,0.048695
 osuna_a2a,synth_cells,53412
 osuna_a2a,timed_endpoints,109235
-osuna_a2a,wire_length_um,1.3439e+06
+osuna_a2a,wire_length_um,1.33882e+06
 osuna_a2a_eco1,bench_ready_latency_cycles,13.85
 osuna_a2a_eco1,bench_rx_gbps,495.9
 osuna_a2a_eco1,bench_tx_gbps,495.3
