@@ -284,9 +284,10 @@ in the arcs of both levels.
 9. Sign-off state
 =================
 
-Release 1.3 is the block and partition of runs p26 and t36, built by
+Release 1.3 is the block and partition of runs p27 and t38, built by
 ``make signoff`` from a fresh clone with an empty build folder and four
-layout threads, with the same layouts as runs p25 and t35. Against
+layout threads, with the same layouts as runs p25 and t37 (commit
+3cfa53f). Against
 release 1.1 (commit 35d4db1, runs p22 and t29), both levels are laid out
 anew from the RTL. The README lists the measured figures against the
 targets and the sign-off verdict of each level. The items still open are
@@ -297,11 +298,11 @@ listed below.
    ==========================================  ==============================================
    item                                        state
    ==========================================  ==============================================
-   placed cells of the block                   72,634 against the goal of 70,000 of release
+   placed cells of the block                   72,167 against the goal of 70,000 of release
                                                1.1, listed in the pending list
    DRC                                         run on the windows that the sign-off command samples
    scan capture cycle                          not timed
-   placed cells of the hierarchy               179,106 against about 108,000 in the requirements
+   placed cells of the hierarchy               178,639 against about 108,000 in the requirements
    ==========================================  ==============================================
 
 10. Changes since release 1.1
@@ -339,6 +340,9 @@ for the chip is listed below.
    scan chains                      5,799 flops in each of the block's chains 0 to 3,
                                     and 6,523, 587, 587 and 222 in each partition
    power grid                       the block's M5 straps at 5.4 um
+   SRAM clocks                      each bank's clock pin on a path of its own from
+                                    the block's tree (design specification,
+                                    section 10)
    ===============================  ==================================================
 
 Release 1.2 was an ECO on release 1.1's routed block. Its scripts and
