@@ -342,7 +342,7 @@ for the chip is listed below.
    power grid                       the block's M5 straps at 5.4 um
    SRAM clocks                      each bank's clock pin on a path of its own from
                                     the block's tree (design specification,
-                                    section 10)
+                                    section 11.2)
    ===============================  ==================================================
 
 Release 1.2 was an ECO on release 1.1's routed block. Its scripts and

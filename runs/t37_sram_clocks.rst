@@ -14,7 +14,7 @@ RTL, the testbench, the constraints and the partition are unchanged.
 
 After the tree is built, each SRAM bank's clock pin is hung on the
 register tree three buffer levels above its nearest leaf, through a buffer
-at the bank's pin (design specification, section 10). In t35 that buffer
+at the bank's pin (design specification, section 11.2). In t35 that buffer
 was a load on the tap net itself, and the tap net's driver also fed its
 own branch of the tree. Banks that lie far from the driver put a long wire
 on a net that already carried 8 to 14 loads. Slew at the bank buffers'

@@ -49,7 +49,7 @@ The top's first layout of release 1.3 (run t35) failed the own check of
 clock-path slew at SS on the clock inputs of two SRAM banks' buffers,
 which hung on a tree net that also fed its own leaves. Each of the 16
 banks is now clocked through a path of its own from the tree (design
-specification, section 10), and the top was laid out again (run t37);
+specification, section 11.2), and the top was laid out again (run t37);
 `runs/t37_sram_clocks.rst` holds the check's failing and passing lines.
 
 Both levels were built by `make signoff` from a fresh clone with an empty
