@@ -59,14 +59,13 @@ partition gave **SIGNOFF PASS**, 27 checks (commit 3cfa53f). The top gave
 **SIGNOFF OPEN** (commit 3cfa53f): 28 checks passed, among them lock,
 equivalence, the RTL check, crossings, slack, IR drop, LVS, DRC on the
 windows that the command samples, mutants and the gate-level simulation,
-and the one open item is its goal of 70,000 placed cells (72,167). The shift tests
-passed through the 4 chains of the partition and all 20 of the top, and
+and the one open item is its goal of 70,000 placed cells (72,167), so
+release 1.3 is not signed off. The shift tests passed through the 4 chains of the partition and all 20 of the top, and
 the chain traces passed. The own checks passed 12 of 12 at the partition
 and 24 of 24 at the top; the worst clock-tree slew at SS is 61.0 ps in
 both modes (limit 73 ps), at a register clock pin inside a partition.
 `make handoff` wrote the views of both levels and passed its 25 checks.
 The later commits change documents, pictures and the run record only.
-Release 1.3 is therefore not signed off.
 
 Some things are still open. The top places 72,167 cells against its goal
 of 70,000, which was set for release 1.1: the pair queue's third pair
