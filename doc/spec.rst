@@ -106,7 +106,12 @@ The parser hunts and syncs as the interface specification states, checks each
 header's CRC-16, tracks each frame from its row count, and computes the
 CRC-32 over the frame one word per cycle. Reserved receive slots wait in a
 FIFO of eight. The credit limit sent to the peer is the last accepted number
-plus the FIFO's occupancy.
+plus the FIFO's occupancy. When the port takes a renumbering request, the
+last accepted number, the credit limit and the negative-acknowledge count
+restart (FF, FF plus the occupancy, 0) on the clock edge at which the link
+state changes. Every filler and header field loaded after that edge is
+therefore of the new numbering, in whichever cycle of its eight-cycle reload
+the filler register is.
 
 3.2 Transmit path
 -----------------

@@ -39,6 +39,7 @@ module a2a_link_ctrl
   input  logic [7:0]  rx_ack,
   input  logic [7:0]  rx_credit,
   input  logic [1:0]  rx_nack,
+  output logic        renumber_take,
   output logic        renumber,
 
   output logic        fill_toggle,
@@ -167,6 +168,7 @@ module a2a_link_ctrl
   // A peer in request repeats its request until it hears from this port, so
   // renumber acts on the first one only until the link runs again.
   assign take_renumber = pkt_request_in && pkt_renumber && !peer_renumber_q;
+  assign renumber_take = take_renumber;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -607,6 +609,8 @@ module a2a_link_ctrl
         else $error("slot completed without a fetch");
       assert (!frame_take || order_count_q != '0)
         else $error("frame started without a fetch");
+      assert (!(fill_phase_q == 3'd7 && renumber) || (rx_ack == 8'hFF && rx_nack == 2'd0))
+        else $error("filler loaded after a renumber with acknowledge %0d and nack count %0d", rx_ack, rx_nack);
     end
   end
 

@@ -264,6 +264,7 @@ module a2a_port #(
   logic [7:0]   rx_ack;
   logic [1:0]   rx_nack;
   logic [7:0]   rx_credit;
+  logic         renumber_take;
   logic         renumber;
   logic         frames_open;
 
@@ -276,6 +277,7 @@ module a2a_port #(
     .word_split       (word_split),
     .resv_valid       (rcv_resv_valid_q),
     .resv_slot        (rcv_resv_slot_q),
+    .renumber_take    (renumber_take),
     .renumber         (renumber),
     .frames_open      (frames_open),
     .rcv_valid        (parse_rcv_valid),
@@ -355,6 +357,7 @@ module a2a_port #(
     .rx_ack        (rx_ack),
     .rx_credit     (rx_credit),
     .rx_nack       (rx_nack),
+    .renumber_take (renumber_take),
     .renumber      (renumber),
     .fill_toggle   (fill_toggle),
     .fill_type     (fill_type),

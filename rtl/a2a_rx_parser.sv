@@ -11,6 +11,7 @@ module a2a_rx_parser (
   input  logic         word_split,
   input  logic         resv_valid,
   input  logic [4:0]   resv_slot,
+  input  logic         renumber_take,
   input  logic         renumber,
   input  logic         frames_open,
   output logic         rcv_valid,
@@ -360,9 +361,11 @@ module a2a_rx_parser (
   // Sequence, negative acknowledge and credit
   // Accepting a frame moves the last accepted number up by one and frees one
   // reserved slot, so the credit limit only moves with a reservation or a
-  // renumber.
+  // renumber. A renumber clears the fields on the edge at which the link
+  // state changes, a cycle ahead of the registered renumber, so that no
+  // filler word pairs the new state with numbers of the dropped numbering.
   always_ff @(posedge clk) begin
-    if (!rst_n || renumber) begin
+    if (!rst_n || renumber_take) begin
       rx_ack     <= 8'hFF;
       expected_q <= 8'h00;
       rx_nack    <= 2'd0;
@@ -377,7 +380,7 @@ module a2a_rx_parser (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rx_credit <= 8'hFF;
-    end else if (renumber) begin
+    end else if (renumber_take) begin
       rx_credit <= 8'hFF + 8'(resv_count_next);
     end else begin
       rx_credit <= rx_ack + 8'(resv_count_q) + 8'(resv_valid);
