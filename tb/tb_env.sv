@@ -47,6 +47,18 @@ package tb_env_pkg;
     // reached its lane pins, instead of any of its eight unacknowledged ones
     bit     renumber_sent_only    = 1'b0;
 
+    // Own renumber restarts stand for a core reset: request is held for 512
+    // core cycles (interface specification, section 6.6)
+    bit     hold_request          = 1'b0;
+
+    // After our renumber, the engine's words from its first confirm on are
+    // checked for fields of the new numbering for this long
+    real    renumber_watch_ns     = 0.0;
+
+    // Words from an own restart to its first marker, or -1 to keep the
+    // marker count running
+    int     restart_marker_words  = -1;
+
     // Headers carry the acknowledge and credit of HEADER_LAG words earlier
     bit     stale_headers         = 1'b0;
 
@@ -88,6 +100,14 @@ package tb_env_pkg;
     logic [7:0] renumber_accepted = 8'hFF;
     logic [7:0] renumber_header   = 8'hFF;
     int     renumber_frames       = -1;
+
+    // Renumber field watch: cases closed, words checked and wrong, cases in
+    // which a frame of the new numbering was acknowledged
+    int     renumber_cases        = 0;
+    int     renumber_words        = 0;
+    int     renumber_wrong        = 0;
+    int     renumber_acked        = 0;
+    real    renumber_confirm_ns   = -1.0;
 
     // Words in the measurement window
     longint receive_words         = 0;

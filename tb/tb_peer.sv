@@ -178,6 +178,18 @@ module tb_peer #(
   bit           engine_rejoined     = 1'b0;
   real          answer_reach_ns     = -1.0;
 
+  // Own restart after a core reset
+  real          hold_until          = -1.0;
+
+  // Renumber field watch
+  bit           watch_armed         = 1'b0;
+  real          watch_until         = -1.0;
+  real          watch_from          = -1.0;
+  logic [7:0]   checks_sent         = 8'hFF;
+  logic [7:0]   watch_ack           = 8'hFF;
+  int           watch_words         = 0;
+  int           watch_wrong         = 0;
+
   // Rewinds the engine owes
   bit           rewind_pending      = 1'b0;
   logic [7:0]   rewind_seq          = 8'd0;
@@ -492,6 +504,9 @@ module tb_peer #(
     engine_nack_known       = 1'b0;
     field_history.delete();
     control.relax(3000.0);
+    if (control.restart_marker_words >= 0) begin
+      since_marker = RESTART_MARKERS - control.restart_marker_words;
+    end
     if (control.restart_renumber) begin
       control.renumber_accepted = last_accepted;
       control.renumber_frames   = -1;
@@ -499,6 +514,14 @@ module tb_peer #(
       renumber_state();
       nack_count    = 2'd0;
       renumber_owed = 1'b1;
+      if (control.hold_request) begin
+        hold_until = now_ns() + 512.0 * core_period_ns;
+      end
+      if (control.renumber_watch_ns > 0.0) begin
+        watch_close();
+        watch_armed = 1'b1;
+        checks_sent = 8'hFF;
+      end
     end else begin
       rewind_due = 1'b1;
     end
@@ -713,6 +736,9 @@ module tb_peer #(
         header     = tag >= 0 && !check && link_word && word[127:120] == WORD_HEADER;
         lane_queue[0].push_back('{word[63:0], tag, header, check, word_frees});
         lane_queue[1].push_back('{word[127:64], tag, header, check, word_frees});
+        if (check && seq_distance(checks_sent, frame_seq) > 0) begin
+          checks_sent = frame_seq;
+        end
 
         // Consecutive filler words as the engine counts them
         if (is_marker(word) || (link_word && word[127:120] != WORD_HEADER)) begin
@@ -778,6 +804,7 @@ module tb_peer #(
     link_fields_t fields;
     int           span;
     fields = fields_of(word);
+    watch_fields(fields);
 
     // A request sent after our old words began means we have heard of the
     // restart. Our next words answer the first renumber request after an
@@ -831,12 +858,12 @@ module tb_peer #(
         end else begin
           rewind_due = 1'b1;
         end
-        if (link_state != LINK_CONFIRM) begin
+        if (link_state != LINK_CONFIRM && !request_held(fields.renumber)) begin
           set_state(LINK_CONFIRM);
         end
       end
       WORD_CONFIRM: begin
-        if (link_state != LINK_RUN) begin
+        if (link_state != LINK_RUN && !request_held(1'b1)) begin
           enter_run();
         end
       end
@@ -846,6 +873,82 @@ module tb_peer #(
         end
       end
     endcase
+  endfunction
+
+  // A request without renumber is taken for its fields only while our own
+  // requests carry renumber, and after a core reset nothing ends request
+  // for 512 core cycles
+  function automatic bit request_held(bit renumber);
+    return link_state == LINK_REQUEST
+           && (now_ns() < hold_until || (renumber_request && !renumber));
+  endfunction
+
+  // ==========================================================================
+  // Fields of the new numbering
+  // ==========================================================================
+
+  // From the engine's first confirm word after our renumber, every header
+  // and control word may acknowledge only a frame of the new numbering whose
+  // check word we have sent. Until then the acknowledge is FF, the credit
+  // limit FF plus the reserved slots, and the negative-acknowledge count 0.
+  function automatic void watch_fields(link_fields_t fields);
+    int  reach;
+    int  span;
+    bit  wrong;
+    if (watch_armed && fields.kind == WORD_CONFIRM) begin
+      watch_armed = 1'b0;
+      watch_from  = now_ns();
+      control.renumber_confirm_ns = watch_from;
+      watch_until = now_ns() + control.renumber_watch_ns;
+      watch_ack   = 8'hFF;
+      watch_words = 0;
+      watch_wrong = 0;
+    end
+    if (watch_until < 0.0) begin
+      return;
+    end
+    if (now_ns() > watch_until) begin
+      watch_close();
+      return;
+    end
+
+    reach = seq_distance(8'hFF, fields.ack);
+    span  = seq_distance(fields.ack, fields.credit);
+    wrong = reach < 0 || reach > seq_distance(8'hFF, checks_sent);
+    if (checks_sent == 8'hFF) begin
+      wrong = wrong || span < 0 || span > RECEIVE_QUOTA || fields.nack != 2'd0;
+    end
+    watch_words++;
+    if (reach > seq_distance(8'hFF, watch_ack)) begin
+      watch_ack = fields.ack;
+    end
+    if (!wrong) begin
+      return;
+    end
+    watch_wrong++;
+    if (watch_wrong == 1) begin
+      bench_error($sformatf("port %0d sent fields of the old numbering %0.1f ns after its first confirm",
+                            PORT, now_ns() - watch_from));
+    end
+    bench_note($sformatf("  port %0d %h sent at %0.3f ns: ack %0d credit %0d nack %0d, %s", PORT,
+                         fields.kind, now_ns(), fields.ack, fields.credit, fields.nack,
+                         (checks_sent == 8'hFF) ? "no new frame sent"
+                                                : $sformatf("new frames sent to %0d", checks_sent)));
+  endfunction
+
+  function automatic void watch_close();
+    if (watch_until < 0.0) begin
+      return;
+    end
+    control.renumber_cases++;
+    control.renumber_words += watch_words;
+    control.renumber_wrong += watch_wrong;
+    control.renumber_acked += int'(watch_ack != 8'hFF);
+    bench_note($sformatf("port %0d renumber, first confirm at %0.1f ns: %0d words checked, %0d wrong, %s",
+                         PORT, watch_from, watch_words, watch_wrong,
+                         (watch_ack == 8'hFF) ? "no new frame acknowledged"
+                                              : $sformatf("new frames acknowledged to %0d", watch_ack)));
+    watch_until = -1.0;
   endfunction
 
   // The engine has taken our renumber request by now, and dropped at most
