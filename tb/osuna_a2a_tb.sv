@@ -1616,6 +1616,118 @@ module osuna_a2a_tb;
   endtask
 
   // ==========================================================================
+  // Fields after a renumber
+  // ==========================================================================
+
+  // Peer core resets, each with a receive lane reset of the port that
+  // outlasts the peer's 512 cycles in request. The port realigns on the
+  // peer's restart markers, so each case starts its peer's markers one word
+  // later than the last, and the port takes the renumbering request one lane
+  // word later against the core clock.
+  localparam int  RENUMBER_CASES   = 8;
+  localparam real RENUMBER_LANE_NS = 580.0;
+  localparam real RENUMBER_WATCH   = 600.0;
+
+  function automatic logic [7:0] peer_engine_ack(int port);
+    case (port)
+      0: return u_peer0.engine_ack;
+      1: return u_peer1.engine_ack;
+      2: return u_peer2.engine_ack;
+      default: return u_peer3.engine_ack;
+    endcase
+  endfunction
+
+  task automatic run_renumber_fields();
+    for (int p = 0; p < PORTS; p++) begin
+      set_port_lanes(p, (p % 2 == 0) ? FAST_PERIOD : SLOW_PERIOD,
+                     SKEW_SCALE * ((p % 2 == 0) ? 1.7 : -2.3));
+      peer[p].hold_request      = 1'b1;
+      peer[p].renumber_watch_ns = RENUMBER_WATCH;
+    end
+    all_peers(1'b1, 1, 8);
+    power_on(1'b0);
+    traffic_on(RANDOM);
+    wait_ns(300.0);
+
+    fork
+      renumber_cases(0);
+      renumber_cases(1);
+      renumber_cases(2);
+      renumber_cases(3);
+    join
+
+    for (int p = 0; p < PORTS; p++) begin
+      $display("RESULT port %0d renumbers: %0d cases, %0d words checked, %0d wrong, %0d with new frames acknowledged",
+               p, peer[p].renumber_cases, peer[p].renumber_words, peer[p].renumber_wrong,
+               peer[p].renumber_acked);
+      if (peer[p].renumber_acked < RENUMBER_CASES) begin
+        bench_error($sformatf("port %0d acknowledged new frames after %0d of %0d renumbers", p,
+                              peer[p].renumber_acked, RENUMBER_CASES));
+      end
+    end
+    drain(6000.0);
+
+    for (int p = 0; p < PORTS; p++) begin
+      peer[p].hold_request         = 1'b0;
+      peer[p].renumber_watch_ns    = 0.0;
+      peer[p].restart_marker_words = -1;
+    end
+  endtask
+
+  task automatic renumber_cases(int port);
+    int  lane;
+    real lead;
+    real length;
+    real released;
+    real start;
+    int  closed;
+    for (int k = 0; k < RENUMBER_CASES; k++) begin
+      lane   = 2 * port + k % 2;
+      lead   = real'((7 * k + 3 * port) % 21);
+      length = RENUMBER_LANE_NS + 35.0 * real'(port);
+      peer[port].restart_marker_words = RENUMBER_CASES * port + k;
+
+      // Acknowledge well away from FF
+      start = now_ns();
+      while (seq_distance(8'hFF, peer_engine_ack(port)) < 4 && now_ns() - start < 2000.0) begin
+        wait_ns(10.0);
+      end
+
+      // Lane reset during the peer's core reset, held for 560 ns or more.
+      // The peer's requests, with renumber, begin at the end of its reset,
+      // and the lane leaves reset a fixed time later.
+      do begin
+        @(posedge core_clk);
+      end while (core_cycle % 8 != 0);
+      closed = peer[port].renumber_cases;
+      wait_ns(lead);
+      rx_rst_n[lane] = 1'b0;
+      wait_ns(RESET_MIN_NS - lead);
+      peer[port].restart_renumber = 1'b1;
+      peer[port].restart_request  = 1'b1;
+      wait_ns(length - RESET_MIN_NS);
+      rx_rst_n[lane] = 1'b1;
+      released = now_ns();
+
+      start = now_ns();
+      while (peer[port].renumber_cases == closed && now_ns() - start < LINK_BOUND_NS) begin
+        wait_ns(20.0);
+      end
+      if (peer[port].renumber_cases == closed) begin
+        bench_error($sformatf("port %0d sent no confirm after the reset of lane %0d", port, lane));
+        continue;
+      end
+      if (peer[port].renumber_confirm_ns < released) begin
+        bench_error($sformatf("port %0d confirmed the renumbering request %0.1f ns before lane %0d left reset",
+                              port, released - peer[port].renumber_confirm_ns, lane));
+      end
+      bench_note($sformatf("port %0d: lane %0d reset %0.1f ns into the peer's reset, for %0.1f ns, peer markers from word %0d, first confirm %0.1f ns after",
+                           port, lane, lead, length - lead, peer[port].restart_marker_words,
+                           peer[port].renumber_confirm_ns - released));
+    end
+  endtask
+
+  // ==========================================================================
   // Slow transmit clocks
   // ==========================================================================
 
@@ -3795,7 +3907,8 @@ module osuna_a2a_tb;
       "reset_sweep":  run_reset_sweep();
       "directed":     run_directed();
       "release":      run_release();
-      "restart":      run_restart();
+      "restart":      begin run_renumber_fields(); run_restart(); end
+      "renumber_fields": run_renumber_fields();
       default:        bench_error({"unknown run ", test_name});
     endcase
     finish_run();
