@@ -228,7 +228,7 @@ one unit drives.
 The requirements give the whole hierarchy as about 108,000 placed cells,
 from 22,000 a partition and 20,000 for the top. The placed cells of
 release 1.0 (runs p17 and t20, commit e3010c3), release 1.1 (runs p22
-and t29, commit 35d4db1) and release 1.3 (runs p25 and t37) are compared
+and t29, commit 35d4db1) and release 1.3 (runs p28 and t39) are compared
 with that figure below. They are counted by the same script in the final
 layouts, without taps and fillers (decaps among them), and the partition
 counts four times.
@@ -244,15 +244,15 @@ counts four times.
    a2a_port      4       p22         22,727       26,591       106,364
    osuna_a2a     1       t29         50,222       69,052        69,052
    release 1.1                                                 175,416
-   a2a_port      4       p25         22,900       26,618       106,472
-   osuna_a2a     1       t37         53,412       72,167        72,167
-   release 1.3                                                 178,639
+   a2a_port      4       p28         22,931       26,583       106,332
+   osuna_a2a     1       t39         53,412       71,838        71,838
+   release 1.3                                                 178,170
    requirement                                                 108,000
    ============  ======  =====  ===========  ===========  ============
 
 The hierarchy comes to 1.65 times the requirement, which the synthesized
-cells already exceed. Of the top's 72,167 placed cells, 4,580 are hold
-buffers, 9,562 repair cells and ties, 3,097 clock tree cells and 1,646
+cells already exceed. Of the top's 71,838 placed cells, 3,988 are hold
+buffers, 9,867 repair cells and ties, 3,156 clock tree cells and 1,658
 port buffers. In release 1.0 the top held 28,301 hold buffers. Most stood
 on scan links between flops on different clock leaves, on SRAM data
 inputs of banks clocked after their writers, and on ends that met hold
