@@ -273,8 +273,8 @@ layouts, without crosstalk.
 
 The arcs of ``rx_clk_0``, ``rx_clk_1`` and ``tx_clk`` in the partition's
 views count from the mean arrival of that clock at the partition's
-registers, as its budgets do (154.2, 149.7 and 162.3 ps after the pin at
-SS in run p25). The block's views are written from its layout with those
+registers, as its budgets do (147.7, 151.1 and 153.8 ps after the pin at
+SS in run p28). The block's views are written from its layout with those
 partition views, so their lane and transmit arcs count from the same
 reference. At both levels the insertion from the pin is given by the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock
@@ -284,10 +284,10 @@ in the arcs of both levels.
 9. Sign-off state
 =================
 
-Release 1.3 is the block and partition of runs p27 and t38, built by
+Release 1.3 is the block and partition of runs p29 and t40, built by
 ``make signoff`` from a fresh clone with an empty build folder and four
-layout threads, with the same layouts as runs p25 and t37 (commit
-3cfa53f). Against
+layout threads, with the same layouts as runs p28 and t39 (commit
+1426329). Against
 release 1.1 (commit 35d4db1, runs p22 and t29), both levels are laid out
 anew from the RTL. The README lists the measured figures against the
 targets and the sign-off verdict of each level. The items still open are
@@ -298,11 +298,11 @@ listed below.
    ==========================================  ==============================================
    item                                        state
    ==========================================  ==============================================
-   placed cells of the block                   72,167 against the goal of 70,000 of release
+   placed cells of the block                   71,838 against the goal of 70,000 of release
                                                1.1, listed in the pending list
    DRC                                         run on the windows that the sign-off command samples
    scan capture cycle                          not timed
-   placed cells of the hierarchy               178,639 against about 108,000 in the requirements
+   placed cells of the hierarchy               178,170 against about 108,000 in the requirements
    ==========================================  ==============================================
 
 10. Changes since release 1.1
@@ -317,7 +317,7 @@ The slot then stops counting against its port's quota two cycles after the
 release takes effect, at the earliest five cycles after the read's last
 row.
 
-Release 1.3 keeps that rule and mends four faults of the link ports and
+Release 1.3 keeps that rule and mends five faults of the link ports and
 the router side. No port, pin, command or other rule changes. What changes
 for the chip is listed below.
 
@@ -329,8 +329,11 @@ for the chip is listed below.
    link receive                     frame data with the marker value on one lane is
                                     accepted as data (interface specification,
                                     section 6.3)
-   renumber request                 chunks fetched but never sent are kept and sent
-                                    (section 6.6)
+   renumber request                 chunks fetched but never sent are kept and sent,
+                                    and every header and filler word built after the
+                                    port takes the request carries the fields of the
+                                    new numbering
+                                    (sections 6.1 and 6.6)
    router side                      rows to the four ports in turn are taken at one
                                     a cycle while send slots are free
    layout                           both levels laid out anew: new GDS, LEF,
