@@ -59,12 +59,14 @@ run_check "Export" {
     }
   }
 
+  # The technology LEF gives the cuts no resistance. The platform's RC file
+  # sets them, as it does in the layout flow.
+  source $platform_dir/setRC.tcl
   if {$routed > 0} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $out_dir/$name.spef
     set source "extracted from [file normalize $def] ($routed routed nets)"
   } else {
-    source $platform_dir/setRC.tcl
     estimate_parasitics -placement -spef_file $out_dir/$name.spef
     set source "placement estimate of [file normalize $def] (no routed nets)"
   }
