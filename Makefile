@@ -51,7 +51,7 @@ PLACE_FILES      := flow/check_place.tcl flow/report_timing.tcl flow/export_plac
 CTS_FILES        := flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl flow/report_layout.tcl \
                     $(ROUTER_HOOK_FILES)
 GRT_FILES        := flow/congestion.py flow/grt_pre.tcl
-ROUTE_FILES      := flow/route_post.tcl flow/hold_eco.tcl
+ROUTE_FILES      := flow/route_post.tcl flow/clock_slew_eco.tcl flow/hold_eco.tcl
 VIEW_FILES       := flow/write_abstract.tcl flow/mean_reference.py
 
 # Reports are written one corner a session, as sign-off times them

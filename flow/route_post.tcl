@@ -17,4 +17,5 @@ if {[info exists ::env(ROUTER_HOOKS)] && [file exists $::env(ROUTER_HOOKS)/route
   source $::env(ROUTER_HOOKS)/route_post.tcl
 }
 
+source [file join [file dirname [info script]] clock_slew_eco.tcl]
 source [file join [file dirname [info script]] hold_eco.tcl]

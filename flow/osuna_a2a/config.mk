@@ -134,6 +134,12 @@ export HOLD_ECO_BUFFER        = BUFx2_ASAP7_75t_R
 export HOLD_ECO_SETUP_ROOM    = 28
 export HOLD_ECO_TARGET        = 3
 
+# The constraints hold clock-path slew to 73 ps at SS. Drivers of clock nets
+# over 68 ps on the extracted routing get larger buffers, which keeps 5 ps
+# for the change in extraction once the moved nets are routed again.
+export CLOCK_SLEW_ECO_TARGET  = 68
+export CLOCK_SLEW_ECO_ROUNDS  = 4
+
 # ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
