@@ -715,6 +715,15 @@ between corners, so sign-off's reading at TT, not the ratio, decides. The
 project's own check reads the slew at every pin of each clock network at SS
 and FF in both modes against the limit.
 
+The top's feed from ``scan_clk`` to the partitions and to the core root
+multiplexer is not built by the tree builder. ``scan_clk`` is held in the
+functional mode, so repair buffers that feed as a data net, and in shift
+it carries the clock. After the repair rounds on the extracted routing,
+the driver of each clock net of either mode whose slowest load pin is
+over 68 ps at SS is given the next larger buffer, up to four steps, and
+the moved cells are routed again. The 5 ps kept under the 73 ps limit
+covers the change in extraction after that routing.
+
 12. RTL freeze
 ==============
 
