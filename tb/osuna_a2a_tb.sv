@@ -900,7 +900,94 @@ module osuna_a2a_tb;
     peer[2].lose_header    = 1;
     peer[3].lose_header    = 1;
     wait_ns(1500.0);
+    resend_slots_held();
     drain(6000.0);
+  endtask
+
+  // Rows go to one port at a time, so that every send slot is held and a
+  // freed slot is taken by the next chunk at once. A corrupted header,
+  // followed by bad words from the peer, keeps the engine hunting past its
+  // replay timeout, and it then replays frames that the peer has already
+  // accepted. With a credit window of four these are the four frames after
+  // the last acknowledge it took. The peer ends the hunt 60 or 75 ns after
+  // the replay's first header, so that its acknowledge arrives while the
+  // third of them is read.
+  task automatic resend_slots_held();
+    real release_ns [2] = '{60.0, 75.0};
+    int  compared [PORTS];
+    int  acked    [PORTS];
+    int  total_compared;
+    int  total_acked;
+    int  replays;
+    int  held;
+    int  cycles;
+    real start;
+    for (int p = 0; p < PORTS; p++) begin
+      peer[p].stale_headers = 1'b0;
+      peer[p].credit_window = 4;
+      compared[p]           = peer[p].resends_compared;
+      acked[p]              = peer[p].resends_acked;
+    end
+    router.pattern = ROUND_ROBIN;
+
+    for (int p = 0; p < PORTS; p++) begin
+      router.port_mask = 4'h1 << p;
+      wait_ns(200.0);
+      foreach (release_ns[i]) begin
+        replays                = peer[p].replays_seen;
+        peer[p].corrupt_header = 1;
+        peer[p].hold_hunt      = 1'b1;
+        start                  = now_ns();
+        while (peer[p].replays_seen == replays && now_ns() - start < 2000.0) begin
+          @(posedge core_clk);
+        end
+        if (peer[p].replays_seen == replays) begin
+          bench_error($sformatf("port %0d replayed no accepted frame while hunting", p));
+        end
+
+        // Slots freed by the port served before are taken at once, so
+        // rt_ready stays low in most cycles
+        held   = 0;
+        cycles = 0;
+        start  = now_ns();
+        while (now_ns() - start < release_ns[i]) begin
+          @(posedge core_clk);
+          held   += int'(rt_valid && rt_ready === 1'b0);
+          cycles += 1;
+        end
+        peer[p].hold_hunt = 1'b0;
+        bench_note($sformatf("port %0d replay at %0.1f ns, rt_ready low in %0d of %0d cycles", p,
+                             start, held, cycles));
+        if (2 * held < cycles) begin
+          bench_error($sformatf("port %0d: rt_ready low in only %0d of %0d cycles of its replay", p,
+                                held, cycles));
+        end
+
+        // The next hunt waits for the end of this sync run
+        wait_ns(100.0);
+      end
+    end
+    router.port_mask = 4'hF;
+    router.pattern   = RANDOM;
+    wait_ns(300.0);
+
+    // Counts
+    total_compared = 0;
+    total_acked    = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      peer[p].credit_window = 8;
+      compared[p]           = peer[p].resends_compared - compared[p];
+      acked[p]              = peer[p].resends_acked - acked[p];
+      total_compared       += compared[p];
+      total_acked          += acked[p];
+      $display("RESULT port %0d with every send slot held: %0d accepted frames resent, %0d acknowledged while read",
+               p, compared[p], acked[p]);
+      if (acked[p] == 0) begin
+        bench_error($sformatf("port %0d: no accepted frame was acknowledged while it was read again", p));
+      end
+    end
+    $display("FIGURE held_resends %0d", total_compared);
+    $display("FIGURE held_resends_acked %0d", total_acked);
   endtask
 
   task automatic run_double();

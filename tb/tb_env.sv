@@ -35,6 +35,10 @@ package tb_env_pkg;
     int     drop_lane_word [2]    = '{0, 0};
     int     add_lane_delay [2]    = '{0, 0};
 
+    // While set, a hunting engine gets idle words with a bad check in place
+    // of filler and frames. Once it is cleared, a whole sync run follows.
+    bit     hold_hunt             = 1'b0;
+
     // Faults on frames from the engine
     int     reject_frame          = 0;
     int     lose_header           = 0;
@@ -94,6 +98,14 @@ package tb_env_pkg;
     int     timed_replays_checked = 0;
     int     old_words_sent        = 0;
     int     requests_held         = 0;
+
+    // Replays of accepted frames (such a header after a sync run), accepted
+    // frames sent again and compared with their first copy, and those whose
+    // acknowledge reached the engine before the resend's last data word had
+    // left its send slot
+    int     replays_seen          = 0;
+    int     resends_compared      = 0;
+    int     resends_acked         = 0;
 
     // Last own renumber: our last accepted frame, the engine's highest header
     // at the pins, and the frames between them that the engine may drop

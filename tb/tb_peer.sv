@@ -40,6 +40,11 @@ module tb_peer #(
   // transmit FIFO, the builder's output stage and the lane output register
   localparam int  TRANSMIT_WORDS  = 18;
 
+  // The last data word of a frame leaves its send slot at most this many
+  // words before the check word: the stream's 16 word credits, the transmit
+  // FIFO and the stages around them
+  localparam int  READ_AHEAD_WORDS = 36;
+
   // No engine turns a received word into a sent header faster than its
   // receive and transmit synchronizers allow. Confirm words sent this long
   // before a restart was seen may still have reached the engine after it.
@@ -116,6 +121,7 @@ module tb_peer #(
   int          same_words          = 0;
   int          replay_timer        = 0;
   bit          replay_due          = 1'b0;
+  bit          hunt_held           = 1'b0;
 
   // Fields as sent
   link_fields_t field_history [$];
@@ -154,12 +160,18 @@ module tb_peer #(
   real          header_time         = -1.0;
   real          last_accept_change  = 0.0;
   real          last_tx_edge        = 0.0;
+  real          tx_period_ns        = 1.0;
   logic [127:0] kept_words [$];
 
   // Data of recently accepted frames, by sequence number
   logic [31:0]  accepted_sum   [256];
   int           accepted_rows  [256];
   bit           accepted_known [256];
+
+  // When the acknowledge of each accepted frame first left for an engine in
+  // sync, or -1. Those sent while it hunts count from the end of its sync run.
+  real          acked_ns       [256];
+  logic [7:0]   hunt_acks [$];
 
   // Highest engine header at the pins, seen whatever the receiver's state.
   // After our own renumber it is watched until the engine's first restart
@@ -302,6 +314,7 @@ module tb_peer #(
     corrupt_pending = 1'b0;
     field_history.delete();
     acks_owed.delete();
+    hunt_acks.delete();
     accepted_known = '{default: 1'b0};
   endfunction
 
@@ -586,6 +599,24 @@ module tb_peer #(
         word = filler_word(WORD_CONFIRM, 1'b0);
       end
       default: begin
+        // Bad idle words keep the engine hunting
+        if (control.hold_hunt && engine_hunting) begin
+          word        = filler_word(WORD_IDLE, 1'b0);
+          word[15:0]  = ~word[15:0];
+          fields_sent = 1'b0;
+          hunt_held   = 1'b1;
+          return;
+        end
+
+        // The hunt ends with a whole sync run, whatever was left of a
+        // shorter one
+        if (hunt_held) begin
+          hunt_held = 1'b0;
+          if (filler_left < FILLER_WORDS) begin
+            filler_left = FILLER_WORDS;
+          end
+        end
+
         if (replay_due && filler_left == 0) begin
           replay_due  = 1'b0;
           filler_left = FILLER_WORDS;
@@ -624,6 +655,11 @@ module tb_peer #(
     link_fields_t fields;
     fields = fields_of(word);
     while (acks_owed.size() > 0 && seq_at_or_below(acks_owed[0], fields.ack)) begin
+      if (engine_hunting) begin
+        hunt_acks.push_back(acks_owed[0]);
+      end else begin
+        acked_ns[acks_owed[0]] = now_ns();
+      end
       void'(acks_owed.pop_front());
       word_frees++;
     end
@@ -748,6 +784,10 @@ module tb_peer #(
         end
         if (emitted_run >= SYNC_RUN) begin
           engine_hunting = 1'b0;
+          foreach (hunt_acks[i]) begin
+            acked_ns[hunt_acks[i]] = now_ns();
+          end
+          hunt_acks.delete();
         end
       end
       lane_output(0, lane_data);
@@ -986,6 +1026,12 @@ module tb_peer #(
     end
     check_resume(fields.seq);
     check_rewind(fields.seq);
+
+    // Replay of accepted frames
+    if (seq_distance(fields.seq, last_accepted) inside {[0 : MAX_UNACKED - 1]}
+        && accepted_known[fields.seq] && run_before_header >= SYNC_RUN) begin
+      control.replays_seen++;
+    end
   endfunction
 
   // A restarting engine sends frames only once a word from us can have taken
@@ -1076,6 +1122,7 @@ module tb_peer #(
     accepted_sum[receive_seq]   = data_sum();
     accepted_rows[receive_seq]  = receive_rows;
     accepted_known[receive_seq] = 1'b1;
+    acked_ns[receive_seq]       = -1.0;
     last_accepted      = receive_seq;
     last_accept_change = now_ns();
     acks_owed.push_back(receive_seq);
@@ -1138,11 +1185,22 @@ module tb_peer #(
 
   // A frame sent again under a number that was already accepted must carry
   // the same chunk. Its slot may only be reused once the resend has left.
+  // The resend counts as acknowledged while read if our acknowledge can
+  // have reached link control before its last data word left the slot.
   function automatic void check_resent(bit good);
     logic [7:0] behind;
+    real        read_end;
+    real        reached;
     behind = last_accepted - receive_seq;
     if (!good || behind >= 8'(MAX_UNACKED) || !accepted_known[receive_seq]) begin
       return;
+    end
+    control.resends_compared++;
+    read_end = now_ns() - real'(READ_AHEAD_WORDS) * tx_period_ns;
+    reached  = acked_ns[receive_seq] + real'(TAKE_CYCLES) * core_period_ns
+               + real'(TAKE_WORDS) * lane_period_ns[2 * PORT];
+    if (acked_ns[receive_seq] >= 0.0 && reached <= read_end) begin
+      control.resends_acked++;
     end
     if (accepted_rows[receive_seq] != receive_rows || accepted_sum[receive_seq] != data_sum()) begin
       bench_error($sformatf("port %0d frame %0d sent again with other data", PORT, receive_seq));
@@ -1376,6 +1434,7 @@ module tb_peer #(
   // Engine words pass a delay line of receive_delay cycles
   always @(posedge tx_clk) begin
     receive_entry_t entry;
+    tx_period_ns = now_ns() - last_tx_edge;
     last_tx_edge = now_ns();
     if (control != null) begin
       receive_queue.push_back('{{tx_data_hi, tx_data_lo}, now_ns(), control.restart_due});
