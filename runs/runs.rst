@@ -83,6 +83,10 @@ figure that the stage does not produce.
    t39     osuna_a2a  GDS              +43.8        0            +5.1       115       0          14,685 (71,838 cells)
    p29     a2a_port   GDS, sign-off    +2.1         0            +8.1       1         0          4,931 (26,583 cells)
    t40     osuna_a2a  GDS, sign-off    +43.8        0            +5.1       115       0          14,685 (71,838 cells)
+   p30     a2a_port   GDS              +2.1         0            +8.1       1         0          4,931 (26,583 cells)
+   t41     osuna_a2a  GDS              +43.8        0            +5.1       115       0          14,685 (71,838 cells)
+   p31     a2a_port   GDS, sign-off    +2.1         0            +8.1       1         0          4,931 (26,583 cells)
+   t42     osuna_a2a  GDS, sign-off    +43.8        0            +5.1       115       0          14,685 (71,838 cells)
    ======  =========  ===============  ===========  ===========  =========  ========  =========  ==========================
 
 Run p1 used the RTL of the working tree before commit 8902554, with the
@@ -141,7 +145,8 @@ t18), ``p16_clean_release.rst`` (runs p16, p17, t19 and t20),
 ``e2_added_cells.rst`` (runs e2 to e4, the cells that the ECO adds),
 ``t31_port_faults.rst`` (runs t31 to t36 and p24 to p26),
 ``t37_sram_clocks.rst`` (runs t37, t38 and p27),
-``p28_renumber_fields.rst`` (runs p28, t39, p29 and t40) and, for
+``p28_renumber_fields.rst`` (runs p28, t39, p29 and t40),
+``t41_shift_clock_slew.rst`` (runs p30, t41, p31 and t42) and, for
 synthesis alone, ``s1_cell_counts.rst``.
 ``signoff.csv`` holds the main figures that the sign-off command compares
 with each later run. It is written by ``signoff run --record``;
@@ -174,8 +179,14 @@ its receive fields on the edge at which the link state takes a renumber,
 laid out in the working tree. Runs p29 and t40 are p28 and t39 built
 again by ``make signoff`` from a fresh clone with an empty build folder
 and four layout threads (commit 1426329), with the same DEFs, and taken
-through the sign-off command with ``--record``. ``signoff.csv`` now holds
-their figures for both levels.
+through the sign-off command with ``--record``. Runs p30 and t41 are both
+levels of commit 91ee830, which gives larger drivers to clock nets near
+the slew limit after routing, laid out in the working tree; the partition
+is byte for byte p28, and the top differs from t39 in one buffer. Runs
+p31 and t42 are p30 and t41 built again by ``make signoff`` from a fresh
+clone with an empty build folder and four layout threads (commit
+166e7d4), with the same DEFs, and taken through the sign-off command with
+``--record``. ``signoff.csv`` now holds their figures for both levels.
 The rows of ``osuna_a2a_eco1`` hold the figures of run e1, written by
 ``signoff run signoff/osuna_a2a_eco1.toml --record`` on that run. Run e1
 is the ECO of commit f969ca2 on t29's database, and its row gives the

@@ -1,4 +1,6 @@
 name,figure,value
+a2a_port,bench_held_resends,32
+a2a_port,bench_held_resends_acked,12
 a2a_port,bench_pairs_tx_gbps,495.9
 a2a_port,bench_random_tx_gbps,496
 a2a_port,bench_ready_latency_cycles,13.85
@@ -20,6 +22,8 @@ a2a_port,setup_slack_ns,0.00583
 a2a_port,synth_cells,22931
 a2a_port,timed_endpoints,33374
 a2a_port,wire_length_um,146074
+osuna_a2a,bench_held_resends,32
+osuna_a2a,bench_held_resends_acked,12
 osuna_a2a,bench_pairs_tx_gbps,495.9
 osuna_a2a,bench_random_tx_gbps,496
 osuna_a2a,bench_ready_latency_cycles,13.85
@@ -28,7 +32,7 @@ osuna_a2a,bench_rx_gbps,495.9
 osuna_a2a,bench_tx_gbps,495.7
 osuna_a2a,bench_window_end_ns,5332
 osuna_a2a,bench_window_start_ns,1332
-osuna_a2a,cell_area_um2,14684.5
+osuna_a2a,cell_area_um2,14684.6
 osuna_a2a,core_area_um2,163456
 osuna_a2a,die_area_um2,166018
 osuna_a2a,excepted_endpoints,28
