@@ -284,10 +284,10 @@ in the arcs of both levels.
 9. Sign-off state
 =================
 
-Release 1.3 is the block and partition of runs p29 and t40, built by
+Release 1.3 is the block and partition of runs p31 and t42, built by
 ``make signoff`` from a fresh clone with an empty build folder and four
-layout threads, with the same layouts as runs p28 and t39 (commit
-1426329). Against
+layout threads, with the same layouts as runs p30 and t41 (commit
+166e7d4). Against
 release 1.1 (commit 35d4db1, runs p22 and t29), both levels are laid out
 anew from the RTL. The README lists the measured figures against the
 targets and the sign-off verdict of each level. The items still open are
@@ -303,6 +303,9 @@ listed below.
    DRC                                         run on the windows that the sign-off command samples
    scan capture cycle                          not timed
    placed cells of the hierarchy               178,170 against about 108,000 in the requirements
+   clock-path slew in shift                    72.6 ps at SS at the partitions' lane clock
+                                               multiplexers, 0.4 ps under the block's 73 ps;
+                                               judged by the project's own check only
    ==========================================  ==============================================
 
 10. Changes since release 1.1

@@ -12,7 +12,7 @@ link-port partition `a2a_port` four times.
 
 ![Floorplan of the release 1.3 top osuna_a2a](doc/images/osuna_a2a_floorplan.png)
 
-The placed top of release 1.3 (run t39, rebuilt as t40), without wires
+The placed top of release 1.3 (run t39; t41 differs in one buffer), without wires
 and power grid: the four partitions in a row on a strip of lane port buffers along the
 south edge, the crossbar band above them, the row of 16 SRAM banks in four
 groups, and the router, matmul and header logic towards the north edge,
@@ -43,6 +43,21 @@ levels out anew from the RTL, with release 1.2's release hold in it.
   a transmit reset, so the filler fields are loaded only on a toggle
   change, as the crossing's written reason says.
 
+Two later changes of release 1.3 leave the RTL as it was.
+
+- The top's feed from `scan_clk` to the partitions, which repair buffers
+  as data because `scan_clk` is held in the functional mode, carries the
+  clock in shift. A step after routing now gives a larger driver to each
+  clock net over 68 ps at SS (design specification, section 11.3). The
+  pin that read 75.3 ps at SS in shift, against the constraints' 73 ps,
+  reads 66.2 ps (`runs/t41_shift_clock_slew.rst`). The own checks now
+  extract with the platform's via resistances, as the flow and the
+  sign-off extraction do, and fail on the earlier layout.
+- The testbench's `crc` run ends with replays of frames that the peer has
+  already accepted, on each port in turn with every send slot held, so a
+  send slot freed while its frame is read again for a replay shows as a
+  frame sent again with other data.
+
 Each mend has a test in the testbench, written from the specification,
 that failed on the RTL before the mend and passes now. The faults, the
 tests' failing lines and the runs are recorded in
@@ -54,76 +69,89 @@ release 1.1 are no longer locked, so release 1.2's patches (the release
 hold and its testbench cases) were applied to `rtl/` and `tb/`.
 
 Both levels were built by `make signoff` from a fresh clone with an empty
-`build/` and four layout threads (runs p29 and t40, the same layouts as
-p28 and t39), and the sign-off command ran on each with `--record`. The
-partition gave **SIGNOFF PASS**, 27 checks (commit 1426329). The top gave
-**SIGNOFF OPEN** (commit 1426329): 28 checks passed, among them lock,
+`build/` and four layout threads (runs p31 and t42, the same layouts as
+p30 and t41), and the sign-off command ran on each with `--record`. The
+partition gave **SIGNOFF PASS**, 27 checks (commit 166e7d4). The top gave
+**SIGNOFF OPEN** (commit 166e7d4): 28 checks passed, among them lock,
 equivalence, the RTL check, crossings, slack, IR drop, LVS, DRC on the
 windows that the command samples, mutants and the gate-level simulation,
 and the one open item is its goal of 70,000 placed cells (71,838), so
 release 1.3 is not signed off. The shift tests passed through the 4
 chains of the partition and all 20 of the top, and the chain traces
-passed. The own
-checks passed 12 of 12 at the partition and 24 of 24 at the top.
-`make handoff` wrote the views of both levels and passed its 25 checks.
-The later commits change documents, pictures and the run record only.
+passed. The own checks passed 12 of 12 at the partition and 24 of 24 at
+the top. `make handoff` wrote the views of both levels and passed its
+checks. The later commits change documents and the run record only.
 
-Some things are still open. The top places 71,838 cells against its goal
-of 70,000, which was set for release 1.1: the pair queue's third pair
-takes 1,043 registers and 2,816 synthesized cells, and release 1.2's RTL
-laid out the same way placed 69,159 (run t31). The goal is listed in
-`signoff/pending`, so the top's sign-off is open on it. The mutants that
-survive the testbench (partition 25, 30, 96 and 99, and top 3, in the
-aligner's lost-alignment logic) are within the bars and have not been
-read through. The testbench cannot
-read the filler's reload phase, so the renumber cases of the `restart`
-run do not check that they reach all eight phases; a probe run once, and
-not kept, saw all eight. The protocol models do not model markers, and
-they cut a frame at a rewind where the design finishes it, so neither the
-marker fault nor the design's order at a rewind is checked there. DRC is
-sampled by the sign-off command (36 of the partition's 91 windows and
-342 of the top's 1,708). The testbench's send-slot watch does not see a
-freed slot that becomes usable one cycle late, and the capture cycle of
-scan is not timed. The whole hierarchy places 178,170 cells against the
-requirements' 108,000, which the synthesized cells already exceed. The
-targets of the specification against what has been measured are listed
-below, with the run and commit of each figure (runs are recorded in
+### Known issues
+
+- The top places 71,838 cells against its goal of 70,000, which was set
+  for release 1.1: the pair queue's third pair takes 1,043 registers and
+  2,816 synthesized cells, and release 1.2's RTL laid out the same way
+  placed 69,159 (run t31). The goal is listed in `signoff/pending`, so the
+  top's sign-off is open on it.
+- The sign-off command judges slew against the library's limit only, not
+  against the constraints' clock-path limit of 73 ps at SS, so the own
+  clock-slew check stands in for it. Its worst pin in shift is now inside
+  the partitions, at the lane clock multiplexer behind the partition's
+  `scan_clk` port buffer (72.6 ps, 0.4 ps under the limit), which the
+  step after routing at the top does not reach.
+- The mutants that survive the testbench (partition 25, 96 and 99, and
+  top 3, in the aligner's lost-alignment logic) are within the bars and
+  have not been read through.
+- The replays of the `crc` run are timed to the present replay hold and
+  transmit path, and their count of frames acknowledged while read rests
+  on a bound of 36 transmit words taken from the design's structure.
+- The testbench cannot read the filler's reload phase, so the renumber
+  cases of the `restart` run do not check that they reach all eight
+  phases. A probe run once, and not kept, saw all eight.
+- The protocol models do not model markers, and they cut a frame at a
+  rewind where the design finishes it, so neither the marker fault nor
+  the design's order at a rewind is checked there.
+- DRC is sampled by the sign-off command (36 of the partition's 91
+  windows and 342 of the top's 1,708).
+- The testbench's send-slot watch does not see a freed slot that becomes
+  usable one cycle late, and the capture cycle of scan is not timed.
+- The whole hierarchy places 178,170 cells against the requirements'
+  108,000, which the synthesized cells already exceed.
+
+The targets of the specification against what has been measured are
+listed below, with the run and commit of each figure (runs are recorded in
 `runs/`).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| send throughput (+-300 ppm, 3 words of skew), the workload's random experts | at least 490 Gb/s | 495.7 Gb/s | bench in p29, 1426329 |
-| send throughput, rows to ports 0, 1, 2, 3 in turn | at least 490 Gb/s | 496.0 Gb/s (482.5 in release 1.2) | bench in p29, 1426329 |
-| send throughput, two rows to each port in turn / random experts after the rotation | at least 490 Gb/s | 495.9 / 496.0 Gb/s | bench in p29, 1426329 |
-| receive throughput | at least 490 Gb/s | 495.9 Gb/s | bench in p29, 1426329 |
-| ready latency (+-300 ppm, 3 words of skew) | at most 16 core cycles | 13.85, port 3 at +300 ppm | bench in p29, 1426329 |
-| coverage, lines / branches | 90% / 90% | 100% / 98.8% partition, 100% / 99.4% top | p29, t40 |
-| mutants caught, all / control | 85% / 70% | 93% / 90% partition (28 of 30, 18 of 20), 97% / 100% top (29 of 30, 20 of 20; survivor 3 in the aligner's lost-alignment logic) | p29, t40 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS | p29, 1426329 |
-| partition setup at SS / hold at FF, both modes | 0 ps or better | +5.8 / +3.5 ps | p29, 1426329 |
-| partition utilization, routed | 62% | 61.8% | p29, 1426329 |
-| partition clock insertion / skew per domain | 350 / 80 ps | 187.5 / 14.8 ps at SS, worst of each | p29 (own check) |
-| partition static IR drop | 0.8% | 0.36% | p29, 1426329 |
-| partition power in the workload | - | 14.94 mW | p29, 1426329 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, the placed-cells goal open | t40, 1426329 |
-| top setup / hold, both modes and corners (sign-off timer, partition views) | 0 ps or better | +50.2 / +3.3 ps | t40, 1426329 |
-| flat timing across the hierarchy, functional: setup at SS / hold at FF | 0 ps or better | +44.3 / +4.2 ps | t40 (own check) |
-| flat timing across the hierarchy, shift: setup at SS / hold at FF | 0 ps or better | +2595.6 / +4.6 ps | t40 (own check) |
-| core_clk insertion from the top pin / skew across the hierarchy | 600 / 100 ps | 502.8 / 53.9 ps at SS | t40 (own check) |
-| lane and transmit clock insertion from the top pin | 350 ps | 197.3 ps at SS | t40 (own check) |
-| Gray-bus path / spread, every pointer of every copy | 560 / 120 ps | 173.3 / 26.0 ps at SS, 80.9 / 9.6 ps at FF (`runs/gray_buses.rst`) | t40 (own check) |
-| clock-pin slew at TT | 60 ps | 38.2 ps at the worst register (sign-off clocks); every clock-tree pin at SS at most 61.1 ps in the functional mode and 70.4 ps in shift, against the constraints' 73 ps (own check) | t40, 1426329 |
-| a buffer at every switching port | every port | every port | t40, 1426329 |
-| top static IR drop | 2.2% | 1.64% | t40, 1426329 |
-| DRC, LVS | clean | clean at both levels; DRC on the windows that the sign-off command samples (36 of 91, 342 of 1,708) | p29, t40, 1426329 |
-| SLVT share | at most 28% | 5.16% hierarchy, 2.79% partition | t40, p29 (own checks) |
+| send throughput (+-300 ppm, 3 words of skew), the workload's random experts | at least 490 Gb/s | 495.7 Gb/s | bench in p31, 166e7d4 |
+| send throughput, rows to ports 0, 1, 2, 3 in turn | at least 490 Gb/s | 496.0 Gb/s (482.5 in release 1.2) | bench in p31, 166e7d4 |
+| send throughput, two rows to each port in turn / random experts after the rotation | at least 490 Gb/s | 495.9 / 496.0 Gb/s | bench in p31, 166e7d4 |
+| receive throughput | at least 490 Gb/s | 495.9 Gb/s | bench in p31, 166e7d4 |
+| ready latency (+-300 ppm, 3 words of skew) | at most 16 core cycles | 13.85, port 3 at +300 ppm | bench in p31, 166e7d4 |
+| coverage, lines / branches | 90% / 90% | 100% / 98.8% partition, 100% / 99.4% top | p31, t42 |
+| mutants caught, all / control | 85% / 70% | 97% / 90% partition (29 of 30, 18 of 20), 97% / 100% top (29 of 30, 20 of 20; survivor 3 in the aligner's lost-alignment logic) | p31, t42 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS | p31, 166e7d4 |
+| partition setup at SS / hold at FF, both modes | 0 ps or better | +5.8 / +3.5 ps | p31, 166e7d4 |
+| partition utilization, routed | 62% | 61.8% | p31, 166e7d4 |
+| partition clock insertion / skew per domain | 350 / 80 ps | 190.0 / 14.4 ps at SS, worst of each | p31 (own check) |
+| partition static IR drop | 0.8% | 0.36% | p31, 166e7d4 |
+| partition power in the workload | - | 14.94 mW | p31, 166e7d4 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, the placed-cells goal open | t42, 166e7d4 |
+| top setup / hold, both modes and corners (sign-off timer, partition views) | 0 ps or better | +50.2 / +3.3 ps | t42, 166e7d4 |
+| flat timing across the hierarchy, functional: setup at SS / hold at FF | 0 ps or better | +42.5 / +3.3 ps | t42 (own check) |
+| flat timing across the hierarchy, shift: setup at SS / hold at FF | 0 ps or better | +2592.1 / +3.3 ps | t42 (own check) |
+| core_clk insertion from the top pin / skew across the hierarchy | 600 / 100 ps | 516.3 / 54.8 ps at SS | t42 (own check) |
+| lane and transmit clock insertion from the top pin | 350 ps | 201.0 ps at SS | t42 (own check) |
+| Gray-bus path / spread, every pointer of every copy | 560 / 120 ps | 173.7 / 26.4 ps at SS, 81.4 / 9.9 ps at FF (`runs/gray_buses.rst`) | t42 (own check) |
+| clock-pin slew at TT | 60 ps | 38.2 ps at the worst register (sign-off clocks); every clock-tree pin at SS at most 67.5 ps in the functional mode and 72.6 ps in shift, against the constraints' 73 ps (own check, with via resistances) | t42, 166e7d4 |
+| a buffer at every switching port | every port | every port | t42, 166e7d4 |
+| top static IR drop | 2.2% | 1.64% | t42, 166e7d4 |
+| DRC, LVS | clean | clean at both levels; DRC on the windows that the sign-off command samples (36 of 91, 342 of 1,708) | p31, t42, 166e7d4 |
+| SLVT share | at most 28% | 5.16% hierarchy, 2.79% partition | t42, p31 (own checks) |
 | top placed cells, without taps and fillers (goal of release 1.1) | at most 70,000 | 71,838, listed in `signoff/pending` (release 1.2's RTL laid out whole: 69,159) | t39, b91f68e |
 | top hold buffers (goal of release 1.1) | at most 5,000 | 3,988 | t39, b91f68e |
 | top cell area (goal of release 1.1) | at most 15,793 um2 | 14,684.5 um2 | t39, b91f68e |
-| top power in the workload (goal of release 1.1) | under 196.8 mW | 189.6 mW | t40, 1426329 |
-| partition cells, synthesized | about 22,000 (estimate) | 22,931 | p29, 1426329 |
-| top cells of its own, synthesized | about 20,000 (estimate) | 53,412; the planned size by unit is in the design specification, section 4.1 | t40 |
-| placed cells of the whole hierarchy | about 108,000 | 178,170 (release 1.1: 175,416) | p29, t40 |
+| top power in the workload (goal of release 1.1) | under 196.8 mW | 189.6 mW | t42, 166e7d4 |
+| partition cells, synthesized | about 22,000 (estimate) | 22,931 | p31, 166e7d4 |
+| top cells of its own, synthesized | about 20,000 (estimate) | 53,412; the planned size by unit is in the design specification, section 4.1 | t42 |
+| placed cells of the whole hierarchy | about 108,000 | 178,170 (release 1.1: 175,416) | p31, t42 |
 
 
 ## Releases
